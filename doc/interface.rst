@@ -1,0 +1,556 @@
+Interface of elaeagnus_brg
+==========================
+
+elaeagnus_brg receives packets from an SPI-4.2 framer on 32 ports, stores
+them per channel in on-chip SRAM and sends them to an Interlaken PCS in
+bursts chosen by deficit round robin. This document gives what can be seen at
+the ports and registers, in enough detail to build a model or a testbench
+from it. The channel count is the parameter ``N_CHAN`` (32).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``spi_rclk``
+     - in
+     - own
+     - SPI-4.2 receive word clock, 77.76 MHz
+   * - ``spi_rdat[127:0]``
+     - in
+     - spi_rclk
+     - eight 16-bit words a cycle; word 0 in [127:112] is the earliest
+   * - ``spi_rctl[7:0]``
+     - in
+     - spi_rclk
+     - 1 marks a control word; bit 7 belongs to word 0
+   * - ``spi_tsclk``
+     - out
+     - own
+     - status clock, core_clk / 2, forwarded
+   * - ``spi_tstat[1:0]``
+     - out
+     - spi_tsclk
+     - status calendar, changes after the rising edge of spi_tsclk
+   * - ``ilk_tx_data[127:0]``
+     - out
+     - core_clk
+     - two 64-bit Interlaken words; word 0 in [127:64] is the earlier
+   * - ``ilk_tx_ctrl[1:0]``
+     - out
+     - core_clk
+     - 1 marks a control word; bit 1 belongs to word 0
+   * - ``ilk_tx_valid``
+     - out
+     - core_clk
+     - both words are valid
+   * - ``ilk_tx_ready``
+     - in
+     - core_clk
+     - the PCS takes the words in a cycle with valid and ready high
+   * - ``fc_clk``
+     - in
+     - own
+     - out-of-band flow-control clock, 50 MHz
+   * - ``fc_data``, ``fc_sync``
+     - in
+     - fc_clk
+     - calendar bits, one on each edge of fc_clk
+   * - ``pclk``, ``presetn``
+     - in
+     - own
+     - APB clock, 50 MHz, and its reset
+   * - ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]``
+     - in
+     - pclk
+     - APB request
+   * - ``prdata[31:0]``, ``pready``, ``pslverr``
+     - out
+     - pclk
+     - APB response
+   * - ``core_clk``
+     - in
+     - own
+     - core clock, 75 MHz
+   * - ``core_rst_n``, ``spi_rst_n``, ``fc_rst_n``
+     - in
+     - none
+     - asynchronous resets, active low
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - in
+     - none
+     - scan clock, scan mode (selects scan_clk everywhere), shift enable
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - scan_clk
+     - eight scan chains
+
+In functional use ``scan_mode`` and ``scan_en`` are held low and
+``scan_clk`` may be stopped.
+
+SPI-4.2 receive path
+--------------------
+
+Control words
+~~~~~~~~~~~~~
+
+A word with its ``spi_rctl`` bit set is a control word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15
+     - type
+     - 1 payload control, 0 idle or training control
+   * - 14:13
+     - EOPS
+     - end of the preceding burst: 00 none, 01 abort, 10 EOP with 2 bytes
+       valid in the last word, 11 EOP with 1 byte valid
+   * - 12
+     - SOP
+     - the burst that follows starts a packet
+   * - 11:4
+     - ADR
+     - port of the burst that follows (payload control only)
+   * - 3:0
+     - DIP-4
+     - parity, see below
+
+An idle control word has type 0 and ADR 0. A training control word is
+``0x0FFF``, and a training data word is ``0xF000`` with its control bit clear.
+The words from a training control word up to the next control word that is
+not a training control word are training words. They are dropped and take no
+part in DIP-4 or payload.
+
+Payload
+~~~~~~~
+
+A payload control word opens a burst of port ADR. The data words up to the
+next control word are the burst's payload, two bytes each, the byte in
+[15:8] first. A burst that does not end its packet carries a multiple of
+16 bytes. The EOPS field of the next control word ends the burst: EOP with
+1 or 2 bytes valid in its last word, or abort (the packet ends with an
+error). Packet length in bytes is twice the payload words of all its bursts,
+less one where EOPS is 11.
+
+DIP-4
+~~~~~
+
+DIP-4 covers the data words since the previous control word (training words
+aside) and the control word itself with its DIP-4 field set to ``1111``. A
+16-bit accumulator starts at zero for each control word; for each covered
+word in order, the accumulator is rotated left by one bit and the word is
+XORed into it. The DIP-4 field must equal the accumulator folded to four
+bits: bit 3 is the XOR of accumulator bits 15, 11, 7 and 3, bit 2 of 14, 10,
+6 and 2, bit 1 of 13, 9, 5 and 1, and bit 0 of 12, 8, 4 and 0. Training
+control words are not checked.
+
+Synchronization
+~~~~~~~~~~~~~~~
+
+After reset the sink is out of sync. It enters sync after 16 consecutive
+checked control words with a correct DIP-4, and leaves it after 4 consecutive
+checked control words with a wrong DIP-4 (counted in ``SYNC_LOSS``). While out
+of sync it drops every data word and sends ``11`` on the status path. When it
+leaves sync, every packet open on any port is ended with an error.
+
+Errors
+~~~~~~
+
+A control word with a wrong DIP-4, in sync, is counted in ``DIP4_ERR``. It is
+ignored, the packet of the burst that it closes is ended with an error, and
+the data words that follow it are dropped up to the next control word.
+
+These are protocol errors, counted in ``PROTO_ERR`` at most once per
+spi_rclk cycle: ADR of ``N_CHAN`` or more (the burst is dropped), data words
+outside a burst (dropped), a burst without EOP whose length is not a
+multiple of 16 bytes, SOP on a port whose packet is open, and EOPS on a port
+without an open packet. In the last three cases the open packet, if any, is
+ended with an error. A packet whose first burst lacks SOP is dropped up to
+its EOP.
+
+``DIP4_ERR``, ``SYNC_LOSS``, ``PROTO_ERR`` and ``RX_OVERFLOW`` count
+spi_rclk cycles with at least one such event, so two events in one cycle
+count once.
+
+Rate
+~~~~
+
+The sink passes a packet's data to the core in 16-byte units. A unit never
+holds bytes of two packets, so a short last burst takes a whole unit. Units
+of one burst travel in pairs. The sink holds a queue of 16 entries ahead of
+the 8-entry crossing FIFO; when the queue is full, the unit is dropped, the
+packet is ended with an error and the drop is counted in ``RX_OVERFLOW``.
+The queue and FIFO absorb any traffic in which the short last bursts
+(fewer than eight payload words) of at most 16 different ports arrive
+back to back.
+
+Buffer and regions
+------------------
+
+The buffer holds 1024 words of 16 bytes. Each channel owns a circular region
+of it, set by ``REGION``: it starts on an even word and holds an even number
+of words, at least 32. Regions must not overlap; this is not checked. A
+channel's occupancy is the number of its words that have been written and
+not yet sent on the east port, whole words, including a packet still being
+received.
+
+A packet is stored when its channel is enabled at its first unit. It is
+dropped, and counted, in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Counter
+   * - channel disabled at SOP
+     - whole packet dropped
+     - ``DISABLED_DROP``
+   * - packet shorter than 64 bytes
+     - whole packet dropped at its EOP
+     - ``RUNT_DROP``
+   * - four packets of the channel already held and not yet sent
+     - whole packet dropped
+     - ``END_FULL_DROP``
+   * - region full when a unit arrives
+     - if 64 bytes or more are stored, the packet ends with an error at
+       its last stored word; otherwise it is dropped. The rest of the
+       packet is dropped.
+     - ``OVERFLOW_DROP``
+
+A packet ended with an error, for any reason in this document, is sent on
+the Interlaken side with EOP_Format ``0001`` on the burst that holds its last
+stored word. A packet of which no data was stored is not sent.
+
+Scheduling
+----------
+
+A channel is eligible in a cycle when ``CTRL.egress_en`` is set, its
+synchronized XON is set, its deficit is zero or more, and it holds a packet
+end or at least 256 bytes beyond the last scheduled word. One eligible
+channel is picked per cycle in which the read path can take a burst, in
+round-robin order starting after the last pick.
+
+Burst length follows the bytes R held up to the packet end, or the bytes H
+held where the end is not yet received:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Held
+     - Burst
+   * - end held, R of 256 or less
+     - R bytes
+   * - end held, R from 257 to 319
+     - 192 bytes
+   * - end held, R of 320 or more
+     - 256 bytes
+   * - no end, H from 256 to 319
+     - 192 bytes
+   * - no end, H of 320 or more
+     - 256 bytes
+
+So every burst is 64 to 256 bytes, and no burst leaves less than 64 bytes of
+its packet behind.
+
+Each pick subtracts the burst's bytes from the channel's deficit. When no
+channel is eligible but some would be with a non-negative deficit, each such
+channel with a negative deficit gets its quantum (``CHAN_CFG.quantum``)
+added, in one cycle. A channel with a positive deficit that is not otherwise
+eligible has its deficit set to zero.
+
+Interlaken transmit path
+------------------------
+
+Words
+~~~~~
+
+Each valid cycle carries two 64-bit words. A control word has bit 63 set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - control
+     - 1
+   * - 62
+     - type
+     - 1 burst control word, 0 idle control word
+   * - 61
+     - SOP
+     - the burst that follows starts a packet
+   * - 60:57
+     - EOP_Format
+     - end of the preceding burst: 0000 none, 0001 EOP with error,
+       1nnn EOP with nnn bytes valid in the last word (000 means 8)
+   * - 56
+     - reset calendar
+     - 0
+   * - 55:40
+     - in-band flow control
+     - 0
+   * - 39:32
+     - channel
+     - Interlaken channel of the burst that follows (0 in an idle word)
+   * - 31:24
+     - multi-use
+     - 0
+   * - 23:0
+     - CRC-24
+     - see below
+
+A burst is one burst control word followed by ceil(bytes / 8) data words,
+the first byte of a word in bits [63:56]. Bytes after the end of a packet in
+its last word are zero. The control word after a burst, burst or idle,
+carries the burst's EOP_Format. When no burst follows at once, idle control
+words fill the cycle, so ``ilk_tx_valid`` always carries two words.
+
+CRC-24
+~~~~~~
+
+Every control word carries a CRC-24 over the data words since the previous
+control word and the control word itself with bits [23:0] set to zero. The
+polynomial is x^24 + x^21 + x^20 + x^17 + x^15 + x^11 + x^9 + x^8 + x^6 +
+x^5 + x + 1, the register starts at all ones, bits enter most significant
+first, word by word in order, and the field holds the complement of the
+register.
+
+Valid and ready
+~~~~~~~~~~~~~~~
+
+Words move in a cycle with ``ilk_tx_valid`` and ``ilk_tx_ready`` both high.
+While ready is low, the offered words stay the same with one exception:
+a burst control word whose channel has turned XOFF is replaced in place by
+an idle control word (with its own CRC-24), and that burst is not sent. The
+PCS must accept that the words change while ready is low.
+
+Flow control
+~~~~~~~~~~~~
+
+Each burst control word is checked against its channel's synchronized XON
+in every cycle that it is offered. A burst that fails the check is
+cancelled; its words and all later bursts of that channel already read are
+dropped, and the channel is scheduled again from the first cancelled word
+with its deficit restored. Cancelled bursts are counted in ``CANCEL``.
+
+The out-of-band calendar is sampled on both edges of ``fc_clk``, the rising
+edge first. ``fc_sync`` is high with the first status bit of a calendar.
+A calendar is ``CTRL.fc_blocks`` + 1 blocks; a block is 64 status bits
+followed by four CRC-4 bits. Status bit k of the calendar is Interlaken
+channel k, 1 for XON. The CRC-4 has polynomial x^4 + x + 1, starts at
+``1111``, covers the block's 64 status bits in order and is sent most
+significant bit first. A block with a good CRC-4 sets the XON of every port
+mapped to one of its channels; a block with a bad CRC-4 changes nothing and
+is counted in ``FC_CRC_ERR``. ``fc_sync`` high at any other bit starts a new
+calendar at that bit. After reset, and for ports mapped to channels beyond
+the calendar, XON is clear.
+
+XOFF latency is counted in core_clk rising edges from the ``fc_clk`` edge
+that captures the last CRC-4 bit of a block that clears a port's XON, up to
+and including the edge on which the last burst control word of that port
+is taken by the PCS. It is at most 12.
+
+SPI-4.2 status path
+-------------------
+
+``spi_tstat`` repeats a calendar of ``N_CHAN`` + 2 tsclk cycles: ``11``,
+then the status of ports 0 to ``N_CHAN`` - 1, then DIP-2. A port's status is
+``00`` (starving) below ``THRESH.low`` words of occupancy, ``01`` (hungry)
+from ``low`` to below ``high``, and ``10`` (satisfied) from ``high`` up. A
+disabled port is satisfied. DIP-2 starts at ``00``; for each port entry it
+is swapped (bit 1 and bit 0 exchange) and the entry is XORed in; the value
+sent is its complement. While the sink is out of sync, and while
+``core_rst_n`` holds the status logic in reset, ``spi_tstat`` is ``11``.
+
+Registers
+---------
+
+APB accesses are 32 bits wide; ``paddr[1:0]`` is ignored. Each access is
+passed to core_clk and takes several pclk cycles with ``pready`` low.
+``pslverr`` is set for an unmapped address, a write to a read-only register,
+a refused write (below), and any access that starts while core_clk or
+pclk logic is in reset or the handshake is not idle; such an access changes
+nothing and reads zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x425247 in [31:8], ``N_CHAN`` in [7:0]
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - [0] egress_en (reset 0), [2:1] fc_blocks (reset 0)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - [0] sink in sync
+   * - 0x00C
+     - ``FIFO_PEAK``
+     - RW1
+     - [3:0] highest crossing FIFO level seen; any write clears it
+   * - 0x010
+     - ``DIP4_ERR``
+     - RO
+     - [15:0] count since spi_rst_n
+   * - 0x014
+     - ``SYNC_LOSS``
+     - RO
+     - [15:0] count since spi_rst_n
+   * - 0x018
+     - ``PROTO_ERR``
+     - RO
+     - [15:0] count since spi_rst_n
+   * - 0x01C
+     - ``RX_OVERFLOW``
+     - RO
+     - [15:0] count since spi_rst_n
+   * - 0x020
+     - ``FC_CRC_ERR``
+     - RO
+     - [15:0] count since fc_rst_n
+   * - 0x024
+     - ``PKT_IN``
+     - RWC
+     - [31:0] packets stored
+   * - 0x028
+     - ``PKT_OUT``
+     - RWC
+     - [31:0] packets whose last burst was sent
+   * - 0x02C
+     - ``RUNT_DROP``
+     - RWC
+     - [15:0]
+   * - 0x030
+     - ``OVERFLOW_DROP``
+     - RWC
+     - [15:0]
+   * - 0x034
+     - ``DISABLED_DROP``
+     - RWC
+     - [15:0]
+   * - 0x038
+     - ``END_FULL_DROP``
+     - RWC
+     - [15:0]
+   * - 0x03C
+     - ``CANCEL``
+     - RWC
+     - [15:0] bursts cancelled by XOFF
+   * - 0x040
+     - ``TAG_ERR``
+     - RWC
+     - [15:0] packets ended with an error because a stored tag disagreed
+   * - 0x100 + 16c
+     - ``REGION`` of channel c
+     - RW
+     - [9:0] base word (even), [26:16] size in words (even, 32 to 1024)
+   * - 0x104 + 16c
+     - ``THRESH``
+     - RW
+     - [10:0] low, [26:16] high, in words
+   * - 0x108 + 16c
+     - ``CHAN_CFG``
+     - RW
+     - [11:0] quantum in bytes (reset 512), [23:16] Interlaken channel
+       (reset c), [31] enable (reset 0)
+   * - 0x10C + 16c
+     - ``CHAN_STAT``
+     - RO
+     - [10:0] occupancy in words, [16] synchronized XON
+
+RWC counters are cleared by any write and saturate at their top value. An
+event in the cycle of the clearing write is counted after the clear. RO
+counters wrap.
+
+Refused writes (``pslverr``, no change):
+
+* ``REGION`` or ``THRESH`` while the channel is enabled.
+* ``CHAN_CFG`` that changes the Interlaken channel while the channel is
+  enabled and stays enabled.
+* ``CHAN_CFG`` that sets enable when the channel holds data, or when its
+  settings break one of: base even, size even and 32 or more, base + size
+  at most 1024, high from 16 to size - 16, low at most high, quantum not 0.
+
+When enable rises, all pointers of the channel start at its base word and
+its deficit at zero. Clearing enable stops new packets at their SOP; a
+packet already open is finished, and stored data is still sent. The
+Interlaken channel map and ``CTRL.fc_blocks`` are read by the fc_clk logic
+without synchronization; change them only while the channel is disabled
+(the map) or ``fc_rst_n`` is asserted (fc_blocks).
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - APB clearing write and a counter event in one cycle
+     - the counter holds the events of that cycle after the write
+   * - writer and free pointer on one region in one cycle
+     - the full check uses the free pointer before that cycle's release
+   * - pick and cancel of one channel in one cycle
+     - the cancel is applied and the pick, made from the old state, is
+       dropped by the builder when it arrives
+   * - two cancels of one channel
+     - only the oldest burst restores state; later bursts of the channel
+       are dropped
+   * - several resets together
+     - each domain's logic behaves as under its own reset; the minimum
+       lengths below apply to the last one released
+
+Resets
+------
+
+Each reset is asserted asynchronously and released in its own domain two
+cycles later. A reset of one side of a crossing is seen by the other side
+through a synchronizer, and the shared state there is then cleared
+synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``core_rst_n``
+     - 400 ns (30 core_clk, 15 tsclk, 31 spi_rclk and 20 pclk cycles)
+     - clears the buffer state, scheduler, builder, registers and status
+       calendar; ``spi_tsclk`` stops low; ``ilk_tx_valid`` is low; the sink
+       drops units until each port's next SOP; APB accesses end with
+       ``pslverr``
+   * - ``spi_rst_n``
+     - 270 ns (21 spi_rclk and 20 core_clk cycles)
+     - clears the sink and the FIFO; each open packet is ended with an
+       error within 40 core_clk cycles; ``spi_tstat`` is ``11`` until the
+       sink is in sync again
+   * - ``fc_rst_n``
+     - 400 ns (20 fc_clk cycles)
+     - clears the calendar receiver and every XON
+   * - ``presetn``
+     - 400 ns (20 pclk and 30 core_clk cycles)
+     - clears the APB side; an access in progress is abandoned and has no
+       effect; accesses end with ``pslverr`` until the core side has seen
+       the release

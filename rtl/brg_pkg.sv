@@ -1,0 +1,86 @@
+// Bridge parameters and types
+
+package brg_pkg;
+
+  // sizing
+  localparam int N_CHAN = 32;
+  localparam int CH_W = $clog2(N_CHAN);
+
+  // buffer: 1024 words of 128 bits, two banks interleaved on address bit 0
+  localparam int WORD_BITS = 128;
+  localparam int ADDR_W = 10;
+  localparam int BANK_ADDR_W = ADDR_W - 1;
+
+  // per-channel packet-end table depth
+  localparam int END_DEPTH = 4;
+  localparam int END_W = $clog2(END_DEPTH);
+
+  // crossing FIFO entry: one or two 16-byte units of one packet
+  typedef struct packed {
+    logic [CH_W-1:0] port;
+    logic            sop;
+    logic            eop;
+    logic            err;
+    logic            abort;
+    logic            two;
+    logic [3:0]      last_bytes;
+    logic [WORD_BITS-1:0] data0;
+    logic [WORD_BITS-1:0] data1;
+  } entry_t;
+
+  // buffer tag, one byte per word
+  typedef struct packed {
+    logic       sop;
+    logic       eop;
+    logic       err;
+    logic       spare;
+    logic [3:0] bytes;
+  } tag_t;
+
+  // region pointer: offset within the region and a wrap bit
+  typedef struct packed {
+    logic              wrap;
+    logic [ADDR_W-1:0] offset;
+  } ptr_t;
+
+  // one scheduled burst, from the pick to the builder
+  typedef struct packed {
+    logic [CH_W-1:0]   chan;
+    ptr_t              start;
+    logic [4:0]        words;
+    logic              sop;
+    logic              eop;
+    logic [3:0]        last_bytes;
+    logic [END_W:0]    end_head;
+    logic [8:0]        bytes;
+    logic              epoch;
+  } burst_t;
+
+  // packet-end table entry: last word of a packet and its byte count
+  typedef struct packed {
+    ptr_t       pos;
+    logic [3:0] last_bytes;
+  } end_t;
+
+  // builder input FIFO depth, counted by the read sequencer's credits
+  localparam int RD_FIFO_DEPTH = 8;
+
+  // counter events and crossed counts for the register file
+  typedef struct packed {
+    logic        pkt_in;
+    logic        runt;
+    logic        overflow;
+    logic        disabled;
+    logic        end_full;
+    logic        pkt_out;
+    logic        cancel;
+    logic        tag_err;
+    logic [15:0] dip4_err_gray;
+    logic [15:0] sync_loss_gray;
+    logic [15:0] proto_err_gray;
+    logic [15:0] rx_overflow_gray;
+    logic [15:0] fc_crc_err_gray;
+    logic        rx_in_sync;
+  } brg_stats_t;
+
+endpackage

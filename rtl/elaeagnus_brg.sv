@@ -1,0 +1,467 @@
+// SPI-4.2 to Interlaken ingress bridge
+
+module elaeagnus_brg
+  import brg_pkg::*;
+(
+  // west edge: SPI-4.2 receive data path
+  input  logic         spi_rclk,
+  input  logic [127:0] spi_rdat,
+  input  logic [7:0]   spi_rctl,
+
+  // west edge: SPI-4.2 status path
+  output logic         spi_tsclk,
+  output logic [1:0]   spi_tstat,
+
+  // east edge: Interlaken PCS
+  output logic [127:0] ilk_tx_data,
+  output logic [1:0]   ilk_tx_ctrl,
+  output logic         ilk_tx_valid,
+  input  logic         ilk_tx_ready,
+
+  // east edge: out-of-band flow control
+  input  logic         fc_clk,
+  input  logic         fc_data,
+  input  logic         fc_sync,
+
+  // north edge: APB
+  input  logic         pclk,
+  input  logic         presetn,
+  input  logic [11:0]  paddr,
+  input  logic         psel,
+  input  logic         penable,
+  input  logic         pwrite,
+  input  logic [31:0]  pwdata,
+  output logic [31:0]  prdata,
+  output logic         pready,
+  output logic         pslverr,
+
+  // north edge: clocks and resets
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         spi_rst_n,
+  input  logic         fc_rst_n,
+
+  // north edge: scan
+  input  logic         scan_clk,
+  input  logic         scan_mode,
+  input  logic         scan_en,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out
+);
+
+  // Chains are stitched after placement; the outputs stand here tied low.
+  assign scan_out = '0;
+
+  // ---------------------------------------------------------------
+  // clocks
+
+  logic clk_core;
+  logic clk_spi;
+  logic clk_fc;
+  logic clk_apb;
+  logic clk_ts;
+  logic tsclk_div;
+  logic rst_core_n;
+  logic rst_spi_n;
+  logic rst_fc_n;
+  logic rst_apb_n;
+  logic rst_ts_n;
+
+  brg_clk_mux u_core_clk_mux (.clk_func(core_clk), .clk_scan(scan_clk), .scan_mode(scan_mode), .clk_out(clk_core));
+  brg_clk_mux u_spi_clk_mux  (.clk_func(spi_rclk), .clk_scan(scan_clk), .scan_mode(scan_mode), .clk_out(clk_spi));
+  brg_clk_mux u_fc_clk_mux   (.clk_func(fc_clk),   .clk_scan(scan_clk), .scan_mode(scan_mode), .clk_out(clk_fc));
+  brg_clk_mux u_apb_clk_mux  (.clk_func(pclk),     .clk_scan(scan_clk), .scan_mode(scan_mode), .clk_out(clk_apb));
+
+  brg_clk_div2 u_ts_div (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .clk_div (tsclk_div)
+  );
+
+  brg_clk_mux u_ts_clk_mux (.clk_func(tsclk_div), .clk_scan(scan_clk), .scan_mode(scan_mode), .clk_out(clk_ts));
+
+  // forward the status clock
+  assign spi_tsclk = tsclk_div;
+
+  // ---------------------------------------------------------------
+  // resets
+
+  brg_rst_sync u_core_rst_sync (.clk(clk_core), .rst_in_n(core_rst_n), .scan_mode(scan_mode), .rst_out_n(rst_core_n));
+  brg_rst_sync u_spi_rst_sync  (.clk(clk_spi),  .rst_in_n(spi_rst_n),  .scan_mode(scan_mode), .rst_out_n(rst_spi_n));
+  brg_rst_sync u_fc_rst_sync   (.clk(clk_fc),   .rst_in_n(fc_rst_n),   .scan_mode(scan_mode), .rst_out_n(rst_fc_n));
+  brg_rst_sync u_apb_rst_sync  (.clk(clk_apb),  .rst_in_n(presetn),    .scan_mode(scan_mode), .rst_out_n(rst_apb_n));
+  brg_rst_sync u_ts_rst_sync   (.clk(clk_ts),   .rst_in_n(core_rst_n), .scan_mode(scan_mode), .rst_out_n(rst_ts_n));
+
+  // A reset of the far side of a crossing is seen through a plain
+  // synchronizer, so that shared state is cleared synchronously here.
+  logic spi_rst_seen_core;
+  logic core_rst_seen_spi;
+
+  brg_sync2 u_spi_rst_seen_core (.clk(clk_core), .rst_n(rst_core_n), .d(~rst_spi_n),  .q(spi_rst_seen_core));
+  brg_sync2 u_core_rst_seen_spi (.clk(clk_spi),  .rst_n(rst_spi_n),  .d(~rst_core_n), .q(core_rst_seen_spi));
+
+  // ---------------------------------------------------------------
+  // SPI-4.2 sink, spi_rclk
+
+  entry_t     rx_entry;
+  logic       rx_entry_valid;
+  logic       rx_entry_ready;
+  logic       rx_in_sync;
+  logic [15:0] rx_dip4_err_gray;
+  logic [15:0] rx_sync_loss_gray;
+  logic [15:0] rx_proto_err_gray;
+  logic [15:0] rx_overflow_gray;
+
+  spi4_rx u_spi4_rx (
+    .clk               (clk_spi),
+    .rst_n             (rst_spi_n),
+    .core_rst_seen     (core_rst_seen_spi),
+    .spi_rdat          (spi_rdat),
+    .spi_rctl          (spi_rctl),
+    .entry_valid       (rx_entry_valid),
+    .entry             (rx_entry),
+    .entry_ready       (rx_entry_ready),
+    .in_sync           (rx_in_sync),
+    .dip4_err_gray     (rx_dip4_err_gray),
+    .sync_loss_gray    (rx_sync_loss_gray),
+    .proto_err_gray     (rx_proto_err_gray),
+    .overflow_gray     (rx_overflow_gray)
+  );
+
+  // ---------------------------------------------------------------
+  // crossing FIFO, spi_rclk to core_clk
+
+  entry_t fifo_entry;
+  logic   fifo_valid;
+  logic   fifo_pop;
+  logic [3:0] fifo_level;
+
+  brg_cdc_fifo u_cdc_fifo (
+    .wr_clk        (clk_spi),
+    .wr_rst_n      (rst_spi_n),
+    .wr_peer_rst   (core_rst_seen_spi),
+    .wr_valid      (rx_entry_valid),
+    .wr_entry      (rx_entry),
+    .wr_ready      (rx_entry_ready),
+    .rd_clk        (clk_core),
+    .rd_rst_n      (rst_core_n),
+    .rd_peer_rst   (spi_rst_seen_core),
+    .rd_valid      (fifo_valid),
+    .rd_entry      (fifo_entry),
+    .rd_pop        (fifo_pop),
+    .rd_level      (fifo_level),
+    .scan_en       (scan_en)
+  );
+
+  // ---------------------------------------------------------------
+  // register file and APB, core_clk and pclk
+
+  logic        reg_req;
+  logic        reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic        reg_err;
+
+  brg_apb_if u_apb_if (
+    .pclk          (clk_apb),
+    .prst_n        (rst_apb_n),
+    .core_rst_n_far(rst_core_n),
+    .paddr         (paddr),
+    .psel          (psel),
+    .penable       (penable),
+    .pwrite        (pwrite),
+    .pwdata        (pwdata),
+    .prdata        (prdata),
+    .pready        (pready),
+    .pslverr       (pslverr),
+    .clk           (clk_core),
+    .rst_n         (rst_core_n),
+    .apb_rst_n_far (rst_apb_n),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata),
+    .reg_err       (reg_err)
+  );
+
+  logic [N_CHAN-1:0]             cfg_enable;
+  logic [N_CHAN-1:0][ADDR_W-1:0] cfg_base;
+  logic [N_CHAN-1:0][ADDR_W:0]   cfg_size;
+  logic [N_CHAN-1:0][11:0]       cfg_quantum;
+  logic [N_CHAN-1:0][7:0]        cfg_map;
+  logic [N_CHAN-1:0][ADDR_W:0]   cfg_thr_low;
+  logic [N_CHAN-1:0][ADDR_W:0]   cfg_thr_high;
+  logic [1:0]                    cfg_fc_blocks;
+  logic                          cfg_egress_en;
+
+  logic [N_CHAN-1:0][ADDR_W:0]   occupancy;
+  logic [N_CHAN-1:0]             xon_core;
+  brg_stats_t                    stats;
+
+  logic ev_pkt_in;
+  logic ev_runt;
+  logic ev_overflow;
+  logic ev_disabled;
+  logic ev_end_full;
+  logic ev_pkt_out;
+  logic ev_cancel;
+  logic ev_tag_err;
+  logic [15:0] dip4_err_gray_core;
+  logic [15:0] sync_loss_gray_core;
+  logic [15:0] proto_err_gray_core;
+  logic [15:0] rx_overflow_gray_core;
+  logic        rx_in_sync_core;
+  logic [15:0] fc_crc_err_gray_core;
+
+  assign stats.pkt_in = ev_pkt_in;
+  assign stats.runt = ev_runt;
+  assign stats.overflow = ev_overflow;
+  assign stats.disabled = ev_disabled;
+  assign stats.end_full = ev_end_full;
+  assign stats.pkt_out = ev_pkt_out;
+  assign stats.cancel = ev_cancel;
+  assign stats.tag_err = ev_tag_err;
+  assign stats.dip4_err_gray = dip4_err_gray_core;
+  assign stats.sync_loss_gray = sync_loss_gray_core;
+  assign stats.proto_err_gray = proto_err_gray_core;
+  assign stats.rx_overflow_gray = rx_overflow_gray_core;
+  assign stats.fc_crc_err_gray = fc_crc_err_gray_core;
+  assign stats.rx_in_sync = rx_in_sync_core;
+
+  brg_regs u_regs (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_rdata      (reg_rdata),
+    .reg_err        (reg_err),
+    .cfg_enable     (cfg_enable),
+    .cfg_base       (cfg_base),
+    .cfg_size       (cfg_size),
+    .cfg_quantum    (cfg_quantum),
+    .cfg_map        (cfg_map),
+    .cfg_thr_low    (cfg_thr_low),
+    .cfg_thr_high   (cfg_thr_high),
+    .cfg_fc_blocks  (cfg_fc_blocks),
+    .cfg_egress_en  (cfg_egress_en),
+    .occupancy      (occupancy),
+    .xon            (xon_core),
+    .fifo_level     (fifo_level),
+    .stats          (stats)
+  );
+
+  // ---------------------------------------------------------------
+  // buffer writer, core_clk
+
+  logic [1:0]                    buf_wr_en;
+  logic [1:0][BANK_ADDR_W-1:0]   buf_wr_addr;
+  logic [1:0][WORD_BITS-1:0]     buf_wr_data;
+  logic                          tag_wr_en;
+  logic [ADDR_W-1:0]             tag_wr_addr;
+  tag_t                          tag_wr_data;
+
+  ptr_t [N_CHAN-1:0]             wr_ptr;
+  end_t [N_CHAN-1:0][END_DEPTH-1:0] end_table;
+  logic [N_CHAN-1:0][END_W:0]    end_tail;
+
+  logic                          free_valid;
+  logic [CH_W-1:0]               free_chan;
+  logic [4:0]                    free_words;
+  logic                          free_eop;
+
+  brg_buf_write u_buf_write (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .spi_rst_seen   (spi_rst_seen_core),
+    .fifo_valid     (fifo_valid),
+    .fifo_entry     (fifo_entry),
+    .fifo_pop       (fifo_pop),
+    .cfg_enable     (cfg_enable),
+    .cfg_base       (cfg_base),
+    .cfg_size       (cfg_size),
+    .buf_wr_en      (buf_wr_en),
+    .buf_wr_addr    (buf_wr_addr),
+    .buf_wr_data    (buf_wr_data),
+    .tag_wr_en      (tag_wr_en),
+    .tag_wr_addr    (tag_wr_addr),
+    .tag_wr_data    (tag_wr_data),
+    .wr_ptr         (wr_ptr),
+    .end_table      (end_table),
+    .end_tail       (end_tail),
+    .free_valid     (free_valid),
+    .free_chan      (free_chan),
+    .free_words     (free_words),
+    .free_eop       (free_eop),
+    .occupancy      (occupancy),
+    .ev_pkt_in      (ev_pkt_in),
+    .ev_runt        (ev_runt),
+    .ev_overflow    (ev_overflow),
+    .ev_disabled    (ev_disabled),
+    .ev_end_full    (ev_end_full)
+  );
+
+  // ---------------------------------------------------------------
+  // buffer memories, core_clk
+
+  logic                          buf_rd_en;
+  logic [ADDR_W-1:0]             buf_rd_addr;
+  logic [WORD_BITS-1:0]          buf_rd_data;
+  tag_t                          buf_rd_tag;
+
+  brg_buffer u_buffer (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .wr_en          (buf_wr_en),
+    .wr_addr        (buf_wr_addr),
+    .wr_data        (buf_wr_data),
+    .tag_wr_en      (tag_wr_en),
+    .tag_wr_addr    (tag_wr_addr),
+    .tag_wr_data    (tag_wr_data),
+    .rd_en          (buf_rd_en),
+    .rd_addr        (buf_rd_addr),
+    .rd_data        (buf_rd_data),
+    .rd_tag         (buf_rd_tag)
+  );
+
+  // ---------------------------------------------------------------
+  // flow control, fc_clk, and its synchronizers into core_clk
+
+  logic [N_CHAN-1:0] xon_fc;
+  logic [15:0]       fc_crc_err_gray;
+
+  ilk_fc_rx u_fc_rx (
+    .clk            (clk_fc),
+    .rst_n          (rst_fc_n),
+    .fc_data        (fc_data),
+    .fc_sync        (fc_sync),
+    .cfg_map        (cfg_map),
+    .cfg_blocks     (cfg_fc_blocks),
+    .xon            (xon_fc),
+    .crc_err_gray   (fc_crc_err_gray)
+  );
+
+  brg_sync2 #(.WIDTH(N_CHAN)) u_xon_sync (.clk(clk_core), .rst_n(rst_core_n), .d(xon_fc), .q(xon_core));
+  brg_sync2 #(.WIDTH(16)) u_fc_err_sync (.clk(clk_core), .rst_n(rst_core_n), .d(fc_crc_err_gray), .q(fc_crc_err_gray_core));
+
+  // sink counters into core_clk
+  brg_sync2 #(.WIDTH(16)) u_dip4_sync     (.clk(clk_core), .rst_n(rst_core_n), .d(rx_dip4_err_gray),  .q(dip4_err_gray_core));
+  brg_sync2 #(.WIDTH(16)) u_sync_loss_sync(.clk(clk_core), .rst_n(rst_core_n), .d(rx_sync_loss_gray), .q(sync_loss_gray_core));
+  brg_sync2 #(.WIDTH(16)) u_proto_err_sync(.clk(clk_core), .rst_n(rst_core_n), .d(rx_proto_err_gray),  .q(proto_err_gray_core));
+  brg_sync2 #(.WIDTH(16)) u_rx_ovf_sync   (.clk(clk_core), .rst_n(rst_core_n), .d(rx_overflow_gray),  .q(rx_overflow_gray_core));
+  brg_sync2 #(.WIDTH(1))  u_in_sync_core  (.clk(clk_core), .rst_n(rst_core_n), .d(rx_in_sync),        .q(rx_in_sync_core));
+
+  // ---------------------------------------------------------------
+  // scheduler, core_clk
+
+  logic   pick_valid;
+  burst_t pick;
+  logic   seq_ready;
+
+  logic   drop_valid;
+  logic   drop_first;
+  burst_t drop_burst;
+
+  brg_drr_sched u_sched (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .cfg_enable     (cfg_enable),
+    .cfg_size       (cfg_size),
+    .cfg_quantum    (cfg_quantum),
+    .cfg_egress_en  (cfg_egress_en),
+    .xon            (xon_core),
+    .wr_ptr         (wr_ptr),
+    .end_table      (end_table),
+    .end_tail       (end_tail),
+    .seq_ready      (seq_ready),
+    .pick_valid     (pick_valid),
+    .pick           (pick),
+    .drop_valid     (drop_valid),
+    .drop_first     (drop_first),
+    .drop_burst     (drop_burst)
+  );
+
+  // ---------------------------------------------------------------
+  // read sequencer, core_clk
+
+  logic         seq_burst_valid;
+  burst_t       seq_burst;
+  logic         seq_word_valid;
+  logic         seq_word_first;
+  logic         seq_word_last;
+  logic         word_credit;
+
+  brg_rd_seq u_rd_seq (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .cfg_base       (cfg_base),
+    .cfg_size       (cfg_size),
+    .pick_valid     (pick_valid),
+    .pick           (pick),
+    .seq_ready      (seq_ready),
+    .buf_rd_en      (buf_rd_en),
+    .buf_rd_addr    (buf_rd_addr),
+    .word_valid     (seq_word_valid),
+    .word_first     (seq_word_first),
+    .word_last      (seq_word_last),
+    .word_burst     (seq_burst),
+    .word_credit    (word_credit)
+  );
+
+  // ---------------------------------------------------------------
+  // Interlaken burst builder, core_clk
+
+  ilk_tx_burst u_tx_burst (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .word_valid     (seq_word_valid),
+    .word_first     (seq_word_first),
+    .word_last      (seq_word_last),
+    .word_burst     (seq_burst),
+    .word_data      (buf_rd_data),
+    .word_tag       (buf_rd_tag),
+    .word_credit    (word_credit),
+    .xon            (xon_core),
+    .cfg_map        (cfg_map),
+    .drop_valid     (drop_valid),
+    .drop_first     (drop_first),
+    .drop_burst     (drop_burst),
+    .free_valid     (free_valid),
+    .free_chan      (free_chan),
+    .free_words     (free_words),
+    .free_eop       (free_eop),
+    .ev_pkt_out     (ev_pkt_out),
+    .ev_cancel      (ev_cancel),
+    .ev_tag_err     (ev_tag_err),
+    .ilk_tx_data    (ilk_tx_data),
+    .ilk_tx_ctrl    (ilk_tx_ctrl),
+    .ilk_tx_valid   (ilk_tx_valid),
+    .ilk_tx_ready   (ilk_tx_ready)
+  );
+
+  // ---------------------------------------------------------------
+  // SPI-4.2 status calendar, tsclk
+
+  logic rx_in_sync_ts;
+
+  brg_sync2 u_in_sync_ts (.clk(clk_ts), .rst_n(rst_ts_n), .d(rx_in_sync), .q(rx_in_sync_ts));
+
+  spi4_tx_status u_tx_status (
+    .clk            (clk_ts),
+    .rst_n          (rst_ts_n),
+    .in_sync        (rx_in_sync_ts),
+    .cfg_enable     (cfg_enable),
+    .cfg_thr_low    (cfg_thr_low),
+    .cfg_thr_high   (cfg_thr_high),
+    .occupancy      (occupancy),
+    .spi_tstat      (spi_tstat)
+  );
+
+  // unused scan inputs until the chains are stitched
+  logic unused_scan;
+  assign unused_scan = ^scan_in;
+
+endmodule
