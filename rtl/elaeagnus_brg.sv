@@ -116,6 +116,7 @@ module elaeagnus_brg
     .clk               (clk_spi),
     .rst_n             (rst_spi_n),
     .core_rst_seen     (core_rst_seen_spi),
+    .scan_en           (scan_en),
     .spi_rdat          (spi_rdat),
     .spi_rctl          (spi_rctl),
     .entry_valid       (rx_entry_valid),

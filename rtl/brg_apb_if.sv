@@ -1,0 +1,206 @@
+// APB slave and register request crossing
+
+module brg_apb_if (
+  // APB side
+  input  logic        pclk,
+  input  logic        prst_n,
+  input  logic        core_rst_n_far,
+  input  logic [11:0] paddr,
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+
+  // core side
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        apb_rst_n_far,
+  output logic        reg_req,
+  output logic        reg_write,
+  output logic [11:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic [31:0] reg_rdata,
+  input  logic        reg_err
+);
+
+  // crossing signals
+  logic        req_toggle;
+  logic [11:0] req_addr;
+  logic        req_write;
+  logic [31:0] req_wdata;
+  logic        ack_toggle;
+  logic [31:0] ack_rdata;
+  logic        ack_err;
+  logic        apb_seen;
+
+  // ---------------------------------------------------------------
+  // APB side
+
+  logic core_up;
+  logic link_up;
+  logic ack_sync;
+  logic ack_seen;
+
+  brg_sync2 u_core_up (.clk(pclk), .rst_n(prst_n), .d(core_rst_n_far), .q(core_up));
+  brg_sync2 u_link_up (.clk(pclk), .rst_n(prst_n), .d(apb_seen), .q(link_up));
+  brg_sync2 u_ack_sync (.clk(pclk), .rst_n(prst_n), .d(ack_toggle), .q(ack_sync));
+
+  // A third stage on the acknowledge makes the core reset, which clears the
+  // acknowledge at the same instant, arrive first, so that a reset is never
+  // taken for an answer.
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      ack_seen <= 1'b0;
+    end else begin
+      ack_seen <= ack_sync;
+    end
+  end
+
+  typedef enum logic [1:0] {
+    APB_IDLE,
+    APB_WAIT,
+    APB_DONE
+  } apb_state_t;
+
+  apb_state_t state;
+  logic       accept;
+
+  assign accept = core_up & link_up & (req_toggle == ack_seen);
+
+  // Between accesses pready and pslverr stay high, so an access that finds
+  // the slave in reset or busy ends at once with an error.
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      state <= APB_IDLE;
+      req_toggle <= 1'b0;
+      pready <= 1'b1;
+      pslverr <= 1'b1;
+      prdata <= 32'h0;
+    end else begin
+      case (state)
+        APB_IDLE: begin
+          pready <= 1'b1;
+          pslverr <= 1'b1;
+          prdata <= 32'h0;
+          if (psel && !penable && accept) begin
+            req_toggle <= ~req_toggle;
+            pready <= 1'b0;
+            pslverr <= 1'b0;
+            state <= APB_WAIT;
+          end
+        end
+        APB_WAIT: begin
+          if (!core_up) begin
+            pready <= 1'b1;
+            pslverr <= 1'b1;
+            state <= APB_DONE;
+          end else if (ack_seen == req_toggle) begin
+            pready <= 1'b1;
+            pslverr <= ack_err;
+            prdata <= ack_err ? 32'h0 : ack_rdata;
+            state <= APB_DONE;
+          end
+        end
+        default: begin
+          pready <= 1'b1;
+          pslverr <= 1'b1;
+          prdata <= 32'h0;
+          state <= APB_IDLE;
+        end
+      endcase
+
+      // clear the handshake while the core side is in reset
+      if (!core_up) begin
+        req_toggle <= 1'b0;
+      end
+    end
+  end
+
+  // The request fields have no reset. A request that reaches the core side
+  // just as the APB side is reset is then carried out as it was issued,
+  // never with fields half cleared.
+  always_ff @(posedge pclk) begin
+    if (state == APB_IDLE && psel && !penable && accept) begin
+      req_addr <= paddr;
+      req_write <= pwrite;
+      req_wdata <= pwdata;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // core side
+
+  logic apb_up;
+  logic req_sync;
+  logic req_seen;
+  logic req_done;
+
+  brg_sync2 u_apb_up (.clk(clk), .rst_n(rst_n), .d(apb_rst_n_far), .q(apb_up));
+  brg_sync2 u_req_sync (.clk(clk), .rst_n(rst_n), .d(req_toggle), .q(req_sync));
+
+  // tell the APB side that this side runs and has seen it out of reset
+  assign apb_seen = apb_up;
+
+  // Like the acknowledge, the request takes one stage more than the APB
+  // reset, so that the toggle cleared by that reset is never taken for a
+  // request. The fields are taken one cycle before the request pulse, and
+  // the register file relies on that.
+  logic take_request;
+  logic armed;
+
+  assign take_request = apb_up & ~armed & ~reg_req & (req_seen != req_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_seen <= 1'b0;
+      req_done <= 1'b0;
+      armed <= 1'b0;
+      reg_req <= 1'b0;
+      ack_toggle <= 1'b0;
+    end else begin
+      req_seen <= req_sync;
+      armed <= take_request;
+      reg_req <= armed;
+      if (take_request) begin
+        req_done <= req_seen;
+      end
+      if (reg_req) begin
+        ack_toggle <= ~ack_toggle;
+      end
+
+      // clear the handshake while the APB side is in reset
+      if (!apb_up) begin
+        req_done <= 1'b0;
+        armed <= 1'b0;
+        reg_req <= 1'b0;
+        ack_toggle <= 1'b0;
+      end
+    end
+  end
+
+  // request fields, stable on the APB side since before the toggle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_write <= 1'b0;
+      reg_addr <= 12'h0;
+      reg_wdata <= 32'h0;
+    end else if (take_request) begin
+      reg_write <= req_write;
+      reg_addr <= req_addr;
+      reg_wdata <= req_wdata;
+    end
+  end
+
+  // The answer has no reset either, so that an answer already on its way
+  // to the APB side stays intact when the core side is reset.
+  always_ff @(posedge clk) begin
+    if (reg_req) begin
+      ack_rdata <= reg_rdata;
+      ack_err <= reg_err;
+    end
+  end
+
+endmodule

@@ -1,0 +1,627 @@
+// Buffer writer
+
+module brg_buf_write
+  import brg_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             spi_rst_seen,
+
+  input  logic                             fifo_valid,
+  input  entry_t                           fifo_entry,
+  output logic                             fifo_pop,
+
+  input  logic [N_CHAN-1:0]                cfg_enable,
+  input  logic [N_CHAN-1:0][ADDR_W-1:0]    cfg_base,
+  input  logic [N_CHAN-1:0][ADDR_W:0]      cfg_size,
+
+  output logic [1:0]                       buf_wr_en,
+  output logic [1:0][BANK_ADDR_W-1:0]      buf_wr_addr,
+  output logic [1:0][WORD_BITS-1:0]        buf_wr_data,
+  output logic                             tag_wr_en,
+  output logic [ADDR_W-1:0]                tag_wr_addr,
+  output tag_t                             tag_wr_data,
+
+  output ptr_t [N_CHAN-1:0]                wr_ptr,
+  output end_t [N_CHAN-1:0][END_DEPTH-1:0] end_table,
+  output logic [N_CHAN-1:0][END_W:0]       end_tail,
+
+  input  logic                             free_valid,
+  input  logic [CH_W-1:0]                  free_chan,
+  input  logic [4:0]                       free_words,
+  input  logic                             free_eop,
+
+  output logic [N_CHAN-1:0][ADDR_W:0]      occupancy,
+
+  output logic                             ev_pkt_in,
+  output logic                             ev_runt,
+  output logic                             ev_overflow,
+  output logic                             ev_disabled,
+  output logic                             ev_end_full
+);
+
+  // Packets need at least four stored units (64 bytes) to be kept.
+  localparam int MIN_UNITS = 4;
+
+  // ---------------------------------------------------------------
+  // channel state
+
+  ptr_t [N_CHAN-1:0]                wr_ptr_q;
+  end_t [N_CHAN-1:0][END_DEPTH-1:0] end_table_q;
+  logic [N_CHAN-1:0][END_W:0]       end_tail_q;
+  logic [N_CHAN-1:0][ADDR_W:0]      occupancy_q;
+  logic [N_CHAN-1:0][END_W:0]       held_q;
+  logic [N_CHAN-1:0][2:0]           units_q;
+  logic [N_CHAN-1:0]                enable_q;
+  logic [N_CHAN-1:0]                enable_rise;
+
+  assign enable_rise = cfg_enable & ~enable_q;
+
+  assign wr_ptr = wr_ptr_q;
+  assign end_table = end_table_q;
+  assign end_tail = end_tail_q;
+  assign occupancy = occupancy_q;
+
+  // ---------------------------------------------------------------
+  // close walk after a receive-side reset
+
+  logic            rst_seen_q;
+  logic            walk_active;
+  logic [CH_W-1:0] walk_chan;
+  logic            entry_free;
+  logic            walk_load;
+
+  assign fifo_pop = fifo_valid & ~spi_rst_seen & ~walk_active & entry_free;
+  assign walk_load = walk_active & entry_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_seen_q <= 1'b0;
+      walk_active <= 1'b0;
+      walk_chan <= '0;
+    end else begin
+      rst_seen_q <= spi_rst_seen;
+      if (spi_rst_seen && !rst_seen_q && !walk_active) begin
+        walk_active <= 1'b1;
+        walk_chan <= '0;
+      end else if (walk_load) begin
+        if (walk_chan == CH_W'(N_CHAN - 1)) begin
+          walk_active <= 1'b0;
+        end
+        walk_chan <= walk_chan + 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // entry stage
+
+  logic                 entry_valid;
+  logic [CH_W-1:0]      entry_port;
+  logic                 entry_sop;
+  logic                 entry_eop;
+  logic                 entry_err;
+  logic                 entry_abort;
+  logic                 entry_two;
+  logic [3:0]           entry_last_bytes;
+  logic [WORD_BITS-1:0] entry_data0;
+  logic [WORD_BITS-1:0] entry_data1;
+  logic                 entry_take;
+  logic [ADDR_W-1:0]    entry_base;
+  logic [ADDR_W:0]      entry_size;
+  logic [ADDR_W:0]      entry_size_less;
+  logic [ADDR_W:0]      entry_size_less2;
+  logic [ADDR_W-1:0]    entry_last;
+  logic                 entry_enabled;
+  logic [CH_W-1:0]      load_port;
+  logic [N_CHAN-1:0]    entry_hot;
+
+  assign entry_free = ~entry_valid | entry_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+      entry_port <= '0;
+      entry_sop <= 1'b0;
+      entry_eop <= 1'b0;
+      entry_err <= 1'b0;
+      entry_abort <= 1'b0;
+      entry_two <= 1'b0;
+      entry_last_bytes <= '0;
+    end else if (fifo_pop) begin
+      entry_valid <= 1'b1;
+      entry_port <= fifo_entry.port;
+      entry_sop <= fifo_entry.sop;
+      entry_eop <= fifo_entry.eop;
+      entry_err <= fifo_entry.err;
+      entry_abort <= fifo_entry.abort;
+      entry_two <= fifo_entry.two;
+      entry_last_bytes <= fifo_entry.last_bytes;
+    end else if (walk_load) begin
+      // a walk step is an abort of one port
+      entry_valid <= 1'b1;
+      entry_port <= walk_chan;
+      entry_sop <= 1'b0;
+      entry_eop <= 1'b0;
+      entry_err <= 1'b0;
+      entry_abort <= 1'b1;
+      entry_two <= 1'b0;
+      entry_last_bytes <= '0;
+    end else if (entry_take) begin
+      entry_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      entry_data0 <= fifo_entry.data0;
+      entry_data1 <= fifo_entry.data1;
+    end
+  end
+
+  // look up the region as the entry is taken, to keep it off the decision path
+  assign load_port = walk_active ? walk_chan : fifo_entry.port;
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop || walk_load) begin
+      entry_base <= cfg_base[load_port];
+      entry_size <= cfg_size[load_port];
+      entry_size_less <= cfg_size[load_port] - 1'b1;
+      entry_size_less2 <= cfg_size[load_port] - (ADDR_W+1)'(2);
+      entry_last <= ADDR_W'(cfg_base[load_port] + cfg_size[load_port] - 1'b1);
+      entry_enabled <= cfg_enable[load_port];
+    end
+  end
+
+  // A one-hot copy of the port selects the channel state, so that the five
+  // port bits do not fan out to every state multiplexer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_hot <= '0;
+    end else if (fifo_pop || walk_load) begin
+      for (int c = 0; c < N_CHAN; c++) begin
+        entry_hot[c] <= load_port == CH_W'(c);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // free events, registered at the edge of the unit
+
+  logic            release_valid;
+  logic [CH_W-1:0] release_chan;
+  logic [4:0]      release_words;
+  logic            release_eop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+      release_chan <= '0;
+      release_words <= '0;
+      release_eop <= 1'b0;
+    end else begin
+      release_valid <= free_valid;
+      release_chan <= free_chan;
+      release_words <= free_words;
+      release_eop <= free_eop;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // write stage registers
+
+  logic                            commit_ptr_en;
+  logic                            commit_end_en;
+  logic [CH_W-1:0]                 commit_chan;
+  ptr_t                            commit_ptr;
+  end_t                            commit_end;
+
+  // ---------------------------------------------------------------
+  // decide one entry against its channel
+
+  logic [ADDR_W-1:0] chan_base;
+  logic [ADDR_W:0]   chan_size;
+  logic [ADDR_W:0]   chan_occupancy;
+  logic [END_W:0]    chan_held;
+  logic              chan_open;
+  logic [2:0]        chan_units;
+  logic              chan_enabled;
+  ptr_t              chan_ptr;
+  ptr_t              chan_ptr_stored;
+
+  assign chan_base = entry_base;
+  assign chan_size = entry_size;
+
+  // read the channel state through the one-hot port
+
+  always_comb begin
+    chan_occupancy = '0;
+    chan_held = '0;
+    chan_units = '0;
+    chan_ptr_stored = '0;
+    for (int c = 0; c < N_CHAN; c++) begin
+      if (entry_hot[c]) begin
+        chan_occupancy = chan_occupancy | occupancy_q[c];
+        chan_held = chan_held | held_q[c];
+        chan_units = chan_units | units_q[c];
+        chan_ptr_stored = chan_ptr_stored | wr_ptr_q[c];
+      end
+    end
+  end
+
+  assign chan_open = chan_units != 3'd0;
+  assign chan_enabled = entry_enabled;
+
+  // take the pointer still in the write stage
+  assign chan_ptr = (commit_ptr_en && commit_chan == entry_port) ? commit_ptr : chan_ptr_stored;
+
+  // classify the entry
+  logic close_first;
+  logic close_request;
+  logic start;
+  logic start_ok;
+  logic data_accept;
+  logic [2:0] units_before;
+  logic [1:0] units_in;
+  logic fit_first;
+  logic fit_second;
+  logic fit_all;
+  logic overflow;
+  logic [1:0] units_fit;
+  logic [2:0] units_total;
+  logic eop_now;
+  logic runt;
+  logic good_end;
+  logic overflow_keep;
+  logic overflow_drop;
+  logic close_keep;
+  logic close_drop;
+  logic rewind;
+  logic [1:0] rewind_units;
+  logic [1:0] units_written;
+  logic end_write;
+  logic sop_tag;
+
+  assign close_first = entry_valid & ~entry_abort & entry_sop & chan_open;
+  assign close_request = close_first | (entry_valid & entry_abort & chan_open);
+  assign start = entry_valid & ~entry_abort & entry_sop & ~chan_open;
+  assign start_ok = start & chan_enabled & (chan_held != (END_W+1)'(END_DEPTH));
+  assign data_accept = start_ok | (entry_valid & ~entry_abort & ~entry_sop & chan_open);
+
+  assign units_before = start_ok ? 3'd0 : chan_units;
+  assign units_in = entry_two ? 2'd2 : 2'd1;
+
+  // a unit fits while occupancy with this cycle's writes stays below the size
+  assign fit_first = chan_occupancy < chan_size;
+  assign fit_second = chan_occupancy < entry_size_less;
+  assign fit_all = fit_first & (~entry_two | fit_second);
+  assign overflow = data_accept & ~fit_all;
+  assign units_fit = fit_all ? units_in : {1'b0, fit_first};
+
+  assign units_total = units_before + {1'b0, units_in};
+  assign eop_now = data_accept & fit_all & entry_eop;
+  assign runt = eop_now & ((units_total < 3'(MIN_UNITS)) | ((units_total == 3'(MIN_UNITS)) & (entry_last_bytes != 4'd0)));
+  assign good_end = eop_now & ~runt;
+
+  assign overflow_keep = overflow & ((units_before + {1'b0, units_fit}) >= 3'(MIN_UNITS));
+  assign overflow_drop = overflow & ~overflow_keep;
+  assign close_keep = close_request & (chan_units >= 3'(MIN_UNITS));
+  assign close_drop = close_request & ~close_keep;
+
+  assign rewind = runt | overflow_drop | close_drop;
+  assign rewind_units = chan_open ? chan_units[1:0] : 2'd0;
+  assign units_written = (data_accept & ~runt & ~overflow_drop) ? units_fit : 2'd0;
+  assign end_write = good_end | overflow_keep | close_keep;
+  assign sop_tag = start_ok & (units_written != 2'd0);
+
+  assign entry_take = ~close_first;
+
+  // pointer candidates
+  ptr_t ptr_next1;
+  ptr_t ptr_next2;
+  ptr_t ptr_prev1;
+  ptr_t ptr_rewound;
+  ptr_t ptr_new;
+  ptr_t end_pos;
+
+  // Region ends are found by equality with the size less one or two, taken
+  // with the entry, so that no wide compare sits on the decision path.
+  logic at_last;
+  logic at_second_last;
+  logic at_first;
+  logic rewind_wraps;
+  logic [ADDR_W-1:0] rewound_plain;
+  logic [ADDR_W-1:0] rewound_wrapped;
+
+  assign at_last = {1'b0, chan_ptr.offset} == entry_size_less;
+  assign at_second_last = {1'b0, chan_ptr.offset} == entry_size_less2;
+  assign at_first = chan_ptr.offset == '0;
+
+  always_comb begin
+    ptr_next1.wrap = chan_ptr.wrap ^ at_last;
+    ptr_next1.offset = at_last ? '0 : chan_ptr.offset + 1'b1;
+    ptr_next2.wrap = chan_ptr.wrap ^ (at_last | at_second_last);
+    if (at_last) begin
+      ptr_next2.offset = ADDR_W'(1);
+    end else if (at_second_last) begin
+      ptr_next2.offset = '0;
+    end else begin
+      ptr_next2.offset = chan_ptr.offset + ADDR_W'(2);
+    end
+    ptr_prev1.wrap = chan_ptr.wrap ^ at_first;
+    ptr_prev1.offset = at_first ? entry_size_less[ADDR_W-1:0] : chan_ptr.offset - 1'b1;
+  end
+
+  assign rewind_wraps = chan_ptr.offset < {{(ADDR_W-2){1'b0}}, rewind_units};
+  assign rewound_plain = chan_ptr.offset - {{(ADDR_W-2){1'b0}}, rewind_units};
+  assign rewound_wrapped = ADDR_W'({1'b0, chan_ptr.offset} + chan_size - {{(ADDR_W-1){1'b0}}, rewind_units});
+  assign ptr_rewound.wrap = chan_ptr.wrap ^ rewind_wraps;
+  assign ptr_rewound.offset = rewind_wraps ? rewound_wrapped : rewound_plain;
+
+  always_comb begin
+    if (rewind) begin
+      ptr_new = ptr_rewound;
+    end else if (units_written == 2'd2) begin
+      ptr_new = ptr_next2;
+    end else if (units_written == 2'd1) begin
+      ptr_new = ptr_next1;
+    end else begin
+      ptr_new = chan_ptr;
+    end
+  end
+
+  // last stored word of the packet
+  logic [1:0] end_select;
+
+  // Only the fit checks choose the word: a close or a first unit that does
+  // not fit ends at the word before, two fitting units at the second one.
+  always_comb begin
+    if (!data_accept || !fit_first) begin
+      end_select = 2'd0;
+    end else if (entry_two && fit_second) begin
+      end_select = 2'd2;
+    end else begin
+      end_select = 2'd1;
+    end
+  end
+
+  always_comb begin
+    case (end_select)
+      2'd2: end_pos = ptr_next1;
+      2'd1: end_pos = chan_ptr;
+      default: end_pos = ptr_prev1;
+    endcase
+  end
+
+  // word addresses
+  logic [ADDR_W-1:0] addr_cur;
+  logic [ADDR_W-1:0] addr_next1;
+  logic [ADDR_W-1:0] addr_prev1;
+  logic [ADDR_W-1:0] addr_after;
+  logic [ADDR_W-1:0] addr_before;
+  logic [ADDR_W-1:0] addr_last;
+  logic [ADDR_W-1:0] addr_end;
+
+  // Bases are even, so the sums are formed on the bank address alone.
+  logic [BANK_ADDR_W-1:0] half_cur;
+  logic [BANK_ADDR_W-1:0] half_up;
+  logic [BANK_ADDR_W-1:0] half_down;
+
+  assign half_cur = chan_base[ADDR_W-1:1] + chan_ptr.offset[ADDR_W-1:1];
+  assign half_up = chan_base[ADDR_W-1:1] + chan_ptr.offset[ADDR_W-1:1] + 1'b1;
+  assign half_down = chan_base[ADDR_W-1:1] + chan_ptr.offset[ADDR_W-1:1] - 1'b1;
+  assign addr_cur = {half_cur, chan_ptr.offset[0]};
+  assign addr_after = chan_ptr.offset[0] ? {half_up, 1'b0} : {half_cur, 1'b1};
+  assign addr_before = chan_ptr.offset[0] ? {half_cur, 1'b0} : {half_down, 1'b1};
+  assign addr_last = entry_last;
+  assign addr_next1 = at_last ? chan_base : addr_after;
+  assign addr_prev1 = at_first ? addr_last : addr_before;
+
+  always_comb begin
+    case (end_select)
+      2'd2: addr_end = addr_next1;
+      2'd1: addr_end = addr_cur;
+      default: addr_end = addr_prev1;
+    endcase
+  end
+
+  // steer the units to the banks
+  logic odd_start;
+  logic first_en;
+  logic second_en;
+
+  assign odd_start = chan_ptr.offset[0];
+  assign first_en = units_written != 2'd0;
+  assign second_en = units_written == 2'd2;
+
+  logic [1:0]                  bank_en;
+  logic [1:0][BANK_ADDR_W-1:0] bank_addr;
+  logic [1:0][WORD_BITS-1:0]   bank_data;
+
+  assign bank_en[0] = odd_start ? second_en : first_en;
+  assign bank_en[1] = odd_start ? first_en : second_en;
+  assign bank_addr[0] = odd_start ? addr_next1[ADDR_W-1:1] : addr_cur[ADDR_W-1:1];
+  assign bank_addr[1] = addr_cur[ADDR_W-1:1];
+  assign bank_data[0] = odd_start ? entry_data1 : entry_data0;
+  assign bank_data[1] = odd_start ? entry_data0 : entry_data1;
+
+  // tag of the first or last word
+  tag_t tag_value;
+
+  always_comb begin
+    tag_value = '0;
+    if (sop_tag) begin
+      tag_value.sop = 1'b1;
+    end else begin
+      tag_value.eop = 1'b1;
+      tag_value.err = ~good_end | entry_err;
+      tag_value.bytes = good_end ? entry_last_bytes : 4'd0;
+    end
+  end
+
+  // next state of the entry's channel
+  logic [ADDR_W:0] occupancy_new;
+  logic [END_W:0]  held_new;
+  logic [2:0]      units_new;
+  logic            release_here;
+  logic [ADDR_W:0] release_amount;
+  logic [2:0]      units_sum;
+
+  assign release_here = release_valid && release_chan == entry_port;
+  assign release_amount = release_here ? {{(ADDR_W-4){1'b0}}, release_words} : '0;
+
+  // form the candidates beside the decision and pick one at the end
+  logic [ADDR_W:0] occupancy_left;
+  logic [ADDR_W:0] occupancy_plus1;
+  logic [ADDR_W:0] occupancy_plus2;
+  logic [ADDR_W:0] occupancy_back;
+
+  assign occupancy_left = chan_occupancy - release_amount;
+  assign occupancy_plus1 = occupancy_left + 1'b1;
+  assign occupancy_plus2 = occupancy_left + (ADDR_W+1)'(2);
+  assign occupancy_back = occupancy_left - {{(ADDR_W-1){1'b0}}, rewind_units};
+
+  always_comb begin
+    if (rewind) begin
+      occupancy_new = occupancy_back;
+    end else if (units_written == 2'd2) begin
+      occupancy_new = occupancy_plus2;
+    end else if (units_written == 2'd1) begin
+      occupancy_new = occupancy_plus1;
+    end else begin
+      occupancy_new = occupancy_left;
+    end
+  end
+  assign held_new = chan_held + {{END_W{1'b0}}, end_write} - {{END_W{1'b0}}, release_here & release_eop};
+  assign units_sum = units_before + {1'b0, units_written};
+
+  // an open packet always holds at least one unit, so a zero count means closed
+  always_comb begin
+    units_new = chan_units;
+    if (close_request) begin
+      units_new = 3'd0;
+    end else if (data_accept) begin
+      if (eop_now || overflow) begin
+        units_new = 3'd0;
+      end else if (units_sum > 3'(MIN_UNITS)) begin
+        units_new = 3'(MIN_UNITS);
+      end else begin
+        units_new = units_sum;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // channel state update
+
+  logic [ADDR_W:0] release_occupancy;
+  logic [END_W:0]  release_held;
+
+  assign release_occupancy = occupancy_q[release_chan] - {{(ADDR_W-4){1'b0}}, release_words};
+  assign release_held = held_q[release_chan] - {{END_W{1'b0}}, release_eop};
+
+  // Occupancy, held ends and the open count are already zero when enable
+  // rises, because enable is refused while a channel holds data.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupancy_q <= '0;
+      held_q <= '0;
+      units_q <= '0;
+      enable_q <= '0;
+    end else begin
+      enable_q <= cfg_enable;
+      for (int c = 0; c < N_CHAN; c++) begin
+        if (entry_valid && entry_hot[c]) begin
+          occupancy_q[c] <= occupancy_new;
+          held_q[c] <= held_new;
+          units_q[c] <= units_new;
+        end else if (release_valid && release_chan == CH_W'(c)) begin
+          occupancy_q[c] <= release_occupancy;
+          held_q[c] <= release_held;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // write stage
+
+  logic write_en_any;
+
+  assign write_en_any = entry_valid & (first_en | rewind);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buf_wr_en <= '0;
+      tag_wr_en <= 1'b0;
+      commit_ptr_en <= 1'b0;
+      commit_end_en <= 1'b0;
+      commit_chan <= '0;
+      commit_ptr <= '0;
+      commit_end <= '0;
+      ev_pkt_in <= 1'b0;
+      ev_runt <= 1'b0;
+      ev_overflow <= 1'b0;
+      ev_disabled <= 1'b0;
+      ev_end_full <= 1'b0;
+    end else begin
+      buf_wr_en <= entry_valid ? bank_en : 2'b00;
+      tag_wr_en <= sop_tag | end_write;
+      commit_ptr_en <= write_en_any;
+      commit_end_en <= end_write;
+      commit_chan <= entry_port;
+      commit_ptr <= ptr_new;
+      commit_end.pos <= end_pos;
+      commit_end.last_bytes <= good_end ? entry_last_bytes : 4'd0;
+      ev_pkt_in <= good_end & ~entry_err;
+      ev_runt <= runt | close_drop;
+      ev_overflow <= overflow;
+      ev_disabled <= start & ~chan_enabled;
+      ev_end_full <= start & chan_enabled & ~start_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    buf_wr_addr <= bank_addr;
+    buf_wr_data <= bank_data;
+    tag_wr_addr <= start ? addr_cur : addr_end;
+    tag_wr_data <= tag_value;
+  end
+
+  // commit pointers and ends as the words are written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_ptr_q <= '0;
+      end_tail_q <= '0;
+    end else begin
+      for (int c = 0; c < N_CHAN; c++) begin
+        if (enable_rise[c]) begin
+          wr_ptr_q[c] <= '0;
+          end_tail_q[c] <= '0;
+        end else if (commit_chan == CH_W'(c)) begin
+          if (commit_ptr_en) begin
+            wr_ptr_q[c] <= commit_ptr;
+          end
+          if (commit_end_en) begin
+            end_tail_q[c] <= end_tail_q[c] + 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar c = 0; c < N_CHAN; c++) begin : g_end_table
+    logic [END_W-1:0] slot;
+
+    assign slot = end_tail_q[c][END_W-1:0];
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < END_DEPTH; i++) begin
+        if (commit_end_en && commit_chan == CH_W'(c) && slot == END_W'(i)) begin
+          end_table_q[c][i] <= commit_end;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,154 @@
+// Crossing FIFO, spi_rclk to core_clk
+
+module brg_cdc_fifo
+  import brg_pkg::*;
+(
+  input  logic       wr_clk,
+  input  logic       wr_rst_n,
+  input  logic       wr_peer_rst,
+  input  logic       wr_valid,
+  input  entry_t     wr_entry,
+  output logic       wr_ready,
+
+  input  logic       rd_clk,
+  input  logic       rd_rst_n,
+  input  logic       rd_peer_rst,
+  output logic       rd_valid,
+  output entry_t     rd_entry,
+  input  logic       rd_pop,
+  output logic [3:0] rd_level,
+
+  input  logic       scan_en
+);
+
+  localparam int DEPTH = 8;
+  localparam int PTR_W = 4;
+
+  function automatic logic [PTR_W-1:0] gray_to_bin(input logic [PTR_W-1:0] gray);
+    logic [PTR_W-1:0] bin;
+    bin[PTR_W-1] = gray[PTR_W-1];
+    for (int i = PTR_W - 2; i >= 0; i--) begin
+      bin[i] = bin[i+1] ^ gray[i];
+    end
+    return bin;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // write side
+
+  logic [PTR_W-1:0] wr_ptr;
+  logic [PTR_W-1:0] wr_gray;
+  logic [PTR_W-1:0] rd_gray;
+  logic [PTR_W-1:0] rd_gray_sync;
+  logic [PTR_W-1:0] rd_gray_seen;
+  logic             wr_push;
+
+  brg_sync2 #(.WIDTH(PTR_W)) u_rd_ptr_sync (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_gray),
+    .q     (rd_gray_sync)
+  );
+
+  // While the read side is in reset its pointer is zero, so the
+  // synchronized copy is held at zero until it has flushed through.
+  assign rd_gray_seen = wr_peer_rst ? '0 : rd_gray_sync;
+
+  // Refuse writes during the local reset too, because the storage itself
+  // is not reset and the read side may still be draining it.
+  logic wr_running;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_running <= 1'b0;
+    end else begin
+      wr_running <= 1'b1;
+    end
+  end
+
+  assign wr_ready = wr_running && !wr_peer_rst
+                 && (wr_gray != {~rd_gray_seen[PTR_W-1:PTR_W-2], rd_gray_seen[PTR_W-3:0]});
+  assign wr_push = wr_valid && wr_ready;
+
+  brg_gray_count #(.WIDTH(PTR_W)) u_wr_ptr (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .clear (wr_peer_rst),
+    .inc   (wr_push),
+    .count (wr_ptr),
+    .gray  (wr_gray)
+  );
+
+  logic unused_wr_wrap;
+  assign unused_wr_wrap = wr_ptr[PTR_W-1];
+
+  // storage, one clock gate per entry
+  entry_t [DEPTH-1:0] store;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic clk_entry;
+    logic write_here;
+
+    assign write_here = wr_push && (wr_ptr[PTR_W-2:0] == 3'(i));
+
+    brg_clk_gate u_gate (
+      .clk       (wr_clk),
+      .enable    (write_here),
+      .scan_en   (scan_en),
+      .clk_gated (clk_entry)
+    );
+
+    entry_t held;
+
+    always_ff @(posedge clk_entry) begin
+      held <= wr_entry;
+    end
+
+    assign store[i] = held;
+  end
+
+  // ---------------------------------------------------------------
+  // read side
+
+  logic [PTR_W-1:0] rd_ptr;
+  logic [PTR_W-1:0] wr_gray_sync;
+  logic [PTR_W-1:0] wr_gray_seen;
+  logic [PTR_W-1:0] rd_held;
+  logic             rd_take;
+
+  brg_sync2 #(.WIDTH(PTR_W)) u_wr_ptr_sync (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_gray),
+    .q     (wr_gray_sync)
+  );
+
+  // Delay the write pointer one more cycle. A write-side reset clears its
+  // pointer and raises rd_peer_rst at the same moment, and this stage makes
+  // sure that the cleared pointer is never seen before the reset is.
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      wr_gray_seen <= '0;
+    end else if (rd_peer_rst) begin
+      wr_gray_seen <= '0;
+    end else begin
+      wr_gray_seen <= wr_gray_sync;
+    end
+  end
+
+  assign rd_held = gray_to_bin(wr_gray_seen) - rd_ptr;
+  assign rd_valid = !rd_peer_rst && (wr_gray_seen != rd_gray);
+  assign rd_level = rd_peer_rst ? 4'd0 : rd_held;
+  assign rd_entry = store[rd_ptr[PTR_W-2:0]];
+  assign rd_take = rd_valid && rd_pop;
+
+  brg_gray_count #(.WIDTH(PTR_W)) u_rd_ptr (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .clear (rd_peer_rst),
+    .inc   (rd_take),
+    .count (rd_ptr),
+    .gray  (rd_gray)
+  );
+
+endmodule

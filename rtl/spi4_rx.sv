@@ -1,0 +1,188 @@
+// SPI-4.2 sink
+
+module spi4_rx
+  import brg_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         core_rst_seen,
+  input  logic         scan_en,
+  input  logic [127:0] spi_rdat,
+  input  logic [7:0]   spi_rctl,
+  output logic         entry_valid,
+  output entry_t       entry,
+  input  logic         entry_ready,
+  output logic         in_sync,
+  output logic [15:0]  dip4_err_gray,
+  output logic [15:0]  sync_loss_gray,
+  output logic [15:0]  proto_err_gray,
+  output logic [15:0]  overflow_gray
+);
+
+  logic [7:0][15:0]      lane_word;
+  logic [7:0]            lane_data;
+  logic [7:0]            lane_ustart;
+  logic [7:0]            lane_bstart;
+  logic [7:0]            lane_odd;
+  logic [7:0]            lane_first;
+  logic [7:0][CH_W-1:0]  lane_port;
+  logic [7:0][1:0]       lane_rank;
+  logic [7:0][2:0]       lane_unit;
+  logic [7:0]            lane_end;
+  logic [7:0]            lane_eop;
+  logic [7:0]            lane_err;
+  logic [7:0][3:0]       lane_bytes;
+  logic [N_CHAN-1:0]     abort_set;
+  logic                  dip4_event;
+  logic                  sync_loss_event;
+  logic                  proto_event;
+  logic                  overflow_event;
+
+  spi4_rx_decode u_decode (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .core_rst_seen   (core_rst_seen),
+    .spi_rdat        (spi_rdat),
+    .spi_rctl        (spi_rctl),
+    .lane_word       (lane_word),
+    .lane_data       (lane_data),
+    .lane_ustart     (lane_ustart),
+    .lane_bstart     (lane_bstart),
+    .lane_odd        (lane_odd),
+    .lane_first      (lane_first),
+    .lane_port       (lane_port),
+    .lane_rank       (lane_rank),
+    .lane_unit       (lane_unit),
+    .lane_end        (lane_end),
+    .lane_eop        (lane_eop),
+    .lane_err        (lane_err),
+    .lane_bytes      (lane_bytes),
+    .abort_set       (abort_set),
+    .in_sync         (in_sync),
+    .dip4_event      (dip4_event),
+    .sync_loss_event (sync_loss_event),
+    .proto_event     (proto_event)
+  );
+
+  // Each slot holds one 16-byte unit. Sixteen slots cover a run of 16 short
+  // last bursts followed at once by a long burst, which peaks at 15.
+  localparam int SLOTS = 16;
+  localparam int SLOT_W = $clog2(SLOTS);
+
+  logic [1:0]                  pop;
+  logic [SLOT_W:0]             used;
+  logic [7:0][15:0]            slot_word;
+  logic [SLOTS-1:0][7:0]       slot_write;
+  logic [SLOTS-1:0][CH_W-1:0]  slot_port;
+  logic [SLOTS-1:0]            slot_sop;
+  logic [SLOTS-1:0][2:0]       slot_rot;
+  logic [SLOTS-1:0]            slot_ready;
+  logic [SLOTS-1:0]            slot_pair;
+  logic [SLOTS-1:0]            slot_eop;
+  logic [SLOTS-1:0]            slot_err;
+  logic [SLOTS-1:0][3:0]       slot_bytes;
+  logic [SLOTS-1:0]            slot_dead;
+  logic [SLOTS-1:0]            slot_abort;
+
+  spi4_rx_align #(.SLOTS(SLOTS)) u_align (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .core_rst_seen  (core_rst_seen),
+    .lane_word      (lane_word),
+    .lane_data      (lane_data),
+    .lane_ustart    (lane_ustart),
+    .lane_bstart    (lane_bstart),
+    .lane_odd       (lane_odd),
+    .lane_first     (lane_first),
+    .lane_port      (lane_port),
+    .lane_rank      (lane_rank),
+    .lane_unit      (lane_unit),
+    .lane_end       (lane_end),
+    .lane_eop       (lane_eop),
+    .lane_err       (lane_err),
+    .lane_bytes     (lane_bytes),
+    .abort_set      (abort_set),
+    .pop            (pop),
+    .used           (used),
+    .slot_word      (slot_word),
+    .slot_write     (slot_write),
+    .slot_port      (slot_port),
+    .slot_sop       (slot_sop),
+    .slot_rot       (slot_rot),
+    .slot_ready     (slot_ready),
+    .slot_pair      (slot_pair),
+    .slot_eop       (slot_eop),
+    .slot_err       (slot_err),
+    .slot_bytes     (slot_bytes),
+    .slot_dead      (slot_dead),
+    .slot_abort     (slot_abort),
+    .overflow_event (overflow_event)
+  );
+
+  spi4_rx_queue #(.SLOTS(SLOTS)) u_queue (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .core_rst_seen (core_rst_seen),
+    .scan_en       (scan_en),
+    .slot_word     (slot_word),
+    .slot_write    (slot_write),
+    .slot_port     (slot_port),
+    .slot_sop      (slot_sop),
+    .slot_rot      (slot_rot),
+    .slot_ready    (slot_ready),
+    .slot_pair     (slot_pair),
+    .slot_eop      (slot_eop),
+    .slot_err      (slot_err),
+    .slot_bytes    (slot_bytes),
+    .slot_dead     (slot_dead),
+    .slot_abort    (slot_abort),
+    .used          (used),
+    .pop           (pop),
+    .entry_valid   (entry_valid),
+    .entry         (entry),
+    .entry_ready   (entry_ready)
+  );
+
+  // event counters
+  logic [15:0] unused_dip4_count;
+  logic [15:0] unused_sync_loss_count;
+  logic [15:0] unused_proto_count;
+  logic [15:0] unused_overflow_count;
+
+  brg_gray_count #(.WIDTH(16)) u_dip4_count (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (1'b0),
+    .inc   (dip4_event),
+    .count (unused_dip4_count),
+    .gray  (dip4_err_gray)
+  );
+
+  brg_gray_count #(.WIDTH(16)) u_sync_loss_count (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (1'b0),
+    .inc   (sync_loss_event),
+    .count (unused_sync_loss_count),
+    .gray  (sync_loss_gray)
+  );
+
+  brg_gray_count #(.WIDTH(16)) u_proto_count (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (1'b0),
+    .inc   (proto_event),
+    .count (unused_proto_count),
+    .gray  (proto_err_gray)
+  );
+
+  brg_gray_count #(.WIDTH(16)) u_overflow_count (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (1'b0),
+    .inc   (overflow_event),
+    .count (unused_overflow_count),
+    .gray  (overflow_gray)
+  );
+
+endmodule

@@ -1,0 +1,440 @@
+// SPI-4.2 unit alignment
+
+module spi4_rx_align
+  import brg_pkg::*;
+#(
+  parameter int SLOTS = 16,
+  localparam int SLOT_W = $clog2(SLOTS)
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        core_rst_seen,
+
+  // payload lanes from the decoder
+  input  logic [7:0][15:0]            lane_word,
+  input  logic [7:0]                  lane_data,
+  input  logic [7:0]                  lane_ustart,
+  input  logic [7:0]                  lane_bstart,
+  input  logic [7:0]                  lane_odd,
+  input  logic [7:0]                  lane_first,
+  input  logic [7:0][CH_W-1:0]        lane_port,
+  input  logic [7:0][1:0]             lane_rank,
+  input  logic [7:0][2:0]             lane_unit,
+  input  logic [7:0]                  lane_end,
+  input  logic [7:0]                  lane_eop,
+  input  logic [7:0]                  lane_err,
+  input  logic [7:0][3:0]             lane_bytes,
+  input  logic [N_CHAN-1:0]           abort_set,
+
+  // queue slots
+  input  logic [1:0]                  pop,
+  output logic [SLOT_W:0]             used,
+  output logic [7:0][15:0]            slot_word,
+  output logic [SLOTS-1:0][7:0]       slot_write,
+  output logic [SLOTS-1:0][CH_W-1:0]  slot_port,
+  output logic [SLOTS-1:0]            slot_sop,
+  output logic [SLOTS-1:0][2:0]       slot_rot,
+  output logic [SLOTS-1:0]            slot_ready,
+  output logic [SLOTS-1:0]            slot_pair,
+  output logic [SLOTS-1:0]            slot_eop,
+  output logic [SLOTS-1:0]            slot_err,
+  output logic [SLOTS-1:0][3:0]       slot_bytes,
+  output logic [SLOTS-1:0]            slot_dead,
+  output logic [SLOTS-1:0]            slot_abort,
+
+  output logic                        overflow_event
+);
+
+  // Units of a cycle are numbered 0 (the unit carried in, still open) and
+  // 1 to 4 (units that start in this cycle). Every unit takes the next
+  // slot when its first word arrives, and stays there until it is released
+  // together with its partner. The open unit is always the slot just below
+  // the tail.
+
+  logic              cur_open;
+  logic [SLOT_W-1:0] tail;
+  logic              cur_odd;
+  logic [N_CHAN-1:0] killed;
+  logic [N_CHAN-1:0] pending;
+
+  function automatic logic [SLOT_W-1:0] slot_step(input logic [SLOT_W-1:0] slot, input logic [2:0] step);
+    logic [SLOT_W:0] sum;
+    sum = {1'b0, slot} + (SLOT_W+1)'(step);
+    if (sum >= (SLOT_W+1)'(SLOTS)) begin
+      sum = sum - (SLOT_W+1)'(SLOTS);
+    end
+    return sum[SLOT_W-1:0];
+  endfunction
+
+  // ---------------------------------------------------------------
+  // room and abort insertion
+
+  logic [SLOT_W:0]   room;
+  logic              abort_now;
+  logic [CH_W-1:0]   abort_port;
+  logic [SLOT_W:0]   avail;
+
+  assign room = (SLOT_W+1)'(SLOTS) - used;
+
+  // An abort entry is placed only between bursts, so that it never splits
+  // the two units of a pair, and only with room left for a full cycle.
+  assign abort_now = (|pending) && !cur_open && (room >= (SLOT_W+1)'(5)) && !core_rst_seen;
+  assign avail = room - (SLOT_W+1)'(abort_now);
+
+  always_comb begin
+    abort_port = '0;
+    for (int p = N_CHAN - 1; p >= 0; p--) begin
+      if (pending[p]) begin
+        abort_port = CH_W'(p);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // units that start in this cycle
+
+  logic [3:0]            new_exists;
+  logic [3:0][2:0]       new_lane;
+  logic [3:0][CH_W-1:0]  new_port;
+  logic [3:0]            new_first;
+  logic [3:0]            new_bstart;
+  logic [3:0]            new_odd;
+  logic [3:0]            new_ok;
+  logic [3:0]            new_dead;
+  logic [3:0]            new_fail;
+  logic [3:0]            new_first_fail;
+  logic [2:0]            new_count;
+  logic [2:0]            ok_count;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      new_exists[k] = 1'b0;
+      new_lane[k] = '0;
+      new_port[k] = '0;
+      new_first[k] = 1'b0;
+      new_bstart[k] = 1'b0;
+      new_odd[k] = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        if (lane_ustart[j] && (lane_rank[j] == 2'(k))) begin
+          new_exists[k] = 1'b1;
+          new_lane[k] = 3'(j);
+          new_port[k] = lane_port[j];
+          new_first[k] = lane_first[j];
+          new_bstart[k] = lane_bstart[j];
+          new_odd[k] = lane_odd[j];
+        end
+      end
+    end
+
+    new_count = '0;
+    ok_count = '0;
+    for (int k = 0; k < 4; k++) begin
+      new_ok[k] = new_exists[k] && (avail > (SLOT_W+1)'(k)) && !core_rst_seen;
+      new_fail[k] = new_exists[k] && !(avail > (SLOT_W+1)'(k)) && !core_rst_seen;
+      new_first_fail[k] = new_fail[k] && ((k == 0) || new_ok[(k == 0) ? 0 : k - 1]);
+      new_dead[k] = killed[new_port[k]] && !new_first[k];
+      new_count = new_count + 3'(new_exists[k]);
+      ok_count = ok_count + 3'(new_ok[k]);
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // releases
+
+  logic [4:0]       unit_alive;
+  logic [4:0]       unit_odd;
+  logic [4:0]       unit_release;
+  logic [4:0]       unit_pair_release;
+  logic [4:0]       unit_eop;
+  logic [4:0]       unit_err;
+  logic [4:0][3:0]  unit_bytes;
+
+  always_comb begin
+    logic [4:0]      end_here;
+    logic [4:0]      end_eop;
+    logic [4:0]      end_err;
+    logic [4:0][3:0] end_bytes;
+    logic            by_next;
+
+    unit_alive[0] = cur_open;
+    unit_odd[0] = cur_odd;
+    for (int k = 0; k < 4; k++) begin
+      unit_alive[k+1] = new_ok[k] && !new_dead[k];
+      unit_odd[k+1] = new_odd[k];
+    end
+
+    // burst ends, one per unit at most
+    end_here = '0;
+    end_eop = '0;
+    end_err = '0;
+    end_bytes = '0;
+    for (int j = 0; j < 8; j++) begin
+      if (lane_end[j]) begin
+        end_here[lane_unit[j]] = 1'b1;
+        end_eop[lane_unit[j]] = lane_eop[j];
+        end_err[lane_unit[j]] = lane_err[j];
+        end_bytes[lane_unit[j]] = lane_bytes[j];
+      end
+    end
+
+    // A unit is released by the end of its burst, by the start of the unit
+    // after its partner, or with an error when the next unit finds no room.
+    for (int u = 0; u < 5; u++) begin
+      by_next = 1'b0;
+      if (u < 4) begin
+        by_next = new_exists[(u < 4) ? u : 0] && !new_bstart[(u < 4) ? u : 0]
+               && (!new_odd[(u < 4) ? u : 0] || new_first_fail[(u < 4) ? u : 0]);
+      end
+      unit_release[u] = unit_alive[u] && (end_here[u] || by_next);
+      unit_pair_release[u] = unit_release[u] && unit_odd[u];
+      if (end_here[u]) begin
+        unit_eop[u] = end_eop[u];
+        unit_err[u] = end_err[u];
+        unit_bytes[u] = end_bytes[u];
+      end else begin
+        unit_eop[u] = (u < 4) && new_fail[(u < 4) ? u : 0];
+        unit_err[u] = (u < 4) && new_fail[(u < 4) ? u : 0];
+        unit_bytes[u] = '0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // slot writes
+
+  // Each slot finds its role from its distance to the tail: the held pair
+  // partner (A) and the open unit (C) sit just below the tail, the abort
+  // entry at the tail, and the new units after it.
+  localparam int ROLE_A = 0;
+  localparam int ROLE_C = 1;
+  localparam int ROLE_N = 2;
+
+  logic [5:0]            role_alloc;
+  logic [5:0]            role_ready;
+  logic [5:0]            role_pair;
+  logic [5:0]            role_end;
+  logic [5:0]            role_eop;
+  logic [5:0]            role_err;
+  logic [5:0][3:0]       role_bytes;
+  logic [5:0][CH_W-1:0]  role_port;
+  logic [5:0]            role_sop;
+  logic [5:0][2:0]       role_rot;
+  logic [5:0]            role_dead;
+  logic [7:0][4:0]       lane_role;
+
+  always_comb begin
+    role_alloc = '0;
+    role_ready = '0;
+    role_pair = '0;
+    role_end = '0;
+    role_eop = '0;
+    role_err = '0;
+    role_bytes = '0;
+    role_port = '0;
+    role_sop = '0;
+    role_rot = '0;
+    role_dead = '0;
+
+    // allocation of new units
+    for (int k = 0; k < 4; k++) begin
+      role_alloc[ROLE_N+k] = new_ok[k];
+      role_port[ROLE_N+k] = new_port[k];
+      role_sop[ROLE_N+k] = new_first[k];
+      role_rot[ROLE_N+k] = new_lane[k];
+      role_dead[ROLE_N+k] = new_dead[k];
+      role_ready[ROLE_N+k] = new_dead[k];
+    end
+
+    // releases: the last unit takes the end flags, its partner the pair flag
+    for (int u = 0; u < 5; u++) begin
+      if (unit_release[u]) begin
+        role_ready[ROLE_C+u] = 1'b1;
+        role_end[ROLE_C+u] = 1'b1;
+        role_eop[ROLE_C+u] = unit_eop[u];
+        role_err[ROLE_C+u] = unit_err[u];
+        role_bytes[ROLE_C+u] = unit_bytes[u];
+      end
+      if (unit_pair_release[u]) begin
+        role_ready[ROLE_A+u] = 1'b1;
+        role_pair[ROLE_A+u] = 1'b1;
+      end
+    end
+
+    // lanes written per unit (carried unit and new ones)
+    for (int j = 0; j < 8; j++) begin
+      for (int u = 0; u < 5; u++) begin
+        lane_role[j][u] = lane_data[j] && (lane_unit[j] == 3'(u)) && unit_alive[u];
+      end
+    end
+  end
+
+  logic [SLOTS-1:0][5:0] slot_role;
+  logic [SLOTS-1:0]      slot_is_abort;
+
+  always_comb begin
+    logic [SLOT_W:0] distance;
+    for (int i = 0; i < SLOTS; i++) begin
+      distance = (SLOT_W+1)'(i) + (SLOT_W+1)'(SLOTS) - {1'b0, tail};
+      if (distance >= (SLOT_W+1)'(SLOTS)) begin
+        distance = distance - (SLOT_W+1)'(SLOTS);
+      end
+      slot_is_abort[i] = abort_now && (distance == '0);
+      slot_role[i][ROLE_A] = distance == (SLOT_W+1)'(SLOTS - 2);
+      slot_role[i][ROLE_C] = distance == (SLOT_W+1)'(SLOTS - 1);
+      for (int k = 0; k < 4; k++) begin
+        slot_role[i][ROLE_N+k] = distance == (SLOT_W+1)'(k) + (SLOT_W+1)'(abort_now);
+      end
+    end
+  end
+
+  logic [SLOTS-1:0][CH_W-1:0] meta_port;
+  logic [SLOTS-1:0]           meta_sop;
+  logic [SLOTS-1:0][2:0]      meta_rot;
+  logic [SLOTS-1:0]           meta_ready;
+  logic [SLOTS-1:0]           meta_pair;
+  logic [SLOTS-1:0]           meta_eop;
+  logic [SLOTS-1:0]           meta_err;
+  logic [SLOTS-1:0][3:0]      meta_bytes;
+  logic [SLOTS-1:0]           meta_dead;
+  logic [SLOTS-1:0]           meta_abort;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_port <= '0;
+      meta_sop <= '0;
+      meta_rot <= '0;
+      meta_ready <= '0;
+      meta_pair <= '0;
+      meta_eop <= '0;
+      meta_err <= '0;
+      meta_bytes <= '0;
+      meta_dead <= '0;
+      meta_abort <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot_is_abort[i]) begin
+          meta_port[i] <= abort_port;
+          meta_sop[i] <= 1'b0;
+          meta_rot[i] <= '0;
+          meta_ready[i] <= 1'b1;
+          meta_pair[i] <= 1'b0;
+          meta_eop[i] <= 1'b0;
+          meta_err[i] <= 1'b0;
+          meta_bytes[i] <= '0;
+          meta_dead[i] <= 1'b0;
+          meta_abort[i] <= 1'b1;
+        end
+        if (|(slot_role[i] & role_alloc)) begin
+          meta_abort[i] <= 1'b0;
+          meta_pair[i] <= 1'b0;
+          meta_eop[i] <= 1'b0;
+          meta_err[i] <= 1'b0;
+          meta_bytes[i] <= '0;
+          for (int r = ROLE_N; r < 6; r++) begin
+            if (slot_role[i][r]) begin
+              meta_port[i] <= role_port[r];
+              meta_sop[i] <= role_sop[r];
+              meta_rot[i] <= role_rot[r];
+              meta_dead[i] <= role_dead[r];
+            end
+          end
+          meta_ready[i] <= |(slot_role[i] & role_ready);
+        end else if (|(slot_role[i] & role_ready)) begin
+          meta_ready[i] <= 1'b1;
+        end
+        if (|(slot_role[i] & role_pair)) begin
+          meta_pair[i] <= 1'b1;
+        end
+        if (|(slot_role[i] & role_end)) begin
+          meta_eop[i] <= |(slot_role[i] & role_eop);
+          meta_err[i] <= |(slot_role[i] & role_err);
+          for (int r = 0; r < 6; r++) begin
+            if (slot_role[i][r]) begin
+              meta_bytes[i] <= role_bytes[r];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  assign slot_port = meta_port;
+  assign slot_sop = meta_sop;
+  assign slot_rot = meta_rot;
+  assign slot_ready = meta_ready;
+  assign slot_pair = meta_pair;
+  assign slot_eop = meta_eop;
+  assign slot_err = meta_err;
+  assign slot_bytes = meta_bytes;
+  assign slot_dead = meta_dead;
+  assign slot_abort = meta_abort;
+
+  // word writes, each lane into the slot of its unit
+  assign slot_word = lane_word;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        slot_write[i][j] = |(slot_role[i][5:1] & lane_role[j]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // state
+
+  logic [N_CHAN-1:0] sop_ports;
+  logic [N_CHAN-1:0] fail_ports;
+  logic [N_CHAN-1:0] fail_burst_ports;
+  logic [N_CHAN-1:0] abort_taken;
+
+  always_comb begin
+    sop_ports = '0;
+    fail_ports = '0;
+    fail_burst_ports = '0;
+    abort_taken = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (new_ok[k] && new_first[k]) begin
+        sop_ports[new_port[k]] = 1'b1;
+      end
+      if (new_fail[k]) begin
+        fail_ports[new_port[k]] = 1'b1;
+      end
+      if (new_fail[k] && new_bstart[k]) begin
+        fail_burst_ports[new_port[k]] = 1'b1;
+      end
+    end
+    if (abort_now) begin
+      abort_taken[abort_port] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail <= '0;
+      used <= '0;
+      cur_open <= 1'b0;
+      cur_odd <= 1'b0;
+      killed <= '0;
+      pending <= '0;
+      overflow_event <= 1'b0;
+    end else if (core_rst_seen) begin
+      tail <= '0;
+      used <= '0;
+      cur_open <= 1'b0;
+      cur_odd <= 1'b0;
+      killed <= '0;
+      pending <= '0;
+      overflow_event <= 1'b0;
+    end else begin
+      tail <= slot_step(tail, 3'(abort_now) + ok_count);
+      used <= used + (SLOT_W+1)'(abort_now) + (SLOT_W+1)'(ok_count) - (SLOT_W+1)'(pop);
+      cur_open <= unit_alive[new_count] && !unit_release[new_count];
+      cur_odd <= unit_odd[new_count];
+      killed <= (killed & ~sop_ports) | fail_ports;
+      pending <= (pending & ~sop_ports & ~abort_taken) | abort_set | fail_burst_ports;
+      overflow_event <= |new_fail;
+    end
+  end
+
+endmodule
