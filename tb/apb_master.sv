@@ -1,0 +1,102 @@
+// APB master
+
+module apb_master
+  import brg_tb_pkg::*;
+(
+  input  logic        pclk,
+  input  logic        presetn,
+  output logic [11:0] paddr,
+  output logic        psel,
+  output logic        penable,
+  output logic        pwrite,
+  output logic [31:0] pwdata,
+  input  logic [31:0] prdata,
+  input  logic        pready,
+  input  logic        pslverr
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  int accesses = 0;
+  int errors_seen = 0;
+  int longest = 0;
+
+  initial begin
+    paddr = '0;
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    pwdata = '0;
+  end
+
+  // the access as a class method, so that the simulator compiles it once
+  class Master;
+
+    // one access; with now set, the setup phase starts at the next edge
+    static task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output bit error, output bit abandoned,
+                          input bit now = 0);
+      int cycles;
+      rdata = '0;
+      error = 0;
+      abandoned = 0;
+      if (!now) begin
+        @(posedge pclk);
+        #2.0;
+      end
+      paddr = address;
+      pwrite = write;
+      pwdata = write ? wdata : $urandom;
+      psel = 1;
+      penable = 0;
+      @(posedge pclk);
+      if (!presetn) begin
+        abandoned = 1;
+      end
+      #2.0;
+      penable = 1;
+      cycles = 1;
+      while (!abandoned) begin
+        @(posedge pclk);
+        cycles++;
+        if (!presetn) begin
+          abandoned = 1;
+        end else if (pready === 1'b1) begin
+          rdata = prdata;
+          error = pslverr;
+          if (pslverr === 1'bx || ^prdata === 1'bx) begin
+            fail($sformatf("apb: unknown response at %03h", address));
+          end
+        end else if (pready !== 1'b0) begin
+          fail($sformatf("apb: pready unknown at %03h", address));
+        end
+        if (pready === 1'b1 || abandoned) begin
+          break;
+        end
+        if (cycles > 200) begin
+          fail($sformatf("apb: no pready after 200 cycles at %03h", address));
+          abandoned = 1;
+        end
+      end
+      #2.0;
+      psel = 0;
+      penable = 0;
+      accesses++;
+      if (error) begin
+        errors_seen++;
+      end
+      if (cycles > longest && !abandoned) begin
+        longest = cycles;
+      end
+    endtask
+
+  endclass
+
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                        output logic [31:0] rdata, output bit error, output bit abandoned,
+                        input bit now = 0);
+    Master::access(write, address, wdata, rdata, error, abandoned, now);
+  endtask
+
+endmodule

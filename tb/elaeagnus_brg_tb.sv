@@ -1,0 +1,2154 @@
+// Top-level testbench of elaeagnus_brg
+
+module elaeagnus_brg_tb;
+
+  import brg_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // clocks and resets
+  logic core_clk = 0;
+  logic spi_rclk = 0;
+  logic fc_clk = 0;
+  logic pclk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 1;
+  logic spi_rst_n = 1;
+  logic fc_rst_n = 1;
+  logic presetn = 1;
+
+  // assert every reset with an edge, so that it acts at once from any start
+  initial begin
+    #0.1;
+    core_rst_n = 0;
+    spi_rst_n = 0;
+    fc_rst_n = 0;
+    presetn = 0;
+  end
+
+  // design ports
+  logic [127:0] spi_rdat;
+  logic [7:0]   spi_rctl;
+  logic         spi_tsclk;
+  logic [1:0]   spi_tstat;
+  logic [127:0] ilk_tx_data;
+  logic [1:0]   ilk_tx_ctrl;
+  logic         ilk_tx_valid;
+  logic         ilk_tx_ready;
+  logic         fc_data;
+  logic         fc_sync;
+  logic [11:0]  paddr;
+  logic         psel;
+  logic         penable;
+  logic         pwrite;
+  logic [31:0]  pwdata;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+  logic [7:0]   scan_out;
+
+  elaeagnus_brg dut (
+    .spi_rclk    (spi_rclk),
+    .spi_rdat    (spi_rdat),
+    .spi_rctl    (spi_rctl),
+    .spi_tsclk   (spi_tsclk),
+    .spi_tstat   (spi_tstat),
+    .ilk_tx_data (ilk_tx_data),
+    .ilk_tx_ctrl (ilk_tx_ctrl),
+    .ilk_tx_valid(ilk_tx_valid),
+    .ilk_tx_ready(ilk_tx_ready),
+    .fc_clk      (fc_clk),
+    .fc_data     (fc_data),
+    .fc_sync     (fc_sync),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .paddr       (paddr),
+    .psel        (psel),
+    .penable     (penable),
+    .pwrite      (pwrite),
+    .pwdata      (pwdata),
+    .prdata      (prdata),
+    .pready      (pready),
+    .pslverr     (pslverr),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .spi_rst_n   (spi_rst_n),
+    .fc_rst_n    (fc_rst_n),
+    .scan_clk    (scan_clk),
+    .scan_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (8'h00),
+    .scan_out    (scan_out)
+  );
+
+  spi4_source u_spi (
+    .spi_rclk(spi_rclk),
+    .spi_rdat(spi_rdat),
+    .spi_rctl(spi_rctl)
+  );
+
+  spi4_status_monitor u_status (
+    .spi_tsclk (spi_tsclk),
+    .spi_tstat (spi_tstat),
+    .core_rst_n(core_rst_n)
+  );
+
+  ilk_sink u_sink (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .ilk_tx_data (ilk_tx_data),
+    .ilk_tx_ctrl (ilk_tx_ctrl),
+    .ilk_tx_valid(ilk_tx_valid),
+    .ilk_tx_ready(ilk_tx_ready)
+  );
+
+  fc_calendar_driver u_fc (
+    .fc_clk  (fc_clk),
+    .fc_rst_n(fc_rst_n),
+    .fc_data (fc_data),
+    .fc_sync (fc_sync)
+  );
+
+  apb_master u_apb (
+    .pclk   (pclk),
+    .presetn(presetn),
+    .paddr  (paddr),
+    .psel   (psel),
+    .penable(penable),
+    .pwrite (pwrite),
+    .pwdata (pwdata),
+    .prdata (prdata),
+    .pready (pready),
+    .pslverr(pslverr)
+  );
+
+  // run settings
+  string   test_name = "workload";
+  int      seed = 1;
+  real     core_period = 13.333;
+  real     spi_period = 12.860;
+  real     fc_period = 20.0;
+  real     apb_period = 20.0;
+  realtime spi_phase;
+  realtime fc_phase;
+  realtime apb_phase;
+
+  real     watchdog_us = 2000.0;
+  bit      clocks_ready = 0;
+
+  localparam logic [31:0] ID_VALUE = {24'h425247, 8'(NC)};
+
+  // clock generators
+  initial begin
+    wait (clocks_ready);
+    #0.5;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    #(spi_phase);
+    forever begin
+      #(spi_period / 2.0);
+      spi_rclk = ~spi_rclk;
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    #(fc_phase);
+    forever begin
+      #(fc_period / 2.0);
+      fc_clk = ~fc_clk;
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    #(apb_phase);
+    forever begin
+      #(apb_period / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // stop early once errors pile up
+  always @(posedge core_clk) begin
+    if (errors >= 40) begin
+      Bench::phase("too many errors");
+      Bench::finish_run();
+    end
+  end
+
+  // test sequences, kept as class methods so that the simulator compiles each once
+  class Bench;
+
+    // progress
+    static task automatic phase(string text);
+      $display("[%0t] %s: %s", $time, test_name, text);
+    endtask
+
+    // end of run
+    static task automatic finish_run();
+      $display("[%0t] %s: %0d core cycles, %0d packets, %0d bursts, %0d APB accesses", $time, test_name,
+               core_edges, u_sink.packets, u_sink.bursts, u_apb.accesses);
+      $display("FIGURE cycles %0d", core_edges);
+      if (errors > 0) begin
+        $display("BENCH FAIL: %0d errors", errors);
+      end else begin
+        $display("BENCH PASS");
+      end
+      $finish;
+    endtask
+
+    // register access
+    static task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+      bit error;
+      bit abandoned;
+      u_apb.access(0, address, 32'h0, data, error, abandoned);
+      if (error || abandoned) begin
+        fail($sformatf("apb: read of %03h failed (pslverr %0d)", address, error));
+      end
+    endtask
+
+    static task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+
+      logic [31:0] unused;
+      bit error;
+      bit abandoned;
+      u_apb.access(1, address, data, unused, error, abandoned);
+      if (error || abandoned) begin
+        fail($sformatf("apb: write of %08h to %03h failed (pslverr %0d)", data, address, error));
+      end
+    endtask
+
+    static task automatic reg_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input string name);
+
+      logic [31:0] data;
+      reg_read(address, data);
+      if ((data & mask) !== (value & mask)) begin
+        fail($sformatf("register %s (%03h) is %08h, expected %08h under mask %08h", name, address, data, value, mask));
+      end
+    endtask
+
+    // a write that must be refused and leave the register as it was
+    static task automatic reg_refused(input logic [11:0] address, input logic [31:0] data, input string why);
+      logic [31:0] previous;
+      logic [31:0] current;
+      logic [31:0] unused;
+      bit error;
+      bit abandoned;
+      reg_read(address, previous);
+      u_apb.access(1, address, data, unused, error, abandoned);
+      if (!error) begin
+        fail($sformatf("apb: write of %08h to %03h accepted, should be refused: %s", data, address, why));
+      end
+      reg_read(address, current);
+      if (current !== previous) begin
+        fail($sformatf("apb: refused write to %03h changed it from %08h to %08h", address, previous, current));
+      end
+    endtask
+
+    // channel configuration, mirrored here
+    static int cfg_base [NC];
+    static int cfg_size [NC];
+    static int cfg_low [NC];
+    static int cfg_high [NC];
+    static int cfg_quantum [NC];
+    static int cfg_map [NC];
+    static bit cfg_enable [NC];
+    static bit egress_on = 0;
+    static int fc_blocks = 0;
+
+    static function automatic logic [31:0] chan_cfg_value(int quantum, int chan, bit enable);
+
+      return {enable, 7'h0, 8'(chan), 4'h0, 12'(quantum)};
+    endfunction
+
+    static function automatic void mirror_reset();
+
+      for (int c = 0; c < NC; c++) begin
+        cfg_enable[c] = 0;
+        cfg_quantum[c] = 512;
+        cfg_map[c] = c;
+      end
+      map_reset();
+      egress_on = 0;
+    endfunction
+
+    static task automatic set_channel(int c, int base, int size, int low, int high, int quantum, int chan, bit enable);
+
+      if (cfg_enable[c]) begin
+        reg_write(a_chan_cfg(c), chan_cfg_value(cfg_quantum[c], cfg_map[c], 0));
+        cfg_enable[c] = 0;
+      end
+      reg_write(a_region(c), {5'h0, 11'(size), 6'h0, 10'(base)});
+      reg_write(a_thresh(c), {5'h0, 11'(high), 5'h0, 11'(low)});
+      reg_write(a_chan_cfg(c), chan_cfg_value(quantum, chan, enable));
+      cfg_base[c] = base;
+      cfg_size[c] = size;
+      cfg_low[c] = low;
+      cfg_high[c] = high;
+      cfg_quantum[c] = quantum;
+      cfg_map[c] = chan;
+      cfg_enable[c] = enable;
+      map_set(c, chan);
+    endtask
+
+    static task automatic enable_channel(int c, bit enable);
+
+      reg_write(a_chan_cfg(c), chan_cfg_value(cfg_quantum[c], cfg_map[c], enable));
+      cfg_enable[c] = enable;
+    endtask
+
+    static task automatic set_ctrl(bit egress, int blocks);
+
+      reg_write(A_CTRL, {29'h0, 2'(blocks), egress});
+      egress_on = egress;
+      fc_blocks = blocks;
+    endtask
+
+    // XON for every enabled port's channel
+    static task automatic xon_all(bit on);
+      for (int c = 0; c < NC; c++) begin
+        u_fc.xon_request[cfg_map[c]] = on;
+      end
+    endtask
+
+    // wait until the design has seen XON on every enabled channel
+    static task automatic wait_xon();
+      int good_before;
+      // one calendar may have been under way with the old setting
+      good_before = u_fc.good_blocks;
+      while (u_fc.good_blocks < good_before + 2 * (fc_blocks + 1)) begin
+        @(posedge fc_clk);
+      end
+      repeat (8) @(posedge core_clk);
+    endtask
+
+    // equal regions for the first count channels
+    static task automatic setup_uniform(int count, int size, int low, int high, int map_mult, int map_add);
+      for (int c = 0; c < count; c++) begin
+        set_channel(c, c * size, size, low, high, 512, (map_mult * c + map_add) % 64, 1);
+      end
+    endtask
+
+    // reads of the counters at the start of a check
+    static int base_dip4;
+    static int base_sync_loss;
+    static int base_proto;
+    static int base_rx_overflow;
+    static int base_fc_crc;
+
+    static task automatic clear_counters();
+
+      logic [31:0] data;
+      for (int address = A_PKT_IN; address <= A_TAG_ERR; address += 4) begin
+        reg_write(12'(address), 32'h0);
+      end
+      reg_write(A_FIFO_PEAK, 32'h0);
+      reg_read(A_DIP4_ERR, data);
+      base_dip4 = int'(data[15:0]);
+      reg_read(A_SYNC_LOSS, data);
+      base_sync_loss = int'(data[15:0]);
+      reg_read(A_PROTO_ERR, data);
+      base_proto = int'(data[15:0]);
+      reg_read(A_RX_OVERFLOW, data);
+      base_rx_overflow = int'(data[15:0]);
+      reg_read(A_FC_CRC_ERR, data);
+      base_fc_crc = int'(data[15:0]);
+      sb_clear_tallies();
+    endtask
+
+    // a counter value, RO counters taken as the change since clear_counters
+    static task automatic counter(input logic [11:0] address, output int value);
+      logic [31:0] data;
+      reg_read(address, data);
+      value = int'(data[15:0]);
+      if (address == A_PKT_IN || address == A_PKT_OUT) begin
+        value = int'(data);
+      end
+      case (address)
+        A_DIP4_ERR: value = (value - base_dip4) & 16'hFFFF;
+        A_SYNC_LOSS: value = (value - base_sync_loss) & 16'hFFFF;
+        A_PROTO_ERR: value = (value - base_proto) & 16'hFFFF;
+        A_RX_OVERFLOW: value = (value - base_rx_overflow) & 16'hFFFF;
+        A_FC_CRC_ERR: value = (value - base_fc_crc) & 16'hFFFF;
+        default: ;
+      endcase
+    endtask
+
+    static task automatic check_counter(input logic [11:0] address, input int low, input int high, input string name);
+
+      int value;
+      counter(address, value);
+      if (value < low || value > high) begin
+        if (low == high) begin
+          fail($sformatf("counter %s is %0d, expected %0d", name, value, low));
+        end else begin
+          fail($sformatf("counter %s is %0d, expected %0d to %0d", name, value, low, high));
+        end
+      end else begin
+        $display("[%0t] %s: counter %s = %0d", $time, test_name, name, value);
+      end
+    endtask
+
+    // the drop counters must all be zero
+    static task automatic check_no_drops();
+      check_counter(A_RUNT_DROP, 0, 0, "RUNT_DROP");
+      check_counter(A_OVERFLOW_DROP, 0, 0, "OVERFLOW_DROP");
+      check_counter(A_DISABLED_DROP, 0, 0, "DISABLED_DROP");
+      check_counter(A_END_FULL_DROP, 0, 0, "END_FULL_DROP");
+      check_counter(A_RX_OVERFLOW, 0, 0, "RX_OVERFLOW");
+      check_counter(A_TAG_ERR, 0, 0, "TAG_ERR");
+    endtask
+
+    // traffic generator
+    static int          pend_len [NC][$];
+    static int          pend_kind [NC][$];
+    static bit          cur_open [NC];
+    static int unsigned cur_id [NC];
+    static int          cur_len [NC];
+    static int          cur_sent [NC];
+    static int          last_send_calendar [NC];
+    static int          sequence_number = 1;
+    static int          rr_port = 0;
+    static int          burst_max = 256;
+    static int          gap_words = 0;
+    static bit          use_status = 0;
+    static bit          random_order = 0;
+    static bit          traffic_pause = 0;
+    static bit          traffic_busy = 0;
+    static longint      packets_sent = 0;
+
+    static function automatic void add_packet(int port, int len, int kind);
+
+      pend_len[port].push_back(len);
+      pend_kind[port].push_back(kind);
+    endfunction
+
+    static function automatic bit port_has_work(int port);
+
+      return cur_open[port] || pend_len[port].size() > 0;
+    endfunction
+
+    static function automatic bit any_work();
+
+      for (int p = 0; p < NC; p++) begin
+        if (port_has_work(p)) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    static function automatic bit port_ready(int port);
+      if (!port_has_work(port)) begin
+        return 0;
+      end
+      if (!use_status) begin
+        return 1;
+      end
+      return u_status.status[port] != 2'b10 && u_status.status[port] != 2'b11 &&
+             u_status.calendars >= last_send_calendar[port] + 3;
+    endfunction
+
+    // bytes a port may take now: MaxBurst1 when starving, MaxBurst2 when hungry
+    static function automatic int port_allowance(int port);
+      if (!use_status || u_status.status[port] == 2'b00) begin
+        return burst_max;
+      end
+      return 64;
+    endfunction
+
+    static function automatic int unsigned new_id(int port);
+
+      int unsigned id;
+      id = {8'(port), 24'(sequence_number)};
+      sequence_number++;
+      return id;
+    endfunction
+
+    // push the next burst of a port
+    static task automatic send_burst(int port);
+      int count;
+      bit sop;
+      bit eop;
+      sop = 0;
+      if (!cur_open[port]) begin
+        cur_len[port] = pend_len[port].pop_front();
+        cur_id[port] = new_id(port);
+        cur_sent[port] = 0;
+        cur_open[port] = 1;
+        sop = 1;
+        sb_expect(port, cur_id[port], cur_len[port], pend_kind[port].pop_front());
+      end
+      count = cur_len[port] - cur_sent[port];
+      if (count > port_allowance(port)) begin
+        count = port_allowance(port);
+      end
+      eop = (cur_sent[port] + count == cur_len[port]);
+      u_spi.burst(port, cur_id[port], cur_len[port], cur_sent[port], count, sop, eop, 0, 0);
+      cur_sent[port] += count;
+      last_send_calendar[port] = u_status.calendars;
+      if (eop) begin
+        cur_open[port] = 0;
+        packets_sent++;
+      end
+      if (gap_words > 0) begin
+        u_spi.idles(gap_words);
+      end
+    endtask
+
+    // send everything queued, interleaving ports burst by burst
+    static task automatic run_traffic();
+      int port;
+      int waited;
+      traffic_busy = 1;
+      waited = 0;
+      while (any_work()) begin
+        while (traffic_pause || u_spi.level() > 24) begin
+          @(posedge spi_rclk);
+        end
+        port = -1;
+        if (random_order) begin
+          int start;
+          start = rnd_range(0, NC - 1);
+          for (int k = 0; k < NC && port < 0; k++) begin
+            if (port_ready((start + k) % NC)) begin
+              port = (start + k) % NC;
+            end
+          end
+        end else begin
+          for (int k = 1; k <= NC && port < 0; k++) begin
+            if (port_ready((rr_port + k) % NC)) begin
+              port = (rr_port + k) % NC;
+            end
+          end
+        end
+        if (port < 0) begin
+          @(posedge spi_rclk);
+          waited++;
+          if (waited == 200000) begin
+            fail("traffic: no port became ready");
+          end
+          continue;
+        end
+        rr_port = port;
+        send_burst(port);
+      end
+      traffic_busy = 0;
+    endtask
+
+    // wait until the source is empty and every owed packet has come out
+    static task automatic drain(int timeout_cycles, int quiet_cycles = 120);
+      int cycles;
+      realtime quiet;
+      quiet = quiet_cycles * core_period;
+      while (traffic_busy || u_spi.level() > 0) begin
+        @(posedge core_clk);
+      end
+      cycles = 0;
+      while (sb_owed() > 0 || $realtime - u_sink.last_burst_time < quiet) begin
+        @(posedge core_clk);
+        cycles++;
+        if (cycles > timeout_cycles) begin
+          fail($sformatf("drain: %0d packets still owed after %0d cycles", sb_owed(), timeout_cycles));
+          break;
+        end
+      end
+      sb_settle();
+      $display("[%0t] %s: drained, %0d good, %0d with error, %0d absent", $time, test_name, got_good, got_err, got_missing);
+    endtask
+
+    // bring-up: resets released at random points, SPI sync, channels set
+    static task automatic release_resets();
+      fork
+        begin
+          #(400.0 + rnd_range(0, 50000) / 1000.0);
+          core_rst_n = 1;
+        end
+        begin
+          #(270.0 + rnd_range(0, 50000) / 1000.0);
+          spi_rst_n = 1;
+        end
+        begin
+          #(400.0 + rnd_range(0, 50000) / 1000.0);
+          fc_rst_n = 1;
+        end
+        begin
+          #(400.0 + rnd_range(0, 50000) / 1000.0);
+          presetn = 1;
+        end
+      join
+      repeat (6) @(posedge pclk);
+    endtask
+
+    static task automatic wait_in_sync();
+
+      logic [31:0] data;
+      int tries;
+      tries = 0;
+      data = 0;
+      while (data[0] !== 1'b1) begin
+        repeat (4) @(posedge pclk);
+        reg_read(A_STATUS, data);
+        tries++;
+        if (tries > 100) begin
+          fail("SPI-4.2 sink never reached sync");
+          break;
+        end
+      end
+    endtask
+
+    // test vectors from the reference model
+    static int drr_cases = 0;
+    static int drr_count [3];
+    static int drr_chan [3][4];
+    static int drr_quantum [3][4];
+    static int drr_first [3][4];
+
+    // DRR lists in flat queues, with start and count per case and channel
+    static int drr_packet_list [$];
+    static int drr_packet_start [3][4];
+    static int drr_packet_count [3][4];
+    static int drr_order_chan [$];
+    static int drr_order_bytes [$];
+    static int drr_order_start [3][4];
+    static int drr_order_count [3][4];
+
+    static function automatic int open_vectors(string name);
+
+      int fd;
+      string line;
+      fd = $fopen({"tests/cases/", name}, "r");
+      if (fd == 0) begin
+        fail({"vectors: cannot open tests/cases/", name});
+        return 0;
+      end
+      void'($fgets(line, fd));
+      return fd;
+    endfunction
+
+    static task automatic check_vectors();
+
+      int fd;
+      int count;
+      int checked;
+      int value;
+      logic [63:0] word;
+      logic [63:0] control;
+      logic [23:0] crc24;
+      logic [15:0] acc16;
+      logic [3:0] code4;
+      logic [1:0] acc2;
+      int held;
+      int end_held;
+      int bytes;
+
+      // DIP-4
+      fd = open_vectors("dip4.txt");
+      checked = 0;
+      while (fd != 0 && $fscanf(fd, "%d", count) == 1) begin
+        acc16 = 16'h0;
+        for (int k = 0; k < count; k++) begin
+          void'($fscanf(fd, "%h", word));
+          acc16 = dip4_step(acc16, word[15:0]);
+        end
+        void'($fscanf(fd, "%h %h", control, word));
+        acc16 = dip4_step(acc16, {control[15:4], 4'hF});
+        if (dip4_fold(acc16) !== word[3:0]) begin
+          fail($sformatf("vectors: DIP-4 case %0d gives %h, model %h", checked, dip4_fold(acc16), word[3:0]));
+        end
+        checked++;
+      end
+      if (fd != 0) begin
+        $fclose(fd);
+      end
+      if (checked == 0) begin
+        fail("vectors: no DIP-4 cases");
+      end
+
+      // DIP-2
+      fd = open_vectors("dip2.txt");
+      checked = 0;
+      while (fd != 0 && $fscanf(fd, "%d", count) == 1) begin
+        acc2 = 2'b00;
+        for (int k = 0; k < count; k++) begin
+          void'($fscanf(fd, "%d", value));
+          acc2 = dip2_step(acc2, 2'(value));
+        end
+        void'($fscanf(fd, "%h", word));
+        if (~acc2 !== word[1:0]) begin
+          fail($sformatf("vectors: DIP-2 case %0d gives %b, model %b", checked, ~acc2, word[1:0]));
+        end
+        checked++;
+      end
+      if (fd != 0) begin
+        $fclose(fd);
+      end
+      if (checked == 0) begin
+        fail("vectors: no DIP-2 cases");
+      end
+
+      // CRC-4
+      fd = open_vectors("crc4.txt");
+      checked = 0;
+      while (fd != 0 && $fscanf(fd, "%h %h", word, control) == 2) begin
+        code4 = crc4_block(word);
+        if (code4 !== control[3:0]) begin
+          fail($sformatf("vectors: CRC-4 of %016h gives %h, model %h", word, code4, control[3:0]));
+        end
+        checked++;
+      end
+      if (fd != 0) begin
+        $fclose(fd);
+      end
+      if (checked == 0) begin
+        fail("vectors: no CRC-4 cases");
+      end
+
+      // CRC-24
+      fd = open_vectors("crc24.txt");
+      checked = 0;
+      while (fd != 0 && $fscanf(fd, "%d", count) == 1) begin
+        crc24 = 24'hFFFFFF;
+        for (int k = 0; k < count; k++) begin
+          void'($fscanf(fd, "%h", word));
+          crc24 = crc24_word(crc24, word);
+        end
+        void'($fscanf(fd, "%h %h", control, word));
+        crc24 = crc24_word(crc24, {control[63:24], 24'h0}) ^ 24'hFFFFFF;
+        if (crc24 !== word[23:0]) begin
+          fail($sformatf("vectors: CRC-24 case %0d gives %06h, model %06h", checked, crc24, word[23:0]));
+        end
+        checked++;
+      end
+      if (fd != 0) begin
+        $fclose(fd);
+      end
+      if (checked == 0) begin
+        fail("vectors: no CRC-24 cases");
+      end
+
+      // burst rule
+      fd = open_vectors("burst.txt");
+      checked = 0;
+      while (fd != 0 && $fscanf(fd, "%d %d %d", held, end_held, bytes) == 3) begin
+        if (burst_rule(held, end_held != 0) != bytes) begin
+          fail($sformatf("vectors: burst rule for %0d bytes (end %0d) gives %0d, model %0d", held, end_held,
+                         burst_rule(held, end_held != 0), bytes));
+        end
+        checked++;
+      end
+      if (fd != 0) begin
+        $fclose(fd);
+      end
+      if (checked == 0) begin
+        fail("vectors: no burst rule cases");
+      end
+
+      // DRR orders, used by the limits run
+      fd = open_vectors("drr.txt");
+      if (fd != 0) begin
+        void'($fscanf(fd, "%d", drr_cases));
+        if (drr_cases > 3) begin
+          drr_cases = 3;
+        end
+        for (int n = 0; n < drr_cases; n++) begin
+          void'($fscanf(fd, "%d", drr_count[n]));
+          for (int k = 0; k < drr_count[n]; k++) begin
+            void'($fscanf(fd, "%d %d %d", drr_chan[n][k], drr_quantum[n][k], count));
+            drr_packet_start[n][k] = drr_packet_list.size();
+            drr_packet_count[n][k] = count;
+            for (int m = 0; m < count; m++) begin
+              void'($fscanf(fd, "%d", value));
+              drr_packet_list.push_back(value);
+            end
+          end
+          for (int k = 0; k < drr_count[n]; k++) begin
+            void'($fscanf(fd, "%d %d", drr_first[n][k], count));
+            drr_order_start[n][k] = drr_order_chan.size();
+            drr_order_count[n][k] = count;
+            for (int m = 0; m < count; m++) begin
+              void'($fscanf(fd, "%d %d", held, bytes));
+              drr_order_chan.push_back(held);
+              drr_order_bytes.push_back(bytes);
+            end
+          end
+        end
+        $fclose(fd);
+      end
+      if (drr_cases == 0) begin
+        fail("vectors: no DRR cases");
+      end
+      phase("check codes and burst rule agree with the reference model vectors");
+    endtask
+
+    // common bring-up for runs with traffic
+    static int active_ports = 0;
+    static int refill_len = 0;
+    static int refill_min = 64;
+    static int refill_max = 256;
+    static bit refill_stop = 1;
+    localparam int SPARE = NC - 1;
+
+    static task automatic bring_up(int ports, int map_mult, int map_add);
+
+      int size;
+      phase("releasing resets");
+      release_resets();
+      active_ports = ports;
+      size = (1024 / ports) & ~1;
+      phase($sformatf("configuring %0d channels of %0d words", ports, size));
+      setup_uniform(ports, size, size / 4, size / 2, map_mult, map_add);
+      xon_all(1);
+      set_ctrl(1, 0);
+      wait_xon();
+      wait_in_sync();
+      clear_counters();
+    endtask
+
+    // keep every active port supplied with packets
+    static task automatic refill_loop();
+      while (!refill_stop) begin
+        for (int p = 0; p < active_ports; p++) begin
+          if (!port_has_work(p)) begin
+            add_packet(p, refill_len > 0 ? refill_len : rnd_range(refill_min, refill_max), K_GOOD);
+          end
+        end
+        @(posedge spi_rclk);
+      end
+    endtask
+
+    static task automatic start_traffic();
+
+      refill_stop = 0;
+      fork
+        refill_loop();
+      join_none
+      #1;
+      fork
+        run_traffic();
+      join_none
+      #1;
+    endtask
+
+    static task automatic stop_traffic();
+
+      refill_stop = 1;
+      @(posedge spi_rclk);
+      while (traffic_busy) begin
+        @(posedge spi_rclk);
+      end
+    endtask
+
+    // workload: sustained 256-byte bursts on every channel
+    static task automatic test_workload();
+      longint in_start;
+      longint out_start;
+      longint edge_start;
+      real ingress;
+      real egress;
+      int cycles;
+      int packets_in;
+      int packets_out;
+      bring_up(NC > 32 ? 32 : NC, 5, 11);
+      phase("steady traffic, 256-byte packets on every port");
+      use_status = 1;
+      burst_max = 256;
+      refill_len = 256;
+      start_traffic();
+      repeat (3000) @(posedge core_clk);
+      in_start = u_spi.payload_total;
+      out_start = u_sink.payload_bytes;
+      edge_start = core_edges;
+      $display("FIGURE steady_start_ns %0d", longint'($realtime));
+      repeat (6000) @(posedge core_clk);
+      cycles = int'(core_edges - edge_start);
+      $display("FIGURE steady_end_ns %0d", longint'($realtime));
+      ingress = real'(u_spi.payload_total - in_start) / real'(cycles);
+      egress = real'(u_sink.payload_bytes - out_start) / real'(cycles);
+      $display("FIGURE ingress_payload_bytes_per_cycle %0.2f", ingress);
+      $display("FIGURE egress_payload_bytes_per_cycle %0.2f", egress);
+      if (ingress < 15.0) begin
+        fail($sformatf("ingress %0.2f payload bytes per cycle, below 15.0", ingress));
+      end
+      if (egress < 15.0) begin
+        fail($sformatf("egress %0.2f payload bytes per cycle, below 15.0", egress));
+      end
+      stop_traffic();
+      drain(4000);
+      check_no_drops();
+      counter(A_PKT_IN, packets_in);
+      counter(A_PKT_OUT, packets_out);
+      if (packets_in != got_good || packets_out != got_good) begin
+        fail($sformatf("PKT_IN %0d and PKT_OUT %0d, %0d packets came out", packets_in, packets_out, got_good));
+      end
+    endtask
+
+    // XOFF at random points of the pick, with ready low at random
+    static task automatic xoff_storm(int events, int max_ports);
+      int count;
+      int port;
+      int ports [$];
+      for (int e = 0; e < events; e++) begin
+        repeat (rnd_range(1, 60)) @(posedge core_clk);
+        count = rnd_range(1, max_ports);
+        ports.delete();
+        for (int k = 0; k < count; k++) begin
+          port = rnd_range(0, active_ports - 1);
+          ports.push_back(port);
+          u_fc.xon_request[cfg_map[port]] = 0;
+        end
+        repeat (rnd_range(20, 160)) @(posedge core_clk);
+        foreach (ports[k]) begin
+          u_fc.xon_request[cfg_map[ports[k]]] = 1;
+        end
+      end
+    endtask
+
+    static task automatic test_xoff();
+
+      int order [64];
+      int swap;
+      int other;
+      int cancels;
+      for (int k = 0; k < 64; k++) begin
+        order[k] = k;
+      end
+      phase("releasing resets");
+      release_resets();
+      active_ports = NC > 32 ? 32 : NC;
+      for (int k = 63; k > 0; k--) begin
+        other = rnd_range(0, k);
+        swap = order[k];
+        order[k] = order[other];
+        order[other] = swap;
+      end
+      phase("configuring channels with a shuffled channel map");
+      for (int c = 0; c < active_ports; c++) begin
+        set_channel(c, c * 32, 32, 8, 16, 512, order[c], 1);
+      end
+      xon_all(1);
+      set_ctrl(1, 0);
+      wait_xon();
+      wait_in_sync();
+      clear_counters();
+
+      phase("all ports, random lengths, XOFF storms, ready low 30%");
+      u_sink.ready_percent = 70;
+      u_sink.stall_percent = 3;
+      use_status = 1;
+      random_order = 1;
+      refill_len = 0;
+      refill_min = 64;
+      refill_max = 700;
+      start_traffic();
+      xoff_storm(60, 4);
+      stop_traffic();
+      xon_all(1);
+      drain(6000);
+
+      phase("two ports backlogged with long packets, XOFF on one, ready low 50%");
+      for (int c = 0; c < active_ports; c++) begin
+        enable_channel(c, 0);
+      end
+      set_channel(0, 0, 512, 16, 64, 512, cfg_map[0], 1);
+      set_channel(1, 512, 512, 16, 64, 512, cfg_map[1], 1);
+      u_sink.ready_percent = 50;
+      u_sink.stall_percent = 3;
+      use_status = 0;
+      fork
+        begin
+          for (int round = 0; round < 3; round++) begin
+            for (int k = 0; k < 4; k++) begin
+              add_packet(0, rnd_range(1000, 1518), K_GOOD);
+              add_packet(1, rnd_range(1000, 1518), K_GOOD);
+            end
+            run_traffic();
+            drain(8000);
+          end
+        end
+        begin
+          for (int e = 0; e < 100; e++) begin
+            repeat (rnd_range(5, 90)) @(posedge core_clk);
+            u_fc.xon_request[cfg_map[0]] = 0;
+            repeat (rnd_range(10, 120)) @(posedge core_clk);
+            u_fc.xon_request[cfg_map[0]] = 1;
+          end
+        end
+      join
+      xon_all(1);
+      drain(6000);
+      u_sink.ready_percent = 100;
+      u_sink.stall_percent = 0;
+
+      check_no_drops();
+      counter(A_CANCEL, cancels);
+      $display("[%0t] %s: CANCEL %0d, %0d burst words withdrawn while ready low, %0d XOFF events, %0d bursts timed",
+               $time, test_name, cancels, u_sink.cancels_seen, u_fc.xoff_events, u_sink.latency_samples);
+      if (cancels < u_sink.cancels_seen || cancels == 0) begin
+        fail($sformatf("CANCEL is %0d with %0d withdrawn burst control words seen", cancels, u_sink.cancels_seen));
+      end
+      if (u_fc.xoff_events == 0) begin
+        fail("no XOFF reached the design");
+      end
+      $display("FIGURE xoff_latency_cycles %0d", u_sink.max_latency);
+    endtask
+
+    // resets: spare channel for the access probes
+    static logic [31:0] spare_value;
+
+    static task automatic read_until_ok(input logic [11:0] address, output logic [31:0] data);
+
+      bit error;
+      bit abandoned;
+      for (int tries = 0; tries < 60; tries++) begin
+        u_apb.access(0, address, 32'h0, data, error, abandoned);
+        if (!error && !abandoned) begin
+          return;
+        end
+        if (data !== 32'h0 && !abandoned) begin
+          fail($sformatf("apb: refused read of %03h returned %08h, not zero", address, data));
+        end
+        repeat (4) @(posedge pclk);
+      end
+      fail($sformatf("apb: reads of %03h kept failing", address));
+    endtask
+
+    static task automatic write_until_ok(input logic [11:0] address, input logic [31:0] value);
+
+      logic [31:0] unused;
+      bit error;
+      bit abandoned;
+      for (int tries = 0; tries < 60; tries++) begin
+        u_apb.access(1, address, value, unused, error, abandoned);
+        if (!error && !abandoned) begin
+          return;
+        end
+        repeat (4) @(posedge pclk);
+      end
+      fail($sformatf("apb: writes to %03h kept failing", address));
+    endtask
+
+    // an access in the first pclk cycle after a reset ends
+    static task automatic probe_access(input string what, input logic [31:0] alternative, output bit wrote);
+      logic [31:0] data;
+      logic [31:0] new_value;
+      logic [31:0] old_value;
+      bit error;
+      bit abandoned;
+      wrote = rnd() % 2 == 0;
+      if (wrote) begin
+        old_value = spare_value;
+        new_value = chan_cfg_value(rnd_range(1, 4095), SPARE, 0);
+        u_apb.access(1, a_chan_cfg(SPARE), new_value, data, error, abandoned, 1);
+        if (abandoned) begin
+          fail({"probe: write abandoned after ", what});
+        end
+        read_until_ok(a_chan_cfg(SPARE), data);
+        if (error && data === alternative && alternative !== old_value) begin
+          $display("[%0t] %s: NOTE write abandoned by a reset took effect (%08h)", $time, test_name, data);
+          notes++;
+        end
+        if (error ? (data !== old_value && data !== alternative) : data !== new_value) begin
+          fail($sformatf("probe after %s: write %s, CHAN_CFG reads %08h, old %08h, new %08h", what,
+                         error ? "refused" : "done", data, old_value, new_value));
+        end
+        if (error) begin
+          write_until_ok(a_chan_cfg(SPARE), new_value);
+          read_until_ok(a_chan_cfg(SPARE), data);
+          if (data !== new_value) begin
+            fail($sformatf("probe after %s: repeated write left %08h", what, data));
+          end
+        end
+        spare_value = new_value;
+        $display("[%0t] %s: probe write after %s %s", $time, test_name, what, error ? "refused" : "done");
+      end else begin
+        u_apb.access(0, A_ID, 32'h0, data, error, abandoned, 1);
+        if (abandoned) begin
+          fail({"probe: read abandoned after ", what});
+        end
+        if (error && data !== 32'h0) begin
+          fail($sformatf("probe after %s: refused read returned %08h", what, data));
+        end
+        if (!error && data !== ID_VALUE) begin
+          fail($sformatf("probe after %s: ID reads %08h", what, data));
+        end
+        $display("[%0t] %s: probe read after %s %s", $time, test_name, what, error ? "refused" : "done");
+      end
+
+      // let the far side's view of the release settle before strict accesses
+      repeat (10) @(posedge pclk);
+    endtask
+
+    // set up the ports of the reset run again after a core reset
+    static task automatic reset_config();
+      mirror_reset();
+      for (int c = 0; c < active_ports; c++) begin
+        set_channel(c, 64 * c, 64, 16, 32, 512, c + 8, 1);
+      end
+      xon_all(1);
+      set_ctrl(1, 0);
+    endtask
+
+    // status outputs while the core side is in reset
+    static task automatic watch_core_reset(realtime length);
+      realtime stop;
+      stop = $realtime + length;
+      #(4.0 * core_period);
+      while ($realtime < stop - core_period) begin
+        if (spi_tsclk !== 1'b0) begin
+          fail("spi_tsclk is not low during core reset");
+        end
+        if (spi_tstat !== 2'b11) begin
+          fail($sformatf("spi_tstat is %b during core reset", spi_tstat));
+        end
+        #(core_period);
+      end
+    endtask
+
+    static task automatic watch_spi_reset(realtime length);
+
+      realtime stop;
+      stop = $realtime + length;
+      #(8.0 * core_period);
+      while ($realtime < stop) begin
+        @(negedge spi_tsclk);
+        if (spi_tstat !== 2'b11 && $realtime < stop) begin
+          fail($sformatf("spi_tstat is %b during spi reset", spi_tstat));
+        end
+      end
+    endtask
+
+    // an access that starts while the core side is in reset
+    static task automatic access_in_reset();
+      logic [31:0] data;
+      bit error;
+      bit abandoned;
+      u_apb.access(0, A_CTRL, 32'h0, data, error, abandoned);
+      if (!error || data !== 32'h0) begin
+        fail($sformatf("apb: access during core reset gave pslverr %0d, data %08h", error, data));
+      end else begin
+        phase("access during core reset refused");
+      end
+    endtask
+
+    // one reset of kind 0 spi, 1 core, 2 fc, 3 apb, 4 all, asserted offset into a cycle
+    static task automatic do_reset(int kind, int cycle, real offset);
+      realtime start;
+      logic [31:0] data;
+      logic [31:0] unused;
+      bit error;
+      bit abandoned;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      string name;
+      bit access_done;
+      bit wrote;
+      name = kind == 0 ? "spi_rst_n" : kind == 1 ? "core_rst_n" : kind == 2 ? "fc_rst_n" : kind == 3 ? "presetn" : "all resets";
+      phase($sformatf("%s at cycle %0d + %0.2f ns", name, cycle, offset));
+      case (kind)
+        0: begin
+          @(posedge spi_rclk);
+          repeat (cycle) @(posedge spi_rclk);
+          #(offset);
+          start = $realtime;
+          spi_rst_n = 0;
+          traffic_pause = 1;
+          sb_relax_since(start - 1500.0, K_ANY);
+          watch_spi_reset(270.0);
+          spi_rst_n = 1;
+          probe_access(name, spare_value, wrote);
+          wait_in_sync();
+          sb_relax_since(start - 1500.0, K_ANY);
+          traffic_pause = 0;
+        end
+        1, 4: begin
+          // assert during an access that is under way
+          access_done = 0;
+          fork
+            begin
+              u_apb.access(0, A_ID, 32'h0, data, error, abandoned);
+              access_done = 1;
+              if (!abandoned && !error && data !== ID_VALUE) begin
+                fail($sformatf("apb: ID read across core reset returned %08h", data));
+              end
+              if (error && data !== 32'h0) begin
+                fail($sformatf("apb: refused read across core reset returned %08h", data));
+              end
+            end
+            begin
+              @(posedge pclk);
+              repeat (cycle) @(posedge pclk);
+              #(offset);
+              start = $realtime;
+              core_rst_n = 0;
+              if (kind == 4) begin
+                #(rnd_range(0, 3000) / 1000.0);
+                spi_rst_n = 0;
+                #(rnd_range(0, 3000) / 1000.0);
+                fc_rst_n = 0;
+                #(rnd_range(0, 3000) / 1000.0);
+                presetn = 0;
+                fork
+                  begin
+                    #(270.0 + rnd_range(0, 100000) / 1000.0);
+                    spi_rst_n = 1;
+                  end
+                  begin
+                    #(400.0 + rnd_range(0, 100000) / 1000.0);
+                    fc_rst_n = 1;
+                  end
+                  begin
+                    #(400.0 + rnd_range(0, 100000) / 1000.0);
+                    presetn = 1;
+                  end
+                  begin
+                    #(400.0 + rnd_range(0, 100000) / 1000.0);
+                    core_rst_n = 1;
+                  end
+                join
+              end else begin
+                fork
+                  watch_core_reset(400.0);
+                join_none
+                #400.0;
+                core_rst_n = 1;
+              end
+            end
+            begin
+              // a fresh access while still in reset
+              while (core_rst_n) begin
+                #1;
+              end
+              while (!access_done) begin
+                @(posedge pclk);
+              end
+              if (kind == 1 && $realtime < start + 200.0) begin
+                access_in_reset();
+              end
+            end
+          join
+          traffic_pause = 1;
+          sb_relax_since(0.0, K_ANY);
+          spare_value = chan_cfg_value(512, SPARE, 0);
+          probe_access(name, spare_value, wrote);
+          reg_expect(A_CTRL, 32'h7, 32'h0, "CTRL after reset");
+          reg_expect(a_chan_cfg(0), 32'h80FF_0FFF, chan_cfg_value(512, 0, 0), "CHAN_CFG 0 after reset");
+          reset_config();
+          wait_xon();
+          wait_in_sync();
+          traffic_pause = 0;
+        end
+        2: begin
+          @(posedge fc_clk);
+          repeat (cycle) @(posedge fc_clk);
+          #(offset);
+          fc_rst_n = 0;
+          #400.0;
+          fc_rst_n = 1;
+          probe_access(name, spare_value, wrote);
+          wait_xon();
+          reg_expect(a_chan_stat(0), 32'h0001_0000, 32'h0001_0000, "CHAN_STAT XON after fc reset");
+        end
+        3: begin
+          // abandon a write part-way
+          old_value = spare_value;
+          new_value = chan_cfg_value(rnd_range(1, 4095), SPARE, 0);
+          fork
+            u_apb.access(1, a_chan_cfg(SPARE), new_value, unused, error, abandoned);
+            begin
+              @(posedge pclk);
+              repeat (cycle) @(posedge pclk);
+              #(offset);
+              presetn = 0;
+            end
+          join
+          #400.0;
+          presetn = 1;
+          probe_access(name, new_value, wrote);
+          if (!wrote) begin
+            read_until_ok(a_chan_cfg(SPARE), data);
+            if (abandoned && data === new_value && new_value !== old_value) begin
+              $display("[%0t] %s: NOTE write abandoned by presetn at cycle %0d took effect (%08h)", $time, test_name, cycle, data);
+              notes++;
+            end
+            if (data !== old_value && data !== new_value) begin
+              fail($sformatf("CHAN_CFG of the spare channel is %08h after an abandoned write", data));
+            end
+            spare_value = data;
+          end
+        end
+        default: ;
+      endcase
+    endtask
+
+    static task automatic test_resets();
+
+      int kinds;
+      phase("releasing resets from a random start");
+      release_resets();
+      active_ports = 4;
+      spare_value = chan_cfg_value(512, SPARE, 0);
+      reset_config();
+      wait_xon();
+      wait_in_sync();
+      clear_counters();
+      use_status = 1;
+      random_order = 1;
+      refill_min = 64;
+      refill_max = 600;
+      start_traffic();
+
+      // each reset alone, then all together, then swept against the clocks
+      for (int kind = 0; kind < 5; kind++) begin
+        repeat (rnd_range(150, 400)) @(posedge core_clk);
+        do_reset(kind, rnd_range(0, 3), rnd_range(0, 12000) / 1000.0);
+      end
+      for (int step = 0; step < 8; step++) begin
+        for (int kind = 0; kind < 5; kind++) begin
+          repeat (rnd_range(60, 200)) @(posedge core_clk);
+          do_reset(kind, step, (step * 2.71 + seed * 1.3) - $floor((step * 2.71 + seed * 1.3) / 12.0) * 12.0);
+        end
+      end
+      repeat (500) @(posedge core_clk);
+      stop_traffic();
+      drain(6000);
+      check_counter(A_RUNT_DROP, 0, 0, "RUNT_DROP");
+      check_counter(A_TAG_ERR, 0, 0, "TAG_ERR");
+    endtask
+
+    // direct stream control for the error cases
+    static task automatic align_stream();
+      while (u_spi.level() > 0) begin
+        @(posedge spi_rclk);
+      end
+      @(posedge spi_rclk);
+      #3.0;
+    endtask
+
+    static function automatic int unsigned expect_packet(int port, int len, int kind);
+
+      int unsigned id;
+      id = new_id(port);
+      sb_expect(port, id, len, kind);
+      return id;
+    endfunction
+
+    // read a status bit until it has the wanted value
+    static task automatic wait_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                                 input string what);
+      logic [31:0] data;
+      for (int tries = 0; tries < 200; tries++) begin
+        reg_read(address, data);
+        if ((data & mask) == value) begin
+          return;
+        end
+        repeat (5) @(posedge pclk);
+      end
+      fail($sformatf("%s: register %03h stayed %08h", what, address, data));
+    endtask
+
+    static task automatic test_errors();
+
+      int unsigned id;
+      int unsigned first_id;
+      int value;
+      int port_x;
+      int port_y;
+      bring_up(NC > 32 ? 32 : NC, 3, 1);
+
+      // DIP-4 error on a control word that closes one burst and opens another
+      phase("single DIP-4 error");
+      align_stream();
+      first_id = expect_packet(1, 400, K_ERR);
+      u_spi.burst(1, first_id, 400, 0, 128, 1, 0, 0, 0);
+      id = expect_packet(2, 128, K_DROP);
+      u_spi.burst(2, id, 128, 0, 128, 1, 1, 0, 1);
+      u_spi.idles(24);
+      add_packet(1, 300, K_GOOD);
+      add_packet(2, 300, K_GOOD);
+      run_traffic();
+      drain(3000);
+      check_counter(A_DIP4_ERR, 1, 1, "DIP4_ERR");
+      check_counter(A_SYNC_LOSS, 0, 0, "SYNC_LOSS");
+      reg_expect(A_STATUS, 32'h1, 32'h1, "STATUS in sync");
+      if (got_err != 1) begin
+        fail($sformatf("%0d packets ended with an error, expected 1", got_err));
+      end
+
+      // four bad control words in a row: loss of sync
+      phase("loss of sync");
+      clear_counters();
+      align_stream();
+      first_id = expect_packet(3, 600, K_ERR);
+      u_spi.burst(3, first_id, 600, 0, 128, 1, 0, 0, 0);
+      u_spi.idles(8);
+      u_spi.train_fill = 1;
+      for (int k = 0; k < 4; k++) begin
+        id = expect_packet(4, 400, K_DROP);
+        u_spi.burst(4, id, 400, 0, 16, 1, 0, 0, 1);
+      end
+      u_spi.training(2);
+      wait_register(A_STATUS, 32'h1, 32'h0, "sync loss");
+      repeat (2 * (NC + 2)) @(negedge spi_tsclk);
+      repeat (NC + 2) begin
+        @(negedge spi_tsclk);
+        if (spi_tstat !== 2'b11) begin
+          fail($sformatf("spi_tstat is %b while out of sync", spi_tstat));
+        end
+      end
+
+      // a packet sent while out of sync is dropped
+      id = expect_packet(5, 200, K_DROP);
+      u_spi.burst(5, id, 200, 0, 200, 1, 1, 0, 0);
+      u_spi.training(1);
+      while (u_spi.level() > 0) begin
+        @(posedge spi_rclk);
+      end
+      reg_expect(A_STATUS, 32'h1, 32'h0, "STATUS out of sync");
+      u_spi.train_fill = 0;
+      value = u_status.calendars;
+      wait_in_sync();
+      repeat (3 * (NC + 2)) @(negedge spi_tsclk);
+      if (u_status.calendars < value + 1) begin
+        fail("status calendar did not resume after sync");
+      end
+      add_packet(3, 300, K_GOOD);
+      add_packet(4, 300, K_GOOD);
+      add_packet(5, 300, K_GOOD);
+      run_traffic();
+      drain(3000);
+      check_counter(A_SYNC_LOSS, 1, 1, "SYNC_LOSS");
+      check_counter(A_DIP4_ERR, 3, 4, "DIP4_ERR");
+
+      // protocol errors, each alone in its cycle
+      phase("protocol errors");
+      clear_counters();
+      align_stream();
+      u_spi.push_control(1'b1, 2'b00, 1'b1, 8'(NC), 0);
+      u_spi.idles(24);
+      align_stream();
+      u_spi.push_control(1'b1, 2'b00, 1'b1, 8'hFF, 0);
+      u_spi.idles(24);
+      align_stream();
+      u_spi.idles(1);
+      for (int k = 0; k < 3; k++) begin
+        u_spi.push_data(16'hA5A5, 0, 0);
+      end
+      u_spi.idles(24);
+      align_stream();
+      id = expect_packet(6, 500, K_ERR);
+      u_spi.burst(6, id, 500, 0, 130, 1, 0, 0, 0);
+      u_spi.idles(24);
+      align_stream();
+      id = expect_packet(7, 500, K_ERR);
+      u_spi.burst(7, id, 500, 0, 128, 1, 0, 0, 0);
+      u_spi.idles(24);
+      id = expect_packet(7, 64, K_ANY);
+      u_spi.burst(7, id, 64, 0, 64, 1, 1, 0, 0);
+      u_spi.idles(24);
+      align_stream();
+      id = expect_packet(8, 4, K_DROP);
+      u_spi.burst(8, id, 4, 0, 4, 0, 1, 0, 0);
+      u_spi.idles(24);
+
+      // abort: the packet ends with an error, which is no protocol error
+      id = expect_packet(9, 400, K_ERR);
+      u_spi.burst(9, id, 400, 0, 128, 1, 0, 0, 0);
+      u_spi.burst(9, id, 400, 128, 128, 0, 0, 1, 0);
+      u_spi.idles(24);
+      for (int p = 6; p < 10; p++) begin
+        add_packet(p, 200, K_GOOD);
+      end
+      run_traffic();
+      drain(3000);
+      check_counter(A_PROTO_ERR, 6, 6, "PROTO_ERR");
+      check_counter(A_DIP4_ERR, 0, 0, "DIP4_ERR");
+      if (got_err < 3) begin
+        fail($sformatf("%0d packets ended with an error, expected at least 3", got_err));
+      end
+
+      // abort with no packet open, and a burst with data to a port out of range
+      phase("abort without a packet, data to a port out of range");
+      clear_counters();
+      align_stream();
+      id = expect_packet(10, 4, K_DROP);
+      u_spi.burst(10, id, 4, 0, 4, 0, 0, 1, 0);
+      u_spi.idles(24);
+      align_stream();
+      u_spi.push_control(1'b1, 2'b00, 1'b1, 8'(NC + 3), 0);
+      for (int k = 0; k < 5; k++) begin
+        u_spi.push_data(16'h5A5A, 0, 0);
+      end
+      u_spi.idles(24);
+      add_packet(10, 100, K_GOOD);
+      run_traffic();
+      drain(3000);
+      check_counter(A_PROTO_ERR, 2, 2, "PROTO_ERR");
+
+      // CRC-4 errors change nothing; slips restart the calendar on either edge
+      phase("CRC-4 errors and calendar slips");
+      clear_counters();
+      use_status = 1;
+      random_order = 1;
+      refill_min = 64;
+      refill_max = 500;
+      start_traffic();
+      port_x = 11;
+      port_y = 12;
+      value = u_fc.bad_blocks;
+      u_fc.corrupt_blocks = 4;
+      while (u_fc.bad_blocks < value + 1) begin
+        @(posedge fc_clk);
+      end
+      u_fc.xon_request[cfg_map[port_x]] = 0;
+      while (u_fc.bad_blocks < value + 3) begin
+        reg_expect(a_chan_stat(port_x), 32'h0001_0000, 32'h0001_0000, "CHAN_STAT XON during bad blocks");
+      end
+      u_fc.xon_request[cfg_map[port_x]] = 1;
+      while (u_fc.bad_blocks < value + 4) begin
+        @(posedge fc_clk);
+      end
+      reg_expect(a_chan_stat(port_x), 32'h0001_0000, 32'h0001_0000, "CHAN_STAT XON after bad blocks");
+      check_counter(A_FC_CRC_ERR, 4, 4, "FC_CRC_ERR");
+      check_counter(A_CANCEL, 0, 0, "CANCEL");
+
+      // a good block clears the XON
+      u_fc.xon_request[cfg_map[port_x]] = 0;
+      wait_xon();
+      reg_expect(a_chan_stat(port_x), 32'h0001_0000, 32'h0, "CHAN_STAT XON off");
+      u_fc.xon_request[cfg_map[port_x]] = 1;
+      wait_xon();
+      reg_expect(a_chan_stat(port_x), 32'h0001_0000, 32'h0001_0000, "CHAN_STAT XON on");
+
+      for (int k = 0; k < 4; k++) begin
+        value = u_fc.slips;
+        u_fc.slip_request = 1;
+        while (u_fc.slips == value) begin
+          @(posedge fc_clk);
+        end
+        u_fc.xon_request[cfg_map[port_y]] = k % 2;
+        wait_xon();
+        reg_expect(a_chan_stat(port_y), 32'h0001_0000, (k % 2) ? 32'h0001_0000 : 32'h0, "CHAN_STAT XON after a slip");
+      end
+      u_fc.xon_request[cfg_map[port_y]] = 1;
+      wait_xon();
+      stop_traffic();
+      drain(4000);
+      check_counter(A_FC_CRC_ERR, 4, 4, "FC_CRC_ERR");
+      check_no_drops();
+      if (u_sink.latency_samples > 0) begin
+        $display("FIGURE xoff_latency_cycles %0d", u_sink.max_latency);
+      end
+    endtask
+
+    // packet lengths around the burst rule and the runt limit
+    static int lengths [] = '{1, 2, 17, 63, 64, 65, 255, 256, 257, 300, 319, 320, 1518};
+
+    static task automatic send_lengths(int ports, int burst, int gap);
+
+      for (int k = 0; k < lengths.size(); k++) begin
+        add_packet(k % ports, lengths[k], lengths[k] < 64 ? K_DROP : K_GOOD);
+      end
+      burst_max = burst;
+      gap_words = gap;
+      random_order = 1;
+      use_status = 0;
+      run_traffic();
+      drain(6000);
+      burst_max = 256;
+      gap_words = 0;
+    endtask
+
+    static task automatic check_packet_counts(int expected_in, int expected_out);
+
+      check_counter(A_PKT_IN, expected_in, expected_in, "PKT_IN");
+      check_counter(A_PKT_OUT, expected_out, expected_out, "PKT_OUT");
+    endtask
+
+    static task automatic wait_stored();
+
+      while (u_spi.level() > 0) begin
+        @(posedge spi_rclk);
+      end
+      repeat (150) @(posedge core_clk);
+    endtask
+
+    static task automatic disable_all();
+
+      for (int c = 0; c < NC; c++) begin
+        if (cfg_enable[c]) begin
+          enable_channel(c, 0);
+        end
+      end
+    endtask
+
+    // one DRR case from the reference model, all packets held before the start
+    static task automatic drr_case(int n);
+      int first;
+      int pick;
+      int mismatches;
+      disable_all();
+      set_ctrl(0, 0);
+      for (int k = 0; k < drr_count[n]; k++) begin
+        set_channel(drr_chan[n][k], 256 * k, 256, 16, 64, drr_quantum[n][k], drr_chan[n][k], 1);
+        u_fc.xon_request[drr_chan[n][k]] = 1;
+        for (int m = 0; m < drr_packet_count[n][k]; m++) begin
+          add_packet(drr_chan[n][k], drr_packet_list[drr_packet_start[n][k] + m], K_GOOD);
+        end
+      end
+      wait_xon();
+      random_order = 1;
+      use_status = 0;
+      run_traffic();
+      wait_stored();
+      u_sink.burst_log_port.delete();
+      u_sink.burst_log_bytes.delete();
+      u_sink.log_bursts = 1;
+      set_ctrl(1, 0);
+      drain(6000);
+      u_sink.log_bursts = 0;
+
+      // compare with the order that starts at the same channel
+      pick = -1;
+      if (u_sink.burst_log_port.size() > 0) begin
+        first = u_sink.burst_log_port[0];
+        for (int k = 0; k < drr_count[n]; k++) begin
+          if (drr_first[n][k] == first) begin
+            pick = k;
+          end
+        end
+      end
+      if (pick < 0) begin
+        fail($sformatf("DRR case %0d: no bursts or unexpected first channel", n));
+        return;
+      end
+      mismatches = 0;
+      if (u_sink.burst_log_port.size() != drr_order_count[n][pick]) begin
+        fail($sformatf("DRR case %0d: %0d bursts, model has %0d", n, u_sink.burst_log_port.size(),
+                       drr_order_count[n][pick]));
+      end
+      for (int i = 0; i < drr_order_count[n][pick]; i++) begin
+        if (i < u_sink.burst_log_port.size() && mismatches < 3) begin
+          if (u_sink.burst_log_port[i] != drr_order_chan[drr_order_start[n][pick] + i] || u_sink.burst_log_bytes[i] != drr_order_bytes[drr_order_start[n][pick] + i]) begin
+            fail($sformatf("DRR case %0d burst %0d: channel %0d with %0d bytes, model channel %0d with %0d bytes", n, i,
+                           u_sink.burst_log_port[i], u_sink.burst_log_bytes[i], drr_order_chan[drr_order_start[n][pick] + i],
+                           drr_order_bytes[drr_order_start[n][pick] + i]));
+            mismatches++;
+          end
+        end
+      end
+      phase($sformatf("DRR case %0d: %0d bursts in the model's order", n, u_sink.burst_log_port.size()));
+    endtask
+
+    static task automatic test_limits();
+
+      int unsigned id;
+      int unsigned error_id;
+      logic [31:0] value;
+      int overflow;
+      int end_full;
+      int packets_out;
+      bring_up(8, 1, 20);
+
+      phase("packet lengths, quickly");
+      send_lengths(8, 256, 0);
+      check_counter(A_RUNT_DROP, 4, 4, "RUNT_DROP");
+      check_packet_counts(9, 9);
+      phase("packet lengths, slowly");
+      clear_counters();
+      send_lengths(8, 64, 64);
+      send_lengths(8, 16, 24);
+      check_counter(A_RUNT_DROP, 8, 8, "RUNT_DROP");
+      check_packet_counts(18, 18);
+
+      phase("disabled channels");
+      clear_counters();
+      for (int k = 0; k < 3; k++) begin
+        add_packet(10 + k, 100, K_DROP);
+      end
+      run_traffic();
+      id = expect_packet(0, 600, K_GOOD);
+      u_spi.burst(0, id, 600, 0, 256, 1, 0, 0, 0);
+      wait_stored();
+      enable_channel(0, 0);
+      u_spi.burst(0, id, 600, 256, 256, 0, 0, 0, 0);
+      u_spi.burst(0, id, 600, 512, 88, 0, 1, 0, 0);
+      add_packet(0, 100, K_DROP);
+      run_traffic();
+      drain(3000);
+      enable_channel(0, 1);
+      check_counter(A_DISABLED_DROP, 4, 4, "DISABLED_DROP");
+      check_packet_counts(1, 1);
+
+      phase("end table full");
+      clear_counters();
+      set_ctrl(0, 0);
+      for (int k = 0; k < 5; k++) begin
+        add_packet(1, 64, k < 4 ? K_GOOD : K_DROP);
+      end
+      run_traffic();
+      wait_stored();
+      check_counter(A_END_FULL_DROP, 1, 1, "END_FULL_DROP");
+      reg_expect(a_chan_stat(1), 32'h7FF, 32'd16, "CHAN_STAT occupancy with four packets");
+
+      phase("region overflow");
+      set_channel(2, 256, 32, 8, 16, 512, cfg_map[2], 1);
+      set_channel(3, 384, 32, 8, 16, 512, cfg_map[3], 1);
+      add_packet(2, 300, K_GOOD);
+      add_packet(2, 176, K_GOOD);
+      add_packet(2, 200, K_DROP);
+      add_packet(2, 100, K_DROP);
+      add_packet(3, 300, K_GOOD);
+      random_order = 0;
+      run_traffic();
+      error_id = expect_packet(3, 300, K_ERR);
+      u_spi.burst(3, error_id, 300, 0, 256, 1, 0, 0, 0);
+      u_spi.burst(3, error_id, 300, 256, 44, 0, 1, 0, 0);
+      wait_stored();
+      reg_expect(a_chan_stat(2), 32'h7FF, 32'd30, "CHAN_STAT occupancy of a region with two words free");
+      reg_expect(a_chan_stat(3), 32'h7FF, 32'd32, "CHAN_STAT occupancy of a full region");
+      check_counter(A_OVERFLOW_DROP, 3, 3, "OVERFLOW_DROP");
+      set_ctrl(1, 0);
+      drain(4000);
+      if (!received_bytes.exists(error_id) || received_bytes[error_id] != 208) begin
+        fail($sformatf("overflowed packet came out with %0d bytes, expected the 208 stored",
+                       received_bytes.exists(error_id) ? received_bytes[error_id] : -1));
+      end
+      check_counter(A_PKT_IN, 7, 8, "PKT_IN");
+      check_counter(A_PKT_OUT, 8, 8, "PKT_OUT");
+
+      phase("overlapping regions: a stored tag that disagrees");
+      clear_counters();
+      set_ctrl(0, 0);
+      disable_all();
+      set_channel(4, 512, 64, 16, 32, 512, cfg_map[4], 1);
+      set_channel(5, 558, 64, 16, 32, 512, cfg_map[5], 1);
+      add_packet(4, 752, K_CORRUPT);
+      run_traffic();
+      wait_stored();
+      add_packet(5, 100, K_GOOD);
+      run_traffic();
+      wait_stored();
+      set_ctrl(1, 0);
+      drain(3000);
+      check_counter(A_TAG_ERR, 1, 1, "TAG_ERR");
+      if (got_err != 1) begin
+        fail($sformatf("%0d packets ended with an error, expected the overwritten one", got_err));
+      end
+
+      phase("back-to-back 65-byte packets on every port at full rate");
+      disable_all();
+      setup_uniform(NC > 32 ? 32 : NC, 32, 8, 16, 1, 20);
+      xon_all(1);
+      wait_xon();
+      clear_counters();
+      for (int k = 0; k < 240; k++) begin
+        add_packet(k % (NC > 32 ? 32 : NC), 65, K_GOOD);
+      end
+      random_order = 0;
+      run_traffic();
+      drain(6000);
+      check_no_drops();
+      check_packet_counts(240, 240);
+      reg_read(A_FIFO_PEAK, value);
+      $display("FIGURE fifo_peak_entries %0d", value & 15);
+      if (value[3:0] == 0 || value[3:0] > 8) begin
+        fail($sformatf("FIFO_PEAK is %0d for an eight-entry FIFO that carried traffic", value[3:0]));
+      end
+      reg_write(A_FIFO_PEAK, 32'h0);
+      reg_expect(A_FIFO_PEAK, 32'hF, 32'h0, "FIFO_PEAK after a write");
+
+      phase("one port, back-to-back packets of 64 to 1518 bytes into a full region, ready toggling");
+      disable_all();
+      set_channel(0, 0, 64, 16, 32, 512, cfg_map[0], 1);
+      clear_counters();
+      u_sink.ready_percent = 40;
+      for (int k = 0; k < 40; k++) begin
+        add_packet(0, k < 2 ? 64 + k * 1454 : rnd_range(64, 1518), K_ANY);
+      end
+      run_traffic();
+      drain(12000);
+      u_sink.ready_percent = 100;
+      counter(A_OVERFLOW_DROP, overflow);
+      counter(A_END_FULL_DROP, end_full);
+      counter(A_PKT_OUT, packets_out);
+      $display("[%0t] %s: %0d intact, %0d with error, %0d absent, OVERFLOW_DROP %0d, END_FULL_DROP %0d", $time, test_name,
+               got_good, got_err, got_missing, overflow, end_full);
+      if (got_err + got_missing != overflow + end_full) begin
+        fail("packets ended with an error or lost do not match OVERFLOW_DROP + END_FULL_DROP");
+      end
+      if (overflow == 0) begin
+        fail("the region never overflowed");
+      end
+      if (packets_out != got_good + got_err) begin
+        fail($sformatf("PKT_OUT %0d, %0d packets came out", packets_out, got_good + got_err));
+      end
+      check_counter(A_RUNT_DROP, 0, 0, "RUNT_DROP");
+
+      for (int n = 0; n < drr_cases; n++) begin
+        phase($sformatf("DRR order, case %0d", n));
+        drr_case(n);
+      end
+    endtask
+
+    // short last bursts of many ports back to back
+    static task automatic short_bursts(int ports, int words, int kind);
+      int order [$];
+      int unsigned ids [NC];
+      int lens [NC];
+      int port;
+      order.delete();
+      for (int p = 0; p < NC; p++) begin
+        order.push_back(p);
+      end
+      for (int k = NC - 1; k > 0; k--) begin
+        int other;
+        other = rnd_range(0, k);
+        port = order[k];
+        order[k] = order[other];
+        order[other] = port;
+      end
+      for (int k = 0; k < ports; k++) begin
+        port = order[k];
+        lens[port] = 64 + 2 * words - (k % 2);
+        ids[port] = expect_packet(port, lens[port], kind);
+        u_spi.burst(port, ids[port], lens[port], 0, 64, 1, 0, 0, 0);
+      end
+      for (int k = 0; k < ports; k++) begin
+        port = order[k];
+        u_spi.burst(port, ids[port], lens[port], 64, lens[port] - 64, 0, 1, 0, 0);
+      end
+
+      // full-rate traffic right behind
+      for (int k = 0; k < 4; k++) begin
+        port = order[NC - 1 - k];
+        add_packet(port, 256, kind);
+      end
+      burst_max = 256;
+      run_traffic();
+    endtask
+
+    static task automatic test_bursts();
+
+      int overflow;
+      bring_up(NC > 32 ? 32 : NC, 7, 5);
+      random_order = 1;
+      use_status = 0;
+      phase("short last bursts of 16 ports back to back");
+      for (int round = 0; round < 14; round++) begin
+        short_bursts(16, round % 7 + 1, K_GOOD);
+        repeat (60) @(posedge core_clk);
+      end
+      drain(6000);
+      check_counter(A_RX_OVERFLOW, 0, 0, "RX_OVERFLOW");
+      check_no_drops();
+      check_packet_counts(14 * 20, 14 * 20);
+
+      phase("short last bursts of every port back to back");
+      clear_counters();
+      for (int round = 0; round < 6; round++) begin
+        short_bursts(NC > 32 ? 32 : NC, 1, K_ANY);
+      end
+      drain(6000);
+      counter(A_RX_OVERFLOW, overflow);
+      $display("[%0t] %s: RX_OVERFLOW %0d, %0d intact, %0d with error, %0d absent", $time, test_name, overflow, got_good,
+               got_err, got_missing);
+      if ((overflow == 0) != (got_err + got_missing == 0)) begin
+        fail("RX_OVERFLOW does not agree with the packets that came out damaged");
+      end
+    endtask
+
+    // registers: reset values, decode, refused writes, status calendar
+    static task automatic expect_status(int port, logic [1:0] value, string what);
+      if (u_status.status[port] !== value) begin
+        fail($sformatf("status of port %0d is %b, expected %b (%s)", port, u_status.status[port], value, what));
+      end
+    endtask
+
+    static task automatic wait_calendars(int count);
+
+      int start;
+      start = u_status.calendars;
+      while (u_status.calendars < start + count) begin
+        @(negedge spi_tsclk);
+      end
+    endtask
+
+    static task automatic access_expect_error(bit write, logic [11:0] address);
+
+      logic [31:0] data;
+      bit error;
+      bit abandoned;
+      u_apb.access(write, address, 32'hFFFF_FFFF, data, error, abandoned);
+      if (!error) begin
+        fail($sformatf("apb: %s of unmapped %03h gave no pslverr", write ? "write" : "read", address));
+      end
+      if (data !== 32'h0) begin
+        fail($sformatf("apb: %s of unmapped %03h returned %08h", write ? "write" : "read", address, data));
+      end
+    endtask
+
+    // try an enable that some setting must refuse, then restore the setting
+    static task automatic refuse_enable(int c, int base, int size, int low, int high, int quantum, string why);
+      reg_write(a_region(c), {5'h0, 11'(size), 6'h0, 10'(base)});
+      reg_write(a_thresh(c), {5'h0, 11'(high), 5'h0, 11'(low)});
+      reg_write(a_chan_cfg(c), chan_cfg_value(quantum, cfg_map[c], 0));
+      reg_refused(a_chan_cfg(c), chan_cfg_value(quantum, cfg_map[c], 1), why);
+      reg_expect(a_chan_cfg(c), 32'h8000_0000, 32'h0, {"CHAN_CFG enable after ", why});
+    endtask
+
+    static task automatic accept_enable(int c, int base, int size, int low, int high, string why);
+
+      set_channel(c, base, size, low, high, 256, cfg_map[c], 1);
+      reg_expect(a_chan_cfg(c), 32'h8000_0000, 32'h8000_0000, {"CHAN_CFG enable with ", why});
+      enable_channel(c, 0);
+    endtask
+
+    static task automatic test_apb();
+
+      logic [31:0] data;
+      logic [31:0] value;
+      int unsigned id;
+      logic [11:0] unmapped [] = '{12'h044, 12'h048, 12'h080, 12'h0FC, 12'(12'h100 + 16 * NC), 12'h7F0, 12'hFFC};
+      logic [11:0] read_only [] = '{A_ID, A_STATUS, A_DIP4_ERR, A_SYNC_LOSS, A_PROTO_ERR, A_RX_OVERFLOW, A_FC_CRC_ERR};
+      int occupancy [8] = '{0, 7, 10, 25, 24, 8, 0, 0};
+      logic [1:0] expected [8] = '{2'b00, 2'b00, 2'b01, 2'b10, 2'b10, 2'b01, 2'b10, 2'b10};
+
+      // keep the sink out of sync with training only
+      u_spi.train_fill = 1;
+      phase("reset values");
+      release_resets();
+      reg_expect(A_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+      reg_expect(A_CTRL, 32'h7, 32'h0, "CTRL");
+      reg_expect(A_STATUS, 32'h1, 32'h0, "STATUS");
+      reg_expect(A_FIFO_PEAK, 32'hF, 32'h0, "FIFO_PEAK");
+      for (int address = A_DIP4_ERR; address <= A_TAG_ERR; address += 4) begin
+        reg_expect(12'(address), (address == A_PKT_IN || address == A_PKT_OUT) ? 32'hFFFF_FFFF : 32'hFFFF, 32'h0,
+                   $sformatf("counter %03h", address));
+      end
+      for (int c = 0; c < NC; c++) begin
+        reg_expect(a_chan_cfg(c), 32'h80FF_0FFF, chan_cfg_value(512, c, 0), $sformatf("CHAN_CFG %0d", c));
+        reg_expect(a_chan_stat(c), 32'h0001_07FF, 32'h0, $sformatf("CHAN_STAT %0d", c));
+      end
+      repeat (NC + 2) begin
+        @(negedge spi_tsclk);
+        if (spi_tstat !== 2'b11) begin
+          fail($sformatf("spi_tstat is %b before sync", spi_tstat));
+        end
+      end
+
+      phase("address decode and read-only registers");
+      for (int k = 1; k < 4; k++) begin
+        reg_expect(12'(k), 32'hFFFF_FFFF, ID_VALUE, "ID with paddr[1:0] set");
+      end
+      foreach (unmapped[k]) begin
+        access_expect_error(0, unmapped[k]);
+        access_expect_error(1, unmapped[k]);
+      end
+      foreach (read_only[k]) begin
+        reg_refused(read_only[k], 32'hFFFF_FFFF, "read-only register");
+      end
+      reg_refused(a_chan_stat(0), 32'hFFFF_FFFF, "CHAN_STAT is read-only");
+      reg_refused(a_chan_stat(NC - 1), 32'hFFFF_FFFF, "CHAN_STAT is read-only");
+
+      phase("read and write");
+      foreach (cfg_map[c]) begin
+        if (c == 0 || c == 5 || c == NC - 1) begin
+          value = rnd();
+          reg_write(a_region(c), value);
+          reg_expect(a_region(c), 32'h07FF_03FF, value, "REGION");
+          value = rnd();
+          reg_write(a_thresh(c), value);
+          reg_expect(a_thresh(c), 32'h07FF_07FF, value, "THRESH");
+          value = rnd() & 32'h7FFF_FFFF;
+          reg_write(a_chan_cfg(c), value);
+          reg_expect(a_chan_cfg(c), 32'h80FF_0FFF, value, "CHAN_CFG");
+          reg_write(a_chan_cfg(c), chan_cfg_value(512, c, 0));
+        end
+      end
+      reg_write(A_CTRL, 32'h1);
+      reg_expect(A_CTRL, 32'h7, 32'h1, "CTRL egress_en");
+      reg_write(A_CTRL, 32'h0);
+
+      phase("refused enables");
+      accept_enable(4, 64, 64, 8, 32, "a plain setting");
+      accept_enable(4, 992, 32, 16, 16, "a region at the top and high of 16");
+      accept_enable(4, 0, 1024, 0, 1008, "the whole buffer and high of size - 16");
+      refuse_enable(4, 65, 64, 8, 32, 256, "odd base");
+      refuse_enable(4, 64, 63, 8, 32, 256, "odd size");
+      refuse_enable(4, 64, 30, 8, 14, 256, "size under 32");
+      refuse_enable(4, 1000, 32, 8, 16, 256, "region past the buffer");
+      refuse_enable(4, 64, 64, 8, 15, 256, "high under 16");
+      refuse_enable(4, 64, 64, 8, 49, 256, "high over size - 16");
+      refuse_enable(4, 64, 64, 33, 32, 256, "low over high");
+      refuse_enable(4, 64, 64, 8, 32, 0, "zero quantum");
+      set_channel(4, 64, 64, 8, 32, 256, 4, 1);
+      reg_refused(a_region(4), {5'h0, 11'd64, 6'h0, 10'd128}, "REGION while enabled");
+      reg_refused(a_thresh(4), {5'h0, 11'd40, 5'h0, 11'd8}, "THRESH while enabled");
+      reg_refused(a_chan_cfg(4), chan_cfg_value(256, 9, 1), "channel map change while enabled");
+      reg_write(a_chan_cfg(4), chan_cfg_value(300, 4, 1));
+      reg_expect(a_chan_cfg(4), 32'h80FF_0FFF, chan_cfg_value(300, 4, 1), "quantum change while enabled");
+      reg_write(a_chan_cfg(4), chan_cfg_value(256, 9, 0));
+      reg_expect(a_chan_cfg(4), 32'h80FF_0FFF, chan_cfg_value(256, 9, 0), "map change with disable");
+      set_channel(4, 64, 64, 8, 32, 256, 4, 1);
+
+      phase("enable refused while the channel holds data");
+      u_spi.train_fill = 0;
+      wait_in_sync();
+      set_ctrl(0, 0);
+      u_fc.xon_request[4] = 1;
+      wait_xon();
+      clear_counters();
+      add_packet(4, 100, K_GOOD);
+      run_traffic();
+      wait_stored();
+      reg_expect(a_chan_stat(4), 32'h0001_07FF, 32'h0001_0007, "CHAN_STAT with one packet");
+      enable_channel(4, 0);
+      reg_refused(a_chan_cfg(4), chan_cfg_value(256, 4, 1), "enable while holding data");
+      set_ctrl(1, 0);
+      drain(2000);
+      enable_channel(4, 1);
+      reg_expect(a_chan_cfg(4), 32'h8000_0000, 32'h8000_0000, "enable once drained");
+
+      phase("status calendar against occupancy");
+      set_ctrl(0, 0);
+      for (int c = 0; c < 6; c++) begin
+        set_channel(c, 128 * c, 64, 8, 24, 512, c, 1);
+        u_fc.xon_request[c] = 1;
+        if (occupancy[c] > 0) begin
+          add_packet(c, 16 * occupancy[c] - 3, K_GOOD);
+        end
+      end
+      run_traffic();
+      wait_stored();
+      wait_calendars(3);
+      for (int c = 0; c < 8; c++) begin
+        reg_expect(a_chan_stat(c), 32'h07FF, occupancy[c], $sformatf("CHAN_STAT %0d occupancy", c));
+        expect_status(c, expected[c], "thresholds");
+      end
+      for (int c = 8; c < NC; c++) begin
+        expect_status(c, 2'b10, "disabled port");
+      end
+      wait_xon();
+      set_ctrl(1, 0);
+      drain(3000);
+      wait_calendars(3);
+      for (int c = 0; c < 6; c++) begin
+        expect_status(c, 2'b00, "empty");
+        reg_expect(a_chan_stat(c), 32'h0001_07FF, 32'h0001_0000, "CHAN_STAT after drain");
+      end
+
+      phase("counters clear on write");
+      reg_read(A_PKT_IN, data);
+      if (data == 0) begin
+        fail("PKT_IN did not count");
+      end
+      reg_read(A_FIFO_PEAK, data);
+      if (data[3:0] == 0) begin
+        fail("FIFO_PEAK saw nothing");
+      end
+      for (int address = A_PKT_IN; address <= A_TAG_ERR; address += 4) begin
+        reg_write(12'(address), 32'h1234_5678);
+        reg_expect(12'(address), 32'hFFFF_FFFF, 32'h0, $sformatf("counter %03h after a write", address));
+      end
+      reg_write(A_FIFO_PEAK, 32'h1);
+      reg_expect(A_FIFO_PEAK, 32'hF, 32'h0, "FIFO_PEAK after a write");
+
+      phase("DIP4_ERR counts until spi_rst_n");
+      align_stream();
+      u_spi.idles(1, 1);
+      u_spi.idles(24);
+      wait_stored();
+      reg_expect(A_DIP4_ERR, 32'hFFFF, 32'h1, "DIP4_ERR after one error");
+      spi_rst_n = 0;
+      #270.0;
+      spi_rst_n = 1;
+      wait_in_sync();
+      reg_expect(A_DIP4_ERR, 32'hFFFF, 32'h0, "DIP4_ERR after spi reset");
+
+      phase("XON, calendar length and channels beyond the calendar");
+      reg_expect(a_chan_stat(4), 32'h0001_0000, 32'h0001_0000, "CHAN_STAT XON");
+      u_fc.xon_request[4] = 0;
+      wait_xon();
+      reg_expect(a_chan_stat(4), 32'h0001_0000, 32'h0, "CHAN_STAT XOFF");
+      u_fc.xon_request[4] = 1;
+      value = u_fc.bad_blocks;
+      u_fc.corrupt_blocks = 2;
+      while (u_fc.bad_blocks < value + 2) begin
+        @(posedge fc_clk);
+      end
+      reg_expect(A_FC_CRC_ERR, 32'hFFFF, 32'h2, "FC_CRC_ERR");
+      fc_rst_n = 0;
+      #200.0;
+      reg_expect(a_chan_stat(4), 32'h0001_0000, 32'h0, "CHAN_STAT XON during fc reset");
+      set_ctrl(1, 1);
+      u_fc.blocks = 2;
+      #200.0;
+      fc_rst_n = 1;
+      reg_expect(A_FC_CRC_ERR, 32'hFFFF, 32'h0, "FC_CRC_ERR after fc reset");
+      reg_expect(A_CTRL, 32'h7, 32'h3, "CTRL fc_blocks");
+      reg_write(a_chan_cfg(6), chan_cfg_value(512, 100, 0));
+      reg_write(a_chan_cfg(7), chan_cfg_value(512, 200, 0));
+      u_fc.xon_request[100] = 1;
+      u_fc.xon_request[200] = 1;
+      wait_xon();
+      wait_xon();
+      reg_expect(a_chan_stat(4), 32'h0001_0000, 32'h0001_0000, "CHAN_STAT XON with two blocks");
+      reg_expect(a_chan_stat(6), 32'h0001_0000, 32'h0001_0000, "CHAN_STAT XON of channel 100");
+      reg_expect(a_chan_stat(7), 32'h0001_0000, 32'h0, "CHAN_STAT XON of channel 200, beyond the calendar");
+    endtask
+
+  endclass
+
+  // run selection
+  initial begin
+    string text;
+    if ($value$plusargs("test=%s", text)) begin
+      test_name = text;
+    end
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      if (core_period <= 0.0) begin
+        core_period = 13.333;
+      end
+    end
+    core_period_ns = core_period;
+    rnd_seed(seed);
+    spi_phase = rnd_range(100, 12000) / 1000.0;
+    fc_phase = rnd_range(100, 19000) / 1000.0 + 0.37;
+    apb_phase = rnd_range(100, 19000) / 1000.0;
+    clocks_ready = 1;
+    Bench::mirror_reset();
+    $display("[%0t] %s: seed %0d, core_clk %0.3f ns", $time, test_name, seed, core_period);
+    Bench::check_vectors();
+
+    // watchdog on simulated time
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog_us));
+        Bench::finish_run();
+      end
+    join_none
+    case (test_name)
+      "workload": Bench::test_workload();
+      "xoff": Bench::test_xoff();
+      "resets": Bench::test_resets();
+      "errors": Bench::test_errors();
+      "limits": Bench::test_limits();
+      "bursts": Bench::test_bursts();
+      "apb": Bench::test_apb();
+      default: fail({"unknown test ", test_name});
+    endcase
+    Bench::finish_run();
+  end
+
+endmodule
