@@ -173,8 +173,8 @@ the data words that follow it are dropped up to the next control word.
 These are protocol errors, counted in ``PROTO_ERR`` at most once per
 spi_rclk cycle: ADR of ``N_CHAN`` or more (the burst is dropped), data words
 outside a burst (dropped), a burst without EOP whose length is not a
-multiple of 16 bytes, SOP on a port whose packet is open, and EOPS on a port
-without an open packet. In the last three cases the open packet, if any, is
+multiple of 16 bytes, an EOP burst with no payload words, SOP on a port
+whose packet is open, and EOPS on a port without an open packet. In the last three cases the open packet, if any, is
 ended with an error. A packet whose first burst lacks SOP is dropped up to
 its EOP.
 
@@ -187,8 +187,9 @@ Rate
 
 The sink passes a packet's data to the core in 16-byte units. A unit never
 holds bytes of two packets, so a short last burst takes a whole unit. Units
-of one burst travel in pairs. The sink holds a queue of 16 entries ahead of
-the 8-entry crossing FIFO; when the queue is full, the unit is dropped, the
+of one burst travel in pairs. The sink holds a queue of 16 units ahead of
+the 8-entry crossing FIFO, counted in units (a pair takes two); when the
+queue is full, the unit is dropped, the
 packet is ended with an error and the drop is counted in ``RX_OVERFLOW``.
 The queue and FIFO absorb any traffic in which the short last bursts
 (fewer than eight payload words) of at most 16 different ports arrive
@@ -227,6 +228,10 @@ dropped, and counted, in these cases:
        its last stored word; otherwise it is dropped. The rest of the
        packet is dropped.
      - ``OVERFLOW_DROP``
+
+A packet that is ended with an error, or aborted, before 64 bytes of it are
+stored is dropped and counted in ``RUNT_DROP``. ``PKT_IN`` counts packets
+stored whole and without an error.
 
 A packet ended with an error, for any reason in this document, is sent on
 the Interlaken side with EOP_Format ``0001`` on the burst that holds its last
@@ -267,7 +272,7 @@ Each pick subtracts the burst's bytes from the channel's deficit. When no
 channel is eligible but some would be with a non-negative deficit, each such
 channel with a negative deficit gets its quantum (``CHAN_CFG.quantum``)
 added, in one cycle. A channel with a positive deficit that is not otherwise
-eligible has its deficit set to zero.
+eligible, an XOFF channel included, has its deficit set to zero.
 
 Interlaken transmit path
 ------------------------
@@ -334,8 +339,10 @@ Valid and ready
 Words move in a cycle with ``ilk_tx_valid`` and ``ilk_tx_ready`` both high.
 While ready is low, the offered words stay the same with one exception:
 a burst control word whose channel has turned XOFF is replaced in place by
-an idle control word (with its own CRC-24), and that burst is not sent. The
-PCS must accept that the words change while ready is low.
+an idle control word (with its own CRC-24), and that burst is not sent.
+Where the burst's first data word stands in the other lane of the same
+cycle, that lane becomes an idle control word too. The PCS must accept that
+the words change while ready is low.
 
 Flow control
 ~~~~~~~~~~~~
@@ -373,7 +380,8 @@ from ``low`` to below ``high``, and ``10`` (satisfied) from ``high`` up. A
 disabled port is satisfied. DIP-2 starts at ``00``; for each port entry it
 is swapped (bit 1 and bit 0 exchange) and the entry is XORed in; the value
 sent is its complement. While the sink is out of sync, and while
-``core_rst_n`` holds the status logic in reset, ``spi_tstat`` is ``11``.
+``core_rst_n`` holds the status logic in reset, ``spi_tstat`` is ``11``; the
+calendar starts again at its framing entry when either ends.
 
 Registers
 ---------
@@ -464,11 +472,12 @@ nothing and reads zero.
    * - 0x100 + 16c
      - ``REGION`` of channel c
      - RW
-     - [9:0] base word (even), [26:16] size in words (even, 32 to 1024)
+     - [9:0] base word (even), [26:16] size in words (even, 32 to 1024);
+       reset 0
    * - 0x104 + 16c
      - ``THRESH``
      - RW
-     - [10:0] low, [26:16] high, in words
+     - [10:0] low, [26:16] high, in words; reset 0
    * - 0x108 + 16c
      - ``CHAN_CFG``
      - RW
@@ -551,6 +560,6 @@ synchronously.
      - clears the calendar receiver and every XON
    * - ``presetn``
      - 400 ns (20 pclk and 30 core_clk cycles)
-     - clears the APB side; an access in progress is abandoned and has no
-       effect; accesses end with ``pslverr`` until the core side has seen
-       the release
+     - clears the APB side; an access in progress is abandoned, though a
+       write already passed to core_clk is still carried out; accesses end
+       with ``pslverr`` until the core side has seen the release
