@@ -38,6 +38,9 @@ module apb_master
                           output logic [31:0] rdata, output bit error, output bit abandoned,
                           input bit now = 0);
       int cycles;
+      logic ready_seen;
+      logic error_seen;
+      logic [31:0] rdata_seen;
       rdata = '0;
       error = 0;
       abandoned = 0;
@@ -58,20 +61,26 @@ module apb_master
       penable = 1;
       cycles = 1;
       while (!abandoned) begin
+        // Sample the response at the falling edge, where it is stable, so
+        // that no rising edge races the bench against the design's flops.
+        @(negedge pclk);
+        ready_seen = pready;
+        error_seen = pslverr;
+        rdata_seen = prdata;
         @(posedge pclk);
         cycles++;
         if (!presetn) begin
           abandoned = 1;
-        end else if (pready === 1'b1) begin
-          rdata = prdata;
-          error = pslverr;
-          if (pslverr === 1'bx || ^prdata === 1'bx) begin
+        end else if (ready_seen === 1'b1) begin
+          rdata = rdata_seen;
+          error = error_seen;
+          if (error_seen === 1'bx || ^rdata_seen === 1'bx) begin
             fail($sformatf("apb: unknown response at %03h", address));
           end
-        end else if (pready !== 1'b0) begin
+        end else if (ready_seen !== 1'b0) begin
           fail($sformatf("apb: pready unknown at %03h", address));
         end
-        if (pready === 1'b1 || abandoned) begin
+        if (ready_seen === 1'b1 || abandoned) begin
           break;
         end
         if (cycles > 200) begin

@@ -11,6 +11,12 @@ module ilk_sink
   output logic         ilk_tx_ready
 );
 
+  // design outputs as sampled at the falling edge
+  logic         sampled_valid;
+  logic [127:0] sampled_data;
+  logic [1:0]   sampled_ctrl;
+  logic         sampled_rst_n;
+
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -77,17 +83,17 @@ module ilk_sink
     static task automatic check_hold();
       logic [63:0] old_word;
       logic [63:0] new_word;
-      if (ilk_tx_valid !== 1'b1) begin
+      if (sampled_valid !== 1'b1) begin
         return;
       end
-      if (ilk_tx_data === held_data && ilk_tx_ctrl === held_ctrl) begin
+      if (sampled_data === held_data && sampled_ctrl === held_ctrl) begin
         return;
       end
       for (int lane = 0; lane < 2; lane++) begin
         old_word = held_data[127 - 64 * lane -: 64];
-        new_word = ilk_tx_data[127 - 64 * lane -: 64];
-        if (old_word !== new_word || held_ctrl[1 - lane] !== ilk_tx_ctrl[1 - lane]) begin
-          if (!(held_ctrl[1 - lane] && old_word[63] && old_word[62] && ilk_tx_ctrl[1 - lane] && new_word[63] && !new_word[62])) begin
+        new_word = sampled_data[127 - 64 * lane -: 64];
+        if (old_word !== new_word || held_ctrl[1 - lane] !== sampled_ctrl[1 - lane]) begin
+          if (!(held_ctrl[1 - lane] && old_word[63] && old_word[62] && sampled_ctrl[1 - lane] && new_word[63] && !new_word[62])) begin
             fail($sformatf("sink: offered word %0d changed while ready low: %016h -> %016h", lane, old_word, new_word));
           end else begin
             check_cancel(old_word, new_word);
@@ -289,11 +295,21 @@ module ilk_sink
 
   endclass
 
+  // Sample the design's outputs at the falling edge, where they are stable,
+  // so that no rising edge races the sink against the design's flops.
+
+  always @(negedge core_clk) begin
+    sampled_valid = ilk_tx_valid;
+    sampled_data = ilk_tx_data;
+    sampled_ctrl = ilk_tx_ctrl;
+    sampled_rst_n = core_rst_n;
+  end
+
   always @(posedge core_clk) begin
     core_edges++;
     if (!core_rst_n) begin
       // the reset synchronizer needs a few edges at power-up
-      if (ilk_tx_valid !== 1'b0 && core_edges > 4) begin
+      if (sampled_valid !== 1'b0 && !sampled_rst_n && core_edges > 4) begin
         fail("sink: ilk_tx_valid is not low during core reset");
       end
       Decoder::drop_state();
@@ -301,16 +317,16 @@ module ilk_sink
       if (held) begin
         Decoder::check_hold();
       end
-      if (ilk_tx_valid === 1'b1 && ilk_tx_ready) begin
-        Decoder::take_word(ilk_tx_data[127:64], ilk_tx_ctrl[1]);
-        Decoder::take_word(ilk_tx_data[63:0], ilk_tx_ctrl[0]);
+      if (sampled_valid === 1'b1 && ilk_tx_ready) begin
+        Decoder::take_word(sampled_data[127:64], sampled_ctrl[1]);
+        Decoder::take_word(sampled_data[63:0], sampled_ctrl[0]);
         held = 0;
-      end else if (ilk_tx_valid === 1'b1) begin
+      end else if (sampled_valid === 1'b1) begin
         held = 1;
-        held_data = ilk_tx_data;
-        held_ctrl = ilk_tx_ctrl;
+        held_data = sampled_data;
+        held_ctrl = sampled_ctrl;
       end else begin
-        if (ilk_tx_valid !== 1'b0) begin
+        if (sampled_valid !== 1'b0) begin
           fail("sink: ilk_tx_valid unknown");
         end
         if (held) begin
