@@ -349,8 +349,8 @@ Flow control
 
 Each burst control word is checked against its channel's synchronized XON
 in every cycle that it is offered. A burst that fails the check is
-cancelled; its words and all later bursts of that channel already read are
-dropped, and the channel is scheduled again from the first cancelled word
+cancelled; its words and all later bursts of that channel already picked
+are dropped, and the channel is scheduled again from the first cancelled word
 with its deficit restored. Cancelled bursts are counted in ``CANCEL``.
 
 The out-of-band calendar is sampled on both edges of ``fc_clk``, the rising
@@ -545,7 +545,7 @@ synchronously.
      - Minimum length
      - What it does alone
    * - ``core_rst_n``
-     - 400 ns (30 core_clk, 15 tsclk, 31 spi_rclk and 20 pclk cycles)
+     - 400 ns (30 core_clk, 31 spi_rclk and 20 pclk cycles; tsclk is stopped)
      - clears the buffer state, scheduler, builder, registers and status
        calendar; ``spi_tsclk`` stops low; ``ilk_tx_valid`` is low; the sink
        drops units until each port's next SOP; APB accesses end with
@@ -553,7 +553,7 @@ synchronously.
    * - ``spi_rst_n``
      - 270 ns (21 spi_rclk and 20 core_clk cycles)
      - clears the sink and the FIFO; each open packet is ended with an
-       error within 40 core_clk cycles; ``spi_tstat`` is ``11`` until the
+       error within ``N_CHAN`` + 8 core_clk cycles; ``spi_tstat`` is ``11`` until the
        sink is in sync again
    * - ``fc_rst_n``
      - 400 ns (20 fc_clk cycles)

@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, and reviewed again after the fixes changed the architecture. Each row
+gives a failing case that the review worked through, its severity, the fix
+taken or the reason for none, and the testbench run, flow run or script that
+covers it. Testbench runs are ``workload``, ``xoff``, ``resets``, ``errors``,
+``shortbursts``, ``apb`` and ``onechan``. Flow runs are ``placed`` and
+``routed``. The rules themselves are in "Specification of elaeagnus_brg" and
+"Interface of elaeagnus_brg".
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 33 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - A 300-byte packet arrives slowly. With 256 bytes held and no end, a
+       256-byte burst leaves, and the last 44 bytes go as a burst of their
+       own. Every length 256k + r with r from 1 to 63 fails alike.
+     - high
+     - No burst leaves less than 64 bytes of its packet behind (192-byte
+       bursts for 256 to 319 bytes held without the end, or 257 to 319 to
+       the end).
+     - ``workload`` and ``shortbursts`` with packets of 64, 65, 255, 256,
+       257, 300, 319, 320 and 1518 bytes, slow and fast, checking every
+       burst is 64 to 256 bytes; messages model
+   * - R2
+     - Back-to-back 65-byte packets give 91.5 million units per second
+       against 75 million writes, and the crossing FIFO fills in about
+       0.5 us.
+     - high
+     - A FIFO entry carries one or two units of one burst, and the writer
+       stores both in one cycle, one per bank. At most 0.89 entries per
+       cycle arrive.
+     - ``workload`` at full link rate with 65-byte packets and 16-byte
+       bursts on every port, no drop, ``FIFO_PEAK`` printed
+   * - R3
+     - With one active channel and back-to-back packets, one read pointer
+       shared by scheduler and writer sends a word twice, or frees words
+       before they are read.
+     - high
+     - Separate write, scheduled and free pointers per channel, and a
+       scheduled end-table head moved by the pick.
+     - ``onechan`` with packets of 64 to 1518 bytes, a full region and
+       ``ilk_tx_ready`` toggling; pipeline model
+   * - R4
+     - The out-of-band calendar is double data rate. A rising-edge receiver
+       takes every second bit, CRC-4 never matches and no channel turns
+       XON.
+     - high
+     - Capture on both edges. The latency starts at the edge that captures
+       the last CRC-4 bit.
+     - ``xoff`` drives the calendar on both edges; sign-off STA on both
+       edges
+   * - R5
+     - A burst picked just before XOFF waits while the PCS holds ready low,
+       and its SOP leaves 13 cycles after the XOFF.
+     - medium
+     - The builder checks XON before a burst leaves and cancels it,
+       restoring the scheduler. Extended by S6.
+     - ``xoff`` with random ready-low cycles and XOFF at every phase of a
+       pick, printing ``FIGURE xoff_latency_cycles``; pipeline model
+   * - R6
+     - With FIFO pointers at 5 and 4, ``spi_rst_n`` alone clears the write
+       pointer and the read side takes stale units as new data.
+       ``core_rst_n`` alone fails alike.
+     - high
+     - Both pointers are cleared by either reset (see S4), and the writer
+       closes every open packet with an error.
+     - ``resets``: each reset alone in mid-traffic, in each cycle of a FIFO
+       transfer, at the minimum length
+   * - R7
+     - After one APB access both toggles are 1. ``core_rst_n`` alone makes
+       the core repeat the access, and ``presetn`` alone makes a phantom
+       access.
+     - high
+     - The handshake flops of both sides are cleared by either reset, and
+       the APB side answers ``pslverr`` until both sides are out of reset
+       and idle.
+     - ``apb`` and ``resets``: each reset during an access, then an access
+       in the first cycle after the reset ends
+   * - R8
+     - Builder registers 2.85 mm from the root give 3.51 ns of insertion
+       delay at ss, 3.69 ns with derate.
+     - high
+     - Macro rows centred on the root, every ``core_clk`` register within
+       about 2.0 mm of route, a five-level budget of 3.50 ns with derate,
+       SRAM offsets of one level.
+     - insertion-delay script on ``placed`` and ``routed``, ss, both modes
+   * - R9
+     - Most of ``addr1`` and ``csb1`` are on the east edge and bottom of the
+       512x32 macro, away from the read side.
+     - medium
+     - South channel of 100 um or more. Read addresses and chip selects run
+       to the outer sides with the write buses, their tracks counted.
+     - congestion of the south channel, north band and gaps in ``placed``,
+       with the map kept
+   * - R10
+     - The limits allow 1.5 times 74,000 cells, three times the planned
+       size.
+     - medium
+     - No change. The setting is twice the planned size because synthesis
+       settings alone move the count by half. The planned size of 37,000 is
+       held separately.
+     - cell count of the first synthesis in the run records, ``N_CHAN``
+       set within 24 to 40, README target table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 33 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - Short end bursts of 32 ports arrive back to back. Each one-word end
+       burst is an entry of its own, 32 entries in 8 ``spi_rclk`` cycles,
+       and the 8-entry crossing FIFO overflows.
+     - high
+     - Units of one burst are paired, and a 16-entry queue ahead of the FIFO
+       absorbs 16 ports back to back (peak 12 entries). Open for 17 to 32
+       ports. By the rate analysis 32 ports drop at least 8 units. The
+       measured figure comes from ``shortbursts``, which has not run yet.
+     - ``shortbursts``: 16 ports without drop, 32 ports with
+       ``RX_OVERFLOW`` and the dropped units reported
+   * - S2
+     - Two bursts of one channel are in flight when the first is cancelled.
+       The second cancel restores the scheduler past the first burst, and
+       the first packet is lost.
+     - high
+     - An epoch bit per channel in scheduler and builder. Only the oldest
+       cancelled burst restores state, and later bursts of the channel in
+       flight are dropped.
+     - ``xoff`` with two packets of one channel picked back to back and XON
+       low around the first burst; pipeline model, which fails without the
+       epoch check
+   * - S3
+     - An SRAM clock scheduled early changes ``dout1`` before its capture
+       register takes it. STA does not see it, because the Liberty model times
+       ``dout1`` from the falling edge only.
+     - high
+     - An SRAM clock must not lead its capture registers by more than a
+       justified ``dout1`` hold time, zero without one. Each capture edge is
+       checked against the SRAM's next rising edge at ss and ff.
+     - flow script on ``routed``, not yet written
+   * - S4
+     - A reset of one domain changes state asynchronously in a domain that
+       is running.
+     - high
+     - The far reset is synchronized into the running domain and clears the
+       shared state there synchronously. The minimum reset lengths include
+       that time.
+     - ``resets``: each reset alone and together, at the minimum length, in
+       each cycle of a crossing transfer
+   * - S5
+     - The satisfied status stops the source with less than 256 bytes held
+       and the packet's end not received. The channel is never eligible and
+       hangs.
+     - high
+     - ``THRESH.high`` is at least 16 words and the region at least high +
+       16 words. The registers refuse other settings.
+     - ``apb`` (refused writes); messages model, which hangs with high at
+       12 words
+   * - S6
+     - A burst control word is offered to a PCS holding ready low and is
+       taken long after XOFF.
+     - medium
+     - XON is checked in every cycle the word is offered, and the word is
+       replaced in place by an idle control word. The PCS must accept words
+       that change while ready is low.
+     - ``xoff`` with ready held low across the XOFF; pipeline model

@@ -1,0 +1,1002 @@
+Specification of elaeagnus_brg
+==============================
+
+elaeagnus_brg is the ingress path of a line card bridge. It receives packets
+for 32 ports from an SPI-4.2 framer on the west edge, keeps them per channel
+in 16 KB of on-chip SRAM and sends them in bursts chosen by deficit round
+robin to an Interlaken PCS on the east edge. It is one flat block in
+sky130hd, closed at a 75 MHz core clock with scheduled clock skew. What you
+see at the ports and registers is fixed in "Interface of elaeagnus_brg". This
+document tells you how the block is built to meet it, and derives the sizes
+and margins that the implementation and the testbench rely on.
+
+Design
+------
+
+Data moves from west to east. The SPI-4.2 sink runs on the PHY's word clock
+``spi_rclk``. It finds the control words in the eight 16-bit lanes, checks
+DIP-4, drops idle and training words and rotates the payload into 16-byte
+units tagged with port, SOP, EOP, error and byte count. Two consecutive units
+of one burst travel together as one entry. A 16-entry queue in the sink feeds
+an 8-entry asynchronous FIFO into ``core_clk``.
+
+In the core domain the writer stores each entry in the channel's circular
+region of the buffer and keeps the channel's write pointer and packet-end
+table. The scheduler picks one channel per cycle by deficit round robin and
+hands the burst to the read sequencer, which reads its words from the SRAMs.
+The Interlaken builder wraps the words in burst and idle control words with
+CRC-24, sends two 64-bit words per cycle to the PCS, and reports each burst
+back to the writer once its last word has left, which frees the words.
+
+Two smaller paths run beside this one. The flow-control receiver on
+``fc_clk`` decodes the out-of-band calendar into one XON bit per channel,
+which is synchronized into ``core_clk``. The status generator on ``tsclk``
+(``core_clk`` / 2) sends the SPI-4.2 status calendar built from each
+channel's occupancy. The APB front end on ``pclk`` passes every register
+access to the register file in ``core_clk`` by a request and acknowledge
+handshake.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Module
+     - Clock
+     - Function
+   * - ``spi4_rx``
+     - spi_rclk
+     - holds the decoder and the aligner, and the 16-entry queue that drops
+       and counts an entry when it is full
+   * - ``spi4_rx_decode``
+     - spi_rclk
+     - control words, DIP-4, training, synchronization, idle and training
+       drop
+   * - ``spi4_rx_align``
+     - spi_rclk
+     - payload into 16-byte units, paired into entries
+   * - ``brg_cdc_fifo``
+     - both
+     - 8 entries, Gray pointers through two-flop synchronizers, one clock
+       gate per entry
+   * - ``brg_buf_write``
+     - core_clk
+     - regions, write and free pointers, packet-end tables, drops, tag
+       writes
+   * - ``brg_buffer``
+     - core_clk
+     - eight 512x32 data macros, the 1024x8 tag macro, read capture and bank
+       multiplexer
+   * - ``brg_drr_sched``
+     - core_clk
+     - eligibility, burst length, deficits, one pick per cycle, restore on
+       cancel
+   * - ``brg_rd_seq``
+     - core_clk
+     - one read per cycle against credits from the builder
+   * - ``ilk_tx_burst``
+     - core_clk
+     - channel map, burst and idle control words, XON check, frees, tag
+       check
+   * - ``ilk_crc24``
+     - core_clk
+     - CRC-24 per 64-bit word
+   * - ``ilk_fc_rx``
+     - fc_clk, both edges
+     - out-of-band calendar, CRC-4, XON per channel
+   * - ``spi4_tx_status``
+     - tsclk
+     - status calendar and DIP-2
+   * - ``brg_apb_if``
+     - pclk and core_clk
+     - APB slave and its handshake into core_clk
+   * - ``brg_regs``
+     - core_clk
+     - register file and counters
+   * - ``elaeagnus_brg``
+     - all
+     - top level, clock multiplexers, divider, reset synchronizers, scan
+       ports
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 12 40
+
+   * - SDC name
+     - Source
+     - Period (ns)
+     - Registers
+   * - ``core_clk``
+     - port, middle of the north edge
+     - 13.333
+     - writer, scheduler, read path, builder, register file
+   * - ``spi_rclk``
+     - port, west edge
+     - 12.860
+     - SPI-4.2 sink, queue, FIFO write side
+   * - ``tsclk``
+     - generated, core_clk / 2 at the divider output
+     - 26.666
+     - status generator
+   * - ``spi_tsclk``
+     - generated on the port, master ``tsclk``
+     - 26.666
+     - none, forwarded
+   * - ``fc_clk``
+     - port, east edge
+     - 20.0
+     - flow-control receiver, both edges
+   * - ``pclk``
+     - port, north edge
+     - 20.0
+     - APB front end
+   * - ``scan_clk``
+     - port, north edge, ``shift`` mode only
+     - 40.0
+     - every register in shift
+
+Setup uncertainty is 3% of the period and hold uncertainty 50 ps. In
+``shift`` mode every domain's clock multiplexer selects ``scan_clk``.
+``spi_rclk`` and ``fc_clk`` enter beside their data, because each is the
+source clock of its interface. ``core_clk`` and ``tsclk`` are synchronous,
+and every other pair of domains is asynchronous.
+
+Resets
+------
+
+Each reset port is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. In ``shift`` mode ``scan_mode`` holds every
+synchronizer output inactive. "Interface of elaeagnus_brg", section Resets,
+gives what each reset does alone and its minimum length.
+
+State shared by a crossing is cleared on both sides by either side's reset.
+The far side sees the reset through a plain two-flop synchronizer of the
+synchronized reset and then clears its share synchronously, so that no
+running domain ever changes state asynchronously. The shared state is the
+FIFO's pointers and their synchronized copies, the sink's open-packet state
+(cleared on a core reset), and the APB request and acknowledge toggles.
+
+A reset must stay asserted until every domain that it reaches has cleared
+its share. A far domain samples the reset within 3 of its own edges (two
+flops and one edge lost to setup) and clears on the next, so it needs 4 of
+its cycles. The reset's own domain clears at once. ``tsclk`` stops low while
+``core_clk`` logic is in reset, because the divider is reset with it, and
+the status generator is cleared asynchronously, so the ``tsclk`` figure is
+only the time expressed in its period.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 14 14 38 14 20
+
+   * - Reset
+     - Clock reached
+     - Cleared there
+     - Needed
+     - Specified length
+   * - ``core_rst_n``
+     - core_clk
+     - everything in the core, asynchronously
+     - 0
+     - 30 cycles
+   * -
+     - tsclk
+     - status generator, asynchronously
+     - 0
+     - 15 cycles
+   * -
+     - spi_rclk
+     - queue, FIFO write side, open packets
+     - 4 cycles, 51 ns
+     - 31 cycles
+   * -
+     - pclk
+     - handshake toggles
+     - 4 cycles, 80 ns
+     - 20 cycles
+   * - ``spi_rst_n``
+     - spi_rclk
+     - sink, queue, FIFO write side
+     - 0
+     - 21 cycles
+   * -
+     - core_clk
+     - FIFO read side
+     - 4 cycles, 53 ns
+     - 20 cycles
+   * - ``fc_rst_n``
+     - fc_clk
+     - receiver and every XON bit, asynchronously
+     - 0
+     - 20 cycles
+   * - ``presetn``
+     - pclk
+     - APB front end
+     - 0
+     - 20 cycles
+   * -
+     - core_clk
+     - handshake toggles
+     - 4 cycles, 53 ns
+     - 30 cycles
+
+The longest need is 80 ns, for ``core_rst_n`` to reach the APB side. The
+specified lengths keep a margin of at least 5 over every need. 400 ns is one
+setting for the three resets that reach ``pclk`` or ``fc_clk``. The 270 ns of
+``spi_rst_n`` is 20 ``core_clk`` cycles. After a sink reset the writer closes
+every open packet with an error, one channel per cycle, which takes up to
+``N_CHAN`` + 8 = 40 ``core_clk`` cycles and ends at most 573 ns after the
+assertion. The sink is released 296 ns after the assertion at the earliest,
+needs 16 good control words (two cycles at least) to regain sync, and the
+24 entries of queue and FIFO then hold about 27 ``spi_rclk`` cycles of
+full-rate traffic, so they cannot fill before 668 ns. The walk therefore
+ends first, even with the reset at its minimum. ``fc_rst_n`` clears every
+XON bit at once, and no XON returns before a whole calendar block with a
+good CRC-4, at least 34 ``fc_clk`` cycles after the release, so the core
+always sees the XOFF. The testbench applies each reset at exactly the
+specified length.
+
+Data flow and rates
+-------------------
+
+Rates are counted in units and entries, not bytes, because the last unit of
+a packet can hold a single byte. The core writer takes one entry per
+``core_clk`` cycle (75 million per second) and stores both of its units in
+that cycle, one in each bank. The crossing FIFO takes at most one entry per
+``spi_rclk`` cycle (77.76 million per second).
+
+.. list-table:: Rates
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Traffic
+     - SPI-4.2 words per entry or packet
+     - Result
+   * - 16-byte bursts
+     - 8 data and 1 control word per entry
+     - 8/9 = 0.89 entries per spi_rclk cycle, 69.1 million per second
+   * - back-to-back 65-byte packets
+     - 33 data and 1 control word per packet, 4.25 cycles
+     - 5 units or 1.18 units per cycle (91.5 million per second), as 3
+       entries, 0.71 entries per cycle
+   * - 256-byte bursts in
+     - 128 data and 1 control word, 16.125 cycles
+     - 15.88 bytes per spi_rclk cycle, 16.46 bytes per core_clk cycle
+   * - 256-byte bursts out
+     - 32 data and 1 control word of 64 bits, 16.5 cycles
+     - 256 / 16.5 = 15.5 bytes per core_clk cycle, 9.3 Gb/s
+
+Single units at 91.5 million per second would overrun the writer. Paired,
+the worst steady load is 16-byte bursts at 0.89 entries per cycle, 8% under
+the writer's rate. Egress over 256-byte bursts (15.5 bytes per cycle) is
+below full ingress (16.46), so the buffer fills under full input and the
+status calendar throttles the source. The throughput goal of 15 payload
+bytes per cycle each way is met with 0.5 byte per cycle to spare on egress.
+
+The crossing FIFO must hold the entries in flight around its pointer loop.
+An entry written on a ``spi_rclk`` edge is seen by the read side within
+3 ``core_clk`` edges, popped in the next cycle, and the freed place is seen
+by the write side within 3 ``spi_rclk`` edges. The loop is about 92 ns, or
+7.2 ``spi_rclk`` cycles. At 0.89 entries per cycle this is 6.4 entries, so
+the 8 entries never stall 16-byte bursts and 1.6 entries remain.
+
+Short end-of-packet bursts are the exception. A burst of one data word takes
+two SPI-4.2 words, so a cycle can close four ports, each with an entry of its
+own, while the FIFO takes one entry per cycle. The 16-entry queue ahead of
+the FIFO absorbs the difference. When k one-word bursts of different ports
+arrive back to back, they arrive in k/4 cycles, the queue passes one entry
+per cycle on, and its peak is k - k/4 = 0.75k entries.
+
+.. list-table:: Queue peak for back-to-back one-word end bursts
+   :header-rows: 1
+
+   * - Ports
+     - Cycles
+     - Queue peak
+     - Outcome
+   * - 16
+     - 4
+     - 12
+     - absorbed, 4 entries spare
+   * - 21
+     - 5.25
+     - 15.75
+     - fills the queue if the FIFO takes an entry every cycle
+   * - 32
+     - 8
+     - 24
+     - at least 8 entries dropped and counted in ``RX_OVERFLOW``
+
+The FIFO does not take an entry in every cycle, because the core drains
+0.965 entries per ``spi_rclk`` cycle and the writer spends two cycles on an
+entry that closes one packet and opens another. The 4 spare entries at 16
+ports cover these pauses, and "Interface of elaeagnus_brg", section Rate,
+promises 16 ports. Short end bursts of 17 to 32 ports back to back are not
+covered. The ``shortbursts`` run of the testbench measures the loss at 32
+ports, and "Design review" keeps it open with that figure.
+
+Buffer
+------
+
+The buffer holds 1024 words of 128 bits in two banks of 512 words,
+interleaved on bit 0 of the word address. The bank address is bits [9:1].
+Consecutive words of a region therefore alternate banks, and every region
+starts on an even word and holds an even number of words, so the two units
+of an entry always fall in different banks. Each bank is four
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, one per 32-bit slice (slice s
+is bits [32s+31:32s], byte 0 of a word is bits [127:120]). Port 0 of every
+macro only writes and port 1 only reads. In each cycle each bank takes one
+write and one of the two banks is read.
+
+The macros give undefined data when port 1 reads the address that port 0
+writes in the same cycle. A word is therefore readable only from the cycle
+after its write. The writer moves the write pointer in the cycle after the
+write, and the read sequencer issues a read at the earliest one cycle after
+the pick that sees the new pointer, so this never happens.
+
+The ``sky130_sram_1kbyte_1rw1r_8x1024_8`` macro holds one tag byte for every
+word: SOP, EOP, error and byte count (0 meaning 16). The writer writes it at
+most once per cycle, for the first and the last word of each packet (once for
+a packet of one word). The tag is read beside every data word, and the
+builder uses it at the packet's first and last word as a cross-check of what
+the pointers and the packet-end table say. The first word of a burst with
+SOP must carry SOP, and the last word of a burst with EOP must carry EOP and
+the same byte count. A packet whose tag disagrees is counted in ``TAG_ERR``
+and closed with EOP_Format ``0001``. The tag is also how an error reaches the
+builder. A packet that the writer ended with an error carries the error bit
+in its last word's tag, and the builder closes it with ``0001``. Words inside
+a packet are never written in the tag macro, and their tag is ignored.
+
+Pointers
+--------
+
+Each channel's region is a ring addressed by pointers of 11 bits, an offset
+within the region and a wrap bit. The word address is the region's base
+plus the offset.
+
+.. list-table:: Per-channel pointers
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Pointer
+     - Moved by
+     - Meaning
+   * - write
+     - writer
+     - next word to write, moves in the cycle after the write
+   * - scheduled
+     - pick
+     - first word not yet handed to the read sequencer, restored on a
+       cancel
+   * - free
+     - builder's free report
+     - first word not yet sent, moves when a burst's last data word is
+       taken by the PCS
+   * - end-table tail
+     - writer
+     - entries written, at the packet's EOP word
+   * - end-table head
+     - pick
+     - next packet end the scheduler uses, restored on a cancel
+   * - end-table free head
+     - builder's free report
+     - released with the burst that carries the packet's EOP
+
+The packet-end table holds 4 entries per channel, each with the position of
+a packet's last word and its byte count. The scheduler learns a packet's
+length only from this table. The writer refuses a packet at its SOP when 4
+packets of the channel are held and not yet freed.
+
+Occupancy is the distance from the free pointer to the write pointer. The
+writer's full check and the status calendar use it, so words picked but not
+yet sent still count, and words are never overwritten before they leave.
+When a free report and a write meet on one region in one cycle, the full
+check uses the free pointer before that cycle's release. Because the pick
+moves the scheduled pointer in the same cycle, a pick of the same channel in
+the next cycle already sees the burst before it.
+
+Scheduling
+----------
+
+The eligibility rule, the burst lengths and the deficit rules are in
+"Interface of elaeagnus_brg", section Scheduling. The scheduler computes
+each channel's next deficit and its eligibility for the next cycle in
+parallel, from the state that the current cycle leaves, and registers them.
+The one-cycle loop then holds only the 32-way round-robin arbiter and the
+update of the picked channel. The XON term is not registered with the rest.
+The pick takes the current synchronized XON through one AND gate, so that
+eligibility follows "Interface of elaeagnus_brg" to the cycle. A pick is
+made only in a cycle in which the read sequencer takes it, so picks never
+queue.
+
+The burst rule keeps every burst at 64 bytes or more. All packets that are
+stored are 64 bytes or longer, since shorter ones are dropped at the writer.
+The claim is that before every burst of a packet at least 64 bytes of it
+remain. It holds before the first burst. Take any burst, with R bytes left up
+to the end if the end is held, or H bytes held otherwise:
+
+* End held, R of 256 or less: the burst is R bytes, at least 64 by the
+  claim, and nothing is left.
+* End held, R from 257 to 319: the burst is 192 bytes and R - 192 is 65 to
+  127 bytes.
+* End held, R of 320 or more: the burst is 256 bytes and at least 64 bytes
+  are left.
+* No end held, H of 256 or more: at least one more byte of the packet is
+  still to come, so R is at least H + 1. A 192-byte burst (H up to 319)
+  leaves at least 65 bytes, and a 256-byte burst (H of 320 or more) leaves
+  at least 65 bytes.
+
+Every case keeps the claim for the next burst, so no burst is shorter than
+64 bytes and none leaves less than 64 bytes behind. Bursts without the end
+are 12 or 16 whole words, because an SPI-4.2 burst that does not end its
+packet carries a multiple of 16 bytes.
+
+The signed deficit is 14 bits wide. It is at least -256 (a full burst taken
+at zero) and at most the largest quantum, 4095, plus the bytes of bursts that
+can be cancelled and given back. Those are the bursts in flight, at most the
+builder's 8-word input FIFO, two read stages and two 256-byte bursts, which
+is under 768 bytes. The sum, 4863, fits.
+
+Cancelling bursts on XOFF
+-------------------------
+
+The builder checks each burst control word against the channel's
+synchronized XON when it loads the word and in every cycle in which the word
+is offered. If the channel is XOFF, the word is replaced in place by an idle
+control word that carries the previous burst's EOP_Format and its own
+CRC-24, the burst's words are dropped as they reach the builder, and the
+builder reports the cancel. The cancel report carries the burst's
+descriptor, from which the scheduler restores the scheduled pointer, the
+end-table head, the SOP flag and the deficit. The words are still in the
+buffer, because the free pointer has not passed them.
+
+Later bursts of the same channel may already be picked, or already read,
+when the first one is cancelled. They must not restore anything, or the
+scheduled pointer would jump past the cancelled burst and its packet would be
+lost. Each channel therefore has an epoch bit in the scheduler and a copy in
+the builder, and every burst carries the scheduler's epoch from its pick. A
+cancel that restores state toggles both bits. A burst that reaches the
+builder with an epoch different from the builder's is dropped, its bytes are
+given back to the deficit, and nothing else is restored. Only the oldest
+cancelled burst restores state, because bursts reach the builder in pick
+order and the bit toggles once per restore.
+
+A pick made in the cycle of a restoring cancel of the same channel would use
+the old state and the old epoch, so the builder would drop it when it
+arrives. The scheduler and the builder read the same synchronized XON, so
+this meeting does not occur in this design, but its outcome is defined all
+the same. One bit is enough because every burst with the old epoch is older
+than the first burst picked after the restore, and so has left the builder
+before that burst can be cancelled in turn. The pipeline model checks this.
+
+XOFF latency
+------------
+
+XOFF latency is counted in ``core_clk`` edges from the ``fc_clk`` edge that
+captures the last CRC-4 bit, as in "Interface of elaeagnus_brg", section
+Flow control.
+
+.. list-table:: XOFF latency budget
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - core_clk edges
+   * - CRC-4 check and XON register update, on the capturing fc_clk edge
+     - 0
+   * - two-flop synchronizer, with one edge lost to setup
+     - 3
+   * - check of the offered burst control word, after which the word
+       offered in that cycle can still be taken on the next edge
+     - 1
+   * - port: the PCS takes the word on that same edge
+     - 0
+   * - total, against 12 allowed
+     - 4
+
+No burst control word of the channel is taken after the fourth edge, whatever
+``ilk_tx_ready`` does, so 8 edges of the PCS's skid allowance remain. In an
+earlier version of this plan the builder checked XON only at the SOP of a
+burst already in flight, so the 7-cycle bound from pick to SOP entered the
+budget (3 + 1 + 7 = 11) and a PCS holding ready low could push it past 12.
+Now that every burst
+control word is checked while it is offered, the depth of the pipeline
+behind the builder no longer counts. The 7-cycle bound from pick to SOP with
+ready high remains a throughput requirement only.
+
+SRAM read path
+--------------
+
+The read sequencer drives ``rd_en`` and the read address from registers in
+cycle t, and the macros sample them at the end of t. The Liberty model gives
+read data (``dout1``) 0.38 to 0.53 ns after the falling edge of ``clk1`` in
+t + 1. The bank multiplexer selects slice s of bank 0 or bank 1, and the
+capture registers of that slice pair take the word at the end of t + 1. The
+captured word crosses the strip to the builder during t + 2 and is
+registered there.
+
+Slice s of bank 0 and slice s of bank 1 face each other across the read
+channel, with their ``dout1`` pins on the channel side, and the multiplexer
+and the 32 capture registers of the pair stand between them. The half-period
+path therefore holds only the macro's output delay, about 120 um of wire and
+one 2-input multiplexer.
+
+.. list-table:: Half-period path at ss (estimate, typical-only SRAM model)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ns
+   * - half period
+     - 6.667
+   * - setup uncertainty
+     - -0.40
+   * - ``dout1`` after the falling edge, at its largest load
+     - -0.53
+   * - read-channel wire
+     - -0.05
+   * - ``mux2_1``
+     - -0.67
+   * - capture register setup
+     - -0.30
+   * - slack before derate
+     - 4.7
+
+The slack leaves room for a slow-corner ``dout1`` several times the typical
+figure, but it rests on the typical-only model and is an estimate until
+sign-off times the path.
+
+Scheduled skew
+--------------
+
+The SRAM clock pins of both ports and the capture registers of each slice
+pair form a read group. Each read group hangs from its own leaf buffer,
+tapped from the trunk level of the ``core_clk`` tree instead of a branch, so
+it is one level early, about -0.6 ns against the rest of the tree
+(estimate). The captured word then has 0.6 ns more to cross the strip to the
+builder. The read address from the read sequencer and the write data from
+the writer have 0.6 ns less, which their full-cycle paths allow. Further
+offsets come from placed timing, and each is listed with its path in the run
+records. Every offset stays within 1.5 ns either way.
+
+The Liberty model times ``dout1`` only from the falling edge of ``clk1``, so
+STA assumes the data holds until the next falling edge. The real macro may
+change ``dout1`` soon after the next rising edge of ``clk1``, which STA does
+not see. An SRAM clock that leads its capture registers can therefore remove
+the data before it is captured. The rule is that the SRAM's clock pin must
+not lead its capture registers by more than a justified ``dout1`` hold time
+after the rising edge. No such figure is characterized for these macros, so
+the hold time is taken as zero, and each capture register's clock edge must
+arrive no later than the next rising edge at its SRAM's ``clk1`` pin. Inside
+a read group the capture registers sit nearer the leaf buffer than the SRAM
+pins, so their edge comes first. A flow script on the routed design checks
+every capture register against its SRAM at the ss and ff corners, with the
+late arrival at the register against the early arrival at ``clk1`` and the
+path that both share removed from the comparison.
+
+Read-group registers are early in ``shift`` mode too. They stand at the tail
+of their chain, or are followed by a lockup latch, so that no early launch
+feeds a later flop in shift.
+
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the north edge, passes the clock
+multiplexer and drives a trunk of placed buffers that runs east and west
+along the north band. Branches drop from the trunk through the macro gaps
+into the read channel and along the band, and leaf buffers drive the flops.
+The insertion delay target is 3.5 ns at ss with OCV, so the sum of the level
+delays times the 1.05 late derate must be 3.5 ns or less, 3.333 ns before
+derate.
+
+The level delays below come from the ss 100 C 1.60 V Liberty of sky130hd
+with the loads shown. Wire is taken at 0.16 ohm and 0.25 fF per um (met3 and
+met4 at minimum width with neighbours). Wire RC adds under 15 ps per level,
+so the loads set the budget, and the loads follow from the distances. Every
+``core_clk`` register lies within about 2.0 mm of route from the root: 650 um
+from the root to a trunk buffer, 650 um more to a branch, up to 700 um of
+drop and spread to a leaf, and up to 100 um from the leaf to a flop.
+
+.. list-table:: Insertion delay budget at ss
+   :header-rows: 1
+   :widths: 8 16 40 12 12
+
+   * - Level
+     - Cell
+     - Load
+     - Estimate (ns)
+     - Budget (ns)
+   * - 0
+     - ``mux2_2``, clock multiplexer
+     - root buffer, 30 um
+     - 0.64
+     - 0.66
+   * - 1
+     - ``clkbuf_16``, root
+     - 3 trunk buffers, 1360 um, 362 fF
+     - 0.64
+     - 0.66
+   * - 2
+     - ``clkbuf_16``, trunk
+     - up to 6 branch buffers, 800 um, 245 fF
+     - 0.69
+     - 0.72
+   * - 3
+     - ``clkbuf_16``, branch
+     - up to 8 leaf buffers, 900 um, 256 fF
+     - 0.63
+     - 0.66
+   * - 4
+     - ``clkbuf_8``, leaf
+     - up to 32 flops, 250 um, 117 fF
+     - 0.57
+     - 0.63
+   * - sum
+     -
+     -
+     - 3.17
+     - 3.33
+   * - derated by 1.05
+     -
+     -
+     - 3.33
+     - 3.50
+
+The estimate leaves 0.17 ns before the target. One more buffer level costs
+0.6 ns and breaks it, so the tree has exactly these five levels, and a clock
+gate in the core domain takes the place of a leaf buffer. A read group skips
+level 3, and a trunk buffer that feeds read groups drives fewer branches to
+keep its load under 245 fF. The tag macro stands 2.4 mm from the root, but its clock pin
+belongs to the read group of the east end, so its insertion delay stays
+under the others.
+
+Floorplan
+---------
+
+The die is a 4:1 strip with the long side east-west. The core area is set
+at the first synthesis from the 46% starting utilization:
+
+  core area = (standard-cell area + 2.480 mm2) / 0.46,
+  height = square root of (core area / 4), width = 4 x height,
+
+where the standard-cell area includes taps and 2.480 mm2 is the area of the
+nine macros. The outline is then fixed at RTL freeze.
+
+.. list-table:: Macros, from their LEF
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (mm2)
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 8
+     - 683.10 x 416.54
+     - 2.276
+   * - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - 1
+     - 455.30 x 446.46
+     - 0.203
+
+In the 2 KB macro ``dout1`` (x 143 to 530 um) and ``clk1`` (x 654 um) are on
+the top edge. Most of ``addr1`` and ``csb1`` are on the east edge and the
+bottom, and the write port (``din0``, ``addr0``, ``wmask0``, ``csb0``,
+``web0``, ``clk0``) is on the bottom and the lower west edge. Every macro
+blocks met1 to met4, so signals cross a macro row only through the gaps and
+the row ends.
+
+The macros stand in two rows whose bank columns are centred under the
+``core_clk`` root. The south row holds bank 0 in orientation N, with
+``dout1`` on top, and the tag macro at its east end. The north row holds
+bank 1 in orientation MX, with ``dout1`` at the bottom. Slice s of bank 0
+stands under slice s of bank 1. Macros in a row stand 60 um apart, so the
+middle gap of each row lies under the root and carries the first clock drop
+into the read channel.
+
+.. list-table:: Floorplan sizes
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Size
+   * - north row, 4 macros and 3 gaps
+     - 2912.4 um long
+   * - south row, with the tag macro after a 60 um gap
+     - 3427.7 um long
+   * - centres of the slice columns from the middle
+     - 371.6 um and 1114.7 um either way
+   * - tag macro from the middle
+     - 1516.2 to 1971.5 um east
+   * - south channel, between the south row and the south edge
+     - 100 um or more
+   * - read channel, between the rows
+     - about 120 um
+   * - stack from the south edge to the north row's top
+     - 100 + 446.5 + 120 + 416.5 = 1083 um
+   * - north band
+     - the height left above the stack, at least 150 um
+
+The read channel holds the bank multiplexers and capture registers. The
+capture registers of the tag stand at the east end of the read channel,
+about 450 um west of the tag's ``dout1`` pins, so that they remain within
+2.0 mm of the root. The half-period path allows that distance. The address,
+chip-select and write pins face outward, to the south channel and the north
+band. Those carry the write buses and the read addresses, whose tracks
+through the gaps and channels are counted against the congestion map of the
+first placed run. The height must leave at least 150 um of north band above
+the 1083 um stack. With the margins of the core, the formula above meets this
+when the standard cells and taps come to about 0.4 mm2 or more. Below that,
+the stack sets the height and the utilization starts under 46%.
+
+The SPI-4.2 sink, its queue and the FIFO's write side sit at the west edge,
+west of the macro rows, and the writer and the FIFO's read side at the west
+end of the rows. The builder and CRC sit at the east end of the rows, in the
+north band and above the tag macro. The flow-control receiver sits at the
+east edge. The scheduler, the read sequencer and the register file sit in
+the north band near the middle. Signals route on met1 to met4.
+
+Power grid
+----------
+
+The grid uses met4 straps running north-south and met5 straps running
+east-west. Power enters from the pad ring at the south edge and from the
+chip grid at the north edge, and the IR-drop run uses those feed points
+only.
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per rail
+     - Placement
+   * - met4
+     - north-south
+     - 1.6 um
+     - 100 um, the two rails 50 um apart
+     - outside the macros, plus one strap per rail in every macro gap
+   * - met5
+     - east-west
+     - 3.0 um
+     - 100 um
+     - across the whole die, over the macros, joined to the met4 sides of
+       each macro's power ring
+
+The limit is 3% per rail, 54 mV at 1.80 V. The estimate uses 8 mW per SRAM
+(72 mW) and 40 mW for the standard cells, a planning figure that the power
+run replaces, which is 62 mA in all, or 9.3 mA per mm2 spread over the die.
+A met4 rail at 1.6 um every 100 um is 2.9 ohm per square of grid, and for a
+strip 1.3 mm high fed at both edges the mid-height drop is R x j x H^2 / 8,
+about 6 mV. The read channel draws its standard-cell current (about
+5.3 mA per mm2) through the gap straps, 416 um long (12 ohm), about 3 mV.
+Each SRAM's 4.4 mA reaches the gaps along the met5 straps over it, at most
+370 um, about 2 mV. The total of about 11 mV per rail leaves a factor of 5
+on the limit. These figures rest on the assumed SRAM and cell power and are
+estimates until the IR-drop run.
+
+Scan
+----
+
+Scan is inserted at synthesis and the chains are stitched by location after
+global placement. Eight chains of about equal length (within 2% of each
+other) run from ``scan_in[7:0]`` to ``scan_out[7:0]``. In ``shift`` mode
+``scan_mode`` selects ``scan_clk`` in every clock multiplexer and holds the
+reset synchronizers inactive, and ``scan_en`` opens every clock gate through
+its SCE pin. The ``scan_clk`` branch into each multiplexer is delay-matched,
+so that the skew limit of 0.6 ns holds across the five domains in shift.
+
+These rules apply when stitching:
+
+* A chain crosses from one clock tree to another only through a lockup
+  latch, ``sky130_fd_sc_hd__dlxtn``, clocked by the launching tree. It holds
+  the bit through the high phase, so the crossing tolerates up to half a
+  period of skew either way.
+* The falling-edge flops of the flow-control receiver stand together at the
+  head of their chain. A chain then changes edge only once, from falling to
+  rising, and every flop adds exactly one shift cycle.
+* No chain ends on a synchronizer's first stage. Its output would run to a
+  ``scan_out`` port, and the long load slows the resolution of
+  metastability.
+* Read-group registers stand at the tail of their chain or before a lockup
+  latch (see Scheduled skew).
+
+Hold buffers stay at 8% of standard-cell area or less, in both modes and at
+both corners.
+
+.. list-table:: Shift-mode port budgets, against the scan_clk pin
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Port
+     - Budget
+     - Reason
+   * - ``scan_in[7:0]``
+     - changes 6.0 to 15.0 ns after the rising edge
+     - the shift insertion delay (the domain's tree and the matched
+       ``scan_clk`` branch) is planned at 4.5 ns or less, so 6.0 ns covers
+       hold at a head flop, and 15.0 ns leaves 7 ns to a falling-edge head
+       flop at the east edge, twice what a 3 mm route takes
+   * - ``scan_out[7:0]``
+     - 10.0 ns output delay, 0 ns for hold
+     - the chain ends are rising-edge flops, and 40 - 10 - 1.2 ns leaves
+       ample time for the longest route to the north edge
+   * - ``scan_en``, ``scan_mode``
+     - constant in each mode
+     - both are high in ``shift`` and low in ``func``
+
+Main sizes and margins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Item
+     - Size
+     - Margin or reason
+   * - buffer
+     - 1024 x 128 bits, 16 KB
+     - requirement
+   * - region
+     - 32 to 1024 words, even base and size
+     - high of 16 words or more plus 16 words above it
+   * - ``THRESH.high``
+     - 16 words or more
+     - a stopped source has a 256-byte burst held
+   * - packet-end table
+     - 4 entries per channel
+     - 4 packets of 64 bytes or more held per channel
+   * - FIFO entry
+     - 270 bits (port, 5 flags, byte count, two units)
+     - two units per entry halve the entry rate
+   * - crossing FIFO
+     - 8 entries
+     - 6.4 in flight at 0.89 per cycle, 1.6 spare
+   * - sink queue
+     - 16 entries
+     - 12 at 16 ports of one-word end bursts, 4 spare
+   * - builder input FIFO
+     - 8 words, counted by credits
+     - covers the 4-cycle loop from read issue to credit return twice
+   * - pointers
+     - 11 bits
+     - 10-bit offset and a wrap bit
+   * - deficit
+     - 14 bits, signed
+     - -256 to 4863 needed
+   * - XOFF latency
+     - 4 core_clk edges
+     - 8 of 12 spare
+   * - insertion delay
+     - 3.33 ns estimate with derate
+     - 0.17 ns under 3.5 ns
+   * - static IR drop
+     - about 11 mV per rail, estimate
+     - limit 54 mV
+
+Protocol models
+---------------
+
+Two Murphi models check the ordering rules of the buffer. ``make model``
+runs them with rumur (Debian package ``rumur``), compiling the generated C
+with ``-O2 -mcx16`` on two threads, outside CI. It also runs three copies of
+the models with a known fault put in, each of which must fail, so that you
+can see the checks bite.
+
+The messages model (``model/brg_messages.m``) follows SPI-4.2 bursts from a
+source on two ports, interleaved on one link, into the regions, and DRR
+bursts out to an Interlaken receiver. Lengths are counted in 16-byte words,
+and a packet's last word is full or partial, which is exact for the 64, 256
+and 320-byte thresholds of the burst rule. The source sends 8-word bursts
+while the port's status is not satisfied (occupancy below ``THRESH.high``).
+The writer stores them with the runt drop, the overflow rule and the
+end-table refusal, and the scheduler applies the burst rule and the DRR
+deficits. The writer and the receiver treat a message that their state does
+not expect (SOP on an open packet, a burst without one, a packet out of
+order) as an error. The model checks that no burst is under 64 bytes or over
+256, per-channel order, that every stored packet arrives whole or ends with
+an error and every dropped one never arrives, and that no state hangs. Port 0
+has a legal region of high + 16 words and a one-entry end table, and port 1
+a region of high + 8 words, which the registers refuse, so that one run
+reaches both an end-table refusal and an overflow. Every row of the burst
+table is covered.
+
+The pipeline model (``model/brg_pipeline.m``) runs the writer, scheduler,
+read sequencer, read port and builder cycle by cycle, one rule per
+``core_clk`` cycle, with the write, scheduled and free pointers, the
+packet-end table, the epoch bits, the credits and the two read stages. Its
+inputs in each cycle are a word for either channel, the synchronized XON of
+channel 0, whether the scheduler sees that XON a cycle late, and
+``ilk_tx_ready``. It checks ownership (no word read before the cycle after
+its write or after its free, never overwritten before it is sent, frees in
+order), data (each channel's words reach the PCS once and in order,
+with SOP and EOP where they belong) and that the pipeline can always drain.
+It covers a cancel with a later burst of the channel in flight, a pick and a
+cancel of one channel in one cycle, a write and a free on one region in one
+cycle, and a read of the newest word of a region.
+
+.. list-table:: Model runs, two threads
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - messages
+     - 2,750,291
+     - 42 s
+     - no error, all covers reached
+   * - pipeline
+     - 670,976
+     - 125 s
+     - no error, all covers reached
+   * - messages, ``THRESH.high`` of 12 words
+     -
+     - under 1 s
+     - hangs, as expected
+   * - messages, 256-byte burst when 256 to 319 bytes are held without the
+       end
+     -
+     - under 1 s
+     - burst under 64 bytes, as expected
+   * - pipeline without the epoch check
+     -
+     - about 1 s
+     - data out of order, as expected
+
+The models found no fault in the planned design. These points had to be
+decided to write them, and the design follows them:
+
+* The builder's check alone enforces XOFF. The model lets the scheduler see
+  XON either in the same cycle as the builder or one cycle late, as a fully
+  registered eligibility would, so both implementations are safe. With the
+  same XON a pick and a cancel of one channel cannot meet in one cycle. The
+  late case reaches that meeting and confirms the outcome that "Interface of
+  elaeagnus_brg", section Where requests meet, gives for it.
+* A burst whose channel is XOFF when its first word reaches the builder is
+  cancelled there, before its control word is ever offered.
+* The builder drops the words of a cancelled or stale burst one per cycle as
+  they reach it, and each returns its credit.
+* A burst is freed only when its last data word is taken, and frees are
+  contiguous (the free pointer equals the burst's start).
+* A source stopped by the satisfied status must have 256 bytes held, which
+  is why ``THRESH.high`` is 16 words or more.
+
+The three faulty copies give these traces, which the testbench takes over as
+directed cases:
+
+* ``THRESH.high`` of 12 words: a 513-byte packet on port 1 stops with 12
+  words held and its end not received. The port is satisfied and the channel
+  is not eligible, so nothing moves again (``apb`` checks that the
+  registers refuse such a threshold).
+* The burst rule of the earlier version: a 257-byte packet arrives slowly,
+  256 bytes leave as one burst and the last byte follows as a burst of its
+  own (``shortbursts`` and ``workload`` check every burst length).
+* No epoch check: channel 0 holds a one-word packet and the start of a
+  longer one, and both bursts are picked while XON is on. XON drops as the
+  first burst's word reaches the builder, so that burst is cancelled and the
+  scheduler restored. XON returns before the second burst arrives, so the
+  second packet's first word reaches the PCS ahead of the first packet
+  (``xoff`` drives this sequence on one channel with a 64-byte packet and a
+  longer one picked back to back, and XON low for a few cycles around the
+  first burst's control word).
+
+The models leave out what the following list names. The testbench covers
+it.
+
+* Messages model: time and the pipeline, XON and cancels, the sink's queue,
+  FIFO and pairing (bursts move whole into the writer), SPI-4.2 framing and
+  DIP-4, byte contents, disabled channels, more than two packets per port,
+  lengths outside five classes (49 to 63, 64, 257 to 271, 320 and 513 to 527
+  bytes), SPI-4.2 bursts other than 128 bytes, and status latency beyond two
+  bursts on the link. Deficits count whole words.
+* Pipeline model: DRR deficits and the 64-byte remainder rule (bursts are
+  one or two words, packets up to three words), drops in the writer (the
+  source waits instead), the pairing of units and the banks, the Interlaken
+  lanes (one word per cycle at the port), CRC-24 and the tag check, and
+  channel 1's XON. To stay under five minutes the regions are three words
+  (channel 0) and one word (channel 1) and the builder's input FIFO holds
+  one word instead of 8. With one credit a channel still has two bursts in
+  flight, one at the builder and one waiting in the read sequencer.
