@@ -6,7 +6,7 @@ alone, and reviewed again after the fixes changed the architecture. Each row
 gives a failing case that the review worked through, its severity, the fix
 taken or the reason for none, and the testbench run, flow run or script that
 covers it. Testbench runs are ``workload``, ``xoff``, ``resets``, ``errors``,
-``shortbursts``, ``apb`` and ``onechan``. Flow runs are ``placed`` and
+``limits``, ``bursts`` and ``apb``. Flow runs are ``placed`` and
 ``routed``. The rules themselves are in "Specification of elaeagnus_brg" and
 "Interface of elaeagnus_brg".
 
@@ -30,7 +30,7 @@ First review
      - No burst leaves less than 64 bytes of its packet behind (192-byte
        bursts for 256 to 319 bytes held without the end, or 257 to 319 to
        the end).
-     - ``workload`` and ``shortbursts`` with packets of 64, 65, 255, 256,
+     - ``limits`` with packets of 64, 65, 255, 256,
        257, 300, 319, 320 and 1518 bytes, slow and fast, checking every
        burst is 64 to 256 bytes; messages model
    * - R2
@@ -41,8 +41,7 @@ First review
      - A FIFO entry carries one or two units of one burst, and the writer
        stores both in one cycle, one per bank. At most 0.89 entries per
        cycle arrive.
-     - ``workload`` at full link rate with 65-byte packets and 16-byte
-       bursts on every port, no drop, ``FIFO_PEAK`` printed
+     - ``limits`` at full link rate with 65-byte packets on every port, no drop, ``FIFO_PEAK`` printed
    * - R3
      - With one active channel and back-to-back packets, one read pointer
        shared by scheduler and writer sends a word twice, or frees words
@@ -50,7 +49,7 @@ First review
      - high
      - Separate write, scheduled and free pointers per channel, and a
        scheduled end-table head moved by the pick.
-     - ``onechan`` with packets of 64 to 1518 bytes, a full region and
+     - ``limits`` with packets of 64 to 1518 bytes, a full region and
        ``ilk_tx_ready`` toggling; pipeline model
    * - R4
      - The out-of-band calendar is double data rate. A rising-edge receiver
@@ -134,8 +133,9 @@ Second review
      - Units of one burst are paired, and a 16-entry queue ahead of the FIFO
        absorbs 16 ports back to back (peak 12 entries). Open for 17 to 32
        ports. By the rate analysis 32 ports drop at least 8 units. The
-       measured figure comes from ``shortbursts``, which has not run yet.
-     - ``shortbursts``: 16 ports without drop, 32 ports with
+       ``bursts`` run checks 16 ports without drop; with every port it
+       checks only that damaged packets match ``RX_OVERFLOW``.
+     - ``bursts``: 16 ports without drop, 32 ports with
        ``RX_OVERFLOW`` and the dropped units reported
    * - S2
      - Two bursts of one channel are in flight when the first is cancelled.

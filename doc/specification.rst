@@ -313,7 +313,7 @@ The FIFO does not take an entry in every cycle, because the core drains
 entry that closes one packet and opens another. The 4 spare entries at 16
 ports cover these pauses, and "Interface of elaeagnus_brg", section Rate,
 promises 16 ports. Short end bursts of 17 to 32 ports back to back are not
-covered. The ``shortbursts`` run of the testbench measures the loss at 32
+covered. The ``bursts`` run of the testbench measures the loss at 32
 ports, and "Design review" keeps it open with that figure.
 
 Buffer
@@ -973,7 +973,7 @@ directed cases:
   registers refuse such a threshold).
 * The burst rule of the earlier version: a 257-byte packet arrives slowly,
   256 bytes leave as one burst and the last byte follows as a burst of its
-  own (``shortbursts`` and ``workload`` check every burst length).
+  own (``bursts`` and ``workload`` check every burst length).
 * No epoch check: channel 0 holds a one-word packet and the start of a
   longer one, and both bursts are picked while XON is on. XON drops as the
   first burst's word reaches the builder, so that burst is cancelled and the
