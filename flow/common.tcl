@@ -1,0 +1,167 @@
+# Shared steps of the OpenROAD stages
+
+source [file join [file dirname [info script]] settings.tcl]
+file mkdir $reports
+set_thread_count $threads
+
+# Read the slow and fast corners. The SRAMs have only a typical view,
+# which serves both.
+proc read_libraries {} {
+  global lib_ss lib_ff macro_libs
+  define_corners ss ff
+  read_liberty -corner ss $lib_ss
+  read_liberty -corner ff $lib_ff
+  foreach lib $macro_libs {
+    read_liberty -corner ss $lib
+    read_liberty -corner ff $lib
+  }
+}
+
+proc read_physical {} {
+  global tech_lef cell_lef macro_lefs
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+}
+
+proc open_checkpoint {name} {
+  global flow_dir
+  read_libraries
+  read_db $flow_dir/$name.odb
+}
+
+proc write_checkpoint {name} {
+  global flow_dir
+  write_db $flow_dir/$name.odb
+  puts "flow: wrote $flow_dir/$name.odb"
+}
+
+# Read the constraints with every warning made an error, so that a
+# pattern which matches nothing stops the flow.
+proc read_constraints {sdc} {
+  rename ::sta::sta_warn ::sta::sta_warn_lenient
+  proc ::sta::sta_warn {id message} {
+    utl::error STA $id "constraints: $message"
+  }
+  set failed [catch {read_sdc $sdc} message]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_lenient ::sta::sta_warn
+  if {$failed} {
+    error "flow: $sdc: $message"
+  }
+  puts "flow: read $sdc"
+}
+
+# Estimate wire parasitics with per-layer RC for sky130hd (the values
+# that OpenROAD-flow-scripts uses for this kit).
+proc set_wire_parasitics {} {
+  set_layer_rc -layer li1 -capacitance 1.499e-04 -resistance 7.176e-02
+  set_layer_rc -layer met1 -capacitance 1.72375e-04 -resistance 8.929e-04
+  set_layer_rc -layer met2 -capacitance 1.36233e-04 -resistance 8.929e-04
+  set_layer_rc -layer met3 -capacitance 2.14962e-04 -resistance 1.567e-04
+  set_layer_rc -layer met4 -capacitance 1.48128e-04 -resistance 1.567e-04
+  set_layer_rc -layer met5 -capacitance 1.54087e-04 -resistance 1.781e-05
+  set_layer_rc -via mcon -resistance 9.249146e-3
+  set_layer_rc -via via -resistance 4.5e-3
+  set_layer_rc -via via2 -resistance 3.368786e-3
+  set_layer_rc -via via3 -resistance 0.376635e-3
+  set_layer_rc -via via4 -resistance 0.00580e-3
+  set_wire_rc -signal -layers {met2 met3}
+  set_wire_rc -clock -layers {met3 met4}
+}
+
+# Connect every supply pin, including those of cells added since the last call.
+proc connect_supplies {} {
+  add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
+  add_global_connection -net VPWR -pin_pattern {^VPB$}
+  add_global_connection -net VPWR -pin_pattern {^vccd1$}
+  add_global_connection -net VGND -pin_pattern {^VGND$} -ground
+  add_global_connection -net VGND -pin_pattern {^VNB$}
+  add_global_connection -net VGND -pin_pattern {^vssd1$}
+  global_connect
+}
+
+# Fail on any supply pin left off its net.
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr open
+        if {$open <= 20} {
+          puts "flow: supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    error "flow: $open supply pins unconnected"
+  }
+  puts "flow: every supply pin is connected"
+}
+
+# Fail on unconstrained endpoints and other setup faults.
+proc check_constraints {mode} {
+  global reports
+  set path $reports/check_setup_$mode.txt
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock \
+    -loops -generated_clocks > $path
+  set handle [open $path]
+  set result [string trim [read $handle]]
+  close $handle
+  if {$result ne ""} {
+    puts $result
+    error "flow: check_setup in $mode is not clean, see $path"
+  }
+  puts "flow: check_setup in $mode clean"
+}
+
+# Fail on a macro outside the core, off the manufacturing grid, or
+# overlapping another.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set boxes {}
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} {
+      puts "flow: macro $name is not placed"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "flow: macro $name lies outside the core"
+      incr faults
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      puts "flow: macro $name is off the manufacturing grid"
+      incr faults
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        puts "flow: macros $name and $other overlap"
+        incr faults
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {$faults > 0} {
+    error "flow: $faults macro placement faults"
+  }
+  puts "flow: [expr {[llength $boxes] / 2}] macros placed legally"
+}

@@ -1,0 +1,115 @@
+# Flow settings
+
+set design elaeagnus_brg
+set root [file normalize [file join [file dirname [info script]] ..]]
+if {[info exists ::env(FLOW_DIR)]} {
+  set flow_dir [file normalize $::env(FLOW_DIR)]
+} else {
+  set flow_dir $root/build/flow
+}
+set reports $flow_dir/reports
+set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
+
+# kit
+set pdk $::env(PDK_ROOT)/sky130A
+set cell_dir $pdk/libs.ref/sky130_fd_sc_hd
+set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $cell_dir/lef/sky130_fd_sc_hd.lef
+set lib_ss $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set lib_ff $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set lib_tt $cell_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# SRAM macros: run-time copies of their views live under the build folder
+set sram_2k sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_1k sky130_sram_1kbyte_1rw1r_8x1024_8
+set sram_masters [list $sram_2k $sram_1k]
+set macro_dir $flow_dir/macros
+set macro_lefs {}
+set macro_libs {}
+foreach master $sram_masters {
+  lappend macro_lefs $macro_dir/$master.lef
+  lappend macro_libs $macro_dir/$master.lib
+}
+
+# constraints
+set sdc_func $root/constraints/func.sdc
+set sdc_shift $root/constraints/shift.sdc
+
+# synthesis
+set synth_script [expr {[info exists ::env(SYNTH_SCRIPT)] ? $::env(SYNTH_SCRIPT) : "delay"}]
+set synth_period_ps 13333
+set dont_use {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dfbb*
+  sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
+}
+set tie_cell sky130_fd_sc_hd__conb_1
+set buffer_cell sky130_fd_sc_hd__buf_4
+
+# floorplan
+set utilization 0.46
+set aspect 4.0
+set core_margin 10.0
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set south_channel 100.0
+set read_channel 120.0
+set macro_gap 60.0
+set north_band_min 150.0
+set row_pitch 6.9
+set row_offset 1.5
+set macro_halo 2.0
+
+# pins: ports by edge, in order along it (north to south on the sides, west
+# to east on the north edge); each source clock enters beside its data, and
+# core_clk at the middle of the north edge, over the macro rows
+set pin_hor_layer met3
+set pin_ver_layer met2
+set pins_west {
+  spi_tstat[*] spi_tsclk spi_rdat[127:64] spi_rctl[*] spi_rclk spi_rdat[63:0]
+}
+set pins_east {
+  ilk_tx_valid ilk_tx_ctrl[*] ilk_tx_data[*] ilk_tx_ready fc_data fc_clk fc_sync
+}
+set pins_north {
+  presetn pclk paddr[*] psel penable pwrite pwdata[*] prdata[*] pready pslverr
+  core_clk
+  core_rst_n spi_rst_n fc_rst_n scan_mode scan_en scan_clk scan_in[*] scan_out[*]
+}
+set pins_south {}
+set root_pin core_clk
+set north_pin_span 0.4
+set side_pin_margin 20.0
+
+# power grid
+set strap_width_met4 1.6
+set strap_pitch_met4 54.28
+set strap_width_met5 1.6
+set strap_pitch_met5 54.4
+
+# placement
+set place_density 0.62
+set timing_overflow {20}
+set tree_fanout 100
+set tree_group 32
+set dont_use_place {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+}
+set min_route_layer met1
+set max_route_layer met4
+
+# scan
+set scan_twins {
+  sky130_fd_sc_hd__dfxtp sky130_fd_sc_hd__sdfxtp
+  sky130_fd_sc_hd__dfrtp sky130_fd_sc_hd__sdfrtp
+  sky130_fd_sc_hd__dfstp sky130_fd_sc_hd__sdfstp
+  sky130_fd_sc_hd__dfrtn sky130_fd_sc_hd__sdfrtn
+  sky130_fd_sc_hd__dfxbp sky130_fd_sc_hd__sdfxbp
+  sky130_fd_sc_hd__dfrbp sky130_fd_sc_hd__sdfrbp
+  sky130_fd_sc_hd__dfsbp sky130_fd_sc_hd__sdfsbp
+  sky130_fd_sc_hd__dfbbn sky130_fd_sc_hd__sdfbbn
+  sky130_fd_sc_hd__dfbbp sky130_fd_sc_hd__sdfbbp
+}
+set scan_chains 8
