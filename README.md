@@ -41,6 +41,11 @@ is not. Setting N_CHAN to 24, the value that comes nearest 37,000, gives
 85,502 cells, and the bench does not yet run at that size, so N_CHAN stays
 at 32.
 
+Open from the design review: short last bursts of more than 16 ports back
+to back still overflow the sink queue and drop units, counted in
+RX_OVERFLOW (design review, case S1); the bench checks 16 ports without
+drop and, with every port, only that the damage is counted.
+
 ## Using it
 
 Tools needed: the sign-off command `signoff` (the project's sign-off; only
