@@ -11,9 +11,16 @@ skew, and signed off in two modes (func, shift) at the ss and ff corners.
 
 The design is **not signed off**. It stands at the trial netlist: the RTL,
 bench, models and constraints are complete at full size, and the flow runs
-through global placement in CI. No layout picture is committed yet, because
-no placed run has been recorded with its images. Clock trees, routing, GDS
-and the full sign-off come next.
+through global placement in CI. Clock trees, routing, GDS and the full
+sign-off come next.
+
+![Placed layout, first placed run](runs/placed.png)
+
+The picture and the placed figures come from runs/placed-first.rst, made
+with flow changes that are not committed yet (that record says which).
+Placed timing is far from closed: core_clk misses by 6.59 ns and spi_rclk by
+4.70 ns at ss with ideal clocks, and global routing leaves 141,280
+overflows.
 
 ## Targets
 
@@ -28,7 +35,7 @@ and the full sign-off come next.
 | Scheduled offsets | within 1.5 ns either way | none yet | |
 | Hold buffers | at most 8% of cell area | not measured yet | |
 | Static IR drop per rail | at most 3% | not measured yet | |
-| Placed core_clk WNS, ss | within 5% of the period | not reported yet | |
+| Placed core_clk WNS, ss | within 5% of the period (-0.67 ns) | -6.59 ns, ideal clocks | runs/placed-first.rst |
 
 Mutants: 26 of 30 caught over all modules and 14 of 20 in control logic
 (bars 85% and 70%), from `signoff run --only mutants` at commit 11bfc0d's
