@@ -16,7 +16,10 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_global_route.rpt -verbose
+# Keep going past an overflow that the rounds leave, so that the detailed
+# router and the report show where it lies.
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $reports/congestion_global_route.rpt -verbose
 
 # Repair what the routed wires show, then route the changed nets again.
 estimate_parasitics -global_routing

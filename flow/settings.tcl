@@ -91,7 +91,10 @@ set strap_width_met5 1.6
 set strap_pitch_met5 54.4
 
 # placement
-set place_density 0.55
+# The macros block met1 to met4, so the north band and the read channel
+# carry all of their own wiring: at 0.55 their tiles ran at 90 to 94% of
+# capacity (runs/placed-compact.rst), so the cells are spread further.
+set place_density 0.40
 set timing_overflow {20}
 set tree_fanout 100
 set tree_group 32
