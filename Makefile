@@ -26,7 +26,7 @@ MACRO_VIEWS := $(FLOW)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	$(FLOW)/macros/sky130_sram_1kbyte_1rw1r_8x1024_8.lib
 
 .PHONY: all synth floorplan place place-ci report cts route gds scan-shift four-state targets test-targets signoff check-constraints check-floorplan \
-	test-check-floorplan early ci clean-flow FORCE
+	test-check-constraints test-check-floorplan early ci clean-flow FORCE
 
 all: gds
 
@@ -239,6 +239,16 @@ check-floorplan: $(FLOW)/global_place.odb
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) \
 	  --floorplan $(FLOW)/floorplan.def --placed $(FLOW)/global_place.def
 
+# The constraint check must fail when scan_en is left free in func.
+test-check-constraints: $(FLOW)/global_place.odb
+	@echo "flow: constraints of func with tests/cases/func_scan_free.sdc, expected to fail"
+	@if MODE=func SDC=tests/cases/func_scan_free.sdc CHECKPOINT=global_place $(OPENROAD) flow/check_constraints.tcl \
+	    > $(LOGS)/test_check_constraints.log 2>&1; then \
+	  tail -5 $(LOGS)/test_check_constraints.log; echo "flow: check_constraints passed a bad input"; exit 1; \
+	fi
+	@grep -E 'scan enable pins are not held low' $(LOGS)/test_check_constraints.log
+	@echo "flow: check_constraints failed as expected"
+
 # The checker must fail on a port that the settings put on the south edge.
 test-check-floorplan: $(FLOW)/global_place.odb
 	@echo "flow: check_floorplan on tests/cases/south_pin_settings.tcl, expected to fail"
@@ -252,7 +262,7 @@ test-check-floorplan: $(FLOW)/global_place.odb
 early: $(FLOW)/global_place.odb
 	signoff run $(CONFIG) --early $(FLOW)/global_place.odb
 
-ci: place-ci test-check-floorplan early
+ci: place-ci test-check-constraints test-check-floorplan early
 	signoff run $(CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants
 
 clean-flow:

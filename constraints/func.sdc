@@ -101,6 +101,29 @@ set_output_delay {*}$outside -max 10.0 $apb_outputs
 set_output_delay {*}$outside -min 0.0 $apb_outputs
 
 # ---------------------------------------------------------------------------
+# scan paths
+
+# With scan_en held low every scan flop takes D, but the cell views time SCD
+# regardless, and the lockup latches join unrelated clocks there. Drop the
+# checks at SCD: the constraint check proves that each scan flop's SCE is
+# low in this mode. The tester reads the scan outputs only in shift. Scan
+# flops exist from the scan stage on, and the scan outputs are tied low
+# until the chains are stitched.
+set scan_data [get_pins -quiet -hierarchical */SCD]
+if {[llength $scan_data] > 0} {
+  set_false_path -to $scan_data
+}
+set scan_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] ne "0"} {
+    lappend scan_outputs $port
+  }
+}
+if {[llength $scan_outputs] > 0} {
+  set_false_path -to $scan_outputs
+}
+
+# ---------------------------------------------------------------------------
 # asynchronous resets
 
 # The reset ports are asserted asynchronously and released through a

@@ -814,6 +814,14 @@ These rules apply when stitching:
 Hold buffers stay at 8% of standard-cell area or less, in both modes and at
 both corners.
 
+In ``func`` mode ``scan_en`` is held low, so every scan flop takes its D
+input. The cell views time the SCD input whatever SCE is, and behind a
+lockup latch that path joins two unrelated clocks, so the functional
+constraints drop the checks at every SCD pin and at the ``scan_out`` ports.
+The constraint check in CI proves the condition that this rests on: with
+the functional constraints loaded, the SCE pin of every scan flop and clock
+gate is a constant 0.
+
 .. list-table:: Shift-mode port budgets, against the scan_clk pin
    :header-rows: 1
    :widths: 22 26 52

@@ -4,5 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 set mode $::env(MODE)
 open_checkpoint $::env(CHECKPOINT)
-read_constraints [set sdc_$mode]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : [set sdc_$mode]}]
+read_constraints $sdc
 check_constraints $mode
+if {$mode eq "func"} {
+  check_scan_held
+}

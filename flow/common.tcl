@@ -83,6 +83,30 @@ proc connect_supplies {} {
   global_connect
 }
 
+# Fail unless every scan flop's SCE is held low, which the functional mode's
+# false path to SCD rests on.
+proc check_scan_held {} {
+  set flops 0
+  set free 0
+  foreach pin [get_pins -hierarchical */SCE] {
+    incr flops
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value ne "0"} {
+      incr free
+      if {$free <= 20} {
+        puts "flow: [get_full_name $pin] is $value, not held low"
+      }
+    }
+  }
+  if {$flops == 0} {
+    error "flow: no scan enable pin found"
+  }
+  if {$free > 0} {
+    error "flow: $free of $flops scan enable pins are not held low"
+  }
+  puts "flow: all $flops scan enable pins held low"
+}
+
 # Fail on any supply pin left off its net.
 proc check_supplies {} {
   set open 0
