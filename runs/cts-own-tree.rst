@@ -140,3 +140,47 @@ lighter loads pay for the extra level and no more. Even the nearest leaves
 see the clock 3.9 ns after the port, because every branch first runs to
 the centre of its group, so the next step is a trunk laid out from the
 root along the strip rather than more levels of the same tree.
+
+Repeaters and the balancing window
+----------------------------------
+
+On the compact placement (runs/placed-compact.rst) the latest core_clk
+register, ``u_rd_seq.read_burst[37]``, sees the clock at 4.29 ns at ss. Its
+path from the port, with placement parasitics::
+
+    core_clk (in)                        0.022
+    u_core_clk_mux.u_mux/X    mux2_2     0.294
+    core_clk_clk_l3_0/X       clkbuf_16  0.559   0.358 pF, 4 loads
+    ..._repeat292_1/X         clkbuf_16  0.546
+    ..._repeat292_2/X         clkbuf_16  0.441
+    core_clk_clk_l2_3/X       clkbuf_16  0.664   0.370 pF, 8 loads
+    core_clk_clk_l1_26/X      clkbuf_16  0.580
+    clock_delay_455/X         clkbuf_1   0.298   balancing
+    core_clk_clk_l0_225/X     clkbuf_16  0.434   43 registers
+
+Two changes to the tree script were tried on that placement (work tree on
+c04f6c9, tree stage only) and neither was kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Latest core_clk register at ss
+     - Result
+   * - none (1000 um between repeaters, balance to the latest leaf)
+     - 4.289 ns
+     -
+   * - repeaters only past 3000 um
+     - 4.382 ns
+     - the top buffer drove 0.82 pF with a 1.22 ns slew, and the level
+       below it took 1.11 ns
+   * - balance only leaves more than 0.3 ns early, to the window's middle
+     - 4.248 ns (leaves 3.87 to 4.25 ns)
+     - 299 delay chains in place of 253, and the skew among leaves rose
+       from 0.28 to 0.38 ns
+
+The wire delay itself is small (a millimetre of met3 adds about 15 ps);
+each stage costs its cell's own 0.4 to 0.6 ns at ss, and the latest path
+has eight of them after the port. Meeting 3.5 ns needs about six, that is
+a tree with fewer levels between the root and the leaves, which these runs
+did not build.
