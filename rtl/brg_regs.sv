@@ -98,28 +98,33 @@ module brg_regs
   logic [ADDR_W:0]   sel_occupancy;
   logic              sel_xon;
 
+  // Index the channel arrays directly: a loop of compares here became a
+  // chain of 32 priority stages in synthesis.
+  logic [CH_W-1:0] sel_chan;
+
+  assign sel_chan = chan_index[CH_W-1:0];
+
   always_ff @(posedge clk) begin
-    sel_enable <= 1'b0;
-    sel_base <= '0;
-    sel_size <= '0;
-    sel_quantum <= '0;
-    sel_map <= '0;
-    sel_low <= '0;
-    sel_high <= '0;
-    sel_occupancy <= '0;
-    sel_xon <= 1'b0;
-    for (int c = 0; c < N_CHAN; c++) begin
-      if (chan_index == 8'(c)) begin
-        sel_enable <= cfg_enable[c];
-        sel_base <= cfg_base[c];
-        sel_size <= cfg_size[c];
-        sel_quantum <= cfg_quantum[c];
-        sel_map <= cfg_map[c];
-        sel_low <= cfg_thr_low[c];
-        sel_high <= cfg_thr_high[c];
-        sel_occupancy <= occupancy[c];
-        sel_xon <= xon[c];
-      end
+    if (chan_index < 8'(N_CHAN)) begin
+      sel_enable <= cfg_enable[sel_chan];
+      sel_base <= cfg_base[sel_chan];
+      sel_size <= cfg_size[sel_chan];
+      sel_quantum <= cfg_quantum[sel_chan];
+      sel_map <= cfg_map[sel_chan];
+      sel_low <= cfg_thr_low[sel_chan];
+      sel_high <= cfg_thr_high[sel_chan];
+      sel_occupancy <= occupancy[sel_chan];
+      sel_xon <= xon[sel_chan];
+    end else begin
+      sel_enable <= 1'b0;
+      sel_base <= '0;
+      sel_size <= '0;
+      sel_quantum <= '0;
+      sel_map <= '0;
+      sel_low <= '0;
+      sel_high <= '0;
+      sel_occupancy <= '0;
+      sel_xon <= 1'b0;
     end
   end
 
