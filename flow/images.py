@@ -3,28 +3,18 @@
 import glob
 import os
 import re
+import sys
 
 import pya
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from lef_sizes import lef_sizes  # noqa: E402
 
 # KLayout finds files from the DEF's folder, so give it absolute paths.
 flow_dir = os.path.abspath(globals().get("flow_dir", "build/flow"))
 reports = os.path.join(flow_dir, "reports")
 cell_lef = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_fd_sc_hd", "lef",
                         "sky130_fd_sc_hd.lef")
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def save(layout, colours, png_path, width, height):

@@ -6,6 +6,8 @@ import re
 import subprocess
 import sys
 
+from lef_sizes import lef_sizes
+
 UTILIZATION_BAND = 2.0      # percentage points either side of the target
 ASPECT_BAND = (3.8, 4.2)    # die width over height
 ROW_TOLERANCE = 0.2         # um, a row's top edge from its grid
@@ -40,20 +42,6 @@ def read_settings(path):
 
 def tcl_list(text):
     return text.split()
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def read_def(path):
