@@ -738,6 +738,13 @@ the east edge, 2.7 mm from the root, and no tree met the insertion delay.
 The west end needs no keep-out, because the SPI-4.2 sink there is on its own
 clock.
 
+Global placement aims at a cell density of 0.40. The macros block met1 to
+met4, so the north band and the read channel carry all of their own wiring,
+and at a density of 0.55 their routing tiles ran at 90 to 94% of capacity,
+against 65 to 68% at the west end. The placer does not model the routing
+demand itself, because on this design that mode inflated the cells by up to
+227% and doubled the wire length.
+
 The SPI-4.2 sink, its queue and the FIFO's write side sit at the west edge,
 west of the macro rows, and the writer and the FIFO's read side at the west
 end of the rows. The builder and CRC sit at the east end of the rows, in the
