@@ -150,7 +150,7 @@ $(FLOW)/post_cts_shift.odb: $(STAMPS)/post_cts_shift
 	@echo "flow: post_cts in shift mode"
 	@MODE=shift $(OPENROAD) flow/post_cts.tcl > $(LOGS)/post_cts_shift.log 2>&1 || { tail -30 $(LOGS)/post_cts_shift.log; exit 1; }
 
-$(STAMPS)/global_route: flow/global_route.tcl $(COMMON) constraints/func.sdc $(FLOW)/post_cts_shift.odb FORCE
+$(STAMPS)/global_route: flow/global_route.tcl flow/routing.tcl $(COMMON) constraints/func.sdc $(FLOW)/post_cts_shift.odb FORCE
 	$(stamp)
 
 $(FLOW)/global_route.odb: $(STAMPS)/global_route
@@ -213,7 +213,7 @@ signoff: $(FLOW)/final.gds
 # ---------------------------------------------------------------------------
 # reports
 
-$(STAMPS)/report: flow/report.tcl flow/images.py $(COMMON) constraints/func.sdc $(FLOW)/detail_place.odb FORCE
+$(STAMPS)/report: flow/report.tcl flow/routing.tcl flow/images.py $(COMMON) constraints/func.sdc $(FLOW)/detail_place.odb FORCE
 	$(stamp)
 
 $(FLOW)/reports/timing_detail_place.txt: $(STAMPS)/report

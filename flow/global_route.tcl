@@ -9,13 +9,8 @@ set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_dont_use $dont_use_place
 
-# Route signals on met1 to met4 only, and clocks on met3 and met4. The
-# reductions leave room on the lower layers for pin access, where the
-# cells' own met1 and the dense met2 pin escapes crowd the tracks.
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source [file join [file dirname [info script]] routing.tcl]
+
 # Keep going past an overflow that the rounds leave, so that the detailed
 # router and the report show where it lies.
 global_route -congestion_iterations 30 -allow_congestion \

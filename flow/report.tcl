@@ -7,12 +7,8 @@ open_checkpoint $stage
 read_constraints $sdc_func
 set_wire_parasitics
 
-# Route globally on met1 to met4 to judge congestion and to estimate wires.
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock met3-$max_route_layer
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.15
+# Route globally to judge congestion and to estimate wires.
+source [file join [file dirname [info script]] routing.tcl]
 # Stop after ten rounds of rip-up and reroute: the overflow left then is the
 # figure judged, and each further round takes minutes at this size.
 set routed [expr {![catch {global_route -allow_congestion -verbose -congestion_iterations 10 \

@@ -55,12 +55,14 @@ set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set south_channel 100.0
 set read_channel 120.0
-set macro_gap 60.0
+# Each gap carries the wires that cross a macro row. At 60 um the gaps
+# filled, and global routing sent nets across the macros.
+set macro_gap 150.0
 set north_band_min 150.0
 set row_pitch 6.9
 set row_offset 1.5
 set macro_halo 2.0
-set core_reach 2000.0
+set core_reach 2300.0
 set east_column 60.0
 
 # pins: ports by edge, in order along it (north to south on the sides, west
@@ -136,7 +138,6 @@ set hold_buffer_percent 8
 
 # routing
 set min_clock_layer met3
-set route_adjustments {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
 set diode_cell sky130_fd_sc_hd__diode_2
 set route_iterations 64
 set orfs [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]

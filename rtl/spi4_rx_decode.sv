@@ -343,7 +343,6 @@ module spi4_rx_decode
   logic [CH_W-1:0]       final_port;
   logic [3:0]            final_count;
   logic                  final_hd;
-  logic [8:0]            final_owner;
 
   always_comb begin
     logic [1:0]      kind;
@@ -387,7 +386,6 @@ module spi4_rx_decode
     final_port = port;
     final_count = onehot_count(count);
     final_hd = hd;
-    final_owner = owner;
   end
 
   // closing of each burst: cont = the packet stays open after it
@@ -528,8 +526,6 @@ module spi4_rx_decode
   logic [8:0]            port_later_sop;
   logic [1:0]            port_carry_kind;
   logic [CH_W-1:0]       port_carry_port;
-  logic [8:0]            port_final_owner;
-  logic [1:0]            port_final_kind;
   logic                  port_loss;
 
   always_ff @(posedge clk) begin
@@ -565,8 +561,6 @@ module spi4_rx_decode
       port_later_sop <= '0;
       port_carry_kind <= KIND_DROP;
       port_carry_port <= '0;
-      port_final_owner <= '0;
-      port_final_kind <= KIND_DROP;
       port_loss <= 1'b0;
     end else begin
       carry_kind <= final_kind;
@@ -594,8 +588,6 @@ module spi4_rx_decode
       port_later_sop <= later_sop_data;
       port_carry_kind <= carry_kind;
       port_carry_port <= carry_port;
-      port_final_owner <= final_owner;
-      port_final_kind <= final_kind;
       port_loss <= burst_loss;
     end
   end
@@ -740,6 +732,7 @@ module spi4_rx_decode
     logic [N_CHAN-1:0] touched;
     logic [N_CHAN-1:0] open_mark;
     logic [N_CHAN-1:0] fresh_mark;
+    logic [8:0]        carry_owner;
     touched = '0;
     open_mark = '0;
     fresh_mark = '0;
@@ -771,9 +764,18 @@ module spi4_rx_decode
     open_next = port_loss ? '0 : open_after;
     discard_next = core_rst_seen ? (discard_after | open_after) : discard_after;
 
-    carry_fwd_next = |(port_final_owner & fwd) && (port_final_kind == KIND_BURST);
-    carry_pass_next = |(port_final_owner & pass) && !core_rst_seen;
-    carry_fresh_next = |(port_final_owner & fresh) && !(|(port_final_owner & port_hdc));
+    // Take the carried burst's owner from port_check and its kind from
+    // carry_kind. Registered copies of these would duplicate those flops,
+    // and synthesis merges them away from their RTL names.
+    carry_owner = 9'h100;
+    for (int j = 0; j < 8; j++) begin
+      if (port_check[j]) begin
+        carry_owner = 9'(1) << j;
+      end
+    end
+    carry_fwd_next = |(carry_owner & fwd) && (carry_kind == KIND_BURST);
+    carry_pass_next = |(carry_owner & pass) && !core_rst_seen;
+    carry_fresh_next = |(carry_owner & fresh) && !(|(carry_owner & port_hdc));
   end
 
   always_ff @(posedge clk) begin
