@@ -67,3 +67,12 @@ Runs
      - 136,659 after ten rounds (demand 44%)
      - not run
      - 44.9% at floorplan of a 7.271 mm2 core; 49% after placement
+   * - placed-040
+     - b261607 (RTL 31440d0)
+     - clock trees and repair in both modes; ten-round global route of the detailed placement
+     - -5.85 (core_clk, ss, ideal clocks); -2.23 after the trees and repair of 10% of endpoints
+     - -1335.2 (core_clk, ideal clocks); -27.0 over the repaired endpoints
+     - 2,692 hold buffers in func (spi_tstat[1] -4.79 left, both corners loaded), 229 in shift
+     - 126,767 after ten rounds (met1 demand 63.5%)
+     - not run
+     - 45.96% at floorplan of a 7.271 mm2 core; 50% after repair
