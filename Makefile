@@ -143,7 +143,13 @@ $(STAMPS)/post_cts: flow/post_cts.tcl $(COMMON) constraints/func.sdc $(FLOW)/cts
 $(FLOW)/post_cts.odb: $(STAMPS)/post_cts
 	$(call openroad_stage,post_cts)
 
-$(STAMPS)/post_cts_shift: flow/post_cts.tcl $(COMMON) constraints/shift.sdc $(FLOW)/post_cts.odb FORCE
+$(STAMPS)/post_cts_hold: flow/hold.tcl $(COMMON) constraints/func.sdc $(FLOW)/post_cts.odb FORCE
+	$(stamp)
+
+$(FLOW)/post_cts_hold.odb: $(STAMPS)/post_cts_hold
+	$(call openroad_stage,hold)
+
+$(STAMPS)/post_cts_shift: flow/post_cts.tcl $(COMMON) constraints/shift.sdc $(FLOW)/post_cts_hold.odb FORCE
 	$(stamp)
 
 $(FLOW)/post_cts_shift.odb: $(STAMPS)/post_cts_shift

@@ -4,16 +4,17 @@ source [file join [file dirname [info script]] settings.tcl]
 file mkdir $reports
 set_thread_count $threads
 
-# Read the slow and fast corners. The SRAMs have only a typical view,
-# which serves both.
+# Read the slow and fast corners, or those that CORNERS names. The SRAMs
+# have only a typical view, which serves both.
 proc read_libraries {} {
   global lib_ss lib_ff macro_libs
-  define_corners ss ff
-  read_liberty -corner ss $lib_ss
-  read_liberty -corner ff $lib_ff
-  foreach lib $macro_libs {
-    read_liberty -corner ss $lib
-    read_liberty -corner ff $lib
+  set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss ff}}]
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner [set lib_$corner]
+    foreach lib $macro_libs {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 

@@ -17,10 +17,11 @@ global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $reports/congestion_global_route.rpt -verbose
 
 # Repair what the routed wires show, then route the changed nets again.
+# Hold is left to the fast-corner session after the trees: with both
+# corners loaded the divided clock's latency mixes them.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_percent -max_passes $setup_passes
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-set source_stage [expr {$mode eq "func" ? "cts" : "post_cts"}]
+set source_stage [expr {$mode eq "func" ? "cts" : "post_cts_hold"}]
 open_checkpoint $source_stage
 set ::clock_tree_built 1
 read_constraints [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]
@@ -13,7 +13,7 @@ set_dont_use $dont_use_place
 estimate_parasitics -placement
 
 # Keep repair off the divided clock's source path: with both corners
-# loaded its latency mixes them, and hold repair would put a delay cell
+# loaded its latency mixes them, and repair would put a delay cell
 # between the divider and its output buffer. The mark stays in the
 # database for the later stages.
 foreach clock [all_clocks] {
@@ -95,9 +95,12 @@ if {$mode eq "shift"} {
   estimate_parasitics -placement
 }
 
-# Repair hold at both corners in each mode, with the hold buffers held to a
-# share of the cell area.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Repair hold in shift at both corners, with the hold buffers held to a
+# share of the cell area. Functional hold is repaired in a session of its
+# own at the fast corner (flow/hold.tcl).
+if {$mode eq "shift"} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement

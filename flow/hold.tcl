@@ -1,0 +1,29 @@
+# Functional hold repair at the fast corner
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Load the fast corner alone. With both corners in one session the divided
+# clock takes the slow corner's latency up to its divider at the fast one
+# too, and hold repair chased misses of up to 4.8 ns into tsclk and the
+# status outputs that do not exist.
+set ::env(CORNERS) ff
+open_checkpoint post_cts
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_dont_use $dont_use_place
+estimate_parasitics -placement
+
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
+connect_supplies
+check_supplies
+
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
+report_design_area
+write_checkpoint post_cts_hold
