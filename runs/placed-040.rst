@@ -56,3 +56,29 @@ synthesis, which commit be60a65 replaced by a direct index. Hold repair in
 func inserted 2,692 buffers and left ``spi_tstat[1]`` at -4.79 ns, read
 with both corners loaded. In shift, hold repair inserted 229 buffers and met
 the margin.
+
+Hold read at one corner
+-----------------------
+
+Read with the fast corner alone, as sign-off reads it, the trees of this
+run (before any hold repair) miss hold on 172 endpoints: 133 SPI-4.2 data
+captures (worst -0.16 ns), 34 core_clk to tsclk fetches (worst -0.93 ns)
+and the two status outputs (-0.24 ns). With both corners loaded the flow
+saw up to -4.79 ns on the last two groups, because the divided clock then
+takes the slow corner's latency up to its divider at the fast corner too.
+Commit 56a942f moves functional hold repair into a session of its own
+with the fast corner alone (flow/hold.tcl). Run again from this run's
+trees (work tree on 56a942f), setup repair gave the same figures, and:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Functional hold repair
+     - Buffers
+     - Worst hold slack left
+   * - both corners loaded
+     - 2,692
+     - -4.79 ns (spi_tstat[1])
+   * - fast corner alone
+     - 354
+     - +0.052 ns
