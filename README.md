@@ -10,43 +10,44 @@ with nine SRAM macros, built for a 75 MHz core clock with scheduled clock
 skew, and signed off in two modes (func, shift) at the ss and ff corners.
 
 The design is **not signed off**, and no routed layout exists yet. The RTL,
-bench, models and constraints are complete at full size. The flow runs from
-synthesis through placement, scan stitching, its own clock trees and timing
-repair in both modes; its global-routing, detailed-routing, GDS and
-`make signoff` stages are written but have not yet run on a routed design,
-because the placed designs so far overflow global routing.
+bench, models and constraints are complete at full size. The flow runs
+from synthesis through placement, scan stitching, its own clock trees and
+timing repair in both modes. Its global-routing, detailed-routing, GDS and `make signoff` stages are written,
+and the sign-off configuration has been run on an unrouted final database,
+but no placement so far has passed global routing: the macros block met1 to
+met4, and the nets that cross the macro rows overflowed the gaps between
+them.
 
-![Placed layout, compact run](runs/placed-compact.png)
+![Placed layout, density 0.40](runs/placed-040.png)
 
-The picture is the compact placement of runs/placed-compact.rst (commit
-546d2db, RTL 31440d0): placement at a density of 0.55 for wire length and
-timing, with nothing east of the keep-out but the port column. Its global
-route still leaves 136,659 overflows after ten rounds, in the north band and
-the sink block. The spread placement before it (runs/placed-spread.rst),
-driven by routing demand, more than doubled the wire length and left
-699,210. The clock-tree figures below come from the spread run, the last
-one whose global route was read; the clock figures come from the compact
-run's trees and repair.
+The picture is the placement of runs/placed-040.rst (commit b261607, RTL
+31440d0): cells at a target density of 0.40 in the north band, the west
+block, the read channel and the south channel, with 62 um gaps between the
+macros. Its global route left 126,767 overflows after ten rounds and
+147,938 after thirty, with 70% of the listed overflow in tiles over the
+macros.
+The macro gaps are now 151.8 um (commit 0a62b91); no run with them has
+reached global routing yet.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Ingress payload, 256-byte bursts | at least 15.0 B/cycle | 16.00 B/cycle | bench workload, commit 31440d0 |
-| Egress payload, 256-byte bursts | at least 15.0 B/cycle | 15.52 B/cycle | bench workload, commit 31440d0 |
-| XOFF latency | at most 12 core cycles | 6 cycles (worst seen) | bench xoff, commit 31440d0 |
-| Cell count | about 37,000 planned | 101,070 (94,397 without buffers and ties), N_CHAN = 32 | synthesis, runs/placed-spread.rst |
+| Ingress payload, 256-byte bursts | at least 15.0 B/cycle | 16.00 B/cycle | bench workload, commit 0a62b91 |
+| Egress payload, 256-byte bursts | at least 15.0 B/cycle | 15.52 B/cycle | bench workload, commit 0a62b91 |
+| XOFF latency | at most 12 core cycles | 6 cycles (worst seen) | bench xoff, commit 0a62b91 |
+| Cell count | about 37,000 planned | 100,215 (93,455 without buffers and ties), N_CHAN = 32 | synthesis, commit 0a62b91 |
 | core_clk insertion delay, ss, func | at most 3.5 ns | 4.29 ns, placement parasitics | scripts/targets.py, runs/placed-compact.rst |
 | core_clk insertion delay, ss, shift | at most 3.5 ns | 7.75 ns from scan_clk | same |
 | Skew without scheduled offset | at most 0.6 ns | func at ss: core_clk 0.25, spi_rclk 0.28, fc_clk 0.14, pclk 0.07, tsclk 0.02 ns; shift across all five domains 0.77 ns at ss, 0.45 at ff | same |
 | Scheduled offsets | within 1.5 ns either way | none scheduled | same |
-| Hold buffers | at most 8% of cell area | 2.68%, before routing, with hold into tsclk and the status outputs not repaired | same |
+| Hold buffers | at most 8% of cell area | 354 functional and 229 shift buffers on the trees of runs/placed-040.rst, hold met at a 0.05 ns margin before routing | runs/placed-040.rst, commit 56a942f |
 | Static IR drop per rail | at most 3% | not measured (no routed design) | |
-| Placed core_clk WNS, ss | within 5% of the period (-0.67 ns) | -6.94 ns with ideal clocks | runs/placed-compact.rst |
-| core_clk WNS after trees and repair, ss | same | -0.93 ns on data pins (51 failing), placement parasitics; -9.05 ns on scan lockup paths not yet constrained | runs/placed-compact.rst |
+| Placed core_clk WNS, ss | within 5% of the period (-0.67 ns) | -5.85 ns with ideal clocks | runs/placed-040.rst |
+| core_clk WNS after trees and repair, ss | same | -2.23 ns (45 endpoints left) at RTL 31440d0, on the register-file select that commit be60a65 replaced | runs/placed-040.rst |
 
 Mutants: 27 of 30 caught over all modules and 16 of 20 in control logic
-(bars 85% and 70%), from `signoff run --only mutants` at commit 31440d0.
+(bars 85% and 70%), from `signoff run --only mutants` at commit be60a65.
 The seven survivors are listed in runs/mutants.rst, each with the reason
 that no test reaches it or that the documents give no outcome. Coverage of
 lines and branches passes (`signoff run --only coverage`) and runs in CI.
@@ -64,8 +65,11 @@ drop and, with every port, only that the damage is counted. The check of
 the SRAM clock against its capture registers (case S3) is not built, and no
 read group is tapped early yet.
 
-RTL freeze is not declared, and the outline (5409.6 x 1370.9 um at the last
-synthesis) is not fixed.
+RTL freeze is not declared. No placement has passed global routing yet, and
+the remedies still open (fewer channels, a larger outline) change the RTL
+parameter or the outline. The outline at the last floorplan (commit
+56a942f) is 5409.14 x 1370.88 um (7,415,282 um2), with a 5388.90 x
+1349.12 um core at 45.95% utilization.
 
 ## Using it
 
@@ -79,7 +83,7 @@ and sky130_sram_macros at `$PDK_ROOT`, and rumur for the models.
 | `make ci` | the test command (run by `.ci/run`): flow through global placement with its checks, the early sign-off on the placed database, the floorplan check and its failing case, then `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan replacement, pins, power grid, global placement, scan stitching, repair, detailed placement |
 | `make report` | placed timing at ss and ff, congestion and the layout pictures |
-| `make cts` | clock trees and timing repair in func and shift |
+| `make cts` | clock trees, setup repair in func, hold repair in func at ff alone, and repair in shift |
 | `make gds` | global and detailed routing, the final database, netlist, SPEF, LEF and GDS (not yet run to the end) |
 | `make signoff` | the scan shift and four-state gate simulations, the clock and area targets with their failing case, and `signoff run` on the routed design (not yet run) |
 | `make model` | the two Murphi models and their faulty copies (outside CI) |
