@@ -82,3 +82,22 @@ trees (work tree on 56a942f), setup repair gave the same figures, and:
    * - fast corner alone
      - 354
      - +0.052 ns
+
+Thirty rounds, and the stock layer adjustments
+----------------------------------------------
+
+The flow's own global route of this run, thirty rounds at the adjustments
+of flow/routing.tcl (0.45, 0.35, 0.15 and 0.15 on met1 to met4), ended
+worse than the report's ten rounds: 147,938 overflows with 15.6 m of wire.
+The run was stopped there. The same database routed with 0.2 on every
+layer, the platform's stock value, in a session of its own (global route
+only, thirty rounds) gave::
+
+    met1   1138247   658782   57.88%   7 / 1 / 27037
+    met2   1100900   565963   51.41%   1 / 8 / 28768
+    met3    792954   308068   38.85%   9 / 1 / 12998
+    met4    510560    94088   18.43%   2 / 4 /  4880
+    Total  3542661  1626901   45.92%  19 / 14 / 73683
+
+Half the overflow remains, and 77% of the listed part still lies over the
+macros, so the adjustments were not the cause and stay as they are.
