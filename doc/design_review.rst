@@ -91,7 +91,7 @@ First review
      - Builder registers 2.85 mm from the root give 3.51 ns of insertion
        delay at ss, 3.69 ns with derate.
      - high
-     - Macro rows centred on the root, a placement keep-out beyond 2300 um
+     - Macro rows centred on the root, a placement keep-out beyond 2000 um
        east of the middle, the flow's own tree with repeaters and balanced
        leaves. Not met yet: the spread placement gave 5.54 ns.
      - insertion-delay script (scripts/targets.py) on the repaired clock

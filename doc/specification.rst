@@ -685,14 +685,13 @@ The macros stand in two rows whose bank columns are centred under the
 ``core_clk`` root. The south row holds bank 0 in orientation N, with
 ``dout1`` on top, and the tag macro at its east end. The north row holds
 bank 1 in orientation MX, with ``dout1`` at the bottom. Slice s of bank 0
-stands under slice s of bank 1. Macros in a row stand 834.9 um apart from
+stands under slice s of bank 1. Macros in a row stand 745.2 um apart from
 west edge to west edge, a whole number of 6.9 um routing tiles, which leaves
-gaps of 151.8 um. Every macro blocks met1 to met4, so each wire between the
+gaps of 62.1 um. Every macro blocks met1 to met4, so each wire between the
 north band and the read channel, or between the read channel and the south
-channel, passes through a gap or round a row end. With gaps of 62.1 um the
-global route of the compact placement filled them, and two thirds of the
-overflow that it listed lay in tiles over the macros, where nets that found
-no room in a gap had been sent across. The middle gap of each row lies under the root and carries
+channel, passes through a gap or round a row end. Gaps of 151.8 um were
+tried and left the global-route overflow as it was (runs/placed-gaps.rst),
+so the gaps stay at the plan's 60 um. The middle gap of each row lies under the root and carries
 the first clock drop into the read channel. Each macro's west edge stands
 half a tile past the tile grid, because a side pin in a tile that the macro
 covers completely stops the global router (GRT-0228).
@@ -704,15 +703,15 @@ covers completely stops the global router (GRT-0228).
    * - Item
      - Size
    * - north row, 4 macros and 3 gaps
-     - 3187.8 um long
-   * - south row, with the tag macro after a 151.8 um gap
-     - 3794.9 um long
+     - 2918.7 um long
+   * - south row, with the tag macro after a 62.1 um gap
+     - 3436.1 um long
    * - centres of the slice columns from the middle
-     - about 417.5 um and 1252.4 um either way
+     - about 372.6 um and 1117.8 um either way
    * - tag macro from the middle
-     - about 1743 to 2198 um east
+     - about 1521 to 1977 um east
    * - placement keep-out at the east end
-     - from 2300 um east of the middle to 60 um short of the core's east edge
+     - from 2000 um east of the middle to 60 um short of the core's east edge
    * - south channel, between the south row and the south edge
      - 100 um or more
    * - read channel, between the rows
@@ -734,15 +733,13 @@ the 1083 um stack. With the margins of the core, the formula above meets this
 when the standard cells and taps come to about 0.4 mm2 or more. Below that,
 the stack sets the height and the utilization starts under 46%.
 
-Global placement puts no cell further than 2300 um east of the middle, 100
-um past the tag macro's east end, except in a 60 um column along the east
-edge that holds the port buffers and the flow-control receiver. The
-keep-out is lifted for legalization, because the taps under it would fail
-the row check, so repeaters that the resizer puts on the wires from the
-east column may stay inside it. Without that keep-out the first placed run
-spread the builder to the east edge, 2.7 mm from the root, and no tree met
-the insertion delay.
-The west end needs no keep-out, because the SPI-4.2 sink there is on its own
+Global placement puts no cell further than 2000 um east of the middle,
+except in a 60 um column along the east edge that holds the port buffers
+and the flow-control receiver. The keep-out is lifted for legalization,
+because the taps under it would fail the row check, so repeaters that the
+resizer puts on the wires from the east column may stay inside it. Without
+that keep-out the first placed run spread the builder to the east edge,
+2.7 mm from the root, and no tree met the insertion delay. The west end needs no keep-out, because the SPI-4.2 sink there is on its own
 clock.
 
 Global placement aims at a cell density of 0.40. The macros block met1 to

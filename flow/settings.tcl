@@ -55,14 +55,12 @@ set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set south_channel 100.0
 set read_channel 120.0
-# Each gap carries the wires that cross a macro row. At 60 um the gaps
-# filled, and global routing sent nets across the macros.
-set macro_gap 150.0
+set macro_gap 60.0
 set north_band_min 150.0
 set row_pitch 6.9
 set row_offset 1.5
 set macro_halo 2.0
-set core_reach 2300.0
+set core_reach 2000.0
 set east_column 60.0
 
 # pins: ports by edge, in order along it (north to south on the sides, west

@@ -76,3 +76,21 @@ Runs
      - 126,767 after ten rounds (met1 demand 63.5%)
      - not run
      - 45.96% at floorplan of a 7.271 mm2 core; 50% after repair
+   * - placed-gaps, wider gaps
+     - 56a942f (RTL 0a62b91)
+     - detailed placement and a ten-round global route
+     - -7.62 (core_clk, ss, ideal clocks)
+     - -2223.7 (core_clk)
+     - -0.51 at ff on the spi_tsclk outputs, ideal clocks
+     - 136,636 after ten rounds
+     - not run
+     - 45.95% at floorplan of a 7.270 mm2 core; 49% after placement
+   * - placed-gaps, spread without keep-out
+     - work-tree commit on 56a942f (density 0.30, no keep-out)
+     - detailed placement; global route stopped by GRT-0229 in its first round
+     - -3.54 (core_clk, ss, ideal clocks, placement estimate)
+     - -537.2 (core_clk)
+     - not read
+     - not known
+     - not run
+     - 45.95% at floorplan; 49% after placement
