@@ -12,22 +12,24 @@ skew, and signed off in two modes (func, shift) at the ss and ff corners.
 The design is **not signed off**, and no routed layout exists yet. The RTL,
 bench, models and constraints are complete at full size. The flow runs
 from synthesis through placement, scan stitching, its own clock trees and
-timing repair in both modes. Its global-routing, detailed-routing, GDS and `make signoff` stages are written,
-and the sign-off configuration has been run on an unrouted final database,
-but no placement so far has passed global routing: the macros block met1 to
-met4, and the nets that cross the macro rows overflowed the gaps between
-them.
+timing repair in both modes. Its global-routing, detailed-routing, GDS and
+`make signoff` stages are written, and the sign-off configuration has been
+run on an unrouted final database, but no placement so far has passed
+global routing.
 
 ![Placed layout, density 0.40](runs/placed-040.png)
 
 The picture is the placement of runs/placed-040.rst (commit b261607, RTL
 31440d0): cells at a target density of 0.40 in the north band, the west
-block, the read channel and the south channel, with 62 um gaps between the
-macros. Its global route left 126,767 overflows after ten rounds and
-147,938 after thirty, with 70% of the listed overflow in tiles over the
-macros.
-The macro gaps are now 151.8 um (commit 0a62b91); no run with them has
-reached global routing yet.
+block, the read channel and the south channel. Its global route left
+126,767 overflows after ten rounds and 147,938 after thirty. The macros
+block met1 to met4, so the north band and the read channel carry all of
+their own wiring: about 800 nets cross each vertical cut of the 261 um
+north band, against about 700 horizontal tracks, and the read channel is
+over by a similar share (runs/placed-gaps.rst). Wider gaps between the
+macros and the platform's stock layer adjustments were tried and did not
+cure it. The cure must lower that horizontal demand (fewer channels, fewer
+wide buses along the strip) or give the bands more height.
 
 ## Targets
 
