@@ -6,7 +6,7 @@ set mode $::env(MODE)
 open_checkpoint $::env(CHECKPOINT)
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : [set sdc_$mode]}]
 read_constraints $sdc
-check_constraints $mode
 if {$mode eq "func"} {
   check_scan_held
 }
+check_constraints $mode
