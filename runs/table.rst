@@ -94,3 +94,12 @@ Runs
      - not known
      - not run
      - 45.95% at floorplan; 49% after placement
+   * - trees-499eb43
+     - 499eb43 (RTL 0a62b91)
+     - clock trees and repair in both modes
+     - -1.04 (core_clk, ss, placement parasitics, after repair of 10% of endpoints)
+     - -10.8 over the repaired endpoints (29 failing)
+     - 362 functional hold buffers (ff alone, met), 240 in shift (met); 0.59% of cell area
+     - not routed
+     - not run
+     - 45.95% at floorplan; 49.4% after repair

@@ -39,17 +39,18 @@ wide buses along the strip) or give the bands more height.
 | Egress payload, 256-byte bursts | at least 15.0 B/cycle | 15.52 B/cycle | bench workload, commit 0a62b91 |
 | XOFF latency | at most 12 core cycles | 6 cycles (worst seen) | bench xoff, commit 0a62b91 |
 | Cell count | about 37,000 planned | 100,215 (93,455 without buffers and ties), N_CHAN = 32 | synthesis, commit 0a62b91 |
-| core_clk insertion delay, ss, func | at most 3.5 ns | 4.29 ns, placement parasitics | scripts/targets.py, runs/placed-compact.rst |
-| core_clk insertion delay, ss, shift | at most 3.5 ns | 7.75 ns from scan_clk | same |
-| Skew without scheduled offset | at most 0.6 ns | func at ss: core_clk 0.25, spi_rclk 0.28, fc_clk 0.14, pclk 0.07, tsclk 0.02 ns; shift across all five domains 0.77 ns at ss, 0.45 at ff | same |
+| core_clk insertion delay, ss, func | at most 3.5 ns | 4.58 ns, placement parasitics | scripts/targets.py, runs/trees-499eb43.rst, commit 499eb43 |
+| core_clk insertion delay, ss, shift | at most 3.5 ns | 7.94 ns from scan_clk | same |
+| Skew without scheduled offset | at most 0.6 ns | func at ss: core_clk 0.23, spi_rclk 0.77, fc_clk 0.17, pclk 0.10, tsclk 0.02 ns (spi_rclk 0.33 at ff); shift across all five domains 1.17 ns at ss, 0.41 at ff | same |
 | Scheduled offsets | within 1.5 ns either way | none scheduled | same |
-| Hold buffers | at most 8% of cell area | 354 functional and 229 shift buffers on the trees of runs/placed-040.rst, hold met at a 0.05 ns margin before routing | runs/placed-040.rst, commit 56a942f |
+| Hold buffers | at most 8% of cell area | 0.59% (362 functional buffers repaired at ff alone, 240 in shift), hold met before routing | same |
 | Static IR drop per rail | at most 3% | not measured (no routed design) | |
-| Placed core_clk WNS, ss | within 5% of the period (-0.67 ns) | -5.85 ns with ideal clocks | runs/placed-040.rst |
-| core_clk WNS after trees and repair, ss | same | -2.23 ns (45 endpoints left) at RTL 31440d0, on the register-file select that commit be60a65 replaced | runs/placed-040.rst |
+| Placed core_clk WNS, ss | within 5% of the period (-0.67 ns) | -5.85 ns with ideal clocks (RTL 31440d0) | runs/placed-040.rst |
+| core_clk WNS after trees and repair, ss | same | -1.04 ns (29 endpoints left), placement parasitics | runs/trees-499eb43.rst |
 
 Mutants: 27 of 30 caught over all modules and 16 of 20 in control logic
-(bars 85% and 70%), from `signoff run --only mutants` at commit be60a65.
+(bars 85% and 70%), from `signoff run --only mutants` at commit be60a65,
+and the mutants check passed again with the RTL of commit 0a62b91.
 The seven survivors are listed in runs/mutants.rst, each with the reason
 that no test reaches it or that the documents give no outcome. Coverage of
 lines and branches passes (`signoff run --only coverage`) and runs in CI.
