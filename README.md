@@ -83,7 +83,7 @@ and sky130_sram_macros at `$PDK_ROOT`, and rumur for the models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (run by `.ci/run`): flow through global placement with its checks, the early sign-off on the placed database, the floorplan check and its failing case, then `signoff run --only lock,design,bench,coverage,mutants` |
+| `make ci` | the test command (run by `.ci/run`): flow through global placement with its checks, the constraint check and its failing case, the early sign-off on the placed database, the floorplan check and its failing case, then `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan replacement, pins, power grid, global placement, scan stitching, repair, detailed placement |
 | `make report` | placed timing at ss and ff, congestion and the layout pictures |
 | `make cts` | clock trees, setup repair in func, hold repair in func at ff alone, and repair in shift |
