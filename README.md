@@ -71,8 +71,8 @@ read group is tapped early yet.
 RTL freeze is not declared. No placement has passed global routing yet, and
 the remedies still open (fewer channels, a larger outline) change the RTL
 parameter or the outline. The outline at the last floorplan (commit
-56a942f) is 5409.14 x 1370.88 um (7,415,282 um2), with a 5388.90 x
-1349.12 um core at 45.95% utilization.
+499eb43) is 5409.14 x 1370.88 um (7,415,282 um2), with a 5388.90 x
+1349.12 um core at 45.96% utilization.
 
 ## Using it
 
