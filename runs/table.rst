@@ -103,3 +103,21 @@ Runs
      - not routed
      - not run
      - 45.95% at floorplan; 49.4% after repair
+   * - trials-size, 24 channels
+     - work tree on b9c0250 with N_CHAN = 24
+     - detailed placement and a ten-round global route
+     - -5.41 (core_clk, ss, ideal clocks)
+     - -600.5 (core_clk)
+     - not read
+     - 67,227 after ten rounds
+     - not run
+     - 46% at floorplan of a 5330.9 x 1351.8 um die
+   * - trials-size, 40% outline
+     - work tree on b9c0250 with a starting utilization of 40%
+     - detailed placement and a ten-round global route
+     - -5.87 (core_clk, ss, ideal clocks)
+     - -1562.7 (core_clk)
+     - not read
+     - 55,707 after ten rounds
+     - not run
+     - 39.99% at floorplan of a 8.401 mm2 core
