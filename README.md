@@ -28,8 +28,9 @@ their own wiring: about 800 nets cross each vertical cut of the 261 um
 north band, against about 700 horizontal tracks, and the read channel is
 over by a similar share (runs/placed-gaps.rst). Wider gaps between the
 macros and the platform's stock layer adjustments were tried and did not
-cure it. The cure must lower that horizontal demand (fewer channels, fewer
-wide buses along the strip) or give the bands more height.
+cure it. Trials with 24 channels and with a 40% starting utilization each
+halved the overflow after ten rounds (67,227 and 55,707) without clearing
+it (runs/trials-size.rst).
 
 ## Targets
 
