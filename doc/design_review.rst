@@ -93,9 +93,9 @@ First review
      - high
      - Macro rows centred on the root, a placement keep-out beyond 2000 um
        east of the middle, the flow's own tree with repeaters and balanced
-       leaves. Not met yet: the spread placement gave 5.54 ns.
+       leaves. Not met yet: 4.58 ns on the trees of runs/trees-499eb43.rst.
      - insertion-delay script (scripts/targets.py) on the repaired clock
-       trees, ss, both modes (runs/placed-spread.rst); routed design not
+       trees, ss, both modes (runs/trees-499eb43.rst); routed design not
        reached yet
    * - R9
      - Most of ``addr1`` and ``csb1`` are on the east edge and bottom of the

@@ -691,8 +691,8 @@ gaps of 62.1 um. Every macro blocks met1 to met4, so each wire between the
 north band and the read channel, or between the read channel and the south
 channel, passes through a gap or round a row end. Gaps of 151.8 um were
 tried and left the global-route overflow as it was (runs/placed-gaps.rst),
-so the gaps stay at the plan's 60 um. The middle gap of each row lies under the root and carries
-the first clock drop into the read channel. Each macro's west edge stands
+so the gaps stay at the plan's 60 um. The middle gap of each row lies under
+the root and carries the first clock drop into the read channel. Each macro's west edge stands
 half a tile past the tile grid, because a side pin in a tile that the macro
 covers completely stops the global router (GRT-0228).
 
@@ -739,8 +739,8 @@ and the flow-control receiver. The keep-out is lifted for legalization,
 because the taps under it would fail the row check, so repeaters that the
 resizer puts on the wires from the east column may stay inside it. Without
 that keep-out the first placed run spread the builder to the east edge,
-2.7 mm from the root, and no tree met the insertion delay. The west end needs no keep-out, because the SPI-4.2 sink there is on its own
-clock.
+2.7 mm from the root, and no tree met the insertion delay. The west end
+needs no keep-out, because the SPI-4.2 sink there is on its own clock.
 
 Global placement aims at a cell density of 0.40. The macros block met1 to
 met4, so the north band and the read channel carry all of their own wiring,
