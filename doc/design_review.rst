@@ -113,8 +113,9 @@ First review
      - No change. The setting is twice the planned size because synthesis
        settings alone move the count by half. The planned size of 37,000 is
        held separately.
-     - cell count of the first synthesis in the run records, ``N_CHAN``
-       set within 24 to 40, README target table
+     - The first synthesis gave 100,215 cells at ``N_CHAN`` = 32 and
+       87,269 at 24, so ``N_CHAN`` is 24, the value nearest 37,000 in the
+       accepted range (runs/trials-size.rst, README target table)
 
 Second review
 -------------
@@ -129,16 +130,16 @@ Second review
      - Fix or reason
      - Covered by
    * - S1
-     - Short end bursts of 32 ports arrive back to back. Each one-word end
-       burst is an entry of its own, 32 entries in 8 ``spi_rclk`` cycles,
+     - Short end bursts of every port arrive back to back. Each one-word end
+       burst is an entry of its own, 24 entries in 6 ``spi_rclk`` cycles,
        and the 8-entry crossing FIFO overflows.
      - high
      - Units of one burst are paired, and a 16-entry queue ahead of the FIFO
-       absorbs 16 ports back to back (peak 12 entries). Open for 17 to 32
-       ports. By the rate analysis 32 ports drop at least 8 units. The
+       absorbs 16 ports back to back (peak 12 entries). Open for 17 to 24
+       ports. By the rate analysis 24 ports drop at least 2 units. The
        ``bursts`` run checks 16 ports without drop; with every port it
        checks only that damaged packets match ``RX_OVERFLOW``.
-     - ``bursts``: 16 ports without drop, 32 ports with
+     - ``bursts``: 16 ports without drop, 24 ports with
        ``RX_OVERFLOW`` and the dropped units reported
    * - S2
      - Two bursts of one channel are in flight when the first is cancelled.

@@ -1,11 +1,12 @@
 Interface of elaeagnus_brg
 ==========================
 
-elaeagnus_brg receives packets from an SPI-4.2 framer on 32 ports, stores
+elaeagnus_brg receives packets from an SPI-4.2 framer on 24 ports, stores
 them per channel in on-chip SRAM and sends them to an Interlaken PCS in
 bursts chosen by deficit round robin. This document gives what can be seen at
 the ports and registers, in enough detail to build a model or a testbench
-from it. The channel count is the parameter ``N_CHAN`` (32).
+from it. The channel count is the parameter ``N_CHAN`` (24), which can be
+set from 24 to 40.
 
 Ports
 -----

@@ -2,7 +2,7 @@ Specification of elaeagnus_brg
 ==============================
 
 elaeagnus_brg is the ingress path of a line card bridge. It receives packets
-for 32 ports from an SPI-4.2 framer on the west edge, keeps them per channel
+for 24 ports from an SPI-4.2 framer on the west edge, keeps them per channel
 in 16 KB of on-chip SRAM and sends them in bursts chosen by deficit round
 robin to an Interlaken PCS on the east edge. It is one flat block in
 sky130hd, closed at a 75 MHz core clock with scheduled clock skew. What you
@@ -226,7 +226,7 @@ specified lengths keep a margin of at least 5 over every need. 400 ns is one
 setting for the three resets that reach ``pclk`` or ``fc_clk``. The 270 ns of
 ``spi_rst_n`` is 20 ``core_clk`` cycles. After a sink reset the writer closes
 every open packet with an error, one channel per cycle, which takes up to
-``N_CHAN`` + 8 = 40 ``core_clk`` cycles and ends at most 573 ns after the
+``N_CHAN`` + 8 = 32 ``core_clk`` cycles and ends at most 467 ns after the
 assertion. The sink is released 296 ns after the assertion at the earliest,
 needs 16 good control words (two cycles at least) to regain sync, and the
 24 entries of queue and FIFO then hold about 27 ``spi_rclk`` cycles of
@@ -304,17 +304,17 @@ per cycle on, and its peak is k - k/4 = 0.75k entries.
      - 5.25
      - 15.75
      - fills the queue if the FIFO takes an entry every cycle
-   * - 32
-     - 8
-     - 24
-     - at least 8 entries dropped and counted in ``RX_OVERFLOW``
+   * - 24
+     - 6
+     - 18
+     - at least 2 entries dropped and counted in ``RX_OVERFLOW``
 
 The FIFO does not take an entry in every cycle, because the core drains
 0.965 entries per ``spi_rclk`` cycle and the writer spends two cycles on an
 entry that closes one packet and opens another. The 4 spare entries at 16
 ports cover these pauses, and "Interface of elaeagnus_brg", section Rate,
-promises 16 ports. Short end bursts of 17 to 32 ports back to back are not
-covered. The ``bursts`` run of the testbench measures the loss at 32
+promises 16 ports. Short end bursts of 17 to 24 ports back to back are not
+covered. The ``bursts`` run of the testbench measures the loss at 24
 ports, and "Design review" keeps it open with that figure.
 
 Buffer
@@ -404,7 +404,7 @@ The eligibility rule, the burst lengths and the deficit rules are in
 "Interface of elaeagnus_brg", section Scheduling. The scheduler computes
 each channel's next deficit and its eligibility for the next cycle in
 parallel, from the state that the current cycle leaves, and registers them.
-The one-cycle loop then holds only the 32-way round-robin arbiter and the
+The one-cycle loop then holds only the 24-way round-robin arbiter and the
 update of the picked channel. The pick carries the channel's region size
 and deficit with its burst, and the new scheduled pointer and deficit are
 formed from those registers in the next cycle, while the channel is masked.

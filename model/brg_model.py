@@ -10,7 +10,7 @@ import os
 import random
 import sys
 
-N_CHAN = 32
+N_CHAN = 24
 CRC24_POLY = 0x328B63
 CRC4_POLY = 0x3
 
@@ -288,10 +288,12 @@ def write_cases(directory):
     # burst count and the (channel, bytes) order
     with open(os.path.join(directory, "drr.txt"), "w") as out:
         out.write(header)
+        # Channels stay below 24, the smallest N_CHAN, so that the orders
+        # hold for every channel count.
         cases = [
-            ([3, 9, 17, 30], [512, 512, 512, 512]),
+            ([3, 9, 17, 23], [512, 512, 512, 512]),
             ([1, 2, 20, 21], [256, 1024, 768, 300]),
-            ([0, 7, 8, 31], [64, 4095, 200, 1500]),
+            ([0, 7, 8, 23], [64, 4095, 200, 1500]),
         ]
         out.write("%d\n" % len(cases))
         for channels, quanta in cases:

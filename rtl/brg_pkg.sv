@@ -3,7 +3,7 @@
 package brg_pkg;
 
   // sizing
-  localparam int N_CHAN = 32;
+  localparam int N_CHAN = 24;
   localparam int CH_W = $clog2(N_CHAN);
 
   // buffer: 1024 words of 128 bits, two banks interleaved on address bit 0

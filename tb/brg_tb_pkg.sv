@@ -7,6 +7,11 @@ package brg_tb_pkg;
 
   localparam int NC = brg_pkg::N_CHAN;
 
+  // Size every array of queues to a power of two. Verilator bound-checks the
+  // index of any other size and then applies push and pop to a temporary
+  // copy of the queue, so they are lost.
+  localparam int QUEUE_ROWS = 1 << $clog2(NC);
+
   // expected outcome of a packet
   localparam int K_GOOD = 0;
   localparam int K_DROP = 1;
@@ -168,7 +173,7 @@ package brg_tb_pkg;
     logic [7:0]  kind;
   } expect_t;
 
-  expect_t expected[NC][$];
+  expect_t expected[QUEUE_ROWS][$];
   int emitted_bytes[int unsigned];
   realtime emit_end_time[int unsigned];
   int received_bytes[int unsigned];

@@ -424,8 +424,8 @@ module elaeagnus_brg_tb;
     endtask
 
     // traffic generator
-    static int          pend_len [NC][$];
-    static int          pend_kind [NC][$];
+    static int          pend_len [QUEUE_ROWS][$];
+    static int          pend_kind [QUEUE_ROWS][$];
     static bit          cur_open [NC];
     static int unsigned cur_id [NC];
     static int          cur_len [NC];
@@ -764,6 +764,9 @@ module elaeagnus_brg_tb;
           void'($fscanf(fd, "%d", drr_count[n]));
           for (int k = 0; k < drr_count[n]; k++) begin
             void'($fscanf(fd, "%d %d %d", drr_chan[n][k], drr_quantum[n][k], count));
+            if (drr_chan[n][k] < 0 || drr_chan[n][k] >= NC) begin
+              fail($sformatf("vectors: DRR case %0d uses channel %0d, beyond N_CHAN %0d", n, drr_chan[n][k], NC));
+            end
             drr_packet_start[n][k] = drr_packet_list.size();
             drr_packet_count[n][k] = count;
             for (int m = 0; m < count; m++) begin
@@ -1920,7 +1923,7 @@ module elaeagnus_brg_tb;
     // scheduler state as the rules leave it
     static int rule_deficit [NC];
     static int rule_last = -1;
-    static int rule_left [NC][$];
+    static int rule_left [QUEUE_ROWS][$];
     static int rule_chan [$];
     static int rule_bytes [$];
     static int drr_packets = 0;
@@ -2064,10 +2067,10 @@ module elaeagnus_brg_tb;
       int lens [NC];
       int port;
       order.delete();
-      for (int p = 0; p < NC; p++) begin
+      for (int p = 0; p < active_ports; p++) begin
         order.push_back(p);
       end
-      for (int k = NC - 1; k > 0; k--) begin
+      for (int k = active_ports - 1; k > 0; k--) begin
         int other;
         other = rnd_range(0, k);
         port = order[k];
@@ -2087,7 +2090,7 @@ module elaeagnus_brg_tb;
 
       // full-rate traffic right behind
       for (int k = 0; k < 4; k++) begin
-        port = order[NC - 1 - k];
+        port = order[active_ports - 1 - k];
         add_packet(port, 256, kind);
       end
       burst_max = 256;
