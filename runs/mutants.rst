@@ -1,19 +1,34 @@
-Mutant survivors at commit 31440d0
-==================================
+Mutant survivors at 24 channels
+===============================
 
-``signoff run signoff/elaeagnus_brg.toml -j 4 --only lock,design,bench,mutants``
-on the RTL and bench of commit 31440d0 caught 27 of 30 mutants over all
-modules (one more was proved equivalent) and 16 of 20 in control logic,
-against bars of 85% and 70%. Bench: 10 runs, 17 of 17 items, about 11 s of
-wall time.
+At ``N_CHAN`` = 24 (commit 9142930) ``signoff run signoff/elaeagnus_brg.toml
+-j 3 --only lock,design,bench,coverage,mutants`` passed, with two survivors
+more than at 32 channels, both in the status calendar generator: bit 7 of
+one port's fetched low threshold stuck at 0 (mutant 6), and one port's fetch
+condition stuck at 0, so that its low threshold read as 0 (mutant 30). The
+``apb`` run now walks the threshold bits on every port (bits 4 to 9 with
+the ports empty, bits 0 to 4 with data held, neighbouring ports expecting
+different states) and kills both. With it the mutants check caught 28 of 30
+over all modules (one more proved equivalent) and 16 of 20 in control
+logic, against bars of 85% and 70%. The new check fails on a copy of the
+generator with bit 7 of port 13's low threshold forced to 0 (``status of
+port 13 is 01, expected 00``). Bit 10 of a threshold is not walked, because
+an enabled port's thresholds never reach 1024 words, so that bit stuck at 0
+has no visible effect.
 
-The ``drr`` run killed the two survivors on the deficit rule (a positive
+At 32 channels (commit 31440d0) the same check caught 27 of 30 and 16 of
+20. The ``drr`` run killed the two survivors on the deficit rule (a positive
 deficit cleared when a channel is not otherwise eligible), which had
 survived every earlier run: with the mutants on it reports, for example,
 ``channel 11 with 200 bytes, the rules give channel 9 with 256 bytes``.
 
-The seven that survive were each traced by hand. None has a test yet, for
-the reason given.
+The six that survive at 24 channels were each traced by hand. None has a
+test yet, for the reason given. The numbers are those of the run at 24
+channels. Mutant 3 of the run at 32 channels (``dirty_next[29]`` stuck at
+0) does not exist at 24. It delayed channel 29's burst length by up to 3
+cycles and left order and bytes alone, and the documents set no
+per-channel pick latency, so the same mutant on another channel would
+have no documented outcome to test.
 
 .. list-table::
    :header-rows: 1
@@ -21,17 +36,12 @@ the reason given.
    * - Number
      - Place
      - Why no test catches it
-   * - 3
-     - brg_drr_sched.sv:227, ``dirty_next[29]`` stuck at 0
-     - Channel 29's burst length is worked out up to 3 cycles later; order
-       and bytes stay the same. The documents set no per-channel pick
-       latency, so there is no documented outcome to test.
    * - 5
      - brg_cdc_fifo.sv:69, ``wr_running`` stuck at 1
      - ``wr_running`` is low only during the sink's own reset, when the
        queue offers nothing. No legal input reaches it.
    * - 23
-     - spi4_rx_decode.sv:701
+     - spi4_rx_decode.sv:693
      - Changes only the error flag of a packet whose burst ends without EOP
        on a length that is not a multiple of 16 bytes. The interface
        document (Errors) counts that burst in PROTO_ERR but does not say
@@ -44,16 +54,17 @@ the reason given.
      - ilk_tx_burst.sv:584, ``hold_off`` stuck at 0
      - Needs a burst whose first 16-byte entry is also its last, and bursts
        are 64 bytes or more.
-   * - 101
+   * - 103
      - ilk_tx_burst.sv:533, ``~head.last`` stuck at 0
      - After a cancel the remaining words are not first words, and the
        orphan rule drops them anyway.
-   * - 104
+   * - 105
      - brg_cdc_fifo.sv:69, ``wr_peer_rst`` stuck at 0
      - Allows one extra write in the cycle that the core reset is seen; the
        write pointer is cleared in the same cycle, so the write is lost
        either way.
 
-Two gaps in the documents follow from 3 and 23 and are open: the pick
+Two gaps in the documents follow from mutant 3 at 32 channels and
+mutant 23, and are open: the pick
 latency of a channel after its last pick, and the fate of a packet whose
 burst ends without EOP off a 16-byte boundary.

@@ -2173,6 +2173,37 @@ module elaeagnus_brg_tb;
       enable_channel(c, 0);
     endtask
 
+    // status that the thresholds give a port at an occupancy
+    static function automatic logic [1:0] status_rule(int occupancy, int low, int high);
+      if (occupancy < low) begin
+        return 2'b00;
+      end
+      if (occupancy < high) begin
+        return 2'b01;
+      end
+      return 2'b10;
+    endfunction
+
+    // new thresholds on an empty port, which is enabled again
+    static task automatic set_thresholds(int c, int low, int high);
+      if (cfg_enable[c]) begin
+        enable_channel(c, 0);
+      end
+      reg_write(a_chan(A_THRESH, c), {5'h0, 11'(high), 5'h0, 11'(low)});
+      cfg_low[c] = low;
+      cfg_high[c] = high;
+      enable_channel(c, 1);
+    endtask
+
+    // compare a whole calendar taken after the last change
+    static task automatic check_thresholds(int first, int count, int occupancy [NC], string what);
+      wait_calendars(2);
+      for (int c = first; c < first + count; c++) begin
+        expect_status(c, status_rule(occupancy[c], cfg_low[c], cfg_high[c]),
+                      $sformatf("%s, occupancy %0d, low %0d, high %0d", what, occupancy[c], cfg_low[c], cfg_high[c]));
+      end
+    endtask
+
     static task automatic test_apb();
 
       logic [31:0] data;
@@ -2182,6 +2213,10 @@ module elaeagnus_brg_tb;
       logic [11:0] read_only [] = '{A_ID, A_STATUS, A_DIP4_ERR, A_SYNC_LOSS, A_PROTO_ERR, A_RX_OVERFLOW, A_FC_CRC_ERR};
       int occupancy [8] = '{0, 7, 10, 25, 24, 8, 0, 0};
       logic [1:0] expected [8] = '{2'b00, 2'b00, 2'b01, 2'b10, 2'b10, 2'b01, 2'b10, 2'b10};
+      int held [NC];
+      int group;
+      int bit_index;
+      int item;
 
       // keep the sink out of sync with training only
       u_spi.train_fill = 1;
@@ -2375,6 +2410,73 @@ module elaeagnus_brg_tb;
       reg_expect(a_chan(A_CHAN_STAT, 4), 32'h0001_0000, 32'h0001_0000, "CHAN_STAT XON with two blocks");
       reg_expect(a_chan(A_CHAN_STAT, 6), 32'h0001_0000, 32'h0001_0000, "CHAN_STAT XON of channel 100");
       reg_expect(a_chan(A_CHAN_STAT, 7), 32'h0001_0000, 32'h0, "CHAN_STAT XON of channel 200, beyond the calendar");
+
+      // A threshold bit that reads wrong on one port changes that port's
+      // entry in at least one calendar below. Bit 10 is never set, because
+      // an enabled port's high is at most 1008 and its low at most high.
+      phase("status calendar against threshold bits 4 to 9, ports empty");
+      disable_all();
+      for (int c = 0; c < NC; c++) begin
+        held[c] = 0;
+      end
+
+      // No data is stored here, so every region may span the whole buffer.
+      for (int c = 0; c < NC; c++) begin
+        set_channel(c, 0, 1024, 0, 16, 512, c, 0);
+      end
+
+      // walk one set bit through low, then through high with low at 0
+      for (int round = 0; round < 12; round++) begin
+        for (int c = 0; c < NC; c++) begin
+          item = (round + c) % 12;
+          bit_index = 4 + item % 6;
+          if (item < 6) begin
+            set_thresholds(c, 1 << bit_index, 1 << bit_index);
+          end else begin
+            set_thresholds(c, 0, 1 << bit_index);
+          end
+        end
+        check_thresholds(0, NC, held, $sformatf("round %0d of the bit walk", round));
+      end
+      disable_all();
+
+      // Occupancy 14 under low 15 catches a cleared low bit 0 to 3, and 30
+      // under high 31 a cleared high bit 0 to 4. Occupancy 35 over high 31
+      // and 32 at high 32 catch a set high bit, 16 at low 16 a set low bit.
+      phase("status calendar against threshold bits 0 to 4, ports holding data");
+      for (int c = 0; c < NC; c++) begin
+        u_fc.xon_request[c] = 1;
+      end
+      set_ctrl(0, fc_blocks);
+      wait_xon();
+      for (int first = 0; first < NC; first += 16) begin
+        group = NC - first < 16 ? NC - first : 16;
+        for (int setting = 0; setting < 2; setting++) begin
+          for (int c = first; c < first + group; c++) begin
+            set_channel(c, 64 * (c - first), 64, 15 + setting, 31 + setting, 512, c, 1);
+          end
+          for (int step = 0; step < 3 - setting; step++) begin
+            for (int c = first; c < first + group; c++) begin
+              item = setting == 0 ? (step == 0 ? 14 : (step == 1 ? 16 : 5)) : 16;
+              add_packet(c, 16 * item - 3, K_GOOD);
+              held[c] += item;
+            end
+            run_traffic();
+            wait_stored();
+            check_thresholds(first, group, held, $sformatf("ports %0d to %0d, packet %0d", first, first + group - 1, step));
+          end
+
+          // drain, then the empty ports read as starving
+          set_ctrl(1, fc_blocks);
+          drain(4000);
+          set_ctrl(0, fc_blocks);
+          for (int c = first; c < first + group; c++) begin
+            held[c] = 0;
+          end
+          check_thresholds(first, group, held, "drained");
+        end
+        disable_all();
+      end
     endtask
 
   endclass
