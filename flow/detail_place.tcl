@@ -17,7 +17,26 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
-detailed_placement
+# Let the read-channel fence keep the cells that placement and repair left
+# inside it. They cannot leave, because the channel opens only through the
+# macro gaps and its far ends, beyond the legalizer's reach.
+foreach region [[ord::get_db_block] getRegions] {
+  set group [lindex [$region getGroups] 0]
+  foreach box [$region getBoundaries] {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+      }
+    }
+  }
+}
+
+# Repair buffers over the north row must reach the north band, up to 420 um.
+detailed_placement -max_displacement {500 450}
 optimize_mirroring
 check_placement -verbose
 connect_supplies

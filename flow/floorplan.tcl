@@ -189,6 +189,55 @@ set east [[$tag getBBox] xMin]
 set blockage [odb::dbBlockage_create $block $west [[$tag getBBox] yMin] $east [[$tag getBBox] yMax]]
 $blockage setSoft
 
+# Reserve the read channel for the read path: the SRAM read data, the bank
+# multiplexers and the capture registers. Other logic placed there straddles
+# the north row, and its wires cross the macros through the three gaps.
+set read_path {}
+set frontier {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+}
+array set seen {}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[info exists seen($name)] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set seen($name) 1
+      lappend read_path $inst
+      if {[string match "*__df*" [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend next [$out getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+set region [odb::dbRegion_create $block read_channel]
+odb::dbBox_create $region [[[lindex $bank0 0] getBBox] xMin] [expr {round($south_top * $dbu)}] \
+  [[$tag getBBox] xMax] [expr {round($north_bottom * $dbu)}]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region read_path]
+foreach inst $read_path {
+  $group addInst $inst
+}
+puts [format "floorplan: %d read-path cells fenced in the read channel" [llength $read_path]]
+
 # Keep the core_clk logic within reach of the clock root at the middle of
 # the north edge, so that the tree meets its insertion delay: nothing is
 # placed further east than that, except in a column along the east edge

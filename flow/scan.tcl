@@ -38,8 +38,12 @@ foreach inst [$block getInsts] {
       dict set nets [[$iterm getMTerm] getName] $net
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $twin $name]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
   dict for {pin net} $nets {
     [$inst findITerm $pin] connect $net
   }

@@ -58,9 +58,9 @@ set read_channel 120.0
 set macro_gap 60.0
 set north_band_min 150.0
 set row_pitch 6.9
-set row_offset 1.5
+set row_offset 0.8
 set macro_halo 2.0
-set core_reach 2000.0
+set core_reach 10000.0
 set east_column 60.0
 
 # pins: ports by edge, in order along it (north to south on the sides, west
