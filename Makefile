@@ -122,7 +122,7 @@ $(STAMPS)/resize: flow/resize.tcl $(COMMON) constraints/func.sdc $(FLOW)/stitch.
 $(FLOW)/resize.odb: $(STAMPS)/resize
 	$(call openroad_stage,resize)
 
-$(STAMPS)/detail_place: flow/detail_place.tcl $(COMMON) $(FLOW)/resize.odb FORCE
+$(STAMPS)/detail_place: flow/detail_place.tcl flow/legalize.tcl $(COMMON) $(FLOW)/resize.odb FORCE
 	$(stamp)
 
 $(FLOW)/detail_place.odb: $(STAMPS)/detail_place
@@ -131,32 +131,32 @@ $(FLOW)/detail_place.odb: $(STAMPS)/detail_place
 # ---------------------------------------------------------------------------
 # clock trees, routing and the final views
 
-$(STAMPS)/cts: flow/cts.tcl $(COMMON) constraints/func.sdc $(FLOW)/detail_place.odb FORCE
+$(STAMPS)/cts: flow/cts.tcl flow/legalize.tcl $(COMMON) constraints/func.sdc $(FLOW)/detail_place.odb FORCE
 	$(stamp)
 
 $(FLOW)/cts.odb: $(STAMPS)/cts
 	$(call openroad_stage,cts)
 
-$(STAMPS)/post_cts: flow/post_cts.tcl $(COMMON) constraints/func.sdc $(FLOW)/cts.odb FORCE
+$(STAMPS)/post_cts: flow/post_cts.tcl flow/legalize.tcl $(COMMON) constraints/func.sdc $(FLOW)/cts.odb FORCE
 	$(stamp)
 
 $(FLOW)/post_cts.odb: $(STAMPS)/post_cts
 	$(call openroad_stage,post_cts)
 
-$(STAMPS)/post_cts_hold: flow/hold.tcl $(COMMON) constraints/func.sdc $(FLOW)/post_cts.odb FORCE
+$(STAMPS)/post_cts_hold: flow/hold.tcl flow/legalize.tcl $(COMMON) constraints/func.sdc $(FLOW)/post_cts.odb FORCE
 	$(stamp)
 
 $(FLOW)/post_cts_hold.odb: $(STAMPS)/post_cts_hold
 	$(call openroad_stage,hold)
 
-$(STAMPS)/post_cts_shift: flow/post_cts.tcl $(COMMON) constraints/shift.sdc $(FLOW)/post_cts_hold.odb FORCE
+$(STAMPS)/post_cts_shift: flow/post_cts.tcl flow/legalize.tcl $(COMMON) constraints/shift.sdc $(FLOW)/post_cts_hold.odb FORCE
 	$(stamp)
 
 $(FLOW)/post_cts_shift.odb: $(STAMPS)/post_cts_shift
 	@echo "flow: post_cts in shift mode"
 	@MODE=shift $(OPENROAD) flow/post_cts.tcl > $(LOGS)/post_cts_shift.log 2>&1 || { tail -30 $(LOGS)/post_cts_shift.log; exit 1; }
 
-$(STAMPS)/global_route: flow/global_route.tcl flow/routing.tcl $(COMMON) constraints/func.sdc $(FLOW)/post_cts_shift.odb FORCE
+$(STAMPS)/global_route: flow/global_route.tcl flow/legalize.tcl flow/routing.tcl $(COMMON) constraints/func.sdc $(FLOW)/post_cts_shift.odb FORCE
 	$(stamp)
 
 $(FLOW)/global_route.odb: $(STAMPS)/global_route

@@ -1,6 +1,7 @@
 # Clock trees
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] legalize.tcl]
 
 open_checkpoint detail_place
 read_constraints $sdc_func
@@ -172,8 +173,7 @@ foreach clock [all_clocks] {
   }
 }
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
+legalize
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
@@ -272,7 +272,7 @@ foreach {round gated_round} {1 0 2 1 3 0 4 1} {
   }
   estimate_parasitics -placement
 }
-detailed_placement
+legalize
 check_placement -verbose
 connect_supplies
 check_supplies

@@ -1,6 +1,7 @@
 # Global route
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] legalize.tcl]
 
 open_checkpoint post_cts_shift
 set ::clock_tree_built 1
@@ -23,8 +24,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_percent -max_passes $setup_passes
 global_route -start_incremental
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/congestion_global_route_repair.rpt
 
 # Protect the long nets into gates, SRAM pins included, with diodes.

@@ -1,6 +1,7 @@
 # Functional hold repair at the fast corner
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] legalize.tcl]
 
 # Load the fast corner alone. With both corners in one session the divided
 # clock takes the slow corner's latency up to its divider at the fast one
@@ -17,8 +18,7 @@ estimate_parasitics -placement
 
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
+legalize
 check_placement -verbose
 connect_supplies
 check_supplies

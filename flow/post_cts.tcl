@@ -1,6 +1,7 @@
 # Timing repair after the clock trees
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] legalize.tcl]
 
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set source_stage [expr {$mode eq "func" ? "cts" : "post_cts_hold"}]
@@ -102,8 +103,7 @@ if {$mode eq "shift"} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 }
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
+legalize
 check_placement -verbose
 connect_supplies
 check_supplies
