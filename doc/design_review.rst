@@ -91,9 +91,11 @@ First review
      - Builder registers 2.85 mm from the root give 3.51 ns of insertion
        delay at ss, 3.69 ns with derate.
      - high
-     - Macro rows centred on the root, a placement keep-out beyond 2000 um
-       east of the middle, the flow's own tree with repeaters and balanced
-       leaves. Not met yet: 4.58 ns on the trees of runs/trees-499eb43.rst.
+     - Macro rows centred on the root, the flow's own tree with repeaters
+       and balanced leaves. Not met: 4.58 ns on the trees of
+       runs/trees-499eb43.rst with a placement keep-out beyond 2000 um east
+       of the middle. The keep-out was lifted for routing
+       (runs/placed-n24.rst), so the builder may stand further out.
      - insertion-delay script (scripts/targets.py) on the repaired clock
        trees, ss, both modes (runs/trees-499eb43.rst); routed design not
        reached yet
@@ -103,9 +105,9 @@ First review
      - medium
      - South channel of 100 um or more. Read addresses and chip selects run
        to the outer sides with the write buses, their tracks counted.
-     - congestion maps of the first placed run and the spread run, kept
-       in runs/ (runs/placed-first.rst, runs/placed-spread.rst); the
-       overflow is still far from routable
+     - congestion maps of the placed runs in runs/ (runs/placed-first.rst,
+       runs/placed-spread.rst, runs/placed-n24.rst); 1,686 overflows after
+       ten rounds with the read channel fenced
    * - R10
      - The limits allow 1.5 times 74,000 cells, three times the planned
        size.

@@ -638,10 +638,9 @@ delays each multiplexer's scan input by what its domain lacks against the
 latest, so that the five domains take the shift clock together.
 
 The insertion delay target is 3.5 ns at ss with OCV, 3.333 ns before the
-1.05 late derate. With the registers spread over the 4000 um that the
-floorplan leaves to ``core_clk`` (see the keep-out below), a register can
-lie 3.3 mm of route from the root. At the slow corner a ``clkbuf_16`` level
-costs 0.35 to 0.6 ns with its load, so the tree has the multiplexer, the top
+1.05 late derate. With the registers spread over the whole strip, a
+``core_clk`` register can lie about 4 mm of route from the root. At the
+slow corner a ``clkbuf_16`` level costs 0.35 to 0.6 ns with its load, so the tree has the multiplexer, the top
 buffer, three levels and up to two repeaters on its longest branches. The
 measured insertion delays are in the run records, and the target is not met
 yet.
@@ -710,8 +709,8 @@ covers completely stops the global router (GRT-0228).
      - about 372.6 um and 1117.8 um either way
    * - tag macro from the middle
      - about 1521 to 1977 um east
-   * - placement keep-out at the east end
-     - from 2000 um east of the middle to 60 um short of the core's east edge
+   * - placement fence
+     - the read channel, for the read path alone
    * - south channel, between the south row and the south edge
      - 100 um or more
    * - read channel, between the rows
@@ -733,21 +732,26 @@ the 1083 um stack. With the margins of the core, the formula above meets this
 when the standard cells and taps come to about 0.4 mm2 or more. Below that,
 the stack sets the height and the utilization starts under 46%.
 
-Global placement puts no cell further than 2000 um east of the middle,
-except in a 60 um column along the east edge that holds the port buffers
-and the flow-control receiver. The keep-out is lifted for legalization,
-because the taps under it would fail the row check, so repeaters that the
-resizer puts on the wires from the east column may stay inside it. Without
-that keep-out the first placed run spread the builder to the east edge,
-2.7 mm from the root, and no tree met the insertion delay. The west end
-needs no keep-out, because the SPI-4.2 sink there is on its own clock.
+The read channel is a placement fence. Only the read path may stand in it:
+the cells from the SRAM outputs forward to the first registers, which are
+the bank multiplexers and the capture registers. Any other unit placed
+there would straddle the north row, and each of its wires between the north
+band and the read channel would pass one of three 62 um gaps or a row end.
+With the fence, global routing after ten rounds lists 1,686 overflows,
+against 12,930 without it (runs/placed-n24.rst). A cell that repair leaves
+inside the fence joins it, because the channel opens only through the gaps
+and its far ends.
 
-Global placement aims at a cell density of 0.40. The macros block met1 to
-met4, so the north band and the read channel carry all of their own wiring,
-and at a density of 0.55 their routing tiles ran at 90 to 94% of capacity,
-against 65 to 68% at the west end. The placer does not model the routing
-demand itself, because on this design that mode inflated the cells by up to
-227% and doubled the wire length.
+Placement has no east keep-out. A keep-out from 2000 um east of the middle
+held the builder within reach of the clock root, but the trees missed the
+insertion delay with it, and it took 0.8 mm2 of the core from placement.
+``core_reach`` in the flow settings is set beyond the die to lift it.
+
+Global placement aims at a cell density of 0.40. At 0.50 the north band
+packed and overflowed again (30,357). The placer does not model the
+routing demand itself, because on this design that mode inflated the cells
+by up to 227% and doubled the wire length. Global routing gives up 0.2 of
+the tracks on every layer.
 
 The SPI-4.2 sink, its queue and the FIFO's write side sit at the west edge,
 west of the macro rows, and the writer and the FIFO's read side at the west

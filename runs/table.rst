@@ -121,3 +121,48 @@ Runs
      - 55,707 after ten rounds
      - not run
      - 39.99% at floorplan of a 8.401 mm2 core
+   * - placed-n24, s4a
+     - work tree on 4d48efb, N_CHAN = 24
+     - detailed placement and a ten-round global route
+     - -7.52 (core_clk, ss, ideal clocks)
+     - -1180.8 (core_clk)
+     - +0.18 at ff (core_clk)
+     - 21,346 after ten rounds
+     - not run
+     - 45.94% at floorplan of a 5330.9 x 1351.8 um die
+   * - placed-n24, s4b (area script)
+     - as s4a, Yosys's own ABC script
+     - detailed placement and a ten-round global route
+     - -6.21 (core_clk, ss, ideal clocks)
+     - -3128.0 (core_clk)
+     - not read
+     - 36,528 after ten rounds
+     - not run
+     - 45.94% at floorplan of a 5330.9 x 1351.8 um die
+   * - placed-n24, s4c (keep-out lifted)
+     - as s4a, east keep-out lifted
+     - detailed placement and a ten-round global route
+     - -4.10 (core_clk, ss, ideal clocks)
+     - -939.5 (core_clk)
+     - +0.18 at ff (core_clk)
+     - 12,930 after ten rounds
+     - not run
+     - 45.94% at floorplan of a 5330.9 x 1351.8 um die
+   * - placed-n24, s4d (read channel fenced)
+     - as s4c, read channel fenced; commit 5d7412c
+     - detailed placement and a ten-round global route
+     - -4.51 (core_clk, ss, ideal clocks)
+     - -1633.5 (core_clk)
+     - +0.17 at ff (core_clk)
+     - 1,686 after ten rounds
+     - not run
+     - 45.94% at floorplan of a 5330.9 x 1351.8 um die
+   * - placed-n24, s4e (density 0.50)
+     - as s4d, placement density 0.50
+     - detailed placement and a ten-round global route
+     - -3.43 (core_clk, ss, ideal clocks)
+     - -799.9 (core_clk)
+     - not read
+     - 30,357 after ten rounds
+     - not run
+     - 45.94% at floorplan of a 5330.9 x 1351.8 um die
