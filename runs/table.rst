@@ -166,3 +166,12 @@ Runs
      - 30,357 after ten rounds
      - not run
      - 45.94% at floorplan of a 5330.9 x 1351.8 um die
+   * - trees-n24
+     - 375f65c
+     - clock trees and repair in both modes
+     - -1.01 (spi_rclk, ss, placement parasitics)
+     - -20.6 (all groups)
+     - 396 functional hold buffers (ff alone, +0.053), 138 in shift (+0.040); 0.58% of cell area
+     - not routed yet
+     - not run
+     - 49.6% after repair

@@ -1,66 +1,56 @@
 # elaeagnus-brg
 
-elaeagnus-brg is the ingress path of a line card bridge: a 32-channel
-SPI-4.2 to Interlaken bridge. It takes packets of eight Gigabit Ethernet
-clients in four classes each from an SPI-4.2 framer on the west edge, keeps
-them per channel in 16 KB of on-chip SRAM, schedules bursts by deficit round
-robin and sends them to an Interlaken PCS on the east edge, with out-of-band
-flow control from the network processor. It is one flat block in sky130hd
-with nine SRAM macros, built for a 75 MHz core clock with scheduled clock
-skew, and signed off in two modes (func, shift) at the ss and ff corners.
+elaeagnus-brg is the ingress path of a line card bridge: an SPI-4.2 to
+Interlaken bridge planned for 32 channels and built with 24, the channel
+count that the first synthesis chose. It takes packets of Gigabit Ethernet
+clients from an SPI-4.2 framer on the west edge, keeps them per channel in
+16 KB of on-chip SRAM, schedules bursts by deficit round robin and sends
+them to an Interlaken PCS on the east edge, with out-of-band flow control
+from the network processor. It is one flat block in sky130hd with nine
+SRAM macros, built for a 75 MHz core clock with scheduled clock skew, and
+signed off in two modes (func, shift) at the ss and ff corners.
 
-The design is **not signed off**, and no routed layout exists yet. The RTL,
-bench, models and constraints are complete at full size. The flow runs
-from synthesis through placement, scan stitching, its own clock trees and
-timing repair in both modes. Its global-routing, detailed-routing, GDS and
-`make signoff` stages are written, and the sign-off configuration has been
-run on an unrouted final database, but no placement so far has passed
-global routing.
+The design is **not signed off**. The RTL, bench, models and constraints
+are complete at full size. The flow runs from synthesis through placement,
+scan stitching, its own clock trees and timing repair in both modes, and
+global routing. Detailed routing, the GDS and `make signoff` have not yet run
+to the end on this design.
 
-![Placed layout, density 0.40](runs/placed-040.png)
+![Placed layout, read channel fenced](runs/placed-n24-fence.png)
 
-The picture is the placement of runs/placed-040.rst (commit b261607, RTL
-31440d0): cells at a target density of 0.40 in the north band, the west
-block, the read channel and the south channel. Its global route left
-126,767 overflows after ten rounds and 147,938 after thirty. The macros
-block met1 to met4, so the north band and the read channel carry all of
-their own wiring: about 800 nets cross each vertical cut of the 261 um
-north band, against about 700 horizontal tracks, and the read channel is
-over by a similar share (runs/placed-gaps.rst). Wider gaps between the
-macros and the platform's stock layer adjustments were tried and did not
-cure it. Trials with 24 channels and with a 40% starting utilization each
-halved the overflow after ten rounds (67,227 and 55,707) without clearing
-it (runs/trials-size.rst).
+The picture is the placement of commit 5d7412c (runs/placed-n24.rst): the
+SPI-4.2 sink at the west edge, the core logic in the north band and at the
+east end, and the read channel between the macro rows fenced for the read
+path alone. Its global route with ideal clocks left 1,686 overflows after
+ten rounds, against 67,227 for the same 24 channels before the fence and
+126,767 at 32 channels.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Ingress payload, 256-byte bursts | at least 15.0 B/cycle | 16.00 B/cycle | bench workload, commit 0a62b91 |
-| Egress payload, 256-byte bursts | at least 15.0 B/cycle | 15.52 B/cycle | bench workload, commit 0a62b91 |
-| XOFF latency | at most 12 core cycles | 6 cycles (worst seen) | bench xoff, commit 0a62b91 |
-| Cell count | about 37,000 planned | 100,215 (93,455 without buffers and ties), N_CHAN = 32 | synthesis, commit 0a62b91 |
-| core_clk insertion delay, ss, func | at most 3.5 ns | 4.58 ns, placement parasitics | scripts/targets.py, runs/trees-499eb43.rst, commit 499eb43 |
-| core_clk insertion delay, ss, shift | at most 3.5 ns | 7.94 ns from scan_clk | same |
-| Skew without scheduled offset | at most 0.6 ns | func at ss: core_clk 0.23, spi_rclk 0.77, fc_clk 0.17, pclk 0.10, tsclk 0.02 ns (spi_rclk 0.33 at ff); shift across all five domains 1.17 ns at ss, 0.41 at ff | same |
+| Ingress payload, 256-byte bursts | at least 15.0 B/cycle | 15.79 B/cycle | bench workload, commit 1a7e385 |
+| Egress payload, 256-byte bursts | at least 15.0 B/cycle | 15.52 B/cycle | same |
+| XOFF latency | at most 12 core cycles | 6 cycles (worst seen) | bench xoff, same |
+| Cell count | about 37,000 planned | 87,269 (81,565 without buffers and ties) at N_CHAN = 24; 100,215 at 32 | synthesis, commit 9142930 |
+| core_clk insertion delay, ss, func | at most 3.5 ns | 4.48 ns, placement parasitics | scripts/targets.py, runs/trees-n24.rst, commit 375f65c |
+| core_clk insertion delay, ss, shift | at most 3.5 ns | 7.77 ns from scan_clk | same |
+| Skew without scheduled offset | at most 0.6 ns | func at ss: core_clk 0.24, spi_rclk 0.29, fc_clk 0.11, pclk 0.14, tsclk 0.07 ns; shift across all five domains 0.92 ns at ss, 0.53 at ff | same |
 | Scheduled offsets | within 1.5 ns either way | none scheduled | same |
-| Hold buffers | at most 8% of cell area | 0.59% (362 functional buffers repaired at ff alone, 240 in shift), hold met before routing | same |
-| Static IR drop per rail | at most 3% | not measured (no routed design) | |
-| Placed core_clk WNS, ss | within 5% of the period (-0.67 ns) | -5.85 ns with ideal clocks (RTL 31440d0) | runs/placed-040.rst |
-| core_clk WNS after trees and repair, ss | same | -1.04 ns (29 endpoints left), placement parasitics | runs/trees-499eb43.rst |
+| Hold buffers | at most 8% of cell area | 0.58% (396 functional buffers repaired at ff alone, 138 in shift), hold met before routing | same |
+| Static IR drop per rail | at most 3% | not measured (no routed design signed off) | |
+| Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -1.01 ns after trees and repair (spi_rclk, 40 endpoints, TNS -20.6 ns), placement parasitics | runs/trees-n24.rst |
 
-Mutants: 27 of 30 caught over all modules and 16 of 20 in control logic
-(bars 85% and 70%), from `signoff run --only mutants` at commit be60a65,
-and the mutants check passed again with the RTL of commit 0a62b91.
-The seven survivors are listed in runs/mutants.rst, each with the reason
-that no test reaches it or that the documents give no outcome. Coverage of
-lines and branches passes (`signoff run --only coverage`) and runs in CI.
+Mutants: 28 of 30 caught over all modules and 16 of 20 in control logic
+(bars 85% and 70%), from `signoff run --only mutants` at 24 channels with
+the bench of commit 1a7e385. The six survivors are listed in runs/mutants.rst,
+each with the reason that no test reaches it or that the documents give no
+outcome. Coverage of lines and branches passes (`signoff run --only
+coverage`) and runs in CI.
 
-The cell count is 2.7 times the planned size. It stays under the limit
-file's ceiling (74,000 with sign-off's 1.5 times allowance), but it sets the
-routing demand that the floorplan has not yet carried. N_CHAN stays at 32,
-because the bench does not run at 24, the value nearest 37,000 (85,502
-cells at the first synthesis).
+The cell count is 2.4 times the planned size, under the limit file's
+ceiling (74,000 with sign-off's 1.5 times allowance). N_CHAN is 24, the
+value in the accepted range of 24 to 40 that comes nearest 37,000 cells.
 
 Open from the design review: short last bursts of more than 16 ports back
 to back still overflow the sink queue and drop units, counted in
@@ -69,11 +59,10 @@ drop and, with every port, only that the damage is counted. The check of
 the SRAM clock against its capture registers (case S3) is not built, and no
 read group is tapped early yet.
 
-RTL freeze is not declared. No placement has passed global routing yet, and
-the remedies still open (fewer channels, a larger outline) change the RTL
-parameter or the outline. The outline at the last floorplan (commit
-499eb43) is 5409.14 x 1370.88 um (7,415,282 um2), with a 5388.90 x
-1349.12 um core at 45.96% utilization.
+RTL freeze is not declared, because no routed design has been signed off
+yet. The outline at the last floorplan (commit 5d7412c) is 5330.94 x
+1351.84 um (7,206,578 um2), with a 5310.70 x 1330.08 um core at 45.94%
+utilization.
 
 ## Using it
 
