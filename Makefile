@@ -25,10 +25,10 @@ MACRO_VIEWS := $(FLOW)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	$(FLOW)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
 	$(FLOW)/macros/sky130_sram_1kbyte_1rw1r_8x1024_8.lib
 
-.PHONY: all synth floorplan place place-ci report cts route gds scan-shift four-state targets test-targets signoff check-constraints check-floorplan \
+.PHONY: all synth floorplan place place-ci report cts route gds views scan-shift four-state targets test-targets signoff check-constraints check-floorplan \
 	test-check-constraints test-check-floorplan early ci clean-flow FORCE
 
-all: gds
+all: views
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/pdn.odb
@@ -38,6 +38,7 @@ report: $(FLOW)/reports/timing_detail_place.txt $(FLOW)/reports/layout.png
 cts: $(FLOW)/post_cts_shift.odb
 route: $(FLOW)/detail_route.odb
 gds: $(FLOW)/final.gds
+views: $(FLOW)/final.gds $(FLOW)/elaeagnus_brg_ss.lib $(FLOW)/elaeagnus_brg_ff.lib
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when
 # that hash changes, so a stage reruns on new content and never on new dates.
@@ -178,6 +179,12 @@ $(FLOW)/final.gds: flow/gds.py $(FLOW)/final.odb
 	@echo "flow: gds"
 	@klayout -zz -r flow/gds.py -rd flow_dir=$(FLOW) > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }
 	@grep -E '^gds:' $(LOGS)/gds.log
+
+# Hand-off timing views, one corner a session, beside the final netlist,
+# SPEF, LEF and GDS; the constraints are constraints/func.sdc and shift.sdc.
+$(FLOW)/elaeagnus_brg_%.lib: flow/views.tcl $(COMMON) constraints/func.sdc $(FLOW)/final.odb
+	@echo "flow: timing view at $*"
+	@CORNERS=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -30 $(LOGS)/views_$*.log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # the project's own sign-off scripts, on the final netlist and database

@@ -78,6 +78,7 @@ and sky130_sram_macros at `$PDK_ROOT`, and rumur for the models.
 | `make report` | placed timing at ss and ff, congestion and the layout pictures |
 | `make cts` | clock trees, setup repair in func, hold repair in func at ff alone, and repair in shift |
 | `make gds` | global and detailed routing, the final database, netlist, SPEF, LEF and GDS (not yet run to the end) |
+| `make views` | the hand-off views: GDS, netlist, SPEF and LEF of `make gds`, and a Liberty timing view at ss and at ff, each written in a session of its own (not yet run) |
 | `make signoff` | the scan shift and four-state gate simulations, the clock and area targets with their failing case, and `signoff run` on the routed design (not yet run) |
 | `make model` | the two Murphi models and their faulty copies (outside CI) |
 
