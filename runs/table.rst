@@ -175,3 +175,12 @@ Runs
      - not routed yet
      - not run
      - 49.6% after repair
+   * - route-n24
+     - 375f65c
+     - global route with trees, thirty rounds, and setup repair; incremental route after repair not finished
+     - -1.805 (core_clk, ss, global-route parasitics, 434 endpoints)
+     - -243.3 (startpoint TNS reported by the repair)
+     - not rechecked after the repair
+     - 4,089 after thirty rounds
+     - not run
+     - 49.6% after the trees, +0.4% of area in the repair

@@ -13,8 +13,10 @@ signed off in two modes (func, shift) at the ss and ff corners.
 The design is **not signed off**. The RTL, bench, models and constraints
 are complete at full size. The flow runs from synthesis through placement,
 scan stitching, its own clock trees and timing repair in both modes, and
-global routing. Detailed routing, the GDS and `make signoff` have not yet run
-to the end on this design.
+global routing, which left 4,089 overflows after thirty rounds with the
+trees in, 3,399 of them on 73 nets routed over the north macro row
+(runs/route-n24.rst). Detailed routing, the GDS and `make signoff` have not
+yet run to the end on this design.
 
 ![Placed layout, read channel fenced](runs/placed-n24-fence.png)
 
@@ -39,6 +41,7 @@ ten rounds, against 67,227 for the same 24 channels before the fence and
 | Scheduled offsets | within 1.5 ns either way | none scheduled | same |
 | Hold buffers | at most 8% of cell area | 0.58% (396 functional buffers repaired at ff alone, 138 in shift), hold met before routing | same |
 | Static IR drop per rail | at most 3% | not measured (no routed design signed off) | |
+| Setup WNS at global route, ss | none set (signed off on the routed design) | -1.81 ns after repair (core_clk, u_regs.sel_quantum, 434 endpoints), global-route parasitics | runs/route-n24.rst, commit 375f65c |
 | Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -1.01 ns after trees and repair (spi_rclk, 40 endpoints, TNS -20.6 ns), placement parasitics | runs/trees-n24.rst |
 
 Mutants: 28 of 30 caught over all modules and 16 of 20 in control logic
