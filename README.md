@@ -24,8 +24,8 @@ The picture is the placement of commit 5d7412c (runs/placed-n24.rst): the
 SPI-4.2 sink at the west edge, the core logic in the north band and at the
 east end, and the read channel between the macro rows fenced for the read
 path alone. Its global route with ideal clocks left 1,686 overflows after
-ten rounds, against 67,227 for the same 24 channels before the fence and
-126,767 at 32 channels.
+ten rounds, against 67,227 for 24 channels on the earlier floorplan
+(runs/trials-size.rst) and 126,767 at 32 channels.
 
 ## Targets
 
@@ -42,7 +42,7 @@ ten rounds, against 67,227 for the same 24 channels before the fence and
 | Hold buffers | at most 8% of cell area | 0.58% (396 functional buffers repaired at ff alone, 138 in shift), hold met before routing | same |
 | Static IR drop per rail | at most 3% | not measured (no routed design signed off) | |
 | Setup WNS at global route, ss | none set (signed off on the routed design) | -1.81 ns after repair (core_clk, u_regs.sel_quantum, 434 endpoints), global-route parasitics | runs/route-n24.rst, commit 375f65c |
-| Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -1.01 ns after trees and repair (spi_rclk, 40 endpoints, TNS -20.6 ns), placement parasitics | runs/trees-n24.rst |
+| Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -1.01 ns after trees and repair (spi_rclk, 40 endpoints, TNS -20.6 ns), placement parasitics | runs/trees-n24.rst, commit 375f65c |
 
 Mutants: 28 of 30 caught over all modules and 16 of 20 in control logic
 (bars 85% and 70%), from `signoff run --only mutants` at 24 channels with
