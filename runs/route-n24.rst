@@ -40,8 +40,14 @@ ran for ten passes at 10% of the failing endpoints, as the settings give.
 What was not reached
 --------------------
 
-The incremental global route after the repair had run for more than 15
-minutes on one thread when this record was written, so the antenna repair,
+The incremental global route after the repair (``global_route
+-end_incremental``) ran on one thread for more than an hour without
+finishing, so the antenna repair,
 detailed routing, the final database, the GDS and ``make signoff`` had not
 run. The figures above are therefore from a global route, not from a routed
 design. Hold was not rechecked after the repair at this stage.
+
+The next run should meet the 73 nets with gap capacity before detailed
+routing, and replace the incremental route after repair with a fresh
+global route, or repair with enough margin at the trees that the
+global-route stage needs no repair.

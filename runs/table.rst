@@ -177,7 +177,7 @@ Runs
      - 49.6% after repair
    * - route-n24
      - 375f65c
-     - global route with trees, thirty rounds, and setup repair; incremental route after repair not finished
+     - global route with trees, thirty rounds, and setup repair; incremental route after repair not finished after an hour
      - -1.805 (core_clk, ss, global-route parasitics, 434 endpoints)
      - -243.3 (startpoint TNS reported by the repair)
      - not rechecked after the repair
