@@ -13,14 +13,14 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 filler_placement [concat $decap_cells $filler_cells]
 connect_supplies
 
-detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
+detailed_route \
   -output_drc $reports/detail_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # Repair the antenna violations that the routed wires show, and route again.
 set round 0
 while {[check_antennas -report_file $reports/antennas_$round.txt] > 0 && $round < 3} {
   repair_antennas $diode_cell -iterations 1
-  detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
+  detailed_route \
     -output_drc $reports/detail_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
   incr round
 }

@@ -17,18 +17,20 @@ source [file join [file dirname [info script]] routing.tcl]
 global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $reports/congestion_global_route.rpt -verbose
 
-# Repair what the routed wires show, then route the changed nets again.
-# Hold is left to the fast-corner session after the trees: with both
-# corners loaded the divided clock's latency mixes them.
+# Repair what the routed wires show, then route every net again from the
+# start. An incremental route over the repaired nets ran on one thread for
+# more than an hour without finishing (runs/route-n24.rst), where a full
+# route takes under half an hour. Hold is left to the fast-corner session
+# after the trees: with both corners loaded the divided clock's latency
+# mixes them.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_percent -max_passes $setup_passes
-global_route -start_incremental
 legalize
-global_route -end_incremental -congestion_report_file $reports/congestion_global_route_repair.rpt
+grt::clear_route_guides
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $reports/congestion_global_route_repair.rpt -verbose
 
-# Protect the long nets into gates, SRAM pins included, with diodes.
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
 connect_supplies
 check_supplies
