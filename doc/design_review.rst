@@ -162,7 +162,8 @@ Second review
      - An SRAM clock must not lead its capture registers by more than a
        justified ``dout1`` hold time, zero without one. Each capture edge is
        checked against the SRAM's next rising edge at ss and ff.
-     - flow script on ``routed``, not yet written
+     - ``make targets`` (figure ``sram_capture_lead``) on the final
+       database, and its failing case ``make test-targets-sram``
    * - S4
      - A reset of one domain changes state asynchronously in a domain that
        is running.

@@ -582,13 +582,31 @@ after the rising edge. No such figure is characterized for these macros, so
 the hold time is taken as zero, and each capture register's clock edge must
 arrive no later than the next rising edge at its SRAM's ``clk1`` pin. Inside
 a read group the capture registers would sit nearer the leaf buffer than the
-SRAM pins, so their edge would come first. The check of this rule, every
-capture register against its SRAM at the ss and ff corners with the late
-arrival at the register against the early arrival at ``clk1``, is not built
-yet. With the balanced tree of the current flow the SRAM pins and the
-capture registers hang from leaves balanced against each other, so the rule
-holds only to within the measured skew, which can put a register's edge up
-to that skew after its SRAM's.
+SRAM pins, so their edge would come first.
+
+The target script checks the rule in ``func`` mode at ss and at ff, with
+propagated clocks and the derates of the constraints. The capture registers
+of an SRAM are the first registers reached from its ``dout1`` pins through
+combinational cells, which is the read-path group of the floorplan. For each
+capture register and each SRAM that feeds it, the lead is the late rising
+arrival at the register's clock pin less the early rising arrival at
+``clk1``. Both clock paths carry the same edge up to the output of their last
+common buffer, so the difference between the late and early arrivals there
+is credited, as in clock reconvergence pessimism removal. The credited lead
+must be at most 0 ns, and no clock uncertainty is added to it. The script
+reports the worst lead at each corner with and without the credit, names the
+register and the SRAM, and records a miss as ``sram_capture_lead``. In
+``shift`` mode the capture registers have ``SCE`` held high and take scan
+data, so the script only confirms that.
+
+With the balanced tree of the current flow the SRAM pins and the capture
+registers hang from leaves balanced against each other, and the clock paths
+of most pairs part at a branch buffer or higher. The derates on the part they
+do not share can then put a register's edge after its SRAM's although the
+tree is balanced. On the database after clock-tree synthesis, with placement
+parasitics, the credited lead is 0.32 ns at ss and 0.11 ns at ff, worst at
+the tag SRAM, whose capture registers hang from another trunk
+(runs/route-s5.rst).
 
 Read-group registers, once early, must be early in ``shift`` mode too, and
 stand at the tail of their chain or before a lockup latch, so that no early

@@ -20,9 +20,10 @@ OFFSET_MAX = 1.5            # ns either way from the clock's mean arrival
 HOLD_SHARE_MAX = 8.0        # percent of the standard-cell area
 PLAN_UTILIZATION = 46.0     # percent, the floorplan's starting figure
 UTILIZATION_MARGIN = 10.0   # percentage points over the plan
+SRAM_LEAD_MAX = 0.0         # ns, dout1 hold after the rising clk1 edge, none characterized
 
 OWN_KEYS = [f"{name}_{mode}" for name in ("clock_insertion", "clock_skew", "clock_offsets", "clock_slew")
-            for mode in MODES] + ["hold_buffer_area", "utilization"]
+            for mode in MODES] + ["sram_capture_lead", "hold_buffer_area", "utilization"]
 
 
 class Unmeasured(Exception):
@@ -62,11 +63,13 @@ def run_session(args, mode, corner, spef, sdc):
 
 def parse_session(rows):
     """Turn the rows of one session into figures, failing on anything unexpected."""
-    session = {"skew": {}, "offsets": [], "clock_slew": []}
+    session = {"skew": {}, "offsets": [], "clock_slew": [], "sram_capture": []}
     try:
         for row in rows:
             kind = row[0]
-            if kind == "parasitics":
+            if kind == "session":
+                session["mode"] = row[1]
+            elif kind == "parasitics":
                 session["parasitics"] = row[1]
             elif kind == "unannotated":
                 session["unannotated"] = int(row[1])
@@ -90,6 +93,13 @@ def parse_session(rows):
                 if row[1] != "none":
                     session["clock_slew"].append({"clock": row[1], "limit": float(row[2]), "worst": float(row[3]),
                                                   "pin": row[4], "pins": int(row[5])})
+            elif kind == "sram_capture":
+                session["sram_capture"].append({
+                    "macro": row[1], "registers": int(row[2]), "register": row[3], "late": float(row[4]),
+                    "early": float(row[5]), "raw": float(row[6]), "common": row[7], "credit": float(row[8]),
+                    "lead": float(row[9]), "raw_register": row[10], "raw_lead": float(row[11])})
+            elif kind == "sram_capture_shift":
+                session["sram_capture_shift"] = {"srams": int(row[1]), "registers": int(row[2])}
             elif kind == "hold":
                 session["hold"] = {"hold_count": int(row[1]), "hold_area": float(row[2]),
                                    "delay_count": int(row[3]), "delay_area": float(row[4]),
@@ -104,6 +114,10 @@ def parse_session(rows):
             raise Unmeasured(f"no {needed} row")
     if not session["skew"]:
         raise Unmeasured("no skew rows")
+    if session.get("mode") == "func" and not session["sram_capture"]:
+        raise Unmeasured("no sram_capture rows")
+    if session.get("mode") == "shift" and "sram_capture_shift" not in session:
+        raise Unmeasured("no sram_capture_shift row")
     return session
 
 
@@ -112,9 +126,10 @@ class Judge:
         self.figures = []
         self.misses = {}
 
-    def figure(self, name, value, limit, ok, unit=""):
+    def figure(self, name, value, limit, ok, unit="", where=""):
         status = "INFO" if ok is None else ("PASS" if ok else "FAIL")
-        self.figures.append({"name": name, "value": value, "limit": limit, "unit": unit, "status": status})
+        self.figures.append({"name": name, "value": value, "limit": limit, "unit": unit, "status": status,
+                             "where": where})
         return ok
 
     def miss(self, key, excess, reason):
@@ -158,6 +173,24 @@ def judge_mode(judge, mode, sessions):
             if not ok:
                 judge.miss(f"clock_offsets_{mode}", abs(measured) - OFFSET_MAX,
                            f"{offset['pin']} offset {measured:+.2f} ns at {corner} against {OFFSET_MAX} ns either way")
+
+    if mode == "func":
+        for corner, session in (("ss", ss), ("ff", ff)):
+            worst = max(session["sram_capture"], key=lambda entry: entry["lead"])
+            ok = judge.figure(f"sram_capture_lead_{corner}", worst["lead"], SRAM_LEAD_MAX,
+                              worst["lead"] <= SRAM_LEAD_MAX, "ns",
+                              f"{worst['register']} after {worst['macro']}/clk1, "
+                              f"{worst['credit']:.3f} ns credited to {worst['common']}")
+            raw = max(session["sram_capture"], key=lambda entry: entry["raw_lead"])
+            judge.figure(f"sram_capture_lead_uncredited_{corner}", raw["raw_lead"], None, None, "ns",
+                         f"{raw['raw_register']} after {raw['macro']}/clk1")
+            if not ok:
+                judge.miss("sram_capture_lead", worst["lead"] - SRAM_LEAD_MAX,
+                           f"{worst['register']} takes its clock edge {worst['lead']:.3f} ns after the clk1 edge of "
+                           f"{worst['macro']} at {corner} with the common path credited, against {SRAM_LEAD_MAX} ns")
+    else:
+        judge.figure("sram_capture_lead_shift", "n/a", None, None, "",
+                     f"{ss['sram_capture_shift']['registers']} capture registers take scan data in shift")
 
     if not ss["clock_slew"]:
         judge.figure(f"clock_slew_{mode}", "n/a", None, None)
@@ -318,6 +351,8 @@ def main():
     for mode, sessions in by_mode.items():
         judge_mode(judge, mode, sessions)
         judged |= {f"{name}_{mode}" for name in ("clock_insertion", "clock_skew", "clock_offsets", "clock_slew")}
+        if mode == "func":
+            judged.add("sram_capture_lead")
     layouts = [session for sessions in by_mode.values() for session in sessions.values()]
     if layouts:
         if any(session["hold"] != layouts[0]["hold"] or session["utilization"] != layouts[0]["utilization"]
@@ -340,7 +375,8 @@ def main():
         value = figure["value"]
         value = f"{value:.3f}" if isinstance(value, float) else str(value)
         limit = "-" if figure["limit"] is None else f"{figure['limit']}"
-        text.append(f"{figure['name']:<{width}}  {value:>12} {figure['unit']:<3}  {limit:>6}  {figure['status']}")
+        text.append(f"{figure['name']:<{width}}  {value:>12} {figure['unit']:<3}  {limit:>6}  {figure['status']}"
+                    + (f"  {figure['where']}" if figure["where"] else ""))
     for failure in failures:
         text.append(f"unmeasured: {failure.splitlines()[0]}")
     (reports / "targets.txt").write_text("\n".join(text) + "\n")

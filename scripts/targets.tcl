@@ -310,6 +310,222 @@ dict for {name entry} $offset_pins {
 }
 
 # ---------------------------------------------------------------------------
+# SRAM clock against its capture registers
+
+# Find the capture registers of each SRAM, the first registers reached from
+# its dout1 pins through combinational cells. This is the read_path group
+# of the floorplan, which walks forward from the macro outputs the same way.
+set register_cells [dict create]
+foreach cell [all_registers -cells] {
+  dict set register_cells [get_full_name $cell] $cell
+}
+proc capture_registers {macro} {
+  set nets {}
+  foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
+    if {[string match dout1* [get_property $pin lib_pin_name]]} {
+      lappend nets {*}[get_nets -quiet -of_objects $pin]
+    }
+  }
+  set registers {}
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+          continue
+        }
+        if {[dict exists $::register_cells $name]} {
+          lappend registers $cell
+          continue
+        }
+        foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend next {*}[get_nets -quiet -of_objects $out]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $registers
+}
+
+set block [ord::get_db_block]
+set captures [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [get_cells [$inst getName]]
+  set registers [capture_registers $macro]
+  if {[llength $registers] == 0} {
+    error "targets: no register takes the read data of [get_full_name $macro]"
+  }
+  dict set captures [get_full_name $macro] $registers
+}
+
+# Compare the walk with the read_path group of the floorplan. Legalization
+# adds every cell placed inside the fence to the group, so the group may
+# hold other registers too.
+set group [$block findGroup read_path]
+set capture_cells [dict create]
+foreach cell [concat {*}[dict values $captures]] {
+  dict set capture_cells [get_full_name $cell] $cell
+}
+set walked [lsort [dict keys $capture_cells]]
+if {$group eq "NULL"} {
+  set outside [llength $walked]
+} else {
+  set grouped [dict create]
+  foreach inst [$group getInsts] {
+    dict set grouped [string map {\\ {}} [$inst getName]] 1
+  }
+  set outside [llength [lmap name $walked {expr {[dict exists $grouped $name] ? [continue] : $name}}]]
+}
+puts "targets: [llength $walked] capture registers below [dict size $captures] SRAMs, $outside of them outside the read_path group"
+
+# The pins of a clock path from a sink back to its root, the sink first.
+# A cell is crossed only on an input that carries a clock through an arc
+# not disabled by a constant, so a clock mux is crossed on its selected
+# input. An inverting arc would pair a rising sink with a falling root.
+proc clock_path {pin} {
+  set path [list $pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return $path
+    }
+    lappend path $driver
+    set cell [get_cells -of_objects $driver]
+    if {[dict exists $::register_cells [get_full_name $cell]]} {
+      return $path
+    }
+    set inputs {}
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $input]
+      if {$net eq "" || ![dict exists $::clock_nets [sta::sta_to_db_net $net]]} {
+        continue
+      }
+      foreach edge [get_timing_edges -from $input -to $driver] {
+        if {[$edge role] eq "combinational" && ![$edge is_disabled_constant]} {
+          if {[$edge sense] ne "positive_unate"} {
+            error "targets: [get_full_name $input] to [get_full_name $driver] is [$edge sense] on a clock path"
+          }
+          lappend inputs $input
+        }
+      }
+    }
+    if {[llength $inputs] != 1} {
+      error "targets: [get_full_name $cell] passes the clock from [llength $inputs] inputs"
+    }
+    set pin [lindex $inputs 0]
+    lappend path $pin
+  }
+}
+
+# The last pin that two clock paths share, or an empty string.
+proc common_pin {first second} {
+  set common ""
+  foreach a [lreverse $first] b [lreverse $second] {
+    if {$a eq "" || $b eq "" || [get_full_name $a] ne [get_full_name $b]} {
+      break
+    }
+    set common $a
+  }
+  return $common
+}
+
+proc finite {pin property} {
+  set time [get_property $pin $property]
+  if {![string is double -strict $time] || abs($time) > 1e6} {
+    error "targets: [get_full_name $pin] has no $property"
+  }
+  return $time
+}
+
+# In shift the capture registers take scan data, which needs their scan
+# enable held high.
+if {$mode eq "shift"} {
+  set held 0
+  dict for {name cell} $capture_cells {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "SCE" && [sta::pin_sim_logic_value $pin] eq "1"} {
+        incr held
+      }
+    }
+  }
+  if {$held != [llength $walked]} {
+    error "targets: [expr {[llength $walked] - $held}] of [llength $walked] capture registers can take SRAM read data in shift"
+  }
+  row sram_capture_shift [dict size $captures] $held
+  puts "targets: all $held capture registers hold SCE high in shift and take scan data, not SRAM read data,\
+    so the SRAM clock is checked against them in func only"
+}
+
+# Measure each capture register against every SRAM that feeds it. The
+# macro may change dout1 soon after its rising clk1 edge, which its Liberty
+# view does not show, and no dout1 hold time is characterized, so the lead
+# must be at most zero. The common clock path is credited as in clock
+# reconvergence pessimism removal.
+if {$mode eq "func"} {
+  puts "targets: SRAM capture lead is the late rising arrival at a capture register's clock pin less the early\
+    rising arrival at clk1 of an SRAM feeding it, less the late-minus-early difference at the last pin their clock\
+    paths share, at most 0 ns"
+  dict for {macro registers} $captures {
+    set clock_pin [get_pins $macro/clk1]
+    lassign [dict get $register_pins [get_full_name $clock_pin]] sram_clock
+    set early [finite $clock_pin arrival_min_rise]
+    set sram_path [clock_path $clock_pin]
+    set worst ""
+    set worst_raw ""
+    foreach register $registers {
+      set register_pin ""
+      foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+        if {[dict exists $register_pins [get_full_name $pin]]} {
+          set register_pin $pin
+        }
+      }
+      if {$register_pin eq ""} {
+        error "targets: capture register [get_full_name $register] has no clock"
+      }
+      lassign [dict get $register_pins [get_full_name $register_pin]] clock edge
+      if {$clock ne $sram_clock || $edge ne "rise"} {
+        error "targets: capture register [get_full_name $register] takes the $edge edge of $clock,\
+          and $macro/clk1 is on $sram_clock"
+      }
+      set late [finite $register_pin arrival_max_rise]
+      set common [common_pin [clock_path $register_pin] $sram_path]
+      if {$common eq ""} {
+        set credit 0.0
+        set common_name -
+      } else {
+        set credit [expr {[finite $common arrival_max_rise] - [finite $common arrival_min_rise]}]
+        set common_name [get_full_name $common]
+      }
+      set raw [expr {$late - $early}]
+      set lead [expr {$raw - $credit}]
+      if {$worst eq "" || $lead > [lindex $worst 5]} {
+        set worst [list [get_full_name $register] $late $raw $common_name $credit $lead]
+      }
+      if {$worst_raw eq "" || $raw > [lindex $worst_raw 1]} {
+        set worst_raw [list [get_full_name $register] $raw]
+      }
+    }
+    lassign $worst register late raw common_name credit lead
+    lassign $worst_raw raw_register raw_lead
+    row sram_capture $macro [llength $registers] $register [format %.3f $late] [format %.3f $early] \
+      [format %.3f $raw] $common_name [format %.3f $credit] [format %.3f $lead] $raw_register [format %.3f $raw_lead]
+    puts [format "targets: %s capture lead %.3f ns at %s after a %.3f ns credit to %s, %.3f ns at %s without, over %d registers" \
+      $macro $lead $register $credit $common_name $raw_lead $raw_register [llength $registers]]
+  }
+}
+
+# ---------------------------------------------------------------------------
 # clock transition
 
 if {[llength $clock_slew_limits] == 0} {
@@ -345,7 +561,6 @@ foreach limit $clock_slew_limits {
 # ---------------------------------------------------------------------------
 # hold buffers and utilization
 
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
