@@ -25,7 +25,7 @@ MACRO_VIEWS := $(FLOW)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	$(FLOW)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
 	$(FLOW)/macros/sky130_sram_1kbyte_1rw1r_8x1024_8.lib
 
-.PHONY: all synth floorplan place place-ci report cts route gds views scan-shift four-state targets test-targets signoff check-constraints check-floorplan \
+.PHONY: all synth floorplan place place-ci report cts route eco gds views scan-shift four-state targets test-targets test-targets-sram signoff check-constraints check-floorplan \
 	test-check-constraints test-check-floorplan early ci clean-flow FORCE
 
 all: views
@@ -37,6 +37,7 @@ place-ci: $(FLOW)/global_place.odb check-constraints check-floorplan
 report: $(FLOW)/reports/timing_detail_place.txt $(FLOW)/reports/layout.png
 cts: $(FLOW)/post_cts_shift.odb
 route: $(FLOW)/detail_route.odb
+eco: $(FLOW)/eco_hold.odb
 gds: $(FLOW)/final.gds
 views: $(FLOW)/final.gds $(FLOW)/elaeagnus_brg_ss.lib $(FLOW)/elaeagnus_brg_ff.lib
 
@@ -169,7 +170,25 @@ $(STAMPS)/detail_route: flow/detail_route.tcl $(COMMON) $(FLOW)/global_route.odb
 $(FLOW)/detail_route.odb: $(STAMPS)/detail_route
 	$(call openroad_stage,detail_route)
 
-$(STAMPS)/final: flow/final.tcl $(COMMON) $(FLOW)/detail_route.odb FORCE
+# Repair setup at ss and then hold at ff on the extracted routed wires,
+# each followed by an incremental route.
+$(STAMPS)/eco_setup: flow/eco.tcl flow/legalize.tcl $(COMMON) constraints/func.sdc $(FLOW)/detail_route.odb FORCE
+	$(stamp)
+
+$(FLOW)/eco_setup.odb: $(STAMPS)/eco_setup
+	@echo "flow: eco setup"
+	@ECO_STEP=setup $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_setup.log 2>&1 || { tail -30 $(LOGS)/eco_setup.log; exit 1; }
+	@grep -E '^flow:' $(LOGS)/eco_setup.log
+
+$(STAMPS)/eco_hold: flow/eco.tcl flow/legalize.tcl $(COMMON) constraints/func.sdc $(FLOW)/eco_setup.odb FORCE
+	$(stamp)
+
+$(FLOW)/eco_hold.odb: $(STAMPS)/eco_hold
+	@echo "flow: eco hold"
+	@ECO_STEP=hold $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_hold.log 2>&1 || { tail -30 $(LOGS)/eco_hold.log; exit 1; }
+	@grep -E '^flow:' $(LOGS)/eco_hold.log
+
+$(STAMPS)/final: flow/final.tcl $(COMMON) $(FLOW)/eco_hold.odb FORCE
 	$(stamp)
 
 $(FLOW)/final.odb: $(STAMPS)/final
@@ -213,11 +232,24 @@ test-targets:
 	@grep -E '^insertion_func_core_clk_max_ss .*FAIL$$' $(LOGS)/test_targets.log
 	@echo "flow: targets failed as expected"
 
+# The targets must fail on a tree with one SRAM's read clock taken from
+# above its leaf, early against its capture registers.
+test-targets-sram:
+	@echo "flow: targets on tests/cases/early_sram_clock.tcl, expected to fail"
+	@$(OPENROAD) tests/cases/early_sram_clock.tcl > $(LOGS)/early_sram_clock.log 2>&1 || { tail -30 $(LOGS)/early_sram_clock.log; exit 1; }
+	@if python3 scripts/targets.py --flow-dir $(FLOW) --database $(FLOW)/early_sram_clock.odb --threads $(NUM_THREADS) \
+	    --reports $(FLOW)/test_targets_sram --pending $(FLOW)/test_targets_sram/pending > $(LOGS)/test_targets_sram.log 2>&1; then \
+	  cat $(LOGS)/test_targets_sram.log; echo "flow: targets passed a bad input"; exit 1; \
+	fi
+	@grep -E '^sram_capture_lead_ss .*FAIL .*u_buffer\.u_b0s0\.u_macro/clk1' $(LOGS)/test_targets_sram.log
+	@grep -E '^sram_capture_lead_ff .*FAIL .*u_buffer\.u_b0s0\.u_macro/clk1' $(LOGS)/test_targets_sram.log
+	@echo "flow: targets failed as expected"
+
 # Run every own script and the sign-off command, each whatever the others
 # gave, and fail if any failed.
 signoff: $(FLOW)/final.gds
 	@status=0; \
-	for script in scan-shift four-state targets test-targets; do \
+	for script in scan-shift four-state targets test-targets test-targets-sram; do \
 	  $(MAKE) --no-print-directory $$script || status=1; \
 	done; \
 	signoff run $(CONFIG) -j $(NUM_THREADS) || status=1; \

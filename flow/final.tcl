@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_checkpoint detail_route
+open_checkpoint eco_hold
 connect_supplies
 check_supplies
 write_checkpoint final

@@ -1,0 +1,94 @@
+# Post-route repair
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] legalize.tcl]
+
+# Repair setup at ss, then hold at ff, each in a session with its corner
+# alone: with both corners loaded the divided clock's latency mixes them.
+set step $::env(ECO_STEP)
+set source_stage [dict get {setup detail_route hold eco_setup} $step]
+set ::env(CORNERS) [dict get {setup ss hold ff} $step]
+open_checkpoint $source_stage
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_place
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+
+# Time the routed wires with the kit's extraction rules.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -min -digits 3
+
+# Note every cell's master and place, so that the nets of changed cells
+# can be found after the repair.
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+if {$step eq "setup"} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_percent -max_passes $setup_passes
+} else {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
+
+# Move only the new and resized cells into legal places.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+legalize
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Strip the wires of every net whose pins were added, moved or resized, so
+# that the incremental route takes them again.
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "flow: $changed cells added, resized or moved, [dict size $nets] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_$step.rpt
+
+detailed_route \
+  -output_drc $reports/eco_${step}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+filler_placement [concat $decap_cells $filler_cells]
+connect_supplies
+check_supplies
+
+extract_parasitics -ext_model_file $rcx_rules
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+write_checkpoint eco_$step
