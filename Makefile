@@ -219,15 +219,21 @@ four-state:
 targets:
 	python3 scripts/targets.py --flow-dir $(FLOW) --threads $(NUM_THREADS)
 
+# Build a bad database with the case script $(1), run the targets on it
+# and expect them to fail; the caller then greps log $(2) for the misses.
+define targets_must_fail
+	@echo "flow: targets on $(1), expected to fail"
+	@$(OPENROAD) $(1) > $(LOGS)/$(2)_case.log 2>&1 || { tail -30 $(LOGS)/$(2)_case.log; exit 1; }
+	@if python3 scripts/targets.py --flow-dir $(FLOW) --database $(FLOW)/$(basename $(notdir $(1))).odb --threads $(NUM_THREADS) \
+	    --reports $(FLOW)/$(2) --pending $(FLOW)/$(2)/pending > $(LOGS)/$(2).log 2>&1; then \
+	  cat $(LOGS)/$(2).log; echo "flow: targets passed a bad input"; exit 1; \
+	fi
+endef
+
 # The targets must fail on a clock tree with one core_clk leaf slowed by a
 # chain of delay cells.
 test-targets:
-	@echo "flow: targets on tests/cases/slow_clock_leaf.tcl, expected to fail"
-	@$(OPENROAD) tests/cases/slow_clock_leaf.tcl > $(LOGS)/slow_clock_leaf.log 2>&1 || { tail -30 $(LOGS)/slow_clock_leaf.log; exit 1; }
-	@if python3 scripts/targets.py --flow-dir $(FLOW) --database $(FLOW)/slow_clock_leaf.odb --threads $(NUM_THREADS) \
-	    --reports $(FLOW)/test_targets --pending $(FLOW)/test_targets/pending > $(LOGS)/test_targets.log 2>&1; then \
-	  cat $(LOGS)/test_targets.log; echo "flow: targets passed a bad input"; exit 1; \
-	fi
+	$(call targets_must_fail,tests/cases/slow_clock_leaf.tcl,test_targets)
 	@grep -E '^skew_func_core_clk_ss .*FAIL$$' $(LOGS)/test_targets.log
 	@grep -E '^insertion_func_core_clk_max_ss .*FAIL$$' $(LOGS)/test_targets.log
 	@echo "flow: targets failed as expected"
@@ -235,12 +241,7 @@ test-targets:
 # The targets must fail on a tree with one SRAM's read clock taken from
 # above its leaf, early against its capture registers.
 test-targets-sram:
-	@echo "flow: targets on tests/cases/early_sram_clock.tcl, expected to fail"
-	@$(OPENROAD) tests/cases/early_sram_clock.tcl > $(LOGS)/early_sram_clock.log 2>&1 || { tail -30 $(LOGS)/early_sram_clock.log; exit 1; }
-	@if python3 scripts/targets.py --flow-dir $(FLOW) --database $(FLOW)/early_sram_clock.odb --threads $(NUM_THREADS) \
-	    --reports $(FLOW)/test_targets_sram --pending $(FLOW)/test_targets_sram/pending > $(LOGS)/test_targets_sram.log 2>&1; then \
-	  cat $(LOGS)/test_targets_sram.log; echo "flow: targets passed a bad input"; exit 1; \
-	fi
+	$(call targets_must_fail,tests/cases/early_sram_clock.tcl,test_targets_sram)
 	@grep -E '^sram_capture_lead_ss .*FAIL .*u_buffer\.u_b0s0\.u_macro/clk1' $(LOGS)/test_targets_sram.log
 	@grep -E '^sram_capture_lead_ff .*FAIL .*u_buffer\.u_b0s0\.u_macro/clk1' $(LOGS)/test_targets_sram.log
 	@echo "flow: targets failed as expected"
