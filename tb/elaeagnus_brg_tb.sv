@@ -413,8 +413,9 @@ module elaeagnus_brg_tb;
       end
     endtask
 
-    // the drop counters must all be zero
+    // the drop and protocol error counters must all be zero
     static task automatic check_no_drops();
+      check_counter(A_PROTO_ERR, 0, 0, "PROTO_ERR");
       check_counter(A_RUNT_DROP, 0, 0, "RUNT_DROP");
       check_counter(A_OVERFLOW_DROP, 0, 0, "OVERFLOW_DROP");
       check_counter(A_DISABLED_DROP, 0, 0, "DISABLED_DROP");
@@ -1375,6 +1376,7 @@ module elaeagnus_brg_tb;
       int value;
       int port_x;
       int port_y;
+      int tail_bytes;
       bring_up(NC > 32 ? 32 : NC, 3, 1);
 
       // DIP-4 error on a control word that closes one burst and opens another
@@ -1535,6 +1537,43 @@ module elaeagnus_brg_tb;
       end
       run_traffic();
       drain(3000);
+
+      // End a packet on every port from a burst opened in each lane, so that
+      // the SOP of the port's next packet must find the port closed. Only an
+      // EOP burst without payload ends in lane 6's own cycle, and it counts
+      // as a protocol error. A lane 7 burst ends in the next cycle.
+      phase("packet ends from every lane, then SOP on the same port");
+      clear_counters();
+      for (int lane = 0; lane < 8; lane++) begin
+        for (int p = 0; p < NC; p++) begin
+          align_stream();
+          if (lane == 6) begin
+            u_spi.idles(5);
+            id = expect_packet(p, 96, K_ERR);
+            u_spi.burst(p, id, 96, 0, 96, 1, 0, 0, 0);
+            u_spi.push_control(1'b1, 2'b00, 1'b0, 8'(p), 0);
+            u_spi.push_control(1'b0, 2'b10, 1'b0, 8'h00, 0);
+          end else begin
+            tail_bytes = lane == 7 ? 2 - p % 2 : 2 * (6 - lane) - p % 2;
+            u_spi.idles((lane + 7) % 8);
+            id = expect_packet(p, 64 + tail_bytes, K_GOOD);
+            u_spi.burst(p, id, 64 + tail_bytes, 0, 64, 1, 0, 0, 0);
+            u_spi.burst(p, id, 64 + tail_bytes, 64, tail_bytes, 0, 1, 0, 0);
+          end
+          u_spi.idles(1);
+        end
+      end
+
+      // open each port once more after its lane 7 end
+      for (int p = 0; p < NC; p++) begin
+        id = expect_packet(p, 64, K_GOOD);
+        u_spi.burst(p, id, 64, 0, 64, 1, 1, 0, 0);
+      end
+      u_spi.idles(1);
+      drain(3000);
+      check_counter(A_PROTO_ERR, NC, NC, "PROTO_ERR");
+      check_counter(A_RUNT_DROP, 0, 0, "RUNT_DROP");
+      check_counter(A_PKT_IN, 8 * NC, 8 * NC, "PKT_IN");
 
       // CRC-4 errors change nothing; slips restart the calendar on either edge
       phase("CRC-4 errors and calendar slips");
