@@ -115,6 +115,14 @@ module brg_buf_write
   logic                 entry_enabled;
   logic [CH_W-1:0]      load_port;
   logic [N_CHAN-1:0]    entry_hot;
+  logic [ADDR_W:0]      entry_occupancy;
+  logic [END_W:0]       entry_held;
+  logic [2:0]           entry_units;
+  ptr_t                 entry_ptr_stored;
+  logic                 entry_fit_first;
+  logic                 entry_fit_second;
+  logic [ADDR_W:0]      load_size;
+  logic [ADDR_W:0]      load_size_less;
 
   assign entry_free = ~entry_valid | entry_take;
 
@@ -161,12 +169,14 @@ module brg_buf_write
 
   // look up the region as the entry is taken, to keep it off the decision path
   assign load_port = walk_active ? walk_chan : fifo_entry.port;
+  assign load_size = cfg_size[load_port];
+  assign load_size_less = load_size - 1'b1;
 
   always_ff @(posedge clk) begin
     if (fifo_pop || walk_load) begin
       entry_base <= cfg_base[load_port];
-      entry_size <= cfg_size[load_port];
-      entry_size_less <= cfg_size[load_port] - 1'b1;
+      entry_size <= load_size;
+      entry_size_less <= load_size_less;
       entry_size_less2 <= cfg_size[load_port] - (ADDR_W+1)'(2);
       entry_last <= ADDR_W'(cfg_base[load_port] + cfg_size[load_port] - 1'b1);
       entry_enabled <= cfg_enable[load_port];
@@ -175,36 +185,69 @@ module brg_buf_write
 
   // A one-hot copy of the port selects the channel state, so that the five
   // port bits do not fan out to every state multiplexer.
+  logic [N_CHAN-1:0] load_hot;
+
+  always_comb begin
+    for (int c = 0; c < N_CHAN; c++) begin
+      load_hot[c] = load_port == CH_W'(c);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_hot <= '0;
     end else if (fifo_pop || walk_load) begin
-      for (int c = 0; c < N_CHAN; c++) begin
-        entry_hot[c] <= load_port == CH_W'(c);
-      end
+      entry_hot <= load_hot;
     end
   end
 
   // ---------------------------------------------------------------
   // free events, registered at the edge of the unit
 
-  logic            release_valid;
-  logic [CH_W-1:0] release_chan;
-  logic [4:0]      release_words;
-  logic            release_eop;
+  // The channel is kept one-hot, so that the occupancy update does not wait
+  // for a decode and a wide multiplexer behind the register.
+  logic [N_CHAN-1:0] free_hot;
+  logic [N_CHAN-1:0] release_hot;
+  logic [4:0]        release_words;
+  logic              release_eop;
+  logic              release_here;
+
+  always_comb begin
+    for (int c = 0; c < N_CHAN; c++) begin
+      free_hot[c] = free_valid && (free_chan == CH_W'(c));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_valid <= 1'b0;
-      release_chan <= '0;
+      release_hot <= '0;
       release_words <= '0;
       release_eop <= 1'b0;
     end else begin
-      release_valid <= free_valid;
-      release_chan <= free_chan;
+      release_hot <= free_hot;
       release_words <= free_words;
       release_eop <= free_eop;
     end
+  end
+
+  // counts of the released channel after its release
+  logic [ADDR_W:0] release_amount;
+  logic [ADDR_W:0] release_occupancy;
+  logic [END_W:0]  release_held;
+
+  assign release_amount = {{(ADDR_W-4){1'b0}}, release_words};
+
+  always_comb begin
+    release_occupancy = '0;
+    release_held = '0;
+    for (int c = 0; c < N_CHAN; c++) begin
+      if (release_hot[c]) begin
+        release_occupancy = release_occupancy | occupancy_q[c];
+        release_held = release_held | held_q[c];
+      end
+    end
+    release_occupancy = release_occupancy - release_amount;
+    release_held = release_held - {{END_W{1'b0}}, release_eop};
   end
 
   // ---------------------------------------------------------------
@@ -232,22 +275,10 @@ module brg_buf_write
   assign chan_base = entry_base;
   assign chan_size = entry_size;
 
-  // read the channel state through the one-hot port
-
-  always_comb begin
-    chan_occupancy = '0;
-    chan_held = '0;
-    chan_units = '0;
-    chan_ptr_stored = '0;
-    for (int c = 0; c < N_CHAN; c++) begin
-      if (entry_hot[c]) begin
-        chan_occupancy = chan_occupancy | occupancy_q[c];
-        chan_held = chan_held | held_q[c];
-        chan_units = chan_units | units_q[c];
-        chan_ptr_stored = chan_ptr_stored | wr_ptr_q[c];
-      end
-    end
-  end
+  assign chan_occupancy = entry_occupancy;
+  assign chan_held = entry_held;
+  assign chan_units = entry_units;
+  assign chan_ptr_stored = entry_ptr_stored;
 
   assign chan_open = chan_units != 3'd0;
   assign chan_enabled = entry_enabled;
@@ -291,9 +322,10 @@ module brg_buf_write
   assign units_before = start_ok ? 3'd0 : chan_units;
   assign units_in = entry_two ? 2'd2 : 2'd1;
 
-  // a unit fits while occupancy with this cycle's writes stays below the size
-  assign fit_first = chan_occupancy < chan_size;
-  assign fit_second = chan_occupancy < entry_size_less;
+  // A unit fits while occupancy stays below the size. Both checks are made
+  // as the entry is taken, against the occupancy that the decision will see.
+  assign fit_first = entry_fit_first;
+  assign fit_second = entry_fit_second;
   assign fit_all = fit_first & (~entry_two | fit_second);
   assign overflow = data_accept & ~fit_all;
   assign units_fit = fit_all ? units_in : {1'b0, fit_first};
@@ -463,20 +495,17 @@ module brg_buf_write
   logic [ADDR_W:0] occupancy_new;
   logic [END_W:0]  held_new;
   logic [2:0]      units_new;
-  logic            release_here;
-  logic [ADDR_W:0] release_amount;
   logic [2:0]      units_sum;
 
-  assign release_here = release_valid && release_chan == entry_port;
-  assign release_amount = release_here ? {{(ADDR_W-4){1'b0}}, release_words} : '0;
-
   // form the candidates beside the decision and pick one at the end
+  logic [ADDR_W:0] release_taken;
   logic [ADDR_W:0] occupancy_left;
   logic [ADDR_W:0] occupancy_plus1;
   logic [ADDR_W:0] occupancy_plus2;
   logic [ADDR_W:0] occupancy_back;
 
-  assign occupancy_left = chan_occupancy - release_amount;
+  assign release_taken = release_here ? release_amount : '0;
+  assign occupancy_left = chan_occupancy - release_taken;
   assign occupancy_plus1 = occupancy_left + 1'b1;
   assign occupancy_plus2 = occupancy_left + (ADDR_W+1)'(2);
   assign occupancy_back = occupancy_left - {{(ADDR_W-1){1'b0}}, rewind_units};
@@ -492,6 +521,38 @@ module brg_buf_write
       occupancy_new = occupancy_left;
     end
   end
+
+  // fit of the next entry of this channel, against the region it will see
+  logic [ADDR_W:0] size_next;
+  logic [ADDR_W:0] size_less_next;
+  logic [3:0]      fit_first_next;
+  logic [3:0]      fit_second_next;
+  logic            fit_first_new;
+  logic            fit_second_new;
+
+  assign size_next = (fifo_pop || walk_load) ? load_size : entry_size;
+  assign size_less_next = (fifo_pop || walk_load) ? load_size_less : entry_size_less;
+  assign fit_first_next = {occupancy_back < size_next, occupancy_plus2 < size_next,
+                           occupancy_plus1 < size_next, occupancy_left < size_next};
+  assign fit_second_next = {occupancy_back < size_less_next, occupancy_plus2 < size_less_next,
+                            occupancy_plus1 < size_less_next, occupancy_left < size_less_next};
+
+  always_comb begin
+    if (rewind) begin
+      fit_first_new = fit_first_next[3];
+      fit_second_new = fit_second_next[3];
+    end else if (units_written == 2'd2) begin
+      fit_first_new = fit_first_next[2];
+      fit_second_new = fit_second_next[2];
+    end else if (units_written == 2'd1) begin
+      fit_first_new = fit_first_next[1];
+      fit_second_new = fit_second_next[1];
+    end else begin
+      fit_first_new = fit_first_next[0];
+      fit_second_new = fit_second_next[0];
+    end
+  end
+
   assign held_new = chan_held + {{END_W{1'b0}}, end_write} - {{END_W{1'b0}}, release_here & release_eop};
   assign units_sum = units_before + {1'b0, units_written};
 
@@ -514,12 +575,6 @@ module brg_buf_write
   // ---------------------------------------------------------------
   // channel state update
 
-  logic [ADDR_W:0] release_occupancy;
-  logic [END_W:0]  release_held;
-
-  assign release_occupancy = occupancy_q[release_chan] - {{(ADDR_W-4){1'b0}}, release_words};
-  assign release_held = held_q[release_chan] - {{END_W{1'b0}}, release_eop};
-
   // Occupancy, held ends and the open count are already zero when enable
   // rises, because enable is refused while a channel holds data.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -535,7 +590,7 @@ module brg_buf_write
           occupancy_q[c] <= occupancy_new;
           held_q[c] <= held_new;
           units_q[c] <= units_new;
-        end else if (release_valid && release_chan == CH_W'(c)) begin
+        end else if (release_hot[c]) begin
           occupancy_q[c] <= release_occupancy;
           held_q[c] <= release_held;
         end
@@ -589,24 +644,109 @@ module brg_buf_write
   end
 
   // commit pointers and ends as the words are written
+  ptr_t [N_CHAN-1:0] wr_ptr_next;
+
+  always_comb begin
+    for (int c = 0; c < N_CHAN; c++) begin
+      if (enable_rise[c]) begin
+        wr_ptr_next[c] = '0;
+      end else if (commit_ptr_en && commit_chan == CH_W'(c)) begin
+        wr_ptr_next[c] = commit_ptr;
+      end else begin
+        wr_ptr_next[c] = wr_ptr_q[c];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr_q <= '0;
       end_tail_q <= '0;
     end else begin
+      wr_ptr_q <= wr_ptr_next;
       for (int c = 0; c < N_CHAN; c++) begin
         if (enable_rise[c]) begin
-          wr_ptr_q[c] <= '0;
           end_tail_q[c] <= '0;
-        end else if (commit_chan == CH_W'(c)) begin
-          if (commit_ptr_en) begin
-            wr_ptr_q[c] <= commit_ptr;
-          end
-          if (commit_end_en) begin
-            end_tail_q[c] <= end_tail_q[c] + 1'b1;
-          end
+        end else if (commit_end_en && commit_chan == CH_W'(c)) begin
+          end_tail_q[c] <= end_tail_q[c] + 1'b1;
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // channel state of the next entry
+
+  // The next entry's channel state is read in the cycle before its
+  // decision, as the registers will hold it after this cycle, so that the
+  // decision starts from registers next to it. An entry of the channel that
+  // is decided in this cycle takes the decision's result instead, and so
+  // does an entry that stays for a second cycle.
+  logic              state_load;
+  logic [N_CHAN-1:0] state_hot;
+  logic              state_same;
+  logic              state_release;
+  logic [ADDR_W:0]   state_occupancy;
+  logic [ADDR_W:0]   state_value;
+  logic [END_W:0]    state_held;
+  logic [2:0]        state_units;
+  ptr_t              state_ptr;
+
+  assign state_load = fifo_pop | walk_load;
+  assign state_hot = state_load ? load_hot : entry_hot;
+  assign state_same = entry_valid & |(state_hot & entry_hot);
+  assign state_release = |(state_hot & release_hot);
+
+  always_comb begin
+    state_occupancy = '0;
+    state_held = '0;
+    state_units = '0;
+    state_ptr = '0;
+    for (int c = 0; c < N_CHAN; c++) begin
+      if (state_hot[c]) begin
+        state_occupancy = state_occupancy | occupancy_q[c];
+        state_held = state_held | held_q[c];
+        state_units = state_units | units_q[c];
+        state_ptr = state_ptr | wr_ptr_next[c];
+      end
+    end
+  end
+
+  assign state_value = state_release ? release_occupancy : state_occupancy;
+
+  // A free event and the next entry's channel are both known a cycle ahead,
+  // so the match between them is registered for the decision.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_here <= 1'b0;
+    end else begin
+      release_here <= |(free_hot & state_hot);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_occupancy <= '0;
+      entry_held <= '0;
+      entry_units <= '0;
+      entry_ptr_stored <= '0;
+      entry_fit_first <= 1'b0;
+      entry_fit_second <= 1'b0;
+    end else if (state_load || (entry_valid && !entry_take)) begin
+      if (state_same) begin
+        entry_occupancy <= occupancy_new;
+        entry_held <= held_new;
+        entry_units <= units_new;
+        entry_fit_first <= fit_first_new;
+        entry_fit_second <= fit_second_new;
+      end else begin
+        entry_occupancy <= state_value;
+        entry_held <= state_release ? release_held : state_held;
+        entry_units <= state_units;
+        entry_fit_first <= state_value < size_next;
+        entry_fit_second <= state_value < size_less_next;
+      end
+      entry_ptr_stored <= state_ptr;
     end
   end
 

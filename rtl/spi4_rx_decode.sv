@@ -501,6 +501,25 @@ module spi4_rx_decode
     later_sop_data[8] = |(same_carry & open_sop & burst_hdc[7:0]);
   end
 
+  // A burst that ends with an error or empty, and whose port opens no later
+  // burst with data in this cycle, asks for an abort. The request is formed
+  // here and registered, so that the port stage only qualifies it with the
+  // burst's forwarding.
+  logic [7:0] abort_ask;
+
+  always_comb begin
+    logic [1:0] eops;
+    logic       error_end;
+    logic       empty_end;
+    for (int j = 0; j < 8; j++) begin
+      eops = burst_word[j][14:13];
+      error_end = burst_de[j] || (burst_act[j] && ((eops == 2'b01) || ((eops == 2'b00) && (lane_count_b[j][2:0] != 3'd0))));
+      empty_end = burst_act[j] && eops[1] && !lane_hd_b[j];
+      abort_ask[j] = burst_check[j] && (lane_kind_b[j] == KIND_BURST) && !lane_hd_b[j] && (error_end || empty_end)
+                   && !(|(lane_owner_b[j] & later_sop_data));
+    end
+  end
+
   // to the port stage
   logic [7:0][15:0]      port_word;
   logic [7:0]            port_check;
@@ -523,7 +542,7 @@ module spi4_rx_decode
   logic [7:0]            port_fresh_set;
   logic [7:0]            port_early_sop;
   logic [8:0]            port_last;
-  logic [8:0]            port_later_sop;
+  logic [7:0]            port_abort_ask;
   logic [1:0]            port_carry_kind;
   logic [CH_W-1:0]       port_carry_port;
   logic                  port_loss;
@@ -558,7 +577,7 @@ module spi4_rx_decode
       port_fresh_set <= '0;
       port_early_sop <= '0;
       port_last <= '0;
-      port_later_sop <= '0;
+      port_abort_ask <= '0;
       port_carry_kind <= KIND_DROP;
       port_carry_port <= '0;
       port_loss <= 1'b0;
@@ -585,7 +604,7 @@ module spi4_rx_decode
       port_fresh_set <= fresh_set;
       port_early_sop <= early_sop;
       port_last <= last_of_port;
-      port_later_sop <= later_sop_data;
+      port_abort_ask <= abort_ask;
       port_carry_kind <= carry_kind;
       port_carry_port <= carry_port;
       port_loss <= burst_loss;
@@ -652,7 +671,6 @@ module spi4_rx_decode
     logic              own_fwd;
     logic              own_send;
     logic              own_fresh;
-    logic              own_later;
     logic              in_burst;
     logic              closing;
     logic [1:0]        eops;
@@ -661,17 +679,13 @@ module spi4_rx_decode
     logic              error_end;
     logic              empty_end;
     logic [2:0]        units;
-    logic [N_CHAN-1:0] port_bit;
-    next_abort = '0;
     next_proto = 1'b0;
     units = '0;
     for (int j = 0; j < 8; j++) begin
       own_fwd = |(port_owner[j] & fwd);
       own_send = |(port_owner[j] & fwd & pass) && !core_rst_seen;
       own_fresh = |(port_owner[j] & fresh);
-      own_later = |(port_owner[j] & port_later_sop);
       in_burst = port_kind[j] == KIND_BURST;
-      port_bit = N_CHAN'(1) << port_lane_port[j];
 
       // payload words
       next_data[j] = port_dls[j] && in_burst && own_send;
@@ -697,9 +711,6 @@ module spi4_rx_decode
       next_eop[j] = error_end || (eops != 2'b00);
       next_err[j] = error_end;
       next_bytes[j] = bytes;
-      if (closing && own_send && !port_hd[j] && (error_end || empty_end) && !own_later) begin
-        next_abort = next_abort | port_bit;
-      end
       if (closing && port_act[j]) begin
         if ((eops == 2'b00) && (words != 3'd0)) begin
           next_proto = 1'b1;
@@ -725,9 +736,29 @@ module spi4_rx_decode
     end
   end
 
+  // aborts asked in each burst
+  logic [8:0] abort_burst;
+
+  always_comb begin
+    for (int b = 0; b < 9; b++) begin
+      abort_burst[b] = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        abort_burst[b] = abort_burst[b] || (port_abort_ask[j] && port_owner[j][b]);
+      end
+      abort_burst[b] = abort_burst[b] && !core_rst_seen;
+    end
+  end
+
   // ports
+  //
+  // Each port forms the forwarding of the bursts that name it from its own
+  // open and discard bits, which keeps the per-burst state multiplexers off
+  // the paths into the open state and the abort requests.
   always_comb begin
     logic              cont;
+    logic              hit;
+    logic              fwd_here;
+    logic              pass_here;
     logic [N_CHAN-1:0] port_bit;
     logic [N_CHAN-1:0] touched;
     logic [N_CHAN-1:0] open_mark;
@@ -737,6 +768,35 @@ module spi4_rx_decode
     open_mark = '0;
     fresh_mark = '0;
     sop_ports = '0;
+    next_abort = '0;
+    for (int p = 0; p < N_CHAN; p++) begin
+      for (int b = 0; b < 9; b++) begin
+        if (b == 8) begin
+          hit = port_carry_port == CH_W'(p);
+          fwd_here = fwd[8];
+          pass_here = pass[8];
+        end else begin
+          hit = port_word[b][4 +: CH_W] == CH_W'(p);
+          fwd_here = port_open[b] && (port_word[b][12] || (open_state[p] && port_hold[b]) || port_set[b]);
+          pass_here = port_word[b][12] || port_early_sop[b] || !discard_state[p];
+        end
+        cont = !port_closed[b] || port_cont[b];
+        if (hit && port_last[b]) begin
+          touched[p] = 1'b1;
+        end
+        if (hit && port_last[b] && fwd_here && cont) begin
+          open_mark[p] = 1'b1;
+        end
+        if (hit && abort_burst[b] && fwd_here && pass_here) begin
+          next_abort[p] = 1'b1;
+        end
+        if ((b < 8) && hit && port_open[(b < 8) ? b : 0] && port_word[(b < 8) ? b : 0][12]) begin
+          sop_ports[p] = 1'b1;
+        end
+      end
+    end
+
+    // the fresh state is off the abort path and keeps the shared form
     for (int b = 0; b < 9; b++) begin
       if (b == 8) begin
         port_bit = N_CHAN'(1) << port_carry_port;
@@ -744,17 +804,8 @@ module spi4_rx_decode
         port_bit = N_CHAN'(1) << port_word[b][4 +: CH_W];
       end
       cont = !port_closed[b] || port_cont[b];
-      if (port_last[b]) begin
-        touched = touched | port_bit;
-      end
-      if (port_last[b] && fwd[b] && cont) begin
-        open_mark = open_mark | port_bit;
-      end
       if (port_last[b] && fresh[b] && !port_hdc[b] && cont) begin
         fresh_mark = fresh_mark | port_bit;
-      end
-      if ((b < 8) && port_open[(b < 8) ? b : 0] && port_word[(b < 8) ? b : 0][12]) begin
-        sop_ports = sop_ports | port_bit;
       end
     end
     open_after = (open_state & ~touched) | open_mark;

@@ -64,6 +64,26 @@ have no documented outcome to test.
        write pointer is cleared in the same cycle, so the write is lost
        either way.
 
+Writer and decoder timing change
+--------------------------------
+
+The change that shortened the writer's entry decision and the decoder's
+abort term (runs/placed-s5.rst) was run through ``signoff run --only
+mutants`` twice. The first run caught 27 of 30 and 16 of 20, with one new
+survivor on a line of the change: ``!port_closed[b]`` inverted in the
+per-port term that keeps a port open (spi4_rx_decode.sv:783, mutant 24),
+which leaves a port open after its packet's EOP. The ``errors`` run now
+ends a packet from a control word in every lane on every port and then
+starts the next packet on the same port, and expects exactly one
+PROTO_ERR per port (the lane-6 case, an EOP burst without payload, which is
+a protocol error). Every clean run also checks that PROTO_ERR stays 0. A
+sweep of the same change over every port and burst slot of a scratch copy
+passed the old bench in 218 of 225 variants and fails the new one in all
+200 that can change an output (a burst opened in lane 7 never closes in
+its own cycle, so the 25 lane-7 variants change nothing). The second run
+caught 28 of 30 and 16 of 20. Its survivors are the six of the table
+above under new numbers (104 for 103, 106 for 105), and none is new.
+
 Two gaps in the documents follow from mutant 3 at 32 channels and
 mutant 23, and are open: the pick
 latency of a channel after its last pick, and the fate of a packet whose
