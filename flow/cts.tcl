@@ -12,24 +12,32 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# The clock loads of a net: flops, latches, gates and SRAM clock pins.
+# The clock loads of a net: flops, latches, gates and SRAM clock pins, each
+# at its pin, since an SRAM clock pin lies at the edge of the macro.
 proc clock_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend loads [list $iterm {*}[centre [$iterm getInst]]]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [centre [$iterm getInst]] x y
+      }
+      lappend loads [list $iterm $x $y]
     }
   }
   return $loads
 }
 
-# Drive a far load through repeaters spaced at most clock_wire_max apart
+# Drive a far load through repeaters spaced at most wire_max apart
 # on the straight line from x y, so that no buffer drives a long wire.
-proc add_repeaters {iterm x y name} {
+proc add_repeaters {iterm x y name {wire_max ""}} {
   global clock_buffer clock_wire_max dbu
+  if {$wire_max eq ""} {
+    set wire_max $clock_wire_max
+  }
   lassign [centre [$iterm getInst]] load_x load_y
   set span [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]
-  set count [expr {int(ceil($span / $clock_wire_max)) - 1}]
+  set count [expr {int(ceil($span / $wire_max)) - 1}]
   set net [$iterm getNet]
   for {set step 1} {$step <= $count} {incr step} {
     set fraction [expr {double($step) / ($count + 1)}]
@@ -42,14 +50,75 @@ proc add_repeaters {iterm x y name} {
   $iterm connect $net
 }
 
+# Cut a list of {pin x y} into groups of at most fanout loads, and cut
+# again at the median any group whose half-perimeter exceeds span um.
+proc split_clock_loads {loads fanout span} {
+  global dbu
+  set groups {}
+  foreach group [split_loads $loads $fanout] {
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span ne "" && [llength $group] > 1 && $spread > $span} {
+      lappend groups {*}[split_clock_loads $group [expr {[llength $group] - 1}] $span]
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
+# Give each branch a buffer of its own beside the driver of net, which
+# drives the branch over one wire, and fan these buffers out from the
+# driver through buffers beside it, at most clock_near_fanout to a net.
+proc build_top {net name branches} {
+  global clock_buffer clock_near_fanout clock_top_wire_max
+  lassign [centre [[$net getFirstOutput] getInst]] x y
+  set loads {}
+  set index 0
+  foreach branch $branches {
+    set label [regsub -all {[\[\]\\.]} ${name}_clk_branch_$index _]
+    set inst [add_clock_cell $clock_buffer $label $x $y]
+    set iterm [lindex $branch 0]
+    $iterm disconnect
+    $iterm connect [[$inst findITerm X] getNet]
+    add_repeaters $iterm $x $y ${label}_repeat $clock_top_wire_max
+    lappend loads [input_pin $inst]
+    incr index
+  }
+  set stages 0
+  while {[llength $loads] > $clock_near_fanout} {
+    set count [expr {int(ceil([llength $loads] / double($clock_near_fanout)))}]
+    set size [expr {int(ceil([llength $loads] / double($count)))}]
+    set next {}
+    for {set index 0} {$index < $count} {incr index} {
+      set label [regsub -all {[\[\]\\.]} ${name}_clk_fan${stages}_$index _]
+      set inst [add_clock_cell $clock_buffer $label $x $y]
+      foreach iterm [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]] {
+        $iterm connect [[$inst findITerm X] getNet]
+      }
+      lappend next [input_pin $inst]
+    }
+    set loads $next
+    incr stages
+  }
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  puts "cts: $name has [llength $branches] branches beside its driver, $stages fan-out stages"
+}
+
 # Build a tree below the driver of net, level by level from the leaves:
 # each level cuts the loads at the median into compact groups of at most
-# its fanout and drives each group from a buffer at the group's centre.
-# The top buffer stands beside the driver, so that a strong cell drives
-# the long wire. Gated branches are built first and join one level up, where
-# the tap is earlier by about the delay of the gate.
+# its fanout and span and drives each group from a buffer at the group's
+# centre. Above the last level the clock's own tree takes its branches
+# from beside the driver. A gated tree is cut by fanout alone and ends in
+# one buffer beside its gate, since the gate is a weak cell. Gated branches
+# are built first and join one level up, where the tap is earlier by about
+# the delay of the gate.
 proc build_tree {net name clock} {
-  global clock_fanouts clock_buffer clock_leaves
+  global clock_fanouts clock_spans clock_buffer clock_leaves
   foreach iterm [$net getITerms] {
     set gated [[$iterm getInst] findITerm GCLK]
     if {[$iterm isInputSignal] && $gated ne "NULL" && [$gated getNet] ne "NULL"} {
@@ -61,13 +130,19 @@ proc build_tree {net name clock} {
   set level 0
   set repeats 0
   while {$level == 0 || [llength $loads] > 1} {
+    if {$name eq $clock && $level == [llength $clock_fanouts]} {
+      build_top $net $name $loads
+      puts "cts: $name tree of $level levels"
+      return
+    }
     set fanout [lindex $clock_fanouts [expr {min($level, [llength $clock_fanouts] - 1)}]]
+    set span [expr {$name eq $clock ? [lindex $clock_spans $level] : ""}]
     set gates {}
     if {$level == 0} {
       set gates [lmap load $loads {expr {[[[lindex $load 0] getInst] findITerm GCLK] ne "NULL" ? $load : [continue]}}]
       set loads [lmap load $loads {expr {[[[lindex $load 0] getInst] findITerm GCLK] eq "NULL" ? $load : [continue]}}]
     }
-    set groups [split_loads $loads $fanout]
+    set groups [split_clock_loads $loads $fanout $span]
     if {[llength $groups] == 1} {
       lassign [centre [$driver getInst]] x y
     }
@@ -122,7 +197,8 @@ foreach clock [all_clocks] {
 }
 
 # Stand each mux on a port clock beside its port, so that the port drives
-# a short wire.
+# a short wire, and use the strong variant of the mux cell, since it
+# drives the fan-out stage of its tree.
 foreach {clock mux is_port source} $roots {
   if {!$is_port} {
     continue
@@ -131,6 +207,7 @@ foreach {clock mux is_port source} $roots {
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu)}]
   $mux setLocation $x $y
+  $mux swapMaster [$db findMaster $clock_mux]
   puts "cts: $clock mux [$mux getName] beside its port"
 }
 
@@ -198,7 +275,8 @@ proc leaf_latency {inst} {
 # Lift each clock gate whose registers see the clock later than the latest
 # ungated leaf of its clock to the level above, since a gate and its own
 # leaf take longer than the level that the gate skips. A buffer left with no
-# load is removed.
+# load is removed. No gate is lifted onto the net of the clock mux, whose
+# other loads are the fan-out buffers of every branch.
 proc gate_of {leaf} {
   set inst $leaf
   while {[$inst findITerm GCLK] eq "NULL"} {
@@ -236,6 +314,10 @@ foreach round {1 2 3} {
         continue
       }
       set parent [$parent getInst]
+      set above [[[input_pin $parent] getNet] getFirstOutput]
+      if {$above ne "NULL" && [[$above getInst] findITerm S] ne "NULL"} {
+        continue
+      }
       $clock_pin disconnect
       $clock_pin connect [[input_pin $parent] getNet]
       incr lifted
@@ -251,14 +333,15 @@ foreach round {1 2 3} {
 }
 
 # Balance the leaves of each clock: delay every leaf buffer whose registers
-# see the clock earlier than the latest ungated leaf of the same clock, by a
-# chain of delay cells. The ungated leaves go first and the leaves below
-# clock gates after, since delaying a leaf also delays the gates below it.
+# see the clock earlier than the latest leaf of the same clock, by a chain
+# of delay cells. A gated leaf that lifting could not bring forward sets
+# the target too. The ungated leaves go first and the leaves below clock
+# gates after, since delaying a leaf also delays the gates below it.
 foreach {round gated_round} {1 0 2 1 3 0 4 1} {
   dict for {clock leaves} $clock_leaves {
     set latencies [lmap leaf $leaves {leaf_latency [lindex $leaf 0]}]
-    set latest [tcl::mathfunc::max {*}[lmap leaf $leaves latency $latencies {expr {[lindex $leaf 1] ? [continue] : $latency}}]]
     set measured [lsearch -all -inline -not -exact $latencies -1.0]
+    set latest [tcl::mathfunc::max {*}$measured]
     set delayed 0
     foreach leaf $leaves latency $latencies {
       lassign $leaf inst gated

@@ -34,7 +34,9 @@ if {$mode eq "func"} {
 
 # Match the scan_clk branches into the clock muxes: delay each mux's scan
 # input by what its tree lacks against the latest, so that the registers of
-# all five domains take the shift clock together.
+# all five domains take the shift clock together. The delay cells drive a
+# light mux input here, so they take their delays from mux_input_delays,
+# and a second pass adds what the first left short.
 proc sink_nets {net} {
   set nets {}
   set sinks 0
@@ -74,26 +76,29 @@ proc mux_inputs {net} {
   return $inputs
 }
 if {$mode eq "shift"} {
+  set clock_delays $mux_input_delays
   set scan_net [[[ord::get_db_block] findBTerm scan_clk] getNet]
-  set arrivals {}
-  foreach iterm [mux_inputs $scan_net] {
-    set mux [$iterm getInst]
-    set sum 0.0
-    set count 0
-    foreach name [sink_nets [[$mux findITerm X] getNet]] {
-      foreach pin [get_pins -of_objects [get_nets $name] -filter "is_clock==1"] {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        incr count
+  foreach pass {1 2} {
+    set arrivals {}
+    foreach iterm [mux_inputs $scan_net] {
+      set mux [$iterm getInst]
+      set sum 0.0
+      set count 0
+      foreach name [sink_nets [[$mux findITerm X] getNet]] {
+        foreach pin [get_pins -of_objects [get_nets $name] -filter "is_clock==1"] {
+          set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+          incr count
+        }
       }
+      lappend arrivals $iterm [expr {$sum / $count}]
+      puts [format "flow: pass %d, %s, %d registers at %.3f ns from scan_clk" $pass [$mux getName] $count [lindex $arrivals end]]
     }
-    lappend arrivals $iterm [expr {$sum / $count}]
-    puts [format "flow: %s, %d registers at %.3f ns from scan_clk" [$mux getName] $count [lindex $arrivals end]]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    dict for {iterm arrival} $arrivals {
+      delay_pin $iterm [expr {$latest - $arrival}] scan_clock_delay
+    }
+    estimate_parasitics -placement
   }
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  dict for {iterm arrival} $arrivals {
-    delay_pin $iterm [expr {$latest - $arrival}] scan_clock_delay
-  }
-  estimate_parasitics -placement
 }
 
 # Repair hold in shift at both corners, with the hold buffers held to a

@@ -119,12 +119,27 @@ set scan_twins {
 set scan_chains 8
 
 # clock trees
-set clock_fanouts {64 8 8 4}
-set clock_buffer sky130_fd_sc_hd__clkbuf_16
+# Two levels of groups are cut from the leaves up, each group within a
+# half-perimeter (um), and each group of the upper level is a branch with
+# a buffer of its own beside the clock mux.
+set clock_fanouts {64 8}
+set clock_spans {600 600}
+set clock_near_fanout 12
+# buf_16 is about 0.06 ns a stage faster than clkbuf_16 at ss
+set clock_buffer sky130_fd_sc_hd__buf_16
+set clock_mux sky130_fd_sc_hd__mux2_8
 set clock_wire_max 1000
+# a branch wire of up to 4 mm is faster undivided than with a repeater
+set clock_top_wire_max 4000
+# delay cells with their delay at ss and the late derate when driving a leaf buffer
 set clock_delays {
-  sky130_fd_sc_hd__clkdlybuf4s50_1 0.85 sky130_fd_sc_hd__clkdlybuf4s25_1 0.53
-  sky130_fd_sc_hd__clkdlybuf4s15_1 0.40 sky130_fd_sc_hd__clkbuf_1 0.22
+  sky130_fd_sc_hd__clkdlybuf4s50_1 1.02 sky130_fd_sc_hd__clkdlybuf4s25_1 0.70
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.54 sky130_fd_sc_hd__clkbuf_1 0.37
+}
+# the same cells driving a clock mux input, for matching the shift clock
+set mux_input_delays {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.87 sky130_fd_sc_hd__clkdlybuf4s25_1 0.52
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.40 sky130_fd_sc_hd__clkbuf_1 0.20
 }
 
 # timing repair
