@@ -620,23 +620,29 @@ flow's clock-tree stage rather than by the tool's tree builder. The
 multiplexer of a port clock stands beside its port, so the port drives a few
 micrometres of wire. ``core_clk`` enters at the middle of the north edge.
 
-The tree is built from the leaves up. The registers are cut at the median
-into compact groups of at most 64, each driven by a leaf buffer at its
-centre. The leaf buffers are grouped the same way, at most 8 to a branch
-buffer, and the branch buffers at most 8 to a trunk buffer. A top buffer
-beside the multiplexer drives at most 4 trunk buffers. Every buffer is a
-``clkbuf_16``. Any wire from a buffer to the next level that is longer than
-1000 um gets repeaters spaced evenly along it, so that no buffer drives a
-long span across the strip. A clock gate joins its tree one level above the
-leaves, and its registers get a leaf buffer of their own below the gate.
-Once the tree is placed, a gate whose registers still see the clock more
-than 0.25 ns after the latest ungated leaf is moved up another level, in
-up to three rounds.
+The tree is built from the leaves up, in two levels of groups. The
+registers are cut at the median into compact groups of at most 64 within a
+half-perimeter of 600 um, each driven by a leaf buffer at its centre. The
+leaf buffers are grouped the same way, at most 8 to a branch buffer within
+600 um. Every branch then gets a driver of its own beside the multiplexer,
+which drives one undivided wire to the branch buffer. The branch drivers
+hang from fan-out buffers beside the multiplexer, at most 12 to each. Every
+buffer is a ``buf_16``, about 0.06 ns a stage faster than ``clkbuf_16`` at
+ss with the same drive, and the multiplexer is sized up to ``mux2_8`` by the
+flow. A wire to a branch is split by repeaters only beyond 4000 um, because
+at ss a stage costs more than the wire it saves. A clock gate joins its
+tree one level above the leaves, and its registers get a leaf buffer of
+their own below the gate. Once the tree is placed, a gate whose registers
+still see the clock more than 0.25 ns after the latest ungated leaf is moved
+up another level, in up to three rounds, but never onto the multiplexer's
+own net.
 
 After the tree is placed, the leaves of each clock are balanced at the slow
 corner. A leaf whose registers see the clock earlier than the latest leaf of
-the same clock gets a chain of clock delay cells (``clkdlybuf4s50``,
-``clkdlybuf4s25``, ``clkdlybuf4s15``, ``clkbuf_1``) in front of it. The
+the same clock, gated or not, gets a chain of clock delay cells
+(``clkdlybuf4s50``, ``clkdlybuf4s25``, ``clkdlybuf4s15``, ``clkbuf_1``) in
+front of it. The delay of each cell is taken as measured when it drives a
+leaf buffer, 20 to 40% more than with a light load. The
 ungated leaves are balanced first and the gated leaves after, in four rounds,
 because a delayed leaf also delays the gates below it.
 
@@ -656,24 +662,34 @@ delays each multiplexer's scan input by what its domain lacks against the
 latest, so that the five domains take the shift clock together.
 
 The insertion delay target is 3.5 ns at ss with OCV, 3.333 ns before the
-1.05 late derate. With the registers spread over the whole strip, a
-``core_clk`` register can lie about 4 mm of route from the root. At the
-slow corner a ``clkbuf_16`` level costs 0.35 to 0.6 ns with its load, so the tree has the multiplexer, the top
-buffer, three levels and up to two repeaters on its longest branches. The
-measured insertion delays are in the run records, and the target is not met
-yet.
+1.05 late derate. A ``core_clk`` register can lie about 4 mm of route from
+the root. On the farthest branch the multiplexer takes about 0.6 ns, the
+fan-out buffer 0.5 ns, the branch driver over 3.3 mm of wire 0.8 to 0.9 ns,
+the branch buffer 0.5 to 0.8 ns and the leaf 0.3 to 0.4 ns. The trees of the
+40% outline reach their latest register at 3.43 ns with placement
+parasitics (runs/placed-s5.rst). The shift-mode insertion is not met,
+because the scan clock runs 3.4 mm to the west-edge ``spi_rclk``
+multiplexer and every other domain is matched to it.
 
 Floorplan
 ---------
 
 The die is a 4:1 strip with the long side east-west. The core area is set
-at the first synthesis from the 46% starting utilization:
+from a utilization u:
 
-  core area = (standard-cell area + 2.480 mm2) / 0.46,
+  core area = (standard-cell area + 2.480 mm2) / u,
   height = square root of (core area / 4), width = 4 x height,
 
 where the standard-cell area includes taps and 2.480 mm2 is the area of the
-nine macros. The outline is then fixed at RTL freeze.
+nine macros. The first floorplans used the plan's 46% start. At 46% the
+north band is 243 um high, and the global route of the trees ran its tiles
+at 80% of their capacity on average and left 3,861 overflows, most of them
+on wires pushed over the north row. The detailed router then stopped at
+135,000 violations (runs/route-s5.rst). The outline was therefore enlarged
+to u = 0.40, which adds its whole height gain to the north band (344 um) and
+brought the ten-round global route of the same netlist from 13,453
+overflows to 198 (runs/placed-s5.rst). The die is 5734.82 x 1452.48 um. The
+outline is fixed at RTL freeze.
 
 .. list-table:: Macros, from their LEF
    :header-rows: 1
@@ -747,8 +763,8 @@ band. Those carry the write buses and the read addresses, whose tracks
 through the gaps and channels are counted against the congestion map of the
 first placed run. The height must leave at least 150 um of north band above
 the 1083 um stack. With the margins of the core, the formula above meets this
-when the standard cells and taps come to about 0.4 mm2 or more. Below that,
-the stack sets the height and the utilization starts under 46%.
+at u = 0.46 when the standard cells and taps come to about 0.4 mm2 or more.
+Below that, the stack sets the height and the utilization starts lower.
 
 The read channel is a placement fence. Only the read path may stand in it:
 the cells from the SRAM outputs forward to the first registers, which are
@@ -763,7 +779,6 @@ and its far ends.
 Placement has no east keep-out. A keep-out from 2000 um east of the middle
 held the builder within reach of the clock root, but the trees missed the
 insertion delay with it, and it took 0.8 mm2 of the core from placement.
-``core_reach`` in the flow settings is set beyond the die to lift it.
 
 Global placement aims at a cell density of 0.40. At 0.50 the north band
 packed and overflowed again (30,357). The placer does not model the

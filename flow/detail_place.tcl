@@ -6,13 +6,6 @@ source [file join [file dirname [info script]] legalize.tcl]
 open_checkpoint resize
 set_dont_use $dont_use_place
 
-# Lift any hard keep-out that served global placement, because the taps
-# under it fail the row check.
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {![$blockage isSoft]} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
 legalize
 optimize_mirroring
 check_placement -verbose

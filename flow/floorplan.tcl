@@ -238,18 +238,6 @@ foreach inst $read_path {
 }
 puts [format "floorplan: %d read-path cells fenced in the read channel" [llength $read_path]]
 
-# Keep the core_clk logic within reach of the clock root at the middle of
-# the north edge, so that the tree meets its insertion delay: nothing is
-# placed further east than that, except in a column along the east edge
-# for the port buffers and the flow-control receiver.
-set reach_east [expr {$die_width / 2.0 + $core_reach}]
-set column_west [expr {$margin_x + $core_width - $east_column}]
-if {$reach_east < $column_west} {
-  set blockage [odb::dbBlockage_create $block [expr {round($reach_east * $dbu)}] [expr {round($margin_y * $dbu)}] \
-    [expr {round($column_west * $dbu)}] [expr {round(($margin_y + $core_height) * $dbu)}]]
-  puts [format "floorplan: no cells from %.1f to %.1f um" $reach_east $column_west]
-}
-
 # ---------------------------------------------------------------------------
 # rows and taps
 

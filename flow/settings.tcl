@@ -47,7 +47,7 @@ set tie_cell sky130_fd_sc_hd__conb_1
 set buffer_cell sky130_fd_sc_hd__buf_4
 
 # floorplan
-set utilization 0.46
+set utilization 0.40
 set aspect 4.0
 set core_margin 10.0
 set site unithd
@@ -60,8 +60,6 @@ set north_band_min 150.0
 set row_pitch 6.9
 set row_offset 0.8
 set macro_halo 2.0
-set core_reach 10000.0
-set east_column 60.0
 
 # pins: ports by edge, in order along it (north to south on the sides, west
 # to east on the north edge); each source clock enters beside its data, and

@@ -8,6 +8,7 @@ import sys
 
 from lef_sizes import lef_sizes
 
+PLAN_UTILIZATION = 46.0     # percent, the plan's start; the outline may only grow from it
 UTILIZATION_BAND = 2.0      # percentage points either side of the target
 ASPECT_BAND = (3.8, 4.2)    # die width over height
 ROW_TOLERANCE = 0.2         # um, a row's top edge from its grid
@@ -133,7 +134,8 @@ def port_matches(pattern, name):
 def check_settings(settings):
     print("check_floorplan: flow settings")
     target = float(settings["utilization"]) * 100.0
-    report(abs(target - 46.0) < 1e-6, "settings utilization", f"target {target:.1f}%")
+    report(target <= PLAN_UTILIZATION, "settings utilization",
+           f"target {target:.1f}%, at most the plan's {PLAN_UTILIZATION:.0f}% start")
     report(settings["max_route_layer"] == "met4", "settings routing layers",
            f"signals up to {settings['max_route_layer']}")
     report({settings["pin_hor_layer"], settings["pin_ver_layer"]} <= {"met2", "met3"},
