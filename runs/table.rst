@@ -184,3 +184,39 @@ Runs
      - 4,089 after thirty rounds
      - not run
      - 49.6% after the trees, +0.4% of area in the repair
+   * - route-s5
+     - 0c84257 (checkpoints of 375f65c up to the trees)
+     - global route twice with repair between; detailed route stopped in its second pass
+     - -3.30 (core_clk, ss, global-route parasitics after the second route)
+     - -277.0 (ss)
+     - not judged (both corners loaded)
+     - 3,861 after thirty rounds; detailed route 155,169 violations after its first pass, 135,875 during the second
+     - not written
+     - 50% after repair
+   * - placed-s5, flow-control strip
+     - work tree on b6327a5 with the writer, decoder and tree changes
+     - detailed placement and a ten-round global route
+     - -6.96 (core_clk, ss, ideal clocks)
+     - -676.5 (core_clk)
+     - met at ss; spi_tsclk -0.59 at ff with both corners loaded
+     - 35,284 after ten rounds
+     - not run
+     - 45.96% at floorplan of a 5334.6 x 1351.8 um die
+   * - placed-s5, 46%
+     - work tree on 1704b96 with the writer, decoder and tree changes
+     - detailed placement and a ten-round global route
+     - -5.22 (core_clk, ss, ideal clocks)
+     - -452.5 (core_clk)
+     - not read
+     - 13,453 after ten rounds
+     - not run
+     - 45.96% at floorplan of a 5334.6 x 1351.8 um die
+   * - placed-s5, 40%
+     - as 46%, utilization setting 0.40
+     - detailed placement and a ten-round global route
+     - -4.31 (core_clk, ss, ideal clocks); spi_rclk -1.77
+     - -255.8 (core_clk)
+     - met at ss; spi_tsclk -0.12 at ff with both corners loaded
+     - 198 after ten rounds
+     - not run
+     - 39.96% at floorplan of a 5734.8 x 1452.5 um die

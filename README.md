@@ -12,20 +12,20 @@ signed off in two modes (func, shift) at the ss and ff corners.
 
 The design is **not signed off**. The RTL, bench, models and constraints
 are complete at full size. The flow runs from synthesis through placement,
-scan stitching, its own clock trees and timing repair in both modes, and
-global routing, which left 4,089 overflows after thirty rounds with the
-trees in, 3,399 of them on 73 nets routed over the north macro row
-(runs/route-n24.rst). Detailed routing, the GDS and `make signoff` have not
-yet run to the end on this design.
+scan stitching, its own clock trees, timing repair in both modes and global
+routing. The first detailed route, on the plan's 46% outline, was stopped in
+its second pass with 135,875 violations, because the north band ran its
+routing tiles at 80% on average (runs/route-s5.rst). The outline has since
+grown to 40% utilization, which took the first global route of the same
+netlist from 13,453 overflows to 198 (runs/placed-s5.rst). The GDS and
+`make signoff` have not yet run to the end.
 
-![Placed layout, read channel fenced](runs/placed-n24-fence.png)
+![Placed layout on the 40% outline](runs/placed-s5-u40.png)
 
-The picture is the placement of commit 5d7412c (runs/placed-n24.rst): the
+The picture is the placement on the 40% outline (runs/placed-s5.rst): the
 SPI-4.2 sink at the west edge, the core logic in the north band and at the
 east end, and the read channel between the macro rows fenced for the read
-path alone. Its global route with ideal clocks left 1,686 overflows after
-ten rounds, against 67,227 for 24 channels on the earlier floorplan
-(runs/trials-size.rst) and 126,767 at 32 channels.
+path alone.
 
 ## Targets
 
@@ -34,19 +34,21 @@ ten rounds, against 67,227 for 24 channels on the earlier floorplan
 | Ingress payload, 256-byte bursts | at least 15.0 B/cycle | 15.79 B/cycle | bench workload, commit 1a7e385 |
 | Egress payload, 256-byte bursts | at least 15.0 B/cycle | 15.52 B/cycle | same |
 | XOFF latency | at most 12 core cycles | 6 cycles (worst seen) | bench xoff, same |
-| Cell count | about 37,000 planned | 87,269 (81,565 without buffers and ties) at N_CHAN = 24; 100,215 at 32 | synthesis, commit 9142930 |
-| core_clk insertion delay, ss, func | at most 3.5 ns | 4.48 ns, placement parasitics | scripts/targets.py, runs/trees-n24.rst, commit 375f65c |
-| core_clk insertion delay, ss, shift | at most 3.5 ns | 7.77 ns from scan_clk | same |
-| Skew without scheduled offset | at most 0.6 ns | func at ss: core_clk 0.24, spi_rclk 0.29, fc_clk 0.11, pclk 0.14, tsclk 0.07 ns; shift across all five domains 0.92 ns at ss, 0.53 at ff | same |
+| Cell count | about 37,000 planned | 88,067 (82,303 without buffers and ties) at N_CHAN = 24; 100,215 at 32 at the first synthesis | synthesis, runs/placed-s5.rst |
+| core_clk insertion delay, ss, func | at most 3.5 ns | 3.43 ns, placement parasitics | scripts/targets.py, runs/placed-s5.rst, 40% outline |
+| core_clk insertion delay, ss, shift | at most 3.5 ns | 7.27 ns from scan_clk | same |
+| Skew without scheduled offset | at most 0.6 ns | func at ss: core_clk 0.35, spi_rclk 0.37, fc_clk 0.34, pclk 0.21, tsclk 0.04 ns; shift across all five domains 1.17 ns at ss, 0.40 at ff | same |
 | Scheduled offsets | within 1.5 ns either way | none scheduled | same |
-| Hold buffers | at most 8% of cell area | 0.58% (396 functional buffers repaired at ff alone, 138 in shift), hold met before routing | same |
+| Hold buffers | at most 8% of cell area | 0.50% (457 buffers, 4,574 um2), hold met before routing | same |
+| SRAM clock against its capture registers (case S3) | lead at most 0 ns | 0.43 ns at ss, 0.19 ns at ff (u_b0s0 to buf_rd_data[29]) | same |
 | Static IR drop per rail | at most 3% | not measured (no routed design signed off) | |
-| Setup WNS at global route, ss | none set (signed off on the routed design) | -1.81 ns after repair (core_clk, u_regs.sel_quantum, 434 endpoints), global-route parasitics | runs/route-n24.rst, commit 375f65c |
-| Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -1.01 ns after trees and repair (spi_rclk, 40 endpoints, TNS -20.6 ns), placement parasitics | runs/trees-n24.rst, commit 375f65c |
+| Setup WNS at global route, ss | none set (signed off on the routed design) | -3.30 ns on the 46% outline after repair and a second route (core_clk, u_regs.sel_quantum, TNS -277 ns) | runs/route-s5.rst |
+| Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -2.09 ns after trees and repair (core_clk, u_buf_write.entry_fit_second), 13 endpoints, TNS -6.9 ns; spi_rclk -0.40, tsclk -1.22 ns | runs/placed-s5.rst, 40% outline |
 
 Mutants: 28 of 30 caught over all modules and 16 of 20 in control logic
 (bars 85% and 70%), from `signoff run --only mutants` at 24 channels with
-the bench of commit 1a7e385. The six survivors are listed in runs/mutants.rst,
+the writer and decoder of runs/placed-s5.rst and the bench that checks a
+packet end from every lane. The six survivors are listed in runs/mutants.rst,
 each with the reason that no test reaches it or that the documents give no
 outcome. Coverage of lines and branches passes (`signoff run --only
 coverage`) and runs in CI.
@@ -58,14 +60,14 @@ value in the accepted range of 24 to 40 that comes nearest 37,000 cells.
 Open from the design review: short last bursts of more than 16 ports back
 to back still overflow the sink queue and drop units, counted in
 RX_OVERFLOW (design review, case S1); the bench checks 16 ports without
-drop and, with every port, only that the damage is counted. The check of
-the SRAM clock against its capture registers (case S3) is not built, and no
-read group is tapped early yet.
+drop and, with every port, only that the damage is counted. The SRAM
+clocks lead their capture registers (case S3, above), because no read group
+is tapped early yet.
 
 RTL freeze is not declared, because no routed design has been signed off
-yet. The outline at the last floorplan (commit 5d7412c) is 5330.94 x
-1351.84 um (7,206,578 um2), with a 5310.70 x 1330.08 um core at 45.94%
-utilization.
+yet, and the writer's fit checks still need a stage. The outline at the last
+floorplan is 5734.82 x 1452.48 um (8,329,711 um2), with a 5714.58 x
+1430.72 um core at 39.96% utilization (runs/placed-s5.rst).
 
 ## Using it
 
@@ -80,9 +82,11 @@ and sky130_sram_macros at `$PDK_ROOT`, and rumur for the models.
 | `make place` | synthesis, floorplan, scan replacement, pins, power grid, global placement, scan stitching, repair, detailed placement |
 | `make report` | placed timing at ss and ff, congestion and the layout pictures |
 | `make cts` | clock trees, setup repair in func, hold repair in func at ff alone, and repair in shift |
-| `make gds` | global and detailed routing, the final database, netlist, SPEF, LEF and GDS (not yet run to the end) |
+| `make route` | global routing twice with repair between, then detailed routing with antenna repair |
+| `make eco` | post-route repair: setup at ss, then hold at ff, each on extracted wires with an incremental route (not yet run) |
+| `make gds` | the final database, netlist, SPEF, LEF and GDS from the repaired routes (not yet run to the end) |
 | `make views` | the hand-off views: GDS, netlist, SPEF and LEF of `make gds`, and a Liberty timing view at ss and at ff, each written in a session of its own (not yet run) |
-| `make signoff` | the scan shift and four-state gate simulations, the clock and area targets with their failing case, and `signoff run` on the routed design (not yet run) |
+| `make signoff` | the scan shift and four-state gate simulations, the clock, area and SRAM-capture targets with their two failing cases, and `signoff run` on the routed design (not yet run) |
 | `make model` | the two Murphi models and their faulty copies (outside CI) |
 
 Stages keep a checkpoint under `build/flow/` and rerun only when the
