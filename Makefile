@@ -172,21 +172,23 @@ $(FLOW)/detail_route.odb: $(STAMPS)/detail_route
 
 # Repair setup at ss and then hold at ff on the extracted routed wires,
 # each followed by an incremental route.
+define eco_stage
+	@echo "flow: eco $(1)"
+	@ECO_STEP=$(1) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$(1).log 2>&1 || { tail -30 $(LOGS)/eco_$(1).log; exit 1; }
+	@grep -E '^flow:' $(LOGS)/eco_$(1).log
+endef
+
 $(STAMPS)/eco_setup: flow/eco.tcl flow/legalize.tcl $(COMMON) constraints/func.sdc $(FLOW)/detail_route.odb FORCE
 	$(stamp)
 
 $(FLOW)/eco_setup.odb: $(STAMPS)/eco_setup
-	@echo "flow: eco setup"
-	@ECO_STEP=setup $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_setup.log 2>&1 || { tail -30 $(LOGS)/eco_setup.log; exit 1; }
-	@grep -E '^flow:' $(LOGS)/eco_setup.log
+	$(call eco_stage,setup)
 
 $(STAMPS)/eco_hold: flow/eco.tcl flow/legalize.tcl $(COMMON) constraints/func.sdc $(FLOW)/eco_setup.odb FORCE
 	$(stamp)
 
 $(FLOW)/eco_hold.odb: $(STAMPS)/eco_hold
-	@echo "flow: eco hold"
-	@ECO_STEP=hold $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_hold.log 2>&1 || { tail -30 $(LOGS)/eco_hold.log; exit 1; }
-	@grep -E '^flow:' $(LOGS)/eco_hold.log
+	$(call eco_stage,hold)
 
 $(STAMPS)/final: flow/final.tcl $(COMMON) $(FLOW)/eco_hold.odb FORCE
 	$(stamp)
