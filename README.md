@@ -89,6 +89,10 @@ and sky130_sram_macros at `$PDK_ROOT`, and rumur for the models.
 | `make signoff` | the scan shift and four-state gate simulations, the clock, area and SRAM-capture targets with their two failing cases, and `signoff run` on the routed design (not yet run) |
 | `make model` | the two Murphi models and their faulty copies (outside CI) |
 
+The design is one flat level, so the timing that `signoff run` reports on
+it is the flat timing of the whole block; no separate flat-timing script is
+needed.
+
 Stages keep a checkpoint under `build/flow/` and rerun only when the
 content of their inputs changes. `NUM_THREADS` (default 8) fixes the thread
 count, so that runs repeat exactly.
