@@ -220,3 +220,12 @@ Runs
      - 198 after ten rounds
      - not run
      - 39.96% at floorplan of a 5734.8 x 1452.5 um die
+   * - route-u40
+     - content of 5bbd3a8
+     - global route twice with repair between
+     - -5.24 (core_clk, ss alone, global-route parasitics after the second route)
+     - -123.8 (ss)
+     - not judged (both corners loaded)
+     - 1,555 after thirty rounds, 1,989 after the second route (met3 820, met4 1,047)
+     - not run
+     - 43% after repair
