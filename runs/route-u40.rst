@@ -42,5 +42,23 @@ The worst paths end in nets that the second route made long after the
 repair had sized their drivers: a ``buf_4`` drives 1.27 pF. The post-route
 repair stage starts with ``repair_design`` on the extracted wires for
 these. The stage's own summary (-5.24 ns setup, -4.86 ns hold) came from a
-session with both corners loaded, whose hold figure is not a result. The
-detailed router started after this stage; its result is not recorded here.
+session with both corners loaded, whose hold figure is not a result.
+
+The detailed router started after this stage. Its first pass::
+
+    [INFO DRT-0199]   Number of violations = 146129.
+    Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+    Metal Spacing        0      0  17657      0   4192      0   2026      0     13
+    Short                0      6  90849    117  11218      9   6201      5    657
+    [INFO DRT-0267] cpu time = 03:16:29, elapsed time = 00:25:30, memory = 8347.54 (MB)
+
+That is nearly the count of the 46% outline (155,169, with 94,331 met1
+shorts) although the global route's met1 overflow fell from 597 to 89, so
+the met1 shorts are not explained by global-route congestion. The run was
+ended before its second pass finished, and no DRC report was written. The
+next step is a route of one pass that writes its report, to read where the
+shorts lie.
+
+A scratch global route of the same trees with clocks allowed on met2 to
+met4 listed 77 overflowing tiles in its congestion report, against 182
+with clocks on met3 and met4 alone.
