@@ -13,8 +13,11 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 filler_placement [concat $decap_cells $filler_cells]
 connect_supplies
 
+# Keep the violation list of every iteration, to see where the router
+# stalls while it runs.
 detailed_route \
-  -output_drc $reports/detail_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  -output_drc $reports/detail_route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $route_iterations -verbose 1
 
 # Repair the antenna violations that the routed wires show, and route again.
 set round 0
