@@ -173,22 +173,24 @@ $(FLOW)/detail_route.odb: $(STAMPS)/detail_route
 # Repair setup at ss and then hold at ff on the extracted routed wires,
 # each followed by an incremental route.
 define eco_stage
+	@echo "flow: extract $(2)"
+	@CHECKPOINT=$(2) $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_$(2).log 2>&1 || { tail -30 $(LOGS)/extract_$(2).log; exit 1; }
 	@echo "flow: eco $(1)"
 	@ECO_STEP=$(1) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$(1).log 2>&1 || { tail -30 $(LOGS)/eco_$(1).log; exit 1; }
 	@grep -E '^flow:' $(LOGS)/eco_$(1).log
 endef
 
-$(STAMPS)/eco_setup: flow/eco.tcl flow/legalize.tcl $(COMMON) constraints/func.sdc $(FLOW)/detail_route.odb FORCE
+$(STAMPS)/eco_setup: flow/eco.tcl flow/extract.tcl flow/legalize.tcl $(COMMON) constraints/func.sdc $(FLOW)/detail_route.odb FORCE
 	$(stamp)
 
 $(FLOW)/eco_setup.odb: $(STAMPS)/eco_setup
-	$(call eco_stage,setup)
+	$(call eco_stage,setup,detail_route)
 
-$(STAMPS)/eco_hold: flow/eco.tcl flow/legalize.tcl $(COMMON) constraints/func.sdc $(FLOW)/eco_setup.odb FORCE
+$(STAMPS)/eco_hold: flow/eco.tcl flow/extract.tcl flow/legalize.tcl $(COMMON) constraints/func.sdc $(FLOW)/eco_setup.odb FORCE
 	$(stamp)
 
 $(FLOW)/eco_hold.odb: $(STAMPS)/eco_hold
-	$(call eco_stage,hold)
+	$(call eco_stage,hold,eco_setup)
 
 $(STAMPS)/final: flow/final.tcl $(COMMON) $(FLOW)/eco_hold.odb FORCE
 	$(stamp)

@@ -15,9 +15,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_place
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 
-# Time the routed wires with the kit's extraction rules.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules
+# Time the routed wires with the kit's extraction rules, extracted in a
+# session of its own.
+read_spef $flow_dir/$source_stage.spef
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -min -digits 3
@@ -85,10 +85,13 @@ detailed_route \
 filler_placement [concat $decap_cells $filler_cells]
 connect_supplies
 check_supplies
+write_checkpoint eco_$step
 
+# Time the result only after the checkpoint is written, since extraction
+# drops the router's patches.
+define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -min -digits 3
 report_design_area
-write_checkpoint eco_$step

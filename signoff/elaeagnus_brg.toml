@@ -1,6 +1,9 @@
 include = "signoff/elaeagnus_brg.limits.toml"
 design = "design.json"
 
+# about 90,000 cells and nine macros, flat
+patience = 4
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
