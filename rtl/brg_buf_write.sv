@@ -111,7 +111,6 @@ module brg_buf_write
   logic [ADDR_W:0]      entry_size;
   logic [ADDR_W:0]      entry_size_less;
   logic [ADDR_W:0]      entry_size_less2;
-  logic [ADDR_W-1:0]    entry_last;
   logic                 entry_enabled;
   logic [CH_W-1:0]      load_port;
   logic [N_CHAN-1:0]    entry_hot;
@@ -119,10 +118,6 @@ module brg_buf_write
   logic [END_W:0]       entry_held;
   logic [2:0]           entry_units;
   ptr_t                 entry_ptr_stored;
-  logic                 entry_fit_first;
-  logic                 entry_fit_second;
-  logic [ADDR_W:0]      load_size;
-  logic [ADDR_W:0]      load_size_less;
 
   assign entry_free = ~entry_valid | entry_take;
 
@@ -169,16 +164,13 @@ module brg_buf_write
 
   // look up the region as the entry is taken, to keep it off the decision path
   assign load_port = walk_active ? walk_chan : fifo_entry.port;
-  assign load_size = cfg_size[load_port];
-  assign load_size_less = load_size - 1'b1;
 
   always_ff @(posedge clk) begin
     if (fifo_pop || walk_load) begin
       entry_base <= cfg_base[load_port];
-      entry_size <= load_size;
-      entry_size_less <= load_size_less;
+      entry_size <= cfg_size[load_port];
+      entry_size_less <= cfg_size[load_port] - 1'b1;
       entry_size_less2 <= cfg_size[load_port] - (ADDR_W+1)'(2);
-      entry_last <= ADDR_W'(cfg_base[load_port] + cfg_size[load_port] - 1'b1);
       entry_enabled <= cfg_enable[load_port];
     end
   end
@@ -322,10 +314,10 @@ module brg_buf_write
   assign units_before = start_ok ? 3'd0 : chan_units;
   assign units_in = entry_two ? 2'd2 : 2'd1;
 
-  // A unit fits while occupancy stays below the size. Both checks are made
-  // as the entry is taken, against the occupancy that the decision will see.
-  assign fit_first = entry_fit_first;
-  assign fit_second = entry_fit_second;
+  // A unit fits while occupancy stays below the size. The compares start
+  // from registers and settle before the entry's class is known.
+  assign fit_first = chan_occupancy < chan_size;
+  assign fit_second = chan_occupancy < entry_size_less;
   assign fit_all = fit_first & (~entry_two | fit_second);
   assign overflow = data_accept & ~fit_all;
   assign units_fit = fit_all ? units_in : {1'b0, fit_first};
@@ -445,7 +437,9 @@ module brg_buf_write
   assign addr_cur = {half_cur, chan_ptr.offset[0]};
   assign addr_after = chan_ptr.offset[0] ? {half_up, 1'b0} : {half_cur, 1'b1};
   assign addr_before = chan_ptr.offset[0] ? {half_cur, 1'b0} : {half_down, 1'b1};
-  assign addr_last = entry_last;
+  // The last word of the region is summed here from registers, beside the
+  // pointer bypass, rather than behind the region multiplexer.
+  assign addr_last = chan_base + entry_size_less[ADDR_W-1:0];
   assign addr_next1 = at_last ? chan_base : addr_after;
   assign addr_prev1 = at_first ? addr_last : addr_before;
 
@@ -519,37 +513,6 @@ module brg_buf_write
       occupancy_new = occupancy_plus1;
     end else begin
       occupancy_new = occupancy_left;
-    end
-  end
-
-  // fit of the next entry of this channel, against the region it will see
-  logic [ADDR_W:0] size_next;
-  logic [ADDR_W:0] size_less_next;
-  logic [3:0]      fit_first_next;
-  logic [3:0]      fit_second_next;
-  logic            fit_first_new;
-  logic            fit_second_new;
-
-  assign size_next = (fifo_pop || walk_load) ? load_size : entry_size;
-  assign size_less_next = (fifo_pop || walk_load) ? load_size_less : entry_size_less;
-  assign fit_first_next = {occupancy_back < size_next, occupancy_plus2 < size_next,
-                           occupancy_plus1 < size_next, occupancy_left < size_next};
-  assign fit_second_next = {occupancy_back < size_less_next, occupancy_plus2 < size_less_next,
-                            occupancy_plus1 < size_less_next, occupancy_left < size_less_next};
-
-  always_comb begin
-    if (rewind) begin
-      fit_first_new = fit_first_next[3];
-      fit_second_new = fit_second_next[3];
-    end else if (units_written == 2'd2) begin
-      fit_first_new = fit_first_next[2];
-      fit_second_new = fit_second_next[2];
-    end else if (units_written == 2'd1) begin
-      fit_first_new = fit_first_next[1];
-      fit_second_new = fit_second_next[1];
-    end else begin
-      fit_first_new = fit_first_next[0];
-      fit_second_new = fit_second_next[0];
     end
   end
 
@@ -730,21 +693,15 @@ module brg_buf_write
       entry_held <= '0;
       entry_units <= '0;
       entry_ptr_stored <= '0;
-      entry_fit_first <= 1'b0;
-      entry_fit_second <= 1'b0;
     end else if (state_load || (entry_valid && !entry_take)) begin
       if (state_same) begin
         entry_occupancy <= occupancy_new;
         entry_held <= held_new;
         entry_units <= units_new;
-        entry_fit_first <= fit_first_new;
-        entry_fit_second <= fit_second_new;
       end else begin
         entry_occupancy <= state_value;
         entry_held <= state_release ? release_held : state_held;
         entry_units <= state_units;
-        entry_fit_first <= state_value < size_next;
-        entry_fit_second <= state_value < size_less_next;
       end
       entry_ptr_stored <= state_ptr;
     end

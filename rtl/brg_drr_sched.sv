@@ -464,6 +464,15 @@ module brg_drr_sched
     end
   end
 
+  // A copy of the region sizes is kept here, a cycle behind, so that the
+  // pick multiplexer reads nearby flops rather than the register file across
+  // the die. A size can change only while its channel is disabled.
+  logic [N_CHAN-1:0][ADDR_W:0] size_q;
+
+  always_ff @(posedge clk) begin
+    size_q <= cfg_size;
+  end
+
   // burst of the granted channel
 
   logic [CH_W-1:0]  grant_chan;
@@ -498,7 +507,7 @@ module brg_drr_sched
         grant_words = grant_words | words_q[c];
         grant_eop = grant_eop | eop_q[c];
         grant_last_bytes = grant_last_bytes | (eop_q[c] ? head_end[c].last_bytes : 4'd0);
-        grant_size = grant_size | cfg_size[c];
+        grant_size = grant_size | size_q[c];
         grant_deficit = grant_deficit | deficit_q[c];
       end
     end

@@ -90,6 +90,8 @@ module spi4_rx_queue
 
   logic [SLOT_W-1:0]   head;
   logic [SLOT_W-1:0]   head_next;
+  logic [SLOT_W-1:0]   head_after;
+  logic [SLOT_W-1:0]   head_after_next;
   logic [SLOT_W-1:0]   first_slot;
   logic [SLOT_W-1:0]   second_slot;
   logic                first_ready;
@@ -100,7 +102,7 @@ module spi4_rx_queue
   logic                stage_free;
 
   assign first_slot = head;
-  assign second_slot = (head == SLOT_W'(SLOTS - 1)) ? '0 : head + 1'b1;
+  assign second_slot = head_after;
   assign first_ready = (used != '0) && slot_ready[first_slot];
   assign second_ready = (used > (SLOT_W+1)'(1)) && slot_ready[second_slot];
   assign pair = slot_pair[first_slot];
@@ -122,11 +124,17 @@ module spi4_rx_queue
     end
   end
 
+  // The slot after the head is registered beside it, so that the reads of
+  // the second slot start from flops.
+  assign head_after_next = (head_next == SLOT_W'(SLOTS - 1)) ? '0 : head_next + 1'b1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
+      head_after <= SLOT_W'(1);
     end else begin
       head <= head_next;
+      head_after <= head_after_next;
     end
   end
 
@@ -157,8 +165,9 @@ module spi4_rx_queue
   // counts. The rotation and the masking are done on the way out.
   logic [7:0][15:0] even_lanes;
   logic [7:0][15:0] odd_lanes;
-  logic [SLOT_W-1:0] last_slot;
   logic              last_eop;
+  logic              last_err;
+  logic [3:0]        last_bytes;
   logic [4:0]        valid_bytes;
   logic [4:0]        first_bytes;
   logic [4:0]        second_bytes;
@@ -166,9 +175,26 @@ module spi4_rx_queue
   assign even_lanes = even_store[even_row];
   assign odd_lanes = odd_store[odd_row];
 
-  assign last_slot = pair ? second_slot : first_slot;
-  assign last_eop = slot_eop[last_slot];
-  assign valid_bytes = (!last_eop || (slot_bytes[last_slot] == 4'd0)) ? 5'd16 : {1'b0, slot_bytes[last_slot]};
+  // Read the flags of both slots and choose the last one at the end, so
+  // that the pair bit does not select the slot reads.
+  logic       head_eop;
+  logic       after_eop;
+  logic [3:0] head_bytes;
+  logic [3:0] after_bytes;
+  logic [4:0] head_valid_bytes;
+  logic [4:0] after_valid_bytes;
+
+  assign head_eop = slot_eop[first_slot];
+  assign after_eop = slot_eop[second_slot];
+  assign head_bytes = head_eop ? slot_bytes[first_slot] : 4'd0;
+  assign after_bytes = after_eop ? slot_bytes[second_slot] : 4'd0;
+  assign head_valid_bytes = (head_bytes == 4'd0) ? 5'd16 : {1'b0, head_bytes};
+  assign after_valid_bytes = (after_bytes == 4'd0) ? 5'd16 : {1'b0, after_bytes};
+
+  assign last_eop = pair ? after_eop : head_eop;
+  assign last_err = pair ? slot_err[second_slot] : slot_err[first_slot];
+  assign last_bytes = pair ? after_bytes : head_bytes;
+  assign valid_bytes = pair ? after_valid_bytes : head_valid_bytes;
 
   // an abort carries no data, and a single unit leaves the second empty
   always_comb begin
@@ -210,15 +236,17 @@ module spi4_rx_queue
     end
   end
 
+  // The fields are loaded whenever the stage is free, since they are read
+  // only while it is valid. This keeps the take decision off their enables.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (stage_free) begin
       stage_port <= slot_port[first_slot];
       stage_sop <= slot_sop[first_slot];
       stage_eop <= last_eop;
-      stage_err <= slot_err[last_slot];
+      stage_err <= last_err;
       stage_abort <= slot_abort[first_slot];
       stage_two <= pair;
-      stage_last_bytes <= last_eop ? slot_bytes[last_slot] : 4'd0;
+      stage_last_bytes <= last_bytes;
       stage_first <= odd_head ? odd_lanes : even_lanes;
       stage_second <= odd_head ? even_lanes : odd_lanes;
       stage_rot <= slot_rot[first_slot];

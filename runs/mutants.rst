@@ -88,3 +88,25 @@ Two gaps in the documents follow from mutant 3 at 32 channels and
 mutant 23, and are open: the pick
 latency of a channel after its last pick, and the fate of a packet whose
 burst ends without EOP off a 16-byte boundary.
+
+Last long paths out of the RTL
+------------------------------
+
+The change of runs/placed-s6.rst was run through ``signoff run --only
+mutants`` (``-j 2``) and caught 27 of 30 and 16 of 20. Its survivors are the
+six of the table above under the numbers 6, 23, 90, 96, 104 and 106, and one
+new one on a line of the change: ``head_valid_bytes[4]`` stuck at 1 in the
+sink queue (spi4_rx_queue.sv:191, mutant 2). It makes the byte count of a
+single unit that ends a packet with 1 to 15 bytes read 17 to 31, so the
+queue's mask no longer clears the bytes after the end. The interface
+document (Interlaken data words) requires those bytes to be zero, and the
+bench checks them after every EOP burst. It now also checks them after a
+packet that ends with an error, and the source fills the free byte of an
+odd burst with ``A5``, so that a lost mask shows. The mutant still passes:
+the burst builder clears every byte after the last byte count again as it
+sends the last word, from the same byte count, so the queue's mask never
+changes an output. A scratch copy with the mutant and the builder's mask
+skipped on error ends fails the ``errors`` run with the new check (``port 6
+packet 0600000e ended with an error after 130 bytes, byte 130 after the end
+is 6c``) and with the old bench fails only on a CRC-24 error. No legal input
+reaches an output through this mutant alone.

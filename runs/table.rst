@@ -229,3 +229,12 @@ Runs
      - 1,555 after thirty rounds, 1,989 after the second route (met3 820, met4 1,047)
      - not run
      - 43% after repair
+   * - placed-s6
+     - work tree pass10 (main with the change of runs/placed-s6.rst)
+     - trees and repair in both modes
+     - -0.35 (core_clk, ss, placement parasitics after the trees); spi_rclk -0.12
+     - -2.09 (ss)
+     - +0.054 at ff (func), +0.019 (shift)
+     - not routed
+     - not run
+     - 43% after repair

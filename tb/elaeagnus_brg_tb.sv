@@ -1479,15 +1479,22 @@ module elaeagnus_brg_tb;
       u_spi.burst(9, id, 400, 0, 128, 1, 0, 0, 0);
       u_spi.burst(9, id, 400, 128, 128, 0, 0, 1, 0);
       u_spi.idles(24);
-      for (int p = 6; p < 10; p++) begin
+
+      // abort after seven words, the last with its free byte filled, so that
+      // the packet ends inside an Interlaken word and a unit
+      id = expect_packet(5, 400, K_ERR);
+      u_spi.burst(5, id, 400, 0, 128, 1, 0, 0, 0);
+      u_spi.burst(5, id, 400, 128, 13, 0, 0, 1, 0);
+      u_spi.idles(24);
+      for (int p = 5; p < 10; p++) begin
         add_packet(p, 200, K_GOOD);
       end
       run_traffic();
       drain(3000);
       check_counter(A_PROTO_ERR, 6, 6, "PROTO_ERR");
       check_counter(A_DIP4_ERR, 0, 0, "DIP4_ERR");
-      if (got_err < 3) begin
-        fail($sformatf("%0d packets ended with an error, expected at least 3", got_err));
+      if (got_err < 4) begin
+        fail($sformatf("%0d packets ended with an error, expected at least 4", got_err));
       end
 
       // abort with no packet open, and a burst with data to a port out of range

@@ -208,6 +208,7 @@ module ilk_sink
       int kind;
       logic [7:0] data_byte;
       int index;
+      int sent_end;
 
       port = burst_port;
       in_burst = 0;
@@ -264,6 +265,15 @@ module ilk_sink
         end
       end
 
+      // EOP_Format 0001 gives no byte count. Such a packet ends after the
+      // last payload word that the source sent, and the free byte of an odd
+      // length counts as data, because a closing word with a bad DIP-4 is
+      // ignored together with its EOPS.
+      sent_end = -1;
+      if (with_error && kind != K_CORRUPT && emitted_bytes.exists(open_id[port])) begin
+        sent_end = emitted_bytes[open_id[port]] + emitted_bytes[open_id[port]] % 2;
+      end
+
       // compare the data
       for (int w = 0; w < words; w++) begin
         for (int b = 0; b < 8; b++) begin
@@ -272,6 +282,11 @@ module ilk_sink
           if (8 * w + b >= bytes) begin
             if (!with_error && data_byte !== 8'h00) begin
               fail($sformatf("sink: port %0d packet %08h byte after the end is %02h", port, open_id[port], data_byte));
+            end
+          end else if (sent_end >= 0 && index >= sent_end) begin
+            if (data_byte !== 8'h00) begin
+              fail($sformatf("sink: port %0d packet %08h ended with an error after %0d bytes, byte %0d after the end is %02h",
+                             port, open_id[port], sent_end, index, data_byte));
             end
           end else if (!emitted_bytes.exists(open_id[port])) begin
             open_ok[port] = 0;

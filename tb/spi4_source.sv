@@ -24,6 +24,9 @@ module spi4_source
 
   item_t stream[$];
 
+  // free byte in the last word of an odd burst
+  localparam logic [7:0] FILL_BYTE = 8'hA5;
+
   // end of the burst that the next control word closes
   logic [1:0] pending_eops = 2'b00;
   logic [31:0] pending_id = 32'h0;
@@ -110,6 +113,11 @@ module spi4_source
         index = start + 2 * w;
         word[15:8] = index < len ? pkt_byte(id, index) : 8'h00;
         word[7:0] = index + 1 < len ? pkt_byte(id, index + 1) : 8'h00;
+
+        // fill the free byte of an odd count, so that a lost mask shows
+        if (index + 1 >= start + count) begin
+          word[7:0] = FILL_BYTE;
+        end
         push_data(word, (index + 1 < start + count) ? 2 : 1, id);
       end
       if (abort_end) begin

@@ -34,7 +34,7 @@ path alone.
 | Ingress payload, 256-byte bursts | at least 15.0 B/cycle | 15.79 B/cycle | bench workload, commit 1a7e385 |
 | Egress payload, 256-byte bursts | at least 15.0 B/cycle | 15.52 B/cycle | same |
 | XOFF latency | at most 12 core cycles | 6 cycles (worst seen) | bench xoff, same |
-| Cell count | about 37,000 planned | 88,067 (82,303 without buffers and ties) at N_CHAN = 24; 100,215 at 32 at the first synthesis | synthesis, runs/placed-s5.rst |
+| Cell count | about 37,000 planned | 87,624 (81,881 without buffers and ties) at N_CHAN = 24; 100,215 at 32 at the first synthesis | synthesis, runs/placed-s6.rst |
 | core_clk insertion delay, ss, func | at most 3.5 ns | 3.43 ns, placement parasitics | scripts/targets.py, runs/placed-s5.rst, 40% outline |
 | core_clk insertion delay, ss, shift | at most 3.5 ns | 7.27 ns from scan_clk | same |
 | Skew without scheduled offset | at most 0.6 ns | func at ss: core_clk 0.35, spi_rclk 0.37, fc_clk 0.34, pclk 0.21, tsclk 0.04 ns; shift across all five domains 1.17 ns at ss, 0.40 at ff | same |
@@ -43,15 +43,14 @@ path alone.
 | SRAM clock against its capture registers (case S3) | lead at most 0 ns | 0.43 ns at ss, 0.19 ns at ff (u_b0s0 to buf_rd_data[29]) | same |
 | Static IR drop per rail | at most 3% | not measured (no routed design signed off) | |
 | Setup WNS at global route, ss | none set (signed off on the routed design) | -3.30 ns on the 46% outline after repair and a second route (core_clk, u_regs.sel_quantum, TNS -277 ns) | runs/route-s5.rst |
-| Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -2.09 ns after trees and repair (core_clk, u_buf_write.entry_fit_second), 13 endpoints, TNS -6.9 ns; spi_rclk -0.40, tsclk -1.22 ns | runs/placed-s5.rst, 40% outline |
+| Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -0.35 ns after trees and repair (core_clk, u_buf_write.chan_ptr_stored[6]), TNS -2.09 ns; spi_rclk -0.12 ns, every other clock met | runs/placed-s6.rst, 40% outline |
 
-Mutants: 28 of 30 caught over all modules and 16 of 20 in control logic
-(bars 85% and 70%), from `signoff run --only mutants` at 24 channels with
-the writer and decoder of runs/placed-s5.rst and the bench that checks a
-packet end from every lane. The six survivors are listed in runs/mutants.rst,
-each with the reason that no test reaches it or that the documents give no
-outcome. Coverage of lines and branches passes (`signoff run --only
-coverage`) and runs in CI.
+Mutants: 27 of 30 caught over all modules and 16 of 20 in control logic
+(bars 85% and 70%), from `signoff run --only mutants` at 24 channels on
+the RTL of runs/placed-s6.rst. The seven survivors are listed in
+runs/mutants.rst, each with the reason that no test reaches it or that the
+documents give no outcome. Coverage of lines and branches passes
+(`signoff run --only coverage`) and runs in CI.
 
 The cell count is 2.4 times the planned size, under the limit file's
 ceiling (74,000 with sign-off's 1.5 times allowance). N_CHAN is 24, the
@@ -64,8 +63,8 @@ drop and, with every port, only that the damage is counted. The SRAM
 clocks lead their capture registers (case S3, above), because no read group
 is tapped early yet.
 
-RTL freeze is not declared, because no routed design has been signed off
-yet, and the writer's fit checks still need a stage. The outline at the last
+RTL freeze is not declared, because the routed pass has not yet shown
+whether it calls for a further RTL change. The outline at the last
 floorplan is 5734.82 x 1452.48 um (8,329,711 um2), with a 5714.58 x
 1430.72 um core at 39.96% utilization (runs/placed-s5.rst).
 
