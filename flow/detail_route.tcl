@@ -8,8 +8,14 @@ if {![grt::have_routes]} {
 }
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 
-# Fill the empty sites with decaps and fillers first, so that the router
-# sees every cell that the layout will hold.
+# Repair antennas on the global routes while the rows still have room for
+# diodes. With the fillers in, the diodes for the 1,304 nets that the first
+# routed check found had no free site to go to (runs/route-s6.rst).
+repair_antennas $diode_cell -iterations 3
+check_placement
+
+# Fill the empty sites with decaps and fillers, so that the router sees
+# every cell that the layout will hold.
 filler_placement [concat $decap_cells $filler_cells]
 connect_supplies
 
@@ -22,7 +28,9 @@ detailed_route \
 # Repair the antenna violations that the routed wires show, and route again.
 set round 0
 while {[check_antennas -report_file $reports/antennas_$round.txt] > 0 && $round < 3} {
+  remove_fillers
   repair_antennas $diode_cell -iterations 1
+  filler_placement [concat $decap_cells $filler_cells]
   detailed_route \
     -output_drc $reports/detail_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
   incr round
