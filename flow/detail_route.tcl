@@ -11,12 +11,14 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 # Repair antennas on the global routes while the rows still have room for
 # diodes. With the fillers in, the diodes for the 1,304 nets that the first
 # routed check found had no free site to go to (runs/route-s6.rst).
-# Open the read channel's fence first: the diodes of the read path's nets
-# belong beside their pins, and outside the fence the nearest free rows lie
-# beyond a macro, out of the legalizer's reach (103 failed, DPL-0036). The
-# fence has done its work once the cells are placed.
+# Remove the read channel's fence first: the diodes of the read path's
+# nets belong beside their pins, and outside the fence the nearest free
+# rows lie beyond a macro, out of the legalizer's reach (103 failed,
+# DPL-0036, also with the fence made inclusive). The fence has done its
+# work once the cells are placed.
 set block [ord::get_db_block]
-[$block findRegion read_channel] setRegionType INCLUSIVE
+odb::dbGroup_destroy [$block findGroup read_path]
+odb::dbRegion_destroy [$block findRegion read_channel]
 repair_antennas $diode_cell -iterations 3
 check_placement
 
