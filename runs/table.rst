@@ -238,3 +238,21 @@ Runs
      - not routed
      - not run
      - 43% after repair
+   * - route-s6
+     - content of 5c42558 (RTL of runs/placed-s5.rst)
+     - detailed route to zero violations; stopped by the antenna repair (DPL-0036)
+     - not timed (no routed database written)
+     - not timed
+     - not timed
+     - 1,989 (global route of runs/route-u40.rst)
+     - 0 router violations after 27 iterations; 1,304 antenna nets
+     - 43% after repair
+   * - route-s6, new RTL
+     - work tree pass10, content of f1f613b
+     - global route twice with repair between
+     - -11.26 (core_clk, ss alone, global-route parasitics); spi_rclk -0.37
+     - -928.6 (ss)
+     - not judged
+     - 3,468 after thirty rounds, 3,451 after the second route (met3 1,128, met4 1,288)
+     - not run
+     - 43%

@@ -12,13 +12,13 @@ signed off in two modes (func, shift) at the ss and ff corners.
 
 The design is **not signed off**. The RTL, bench, models and constraints
 are complete at full size. The flow runs from synthesis through placement,
-scan stitching, its own clock trees, timing repair in both modes and global
-routing. The first detailed route, on the plan's 46% outline, was stopped in
-its second pass with 135,875 violations, because the north band ran its
-routing tiles at 80% on average (runs/route-s5.rst). The outline has since
-grown to 40% utilization, which took the first global route of the same
-netlist from 13,453 overflows to 198 (runs/placed-s5.rst). The GDS and
-`make signoff` have not yet run to the end.
+scan stitching, its own clock trees, timing repair in both modes, global
+routing and detailed routing. On the 40% outline the detailed router
+cleared every violation in 27 iterations (runs/route-s6.rst), but the
+antenna repair that followed could not place its diodes between the
+fillers, so no routed database has been written yet. The stage now repairs
+antennas on the global routes before the fillers go in. The GDS, the
+post-route repair and `make signoff` have not yet run to the end.
 
 ![Placed layout on the 40% outline](runs/placed-s5-u40.png)
 
@@ -42,7 +42,7 @@ path alone.
 | Hold buffers | at most 8% of cell area | 0.50% (457 buffers, 4,574 um2), hold met before routing | same |
 | SRAM clock against its capture registers (case S3) | lead at most 0 ns | 0.43 ns at ss, 0.19 ns at ff (u_b0s0 to buf_rd_data[29]) | same |
 | Static IR drop per rail | at most 3% | not measured (no routed design signed off) | |
-| Setup WNS at global route, ss | none set (signed off on the routed design) | -3.30 ns on the 46% outline after repair and a second route (core_clk, u_regs.sel_quantum, TNS -277 ns) | runs/route-s5.rst |
+| Setup WNS at global route, ss | none set (signed off on the routed design) | -11.26 ns on the 40% outline with the RTL of runs/placed-s6.rst, after repair and a second route (core_clk, u_rd_seq.next_burst[6] through buffers driving 1.0 to 1.4 pF, TNS -928.6 ns) | runs/route-s6.rst |
 | Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -0.35 ns after trees and repair (core_clk, u_buf_write.chan_ptr_stored[6]), TNS -2.09 ns; spi_rclk -0.12 ns, every other clock met | runs/placed-s6.rst, 40% outline |
 
 Mutants: 27 of 30 caught over all modules and 16 of 20 in control logic
@@ -81,7 +81,7 @@ and sky130_sram_macros at `$PDK_ROOT`, and rumur for the models.
 | `make place` | synthesis, floorplan, scan replacement, pins, power grid, global placement, scan stitching, repair, detailed placement |
 | `make report` | placed timing at ss and ff, congestion and the layout pictures |
 | `make cts` | clock trees, setup repair in func, hold repair in func at ff alone, and repair in shift |
-| `make route` | global routing twice with repair between, then detailed routing with antenna repair |
+| `make route` | global routing twice with repair between, antenna repair on the global routes, fillers, then detailed routing with antenna repair on the routed wires |
 | `make eco` | post-route repair: setup at ss, then hold at ff, each on extracted wires with an incremental route (not yet run) |
 | `make gds` | the final database, netlist, SPEF, LEF and GDS from the repaired routes (not yet run to the end) |
 | `make views` | the hand-off views: GDS, netlist, SPEF and LEF of `make gds`, and a Liberty timing view at ss and at ff, each written in a session of its own (not yet run) |
