@@ -205,3 +205,26 @@ parasitics (0.35 ns). Both point at detours round the clock-layer overflow
 on met3 and met4 near the core_clk root. Not yet done: the congestion map
 of this route, and a route with clocks allowed on met2, which in a scratch
 run on the old trees cut the overflowing tiles from 182 to 77.
+
+Clocks on met2, scratch
+-----------------------
+
+The first global route of the same trees with clocks allowed on met2 to
+met4 (a scratch script on ``post_cts_shift.odb``, one thread, no repair)
+moves the overflow between layers but hardly lowers it::
+
+    met1           1374560        557634           40.57%             2 /  1 / 276
+    met2           1312506        436954           33.29%             1 /  2 / 1169
+    met3            940760        303532           32.26%             4 /  0 / 1043
+    met4            609033         56476            9.27%             0 /  2 / 727
+
+That is 3,215 against 3,468 with clocks on met3 and met4. Binned by 250 x
+100 um, its 2,554 congested tiles lie almost all at x = 2,250 to 3,750 um
+and y = 600 to 1,100 um: the gaps between the north row's macros on either
+side of the core_clk root, and the band just above that row. The macros
+block met1 to met4, so every net between the north band and the read
+channel or the south side, and every clock branch down to them, must pass
+through those 60 um gaps; some tiles there report a capacity of zero
+(``core_clk_clk_branch_34_net``, capacity 0, usage 1). The clock layers
+are therefore not the cause, and the next outline change is wider gaps in
+the middle of the north row rather than another clock layer.
