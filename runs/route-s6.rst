@@ -226,5 +226,5 @@ block met1 to met4, so every net between the north band and the read
 channel or the south side, and every clock branch down to them, must pass
 through those 60 um gaps; some tiles there report a capacity of zero
 (``core_clk_clk_branch_34_net``, capacity 0, usage 1). The clock layers
-are therefore not the cause, and the next outline change is wider gaps in
-the middle of the north row rather than another clock layer.
+alone are not the cause. Wider gaps in the middle of the north row are the
+change to try next; no run of it has been made.
