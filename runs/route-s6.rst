@@ -160,7 +160,38 @@ routed rounds::
     [INFO DPL-0001] Placed 431572 filler instances.
 
 The detailed route of this netlist started at 16:32 at ``NUM_THREADS`` =
-14 and had not finished when this record was written.
+14 and converges more slowly than the old netlist's, as its global route
+overflowed more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Old RTL (10 threads)
+     - New RTL (14 threads)
+   * - 0
+     - 146,129
+     - 207,873
+   * - 1
+     - 106,509
+     - 160,259
+   * - 2
+     - 99,747
+     - 150,858
+   * - 3
+     - 28,144
+     - 53,919
+   * - 4
+     - 9,529
+     - 24,673
+   * - 5
+     - 5,152
+     - 15,248
+   * - 6
+     - 3,387
+     - 11,952
+
+It had not finished when this record was written.
 
 Global route of the new RTL
 ---------------------------
