@@ -8,9 +8,6 @@ if {![grt::have_routes]} {
 }
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 
-# Repair antennas on the global routes while the rows still have room for
-# diodes. With the fillers in, the diodes for the 1,304 nets that the first
-# routed check found had no free site to go to (runs/route-s6.rst).
 # Remove the read channel's fence first: the diodes of the read path's
 # nets belong beside their pins, and outside the fence the nearest free
 # rows lie beyond a macro, out of the legalizer's reach (103 failed,
@@ -19,12 +16,17 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 set block [ord::get_db_block]
 odb::dbGroup_destroy [$block findGroup read_path]
 odb::dbRegion_destroy [$block findRegion read_channel]
+
+# Repair antennas on the global routes while the rows still have room for
+# diodes. With the fillers in, the diodes for the 1,304 nets that the first
+# routed check found had no free site to go to (runs/route-s6.rst).
 repair_antennas $diode_cell -iterations 3
 check_placement
 
 # Fill the empty sites with decaps and fillers, so that the router sees
 # every cell that the layout will hold.
-filler_placement [concat $decap_cells $filler_cells]
+set fill_cells [concat $decap_cells $filler_cells]
+filler_placement $fill_cells
 connect_supplies
 
 # Keep the violation list of every iteration, to see where the router
@@ -38,7 +40,7 @@ set round 0
 while {[check_antennas -report_file $reports/antennas_$round.txt] > 0 && $round < 3} {
   remove_fillers
   repair_antennas $diode_cell -iterations 1
-  filler_placement [concat $decap_cells $filler_cells]
+  filler_placement $fill_cells
   detailed_route \
     -output_drc $reports/detail_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
   incr round
