@@ -190,8 +190,16 @@ overflowed more:
    * - 6
      - 3,387
      - 11,952
+   * - 7
+     - 2,382
+     - 10,415
+   * - 8
+     - 1,890
+     - 7,854
 
-It had not finished when this record was written.
+At about 15 minutes an iteration it could not finish before the session
+ended, so it was stopped after the eighth iteration and wrote no
+checkpoint.
 
 Global route of the new RTL
 ---------------------------
