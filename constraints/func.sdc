@@ -50,9 +50,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1r
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
 
 # The SRAM views limit the slew at their address and mask pins to 0.04 ns,
-# the end of their tables, which no driver meets at ss. Hold core_clk data
-# to the views' own default limit instead.
-set_max_transition -data_path 0.5 [get_clocks core_clk]
+# the end of their tables, which no driver meets at ss. Hold every pin to
+# the views' own default limit instead. The limit is set on the design,
+# because timing repair reads no limit that is set on a clock.
+set_max_transition 0.5 [current_design]
 
 # ---------------------------------------------------------------------------
 # port budgets
@@ -103,24 +104,23 @@ set_output_delay {*}$outside -min 0.0 $apb_outputs
 # ---------------------------------------------------------------------------
 # scan paths
 
+# The scan ports are unused in this mode. Give them core_clk budgets like
+# the other north-edge ports, so that no port stands untimed.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 6.667 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 6.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
 # With scan_en held low every scan flop takes D, but the cell views time SCD
-# regardless, and the lockup latches join unrelated clocks there. Drop the
-# checks at SCD: the constraint check proves that each scan flop's SCE is
-# low in this mode. The tester reads the scan outputs only in shift. Scan
-# flops exist from the scan stage on, and the scan outputs are tied low
-# until the chains are stitched.
+# regardless, and the lockup latches join unrelated clocks there. Bound the
+# paths into SCD like a crossing and drop their hold check: the constraint
+# check proves that each scan flop's SCE is low in this mode. Scan flops
+# exist from the scan stage on.
 set scan_data [get_pins -quiet -hierarchical */SCD]
 if {[llength $scan_data] > 0} {
-  set_false_path -to $scan_data
-}
-set scan_outputs {}
-foreach port [get_ports {scan_out[*]}] {
-  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] ne "0"} {
-    lappend scan_outputs $port
-  }
-}
-if {[llength $scan_outputs] > 0} {
-  set_false_path -to $scan_outputs
+  set_max_delay $crossing_max -ignore_clock_latency -to $scan_data
+  set_false_path -hold -to $scan_data
 }
 
 # ---------------------------------------------------------------------------

@@ -33,9 +33,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1r
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
 
 # The SRAM views limit the slew at their address and mask pins to 0.04 ns,
-# the end of their tables, which no driver meets at ss. Hold scan_clk data
-# to the views' own default limit instead.
-set_max_transition -data_path 0.5 [get_clocks scan_clk]
+# the end of their tables, which no driver meets at ss. Hold every pin to
+# the views' own default limit instead. The limit is set on the design,
+# because timing repair reads no limit that is set on a clock.
+set_max_transition 0.5 [current_design]
 
 # ---------------------------------------------------------------------------
 # port budgets

@@ -143,6 +143,13 @@ Setup uncertainty is 3% of the period and hold uncertainty 50 ps. In
 source clock of its interface. ``core_clk`` and ``tsclk`` are synchronous,
 and every other pair of domains is asynchronous.
 
+The constraints limit the transition at every pin to 0.5 ns in both modes.
+That is the SRAM views' own default limit, and the views' limit of 0.04 ns
+at the address and mask pins lies at the end of their tables, where no
+driver of the kit reaches at ss. The limit is set on the design rather
+than on the clocks, because timing repair reads no limit that is set on a
+clock. Clock pins are held to 150 ps at tt by the tree's structure.
+
 Resets
 ------
 
@@ -626,18 +633,22 @@ multiplexer of a port clock stands beside its port, so the port drives a few
 micrometres of wire. ``core_clk`` enters at the middle of the north edge.
 
 The tree is built from the leaves up, in two levels of groups. The
-registers are cut at the median into compact groups of at most 64 within a
-half-perimeter of 600 um, each driven by a leaf buffer at its centre. The
+registers are cut at the median into compact groups of at most 24 within a
+half-perimeter of 200 um, each driven by a leaf buffer at its centre. The
 leaf buffers are grouped the same way, at most 8 to a branch buffer within
-600 um. Every branch then gets a driver of its own beside the multiplexer,
+600 um. The leaf size comes from the clock-pin slew limit of 150 ps at tt:
+with placement parasitics a ``buf_16`` leaf of 36 registers within 150 um
+reached 130 to 150 ps, and leaves of up to 64 within 600 um reached
+330 ps. Every branch then gets a driver of its own beside the multiplexer,
 which drives one undivided wire to the branch buffer. The branch drivers
 hang from fan-out buffers beside the multiplexer, at most 12 to each. Every
 buffer is a ``buf_16``, about 0.06 ns a stage faster than ``clkbuf_16`` at
 ss with the same drive, and the multiplexer is sized up to ``mux2_8`` by the
-flow. A wire to a branch is split by repeaters only beyond 4000 um, because
-at ss a stage costs more than the wire it saves. A clock gate joins its
-tree one level above the leaves, and its registers get a leaf buffer of
-their own below the gate. Once the tree is placed, a gate whose registers
+flow. A wire to a branch is split by repeaters beyond 2000 um: an undivided
+4 mm branch wire had 1.15 ns of slew at ss, against the constraints' limit
+of 0.5 ns. A clock gate joins its
+tree one level above the leaves, and its registers get leaf buffers of
+their own below the gate, cut like the ungated leaves. Once the tree is placed, a gate whose registers
 still see the clock more than 0.25 ns after the latest ungated leaf is moved
 up another level, in up to three rounds, but never onto the multiplexer's
 own net.
@@ -652,8 +663,8 @@ ungated leaves are balanced first and the gated leaves after, in four rounds,
 because a delayed leaf also delays the gates below it.
 
 The divider of ``tsclk`` is an ordinary register of the ``core_clk`` tree,
-and the divided clock is repeated to its multiplexer and to the forwarded
-clock's port buffer. The status registers therefore see ``tsclk`` about
+and the divided clock is driven from a buffer beside the divider and
+repeated to its multiplexer and to the forwarded clock's port buffer. The status registers therefore see ``tsclk`` about
 3 ns after the ``core_clk`` registers (the divider's register, buffer,
 multiplexer and one-level tree), and the paths from ``core_clk`` into them
 get that much more hold margin to find. Clocking the divider from the root
@@ -884,10 +895,17 @@ both corners.
 In ``func`` mode ``scan_en`` is held low, so every scan flop takes its D
 input. The cell views time the SCD input whatever SCE is, and behind a
 lockup latch that path joins two unrelated clocks, so the functional
-constraints drop the checks at every SCD pin and at the ``scan_out`` ports.
-The constraint check in CI proves the condition that this rests on: with
-the functional constraints loaded, the SCE pin of every scan flop and clock
-gate is a constant 0.
+constraints bound every path into an SCD pin like a crossing (12.86 ns,
+clock latency ignored) and drop its hold check. The constraint check in CI
+proves the condition that this rests on: with the functional constraints
+loaded, the SCE pin of every scan flop and clock gate is a constant 0. The
+scan ports are unused in ``func`` and get ``core_clk`` budgets like the
+other north-edge ports (6.667 ns input delay, 6.0 ns output delay).
+
+Timing repair skips nets that case analysis holds, so the design-repair
+stage lifts the case analysis on ``scan_en`` and ``scan_mode`` while it
+buffers them. Held, the two nets kept 5 to 7 ns of slew at ss, since they
+switch on the tester in every shift and capture cycle.
 
 .. list-table:: Shift-mode port budgets, against the scan_clk pin
    :header-rows: 1

@@ -113,8 +113,9 @@ proc build_top {net name branches} {
 # each level cuts the loads at the median into compact groups of at most
 # its fanout and span and drives each group from a buffer at the group's
 # centre. Above the last level the clock's own tree takes its branches
-# from beside the driver. A gated tree is cut by fanout alone and ends in
-# one buffer beside its gate, since the gate is a weak cell. Gated branches
+# from beside the driver. Above its leaves a gated tree is cut by fanout
+# alone and ends in one buffer beside its gate, since the gate is a weak
+# cell. Gated branches
 # are built first and join one level up, where the tap is earlier by about
 # the delay of the gate.
 proc build_tree {net name clock} {
@@ -136,7 +137,7 @@ proc build_tree {net name clock} {
       return
     }
     set fanout [lindex $clock_fanouts [expr {min($level, [llength $clock_fanouts] - 1)}]]
-    set span [expr {$name eq $clock ? [lindex $clock_spans $level] : ""}]
+    set span [expr {$name eq $clock || $level == 0 ? [lindex $clock_spans $level] : ""}]
     set gates {}
     if {$level == 0} {
       set gates [lmap load $loads {expr {[[[lindex $load 0] getInst] findITerm GCLK] ne "NULL" ? $load : [continue]}}]
@@ -371,20 +372,27 @@ dict for {group pins} $sram_pins {
 }
 puts "cts: [dict size $sram_pins] read groups drive their SRAM clock pins through a buffer"
 
-# Repeat the divided clock from the divider's output to its mux and to the
-# forwarded clock's port buffer: a small cell drives that net.
+# Drive the divided clock from a buffer beside the divider's output, and
+# repeat it from there to its mux and to the forwarded clock's port
+# buffer. The divider's own small cell gave 2.2 ns of slew on the first
+# repeater's wire.
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     if {[get_property $source is_port]} {
       continue
     }
-    set driver [[sta::sta_to_db_pin $source] getInst]
-    lassign [centre $driver] x y
+    set net [[sta::sta_to_db_pin $source] getNet]
+    lassign [centre [[sta::sta_to_db_pin $source] getInst]] x y
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set buffer [add_clock_cell $clock_buffer [get_full_name $clock]_source $x $y]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm X] getNet]
+    }
+    [input_pin $buffer] connect $net
     set repeats 0
-    foreach iterm [[[sta::sta_to_db_pin $source] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        add_repeaters $iterm $x $y [get_full_name $clock]_source_repeat[incr repeats]
-      }
+    foreach iterm $loads {
+      add_repeaters $iterm $x $y [get_full_name $clock]_source_repeat[incr repeats]
     }
   }
 }

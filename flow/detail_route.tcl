@@ -29,30 +29,21 @@ set fill_cells [concat $decap_cells $filler_cells]
 filler_placement $fill_cells
 connect_supplies
 
-# Stop the router after eight iterations. This floorplan's global route
-# still overflows in the north row's gaps, and past the eighth iteration
-# each one takes 10 to 20 minutes for a few thousand violations
-# (runs/route-s6.rst). The violations left stand as sign-off DRC misses.
-set end_iteration 8
-
 # Keep the violation list of every iteration, to see where the router
 # stalls while it runs.
 detailed_route \
   -output_drc $reports/detail_route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter $end_iteration -verbose 1
+  -droute_end_iter $route_end_iteration -verbose 1
 
 # Repair the antenna violations that the routed wires show, and route again
-# with as many iterations as the first route. In this incremental mode the
-# router leaves the routed nets alone in its first iterations, so a short
-# repair route lays the new wires over the old. With three iterations the
-# first routed pass went from 7,854 violations to 51,872 (runs/route-s7.rst).
+# with as many iterations as the first route.
 set round 0
 while {[check_antennas -report_file $reports/antennas_$round.txt] > 0 && $round < 1} {
   remove_fillers
   repair_antennas $diode_cell -iterations 1
   filler_placement $fill_cells
   detailed_route \
-    -output_drc $reports/detail_route_drc.rpt -droute_end_iter $end_iteration -verbose 1
+    -output_drc $reports/detail_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   incr round
 }
 check_antennas -report_file $reports/antennas_$round.txt

@@ -81,12 +81,43 @@ dict for {name net} $nets {
 puts "flow: $changed cells added, resized or moved, [dict size $nets] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_$step.rpt
 
-# Give the incremental route the iterations of the first route, since the
-# router leaves the routed nets alone in its first iterations
-# (runs/route-s7.rst).
-set end_iteration 8
-detailed_route \
-  -output_drc $reports/eco_${step}_drc.rpt -droute_end_iter $end_iteration -verbose 1
+# The router can stop on a pin that it finds no access point for
+# (DRT-1231), on a net that the repair did not touch. Strip the wires of
+# that cell's nets too and route again, up to five times.
+set attempt 0
+while 1 {
+  utl::teeFileBegin $reports/eco_${step}_route.log
+  set failed [catch {detailed_route \
+    -output_drc $reports/eco_${step}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set handle [open $reports/eco_${step}_route.log]
+  set route_log [read $handle]
+  close $handle
+  if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_log -> inst_name] || [incr attempt] > 5} {
+    error $message
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "flow: no instance $inst_name, which the router found without access point"
+  }
+  global_route -start_incremental
+  set stripped 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stripped
+    }
+  }
+  global_route -end_incremental
+  puts "flow: route stopped at $inst_name without access point, $stripped of its nets stripped, attempt $attempt"
+}
 filler_placement [concat $decap_cells $filler_cells]
 connect_supplies
 check_supplies

@@ -119,16 +119,19 @@ set scan_chains 8
 # clock trees
 # Two levels of groups are cut from the leaves up, each group within a
 # half-perimeter (um), and each group of the upper level is a branch with
-# a buffer of its own beside the clock mux.
-set clock_fanouts {64 8}
-set clock_spans {600 600}
+# a buffer of its own beside the clock mux. Leaves of up to 64 registers
+# within 600 um left 14,195 of 16,223 clock pins over 150 ps at tt, the
+# limit for clock pins; compact leaves of 36 stayed just under it.
+set clock_fanouts {24 8}
+set clock_spans {200 600}
 set clock_near_fanout 12
 # buf_16 is about 0.06 ns a stage faster than clkbuf_16 at ss
 set clock_buffer sky130_fd_sc_hd__buf_16
 set clock_mux sky130_fd_sc_hd__mux2_8
 set clock_wire_max 1000
-# a branch wire of up to 4 mm is faster undivided than with a repeater
-set clock_top_wire_max 4000
+# A branch wire of 4 mm gave 1.15 ns of slew at ss, against the
+# constraints' limit of 0.5 ns.
+set clock_top_wire_max 2000
 # delay cells with their delay at ss and the late derate when driving a leaf buffer
 set clock_delays {
   sky130_fd_sc_hd__clkdlybuf4s50_1 1.02 sky130_fd_sc_hd__clkdlybuf4s25_1 0.70
@@ -159,3 +162,10 @@ set decap_cells {
   sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
 }
+
+# Stop the router after eight iterations, in the first route, its antenna
+# round and each post-route repair. Past the eighth each iteration took 10
+# to 20 minutes for a few thousand violations (runs/route-s6.rst), and an
+# incremental route leaves the routed nets alone in its first iterations,
+# so a shorter repair route lays new wires over old (runs/route-s7.rst).
+set route_end_iteration 8
