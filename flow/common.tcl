@@ -191,6 +191,53 @@ proc check_macros {} {
   puts "flow: [expr {[llength $boxes] / 2}] macros placed legally"
 }
 
+# Count the signal nets whose global route runs over a macro past its two
+# outer routing tiles, where pin access ends. The SRAMs leave no tracks on
+# met1 to met4, so such a route is overflow, and the detailed router left
+# it as shorts into the bit cells (runs/route-s8.rst).
+proc report_macro_crossings {} {
+  global row_pitch
+  set block [ord::get_db_block]
+  set margin [expr {round(2 * $row_pitch * [$block getDbUnitsPerMicron])}]
+
+  # shrink each macro by the margin
+  set inners {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend inners [$inst getName] [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+                                           [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+    }
+  }
+
+  # nets with a guide inside a macro
+  set crossings {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach {name inner} $inners {
+        lassign $inner x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          dict set crossings $name [$net getName] 1
+        }
+      }
+    }
+  }
+
+  # nets of each macro
+  set total 0
+  dict for {name nets} $crossings {
+    set names [dict keys $nets]
+    incr total [llength $names]
+    puts "flow: [llength $names] nets routed across $name: [lrange $names 0 9]"
+  }
+  puts "flow: $total nets routed across the macros"
+  return $total
+}
+
 # Split a list of {pin x y} into groups of at most limit loads, cutting the
 # longer side of their spread at the median.
 proc split_loads {loads limit} {

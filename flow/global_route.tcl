@@ -30,6 +30,7 @@ legalize
 grt::clear_route_guides
 global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $reports/congestion_global_route_repair.rpt -verbose
+report_macro_crossings
 
 check_placement -verbose
 connect_supplies
