@@ -629,8 +629,12 @@ Clock tree
 
 Each clock has a tree of its own below its clock multiplexer, built by the
 flow's clock-tree stage rather than by the tool's tree builder. The
-multiplexer of a port clock stands beside its port, so the port drives a few
-micrometres of wire. ``core_clk`` enters at the middle of the north edge.
+multiplexers of ``core_clk`` and ``pclk`` stand beside their ports, so the
+port drives a few micrometres of wire. ``core_clk`` enters at the middle of
+the north edge. The multiplexers of ``spi_rclk`` and ``fc_clk`` stand at the
+centre of their registers instead, fed from a buffer beside the port over a
+repeated wire, because their ports lie 3.9 and 4.0 mm from the scan clock's
+port, and in ``shift`` every other domain is delayed to match the latest.
 
 The tree is built from the leaves up, in two levels of groups. The
 registers are cut at the median into compact groups of at most 24 within a
@@ -672,8 +676,9 @@ get that much more hold margin to find. Clocking the divider from the root
 instead put it 3.3 ns before the other ``core_clk`` registers, more than an
 offset may take.
 
-In ``shift`` mode the scan clock is repeated from a buffer beside its port
-to the scan input of each of the five multiplexers. In ``func`` the scan
+In ``shift`` mode the scan clock drives, from a buffer beside its port, one
+buffer for each of the five multiplexers, and each of these drives its
+repeated wire to the multiplexer's scan input. In ``func`` the scan
 clock is an ordinary input, so placement repair buffers it, and the
 clock-tree stage removes those buffers before it adds the repeaters. The
 timing-repair stage of ``shift`` then

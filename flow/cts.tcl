@@ -280,7 +280,12 @@ foreach clock [all_clocks] {
 
 # Stand each mux on a port clock beside its port, so that the port drives
 # a short wire, and use the strong variant of the mux cell, since it
-# drives the fan-out stage of its tree.
+# drives the fan-out stage of its tree. The spi_rclk and fc_clk muxes stand
+# at the centre of their registers instead, fed from a buffer beside the
+# port: their ports lie 3.9 and 4.0 mm from the shift clock's port, and in
+# shift every other domain was delayed to match those two trees (5.80 and
+# 5.85 ns from scan_clk at ss, against 4.33 ns for core_clk).
+set muxes_at_loads {spi_rclk fc_clk}
 foreach {clock mux is_port source} $roots {
   if {!$is_port} {
     continue
@@ -288,9 +293,28 @@ foreach {clock mux is_port source} $roots {
   set box [[$block findBTerm [get_full_name $source]] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu)}]
-  $mux setLocation $x $y
   $mux swapMaster [$db findMaster $clock_mux]
-  puts "cts: $clock mux [$mux getName] beside its port"
+  if {$clock ni $muxes_at_loads} {
+    $mux setLocation $x $y
+    puts "cts: $clock mux [$mux getName] beside its port"
+    continue
+  }
+
+  # move the mux to the centre of its loads
+  set loads [clock_loads [[$mux findITerm X] getNet]]
+  set load_x [expr {round([::tcl::mathop::+ 0.0 {*}[lmap load $loads {lindex $load 1}]] / [llength $loads])}]
+  set load_y [expr {round([::tcl::mathop::+ 0.0 {*}[lmap load $loads {lindex $load 2}]] / [llength $loads])}]
+  $mux setLocation $load_x $load_y
+
+  # drive its clock input from beside the port
+  set input [$mux findITerm A0]
+  set buffer [add_clock_cell $clock_buffer ${clock}_port $x $y]
+  [input_pin $buffer] connect [$input getNet]
+  $input disconnect
+  $input connect [[$buffer findITerm X] getNet]
+  add_repeaters $input $x $y ${clock}_port_repeat
+  puts [format "cts: %s mux %s at the centre of its %d loads, %.0f um from its port" $clock [$mux getName] \
+    [llength $loads] [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]]
 }
 
 set clock_leaves [dict create]
@@ -338,11 +362,18 @@ foreach iterm [lmap iterm [$scan_net getITerms] {expr {[$iterm isInputSignal] ? 
 }
 [input_pin $scan_root] connect $scan_net
 
-# Repeat the shift clock from that buffer to the scan input of every clock
-# mux, since the muxes stand at three edges of the die.
+# Give the scan input of every clock mux a buffer of its own beside that
+# one, and repeat the shift clock from there, since the muxes stand far
+# apart. One buffer for all five wires drove them at 0.56 to 0.68 ns of
+# slew at ss.
 set repeats 0
 foreach {clock mux is_port source} $roots {
-  add_repeaters [$mux findITerm A1] $x $y scan_clk_repeat[incr repeats]
+  set input [$mux findITerm A1]
+  set branch [add_clock_cell $clock_buffer scan_clk_branch[incr repeats] $x $y]
+  [input_pin $branch] connect [$input getNet]
+  $input disconnect
+  $input connect [[$branch findITerm X] getNet]
+  add_repeaters $input $x $y scan_clk_repeat$repeats
 }
 
 # Drive the clk1 pins of each read group through a buffer of their own
