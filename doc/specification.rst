@@ -645,8 +645,7 @@ with placement parasitics a ``buf_16`` leaf of 36 registers within 150 um
 reached 130 to 150 ps, and leaves of up to 64 within 600 um reached
 330 ps. Every branch then gets a driver of its own beside the multiplexer,
 which drives one undivided wire to the branch buffer. The branch drivers
-hang from fan-out buffers beside the multiplexer, at most 16 to each, so
-that one fan-out stage serves up to 256 branches. Every
+hang from fan-out buffers beside the multiplexer, at most 12 to each. Every
 buffer is a ``buf_16``, about 0.06 ns a stage faster than ``clkbuf_16`` at
 ss with the same drive, and the multiplexer is sized up to ``mux2_8`` by the
 flow. A wire to a branch is split by repeaters beyond 2000 um: an undivided

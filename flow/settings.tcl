@@ -124,10 +124,11 @@ set scan_chains 8
 # limit for clock pins; compact leaves of 36 stayed just under it.
 set clock_fanouts {24 8}
 set clock_spans {200 600}
-# With the smaller leaves core_clk has about 146 branches, and 12 to a
-# fan-out buffer took a second fan-out stage (3.575 ns insertion at ss);
-# 16 keeps one stage up to 256 branches.
-set clock_near_fanout 16
+# With the smaller leaves core_clk has about 146 branches and two fan-out
+# stages. Sixteen to a fan-out buffer saved the second stage but loaded the
+# mux with ten buffers, and the latest leaf came 0.13 ns later (3.705
+# against 3.575 ns at ss, runs/route-s8.rst).
+set clock_near_fanout 12
 # buf_16 is about 0.06 ns a stage faster than clkbuf_16 at ss
 set clock_buffer sky130_fd_sc_hd__buf_16
 set clock_mux sky130_fd_sc_hd__mux2_8
