@@ -116,3 +116,101 @@ slice.
 The global-route stage now lists such nets (commit b98d922). On the
 global-route checkpoints of earlier passes it counts 42 nets in pass10
 (62.1 um gaps), 5 in pass12 (124.2 um gaps) and 2 in pass9.
+
+Global route of pass13
+----------------------
+
+pass13 ran from its stitch stage to the global-route checkpoint with
+``make NUM_THREADS=8 build/flow/global_route.odb`` (the stitched database
+came out identical to the one before db95ad8, so the stages up to the
+clock trees kept their checkpoints).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pass12 (3a1741c)
+     - pass13 (db03432)
+   * - overflow, first route
+     - 1,623
+     - 1,305 (met1 2, met2 20, met3 473, met4 810)
+   * - overflow after repair and the second route
+     - 1,836
+     - 1,536 (met1 3, met2 17, met3 483, met4 1,033)
+   * - nets routed across a macro
+     - 5 (4 over b1s2, 1 over b1s1)
+     - 0
+   * - setup WNS and TNS, ss alone, global-route parasitics
+     - -2.85 ns, -81.9 ns
+     - -2.43 ns, -73.5 ns
+   * - wire length
+     - 11,977,806 um
+     - 11,292,050 um
+
+The worst setup path runs from ``u_regs.xon[5]`` to
+``u_sched.applied_bytes[8]`` and spends 2.03 ns in one buffer that drives
+0.77 pF of wire, so the eligibility logic of the scheduler is spread over
+several millimetres. The first route's congested tiles lie in the north
+band (vertical at x 1,000 to 2,000 um, y 1,000 to 1,200 um; horizontal at
+x 2,500 to 4,000 um, y 1,000 to 1,400 um), and the largest overflow of any
+tile edge is 7 tracks.
+
+Clock trees with smaller leaves
+-------------------------------
+
+The clock-tree stage of commit c9928b6 (leaves of 24 within 200 um, branch
+wires repeated beyond 2 mm) was run on pass13's placed database in a
+scratch folder, followed by the shift-mode repair without the functional
+repair, and measured with scripts/targets.py and a slew script, placement
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pass12 tree (64 within 600 um)
+     - c9928b6
+     - muxes of spi_rclk and fc_clk at their registers (656a4a0)
+   * - register clock pins over 150 ps at tt
+     - 14,195 of 16,223 (pass13)
+     - 135, all SRAM capture registers, worst 331 ps
+     - 135
+   * - clock-tree pins over 0.5 ns at ss, func
+     - not measured
+     - 191, worst 0.651 ns
+     - 154, worst 0.666 ns
+   * - core_clk insertion, func, ss, latest and mean
+     - 3.398 ns latest (pass12)
+     - 3.575, 3.380 ns
+     - 3.564, 3.367 ns
+   * - core_clk insertion from scan_clk, shift, ss
+     - 5.67 ns (pass12)
+     - 5.902 ns
+     - 5.348 ns
+   * - skew across the five domains in shift, ss and ff
+     - 0.78 and 0.24 ns (pass12)
+     - 0.690 and 0.276 ns
+     - 0.584 and 0.265 ns
+   * - shift arrival before matching: tsclk, pclk, fc_clk, spi_rclk, core_clk
+     - not measured
+     - 3.05, 2.90, 5.85, 5.80, 4.33 ns
+     - 2.92, 2.75, 3.61, 5.32, 4.13 ns
+
+In shift the spi_rclk domain now sets the match at 5.49 ns: 2.14 ns of
+scan-clock wire to its mux and 3.36 ns of its own tree, of which the three
+buffer levels below the clock gates of the crossing FIFO's entries take
+1.61 ns. Without the matching delays core_clk's registers see the shift
+clock about 4.1 ns after ``scan_clk``, since the port and the scan clock's
+root buffer add about 0.6 ns ahead of the mux, so no placement of the
+muxes brings shift insertion to 3.5 ns.
+
+With the smaller leaves core_clk has 146 branches, so its 12-to-a-buffer
+fan-out took two stages. Sixteen to a buffer (commit 7c2cdab) kept one
+stage but loaded the mux with ten buffers (0.68 ns against 0.39 ns), and
+the latest leaf before balancing came 0.13 ns later (3.705 against
+3.575 ns). Commit 277d1f7 returns to 12. In every run the latest register
+sits behind a balancing delay cell: a leaf of a few registers gets a
+``clkdlybuf4s50_1`` whose delay in front of a lightly loaded leaf buffer,
+together with the slower edge it gives that buffer, exceeds the 1.02 ns
+that the balancing assumes, so balancing overshoots the latest leaf by up
+to 0.1 ns.
