@@ -214,3 +214,13 @@ sits behind a balancing delay cell: a leaf of a few registers gets a
 together with the slower edge it gives that buffer, exceeds the 1.02 ns
 that the balancing assumes, so balancing overshoots the latest leaf by up
 to 0.1 ns.
+
+A trial to bring the read groups' clock pins under 150 ps at tt hung each
+group's capture registers from leaf buffers of their own below the group's
+leaf, and its ``clk1`` pins from a ``clkbuf_1`` and a buffer, so that the
+registers still took the edge first. Balancing times a read group's leaf at
+its SRAM pins, and with the two extra stages the latest read group reached
+3.871 ns before balancing, against 3.705 ns, so every other leaf would have
+been delayed by that much more. The trial was not kept. The 135 capture
+registers stay over the limit until the read groups take their taps from a
+shallower level of the tree.
