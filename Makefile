@@ -149,7 +149,10 @@ $(STAMPS)/post_cts_hold: flow/hold.tcl flow/legalize.tcl $(COMMON) constraints/f
 	$(stamp)
 
 $(FLOW)/post_cts_hold.odb: $(STAMPS)/post_cts_hold
-	$(call openroad_stage,hold)
+	@echo "flow: hold at ss"
+	@HOLD_CORNER=ss $(OPENROAD) flow/hold.tcl > $(LOGS)/hold_ss.log 2>&1 || { tail -30 $(LOGS)/hold_ss.log; exit 1; }
+	@echo "flow: hold at ff"
+	@HOLD_CORNER=ff $(OPENROAD) flow/hold.tcl > $(LOGS)/hold_ff.log 2>&1 || { tail -30 $(LOGS)/hold_ff.log; exit 1; }
 
 $(STAMPS)/post_cts_shift: flow/post_cts.tcl flow/legalize.tcl $(COMMON) constraints/shift.sdc $(FLOW)/post_cts_hold.odb FORCE
 	$(stamp)

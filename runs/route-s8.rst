@@ -224,3 +224,22 @@ its SRAM pins, and with the two extra stages the latest read group reached
 been delayed by that much more. The trial was not kept. The 135 capture
 registers stay over the limit until the read groups take their taps from a
 shallower level of the tree.
+
+Hold at ss before routing
+-------------------------
+
+Functional hold was repaired at ff alone, in a session of its own. At ss
+the global-route checkpoint of pass13 still missed hold (ss alone,
+global-route parasitics)::
+
+    spi_rclk  -0.851   spi_rdat[61] to u_spi4_rx.u_decode.in_data[61]
+    tsclk     -0.799
+    fc_clk    -0.069
+
+The input registers of the SPI-4.2 sink see spi_rclk 3.15 ns after the pin
+at ss (mux, fan-out buffer, branch, branch buffer, two balancing delay cells
+and the leaf), while their data may change 1.0 ns after it. The ff round had
+put one ``dlygate4sd3_1`` (1.0 ns at ss) on each input, half of what ss needs.
+The hold stage now repairs ss and then ff, each corner in a session of its
+own (commit after 277d1f7). The post-route repair still repairs hold at ff
+alone.

@@ -87,7 +87,7 @@ and sky130_sram_macros at `$PDK_ROOT`, and rumur for the models.
 | `make ci` | the test command (run by `.ci/run`): flow through global placement with its checks, the constraint check and its failing case, the early sign-off on the placed database, the floorplan check and its failing case, then `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan replacement, pins, power grid, global placement, scan stitching, repair, detailed placement |
 | `make report` | placed timing at ss and ff, congestion and the layout pictures |
-| `make cts` | clock trees, setup repair in func, hold repair in func at ff alone, and repair in shift |
+| `make cts` | clock trees, setup repair in func, hold repair in func at ss and then at ff, each corner in a session of its own, and repair in shift |
 | `make route` | global routing twice with repair between, antenna repair on the global routes, fillers, then detailed routing (iterations 0 to 8) and one antenna round on the routed wires |
 | `make eco` | post-route repair: setup at ss, then hold at ff, each on extracted wires with an incremental route (the setup step ran once, in pass10 of runs/route-s7.rst, and its incremental route stopped on DRT-1231; the hold step has not run) |
 | `make gds` | the final database, netlist, SPEF, LEF and GDS from the repaired routes, and a picture of the routed metal (final.tcl and gds.py ran on pass10's routed database in runs/signoff-s7.rst, not yet after the repair) |
