@@ -241,5 +241,5 @@ at ss (mux, fan-out buffer, branch, branch buffer, two balancing delay cells
 and the leaf), while their data may change 1.0 ns after it. The ff round had
 put one ``dlygate4sd3_1`` (1.0 ns at ss) on each input, half of what ss needs.
 The hold stage now repairs ss and then ff, each corner in a session of its
-own (commit after 277d1f7). The post-route repair still repairs hold at ff
+own (commit 333442f). The post-route repair still repairs hold at ff
 alone.
