@@ -15,12 +15,14 @@ are complete at full size. The flow runs from synthesis through placement,
 scan stitching, its own clock trees, timing repair in both modes, global
 and detailed routing, post-route repair, the final database and the GDS.
 The first routed database (runs/route-s7.rst, pass10) was taken through
-`signoff run` before its post-route repair: the router stopped with 7,854
-violations after nine iterations, a short antenna round then left 51,872,
-and the clock trees and macro gaps of that pass have since been replaced.
-Its sign-off run shows every class of miss (runs/signoff-s7.rst). The
-next pass, with 124 um macro gaps and the new clock tree, halves the
-global-route overflow and has -2.85 ns of setup slack at global route.
+`signoff run` before its post-route repair, and its sign-off run shows
+every class of miss (runs/signoff-s7.rst). The findings of that run are
+traced in runs/route-s8.rst: the slew limit now stands on the design, the
+scan controls are repaired, the clock leaves are smaller, the shift clock
+reaches the west and east domains sooner, and hold is repaired at ss as
+well as ff. The macro-edge faults of its LVS were routes across the
+north-row SRAMs, and the global route of pass13 (124.2 um macro gaps) takes
+no net across a macro, with 1,536 overflows and -2.43 ns of setup slack.
 
 ![Routed layout of the first routed pass](runs/route-s7-pass10.png)
 
@@ -37,16 +39,17 @@ with the read channel between them.
 | Egress payload, 256-byte bursts | at least 15.0 B/cycle | 15.52 B/cycle | same |
 | XOFF latency | at most 12 core cycles | 6 cycles (worst seen) | bench xoff, same |
 | Cell count | about 37,000 planned | 87,624 (81,881 without buffers and ties) at N_CHAN = 24; 100,215 at 32 at the first synthesis | synthesis, runs/placed-s6.rst |
-| core_clk insertion delay, ss, func | at most 3.5 ns | 3.40 ns, placement parasitics (pass12 at 3a1741c, new tree); 5.43 ns routed in pass10 at 76e5f11 (old tree, 7,854-violation route) | scripts/targets.py, runs/route-s7.rst, runs/signoff-s7.rst |
-| core_clk insertion delay, ss, shift | at most 3.5 ns | 5.67 ns from scan_clk (pass12 at 3a1741c); 8.97 ns routed in pass10 at 76e5f11 | same |
-| Skew without scheduled offset | at most 0.6 ns | pass12 at 3a1741c at ss: core_clk 0.42, spi_rclk 0.37, fc_clk 0.32, pclk 0.19, tsclk 0.17 ns; shift across all five domains 0.78 ns at ss, 0.24 at ff. Routed pass10 at 76e5f11: core_clk 2.46 ns at ss | same |
+| core_clk insertion delay, ss, func | at most 3.5 ns | 3.56 ns latest with leaves of 24 registers and repeated branch wires, placement parasitics (pass13's placement, tree of c9928b6 with the muxes of 656a4a0); 3.40 ns with the earlier tree (pass12 at 3a1741c); 5.43 ns routed in pass10 at 76e5f11 (old tree, 7,854-violation route) | runs/route-s8.rst, runs/route-s7.rst, runs/signoff-s7.rst |
+| core_clk insertion delay, ss, shift | at most 3.5 ns | 5.35 ns from scan_clk with the spi_rclk and fc_clk muxes at their registers (pass13's placement, tree of c9928b6 with the muxes of 656a4a0); about 4.1 ns is core_clk's own floor behind the scan port; 8.97 ns routed in pass10 at 76e5f11 | runs/route-s8.rst |
+| Skew without scheduled offset | at most 0.6 ns | at ss with the tree of c9928b6 and the muxes of 656a4a0 on pass13's placement: core_clk 0.37, spi_rclk 0.36, fc_clk 0.27 ns; shift across all five domains 0.584 ns at ss, 0.265 at ff. Routed pass10 at 76e5f11: core_clk 2.46 ns at ss | runs/route-s8.rst |
 | Scheduled offsets | within 1.5 ns either way | 135 SRAM capture registers, -0.45 to -0.03 ns (pass12 at 3a1741c), listed in flow/offsets.tcl | runs/trees-s7.rst, runs/route-s7.rst |
 | Hold buffers | at most 8% of cell area | 0.63% (601 buffers, 6,047 um2), pass12 at 3a1741c before routing | runs/route-s7.rst |
 | SRAM clock against its capture registers (case S3) | lead at most 0 ns | -0.262 ns at ss, -0.078 ns at ff (pass12 at 3a1741c, read groups); +1.383 ns routed in pass10 at 76e5f11 (old tree) | runs/trees-s7.rst, runs/signoff-s7.rst |
+| Clock-pin slew at tt (sign-off clocks check) | at most 150 ps | 135 of 16,223 register clock pins over, all SRAM capture registers of the read groups, worst 331 ps (tree of c9928b6 on pass13's placement); 14,195 over with leaves of 64 | runs/route-s8.rst |
 | Static IR drop per rail | at most 3% | not measured: the sign-off power run could not read the parasitics of the ports whose flops bore the ports' names (fixed in synthesis for the next pass) | runs/signoff-s7.rst |
 | Setup WNS, routed, func, ss | 0 ns | -19.31 ns (u_sched.g_engine[0].slot[1] to step_diff[10]), 1,551 endpoints, pass10 at 76e5f11 before post-route repair | runs/signoff-s7.rst |
 | Hold WNS, routed | 0 ns | func -1.28 ns at ss, -0.49 ns at ff; shift -1.58 ns at ss, -0.57 ns at ff (pass10 at 76e5f11) | runs/signoff-s7.rst |
-| Setup WNS at global route, ss | none set (signed off on the routed design) | -2.85 ns, TNS -81.9 ns, 1,836 overflows (pass12 at 3a1741c, 124 um gaps); -11.26 ns and 3,451 with 62 um gaps | runs/route-s7.rst |
+| Setup WNS at global route, ss | none set (signed off on the routed design) | -2.43 ns, TNS -73.5 ns, 1,536 overflows, no net across a macro (pass13 at db03432); -2.85 ns and 1,836 in pass12; -11.26 ns and 3,451 with 62 um gaps | runs/route-s8.rst, runs/route-s7.rst |
 | Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -0.35 ns after trees and repair (core_clk, u_buf_write.chan_ptr_stored[6]), TNS -2.09 ns; spi_rclk -0.12 ns, every other clock met | runs/placed-s6.rst, 40% outline |
 
 Mutants: 27 of 30 caught over all modules and 16 of 20 in control logic
@@ -89,7 +92,7 @@ and sky130_sram_macros at `$PDK_ROOT`, and rumur for the models.
 | `make report` | placed timing at ss and ff, congestion and the layout pictures |
 | `make cts` | clock trees, setup repair in func, hold repair in func at ss and then at ff, each corner in a session of its own, and repair in shift |
 | `make route` | global routing twice with repair between, antenna repair on the global routes, fillers, then detailed routing (iterations 0 to 8) and one antenna round on the routed wires |
-| `make eco` | post-route repair: setup at ss, then hold at ff, each on extracted wires with an incremental route (the setup step ran once, in pass10 of runs/route-s7.rst, and its incremental route stopped on DRT-1231; the hold step has not run) |
+| `make eco` | post-route repair: setup at ss, then hold at ff, each on extracted wires with an incremental route; where the router stops on a pin without access point (DRT-1231) the stage strips that cell's nets and routes again (the setup step ran once, in pass10 of runs/route-s7.rst, and stopped on DRT-1231 before that retry existed; the hold step has not run) |
 | `make gds` | the final database, netlist, SPEF, LEF and GDS from the repaired routes, and a picture of the routed metal (final.tcl and gds.py ran on pass10's routed database in runs/signoff-s7.rst, not yet after the repair) |
 | `make views` | the hand-off views: GDS, netlist, SPEF and LEF of `make gds`, and a Liberty timing view at ss and at ff, each written in a session of its own (not yet run) |
 | `make signoff` | the scan shift and four-state gate simulations, the clock, area and SRAM-capture targets with their two failing cases, and `signoff run` on the routed design (not yet run as a whole; its parts ran on pass10's routed database in runs/signoff-s7.rst) |
