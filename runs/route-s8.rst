@@ -243,3 +243,26 @@ put one ``dlygate4sd3_1`` (1.0 ns at ss) on each input, half of what ss needs.
 The hold stage now repairs ss and then ff, each corner in a session of its
 own (commit 333442f). The post-route repair still repairs hold at ff
 alone.
+
+Where core_clk's insertion goes
+-------------------------------
+
+With the tree of commit 277d1f7 on pass13's placement, the latest
+``core_clk`` leaves before balancing sit at the two ends of the strip::
+
+    leaf                 registers  x, y (um)    mean arrival at ss (ns)
+    core_clk_clk_l0_7    2          368, 658     3.564
+    core_clk_clk_l0_5    2          176, 557     3.559
+    core_clk_clk_l0_554  19         5697, 603    3.544
+    core_clk_clk_l0_553  18         5656, 603    3.524
+
+Each hangs from a branch of more than 2 mm with a repeater, below the mux
+and two fan-out stages. The root stands at x 2,868 um on the north edge,
+so these registers lie 2.8 to 3.5 mm of route from it. The plan keeps every
+``core_clk`` register within about 2.0 mm (design review, case R8), which
+the placement does not hold: the placer puts the Interlaken output
+registers beside their east-edge ports and a few registers of the crossing
+FIFO's core side beside the SPI-4.2 sink. Of the 146 branches, 67 are
+longer than 2 mm. Keeping the ``core_clk`` registers between x 870 and
+4,870 um, or giving the longest branches a tap one fan-out stage higher,
+are the candidates for the next pass; neither has been run.
