@@ -49,11 +49,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
 
-# The SRAM views limit the slew at their address and mask pins to 0.04 ns,
-# the end of their tables, which no driver meets at ss. Hold every pin to
-# the views' own default limit instead. The limit is set on the design,
-# because timing repair reads no limit that is set on a clock.
-set_max_transition 0.5 [current_design]
+# Hold every pin to 1.5 ns, the cell library's own limit at ss. The SRAM
+# views limit their address and mask pins to 0.04 ns, the end of their
+# tables, which no driver meets at ss: the flow repairs those pins to the
+# views' default of 0.5 ns, and sign-off holds them to this limit. A limit
+# of 0.5 ns on every pin cost 11% of cell area and left 3.7 ns of setup
+# slack after the trees (runs/route-s8.rst).
+set_max_transition 1.5 [current_design]
 
 # ---------------------------------------------------------------------------
 # port budgets

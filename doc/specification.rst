@@ -143,12 +143,16 @@ Setup uncertainty is 3% of the period and hold uncertainty 50 ps. In
 source clock of its interface. ``core_clk`` and ``tsclk`` are synchronous,
 and every other pair of domains is asynchronous.
 
-The constraints limit the transition at every pin to 0.5 ns in both modes.
-That is the SRAM views' own default limit, and the views' limit of 0.04 ns
-at the address and mask pins lies at the end of their tables, where no
-driver of the kit reaches at ss. The limit is set on the design rather
-than on the clocks, because timing repair reads no limit that is set on a
-clock. Clock pins are held to 150 ps at tt by the tree's structure.
+The constraints limit the transition at every pin to 1.5 ns in both modes,
+the cell library's own limit at ss, and set it on the design, because
+timing repair reads no limit that is set on a clock. The SRAM views limit
+their address and mask pins to 0.04 ns, at the end of their tables, where
+no driver of the kit reaches at ss. The flow's run-time copies of the views
+drop that figure, so repair holds those pins to the views' default of
+0.5 ns, and sign-off lists them and holds them to the constraints' limit.
+A limit of 0.5 ns on every pin was tried and cost 11% of cell area and
+3.7 ns of setup slack after the trees (runs/route-s8.rst). Clock pins are
+held to 150 ps at tt by the tree's structure.
 
 Resets
 ------
@@ -648,9 +652,8 @@ which drives one undivided wire to the branch buffer. The branch drivers
 hang from fan-out buffers beside the multiplexer, at most 12 to each. Every
 buffer is a ``buf_16``, about 0.06 ns a stage faster than ``clkbuf_16`` at
 ss with the same drive, and the multiplexer is sized up to ``mux2_8`` by the
-flow. A wire to a branch is split by repeaters beyond 2000 um: an undivided
-4 mm branch wire had 1.15 ns of slew at ss, against the constraints' limit
-of 0.5 ns. A clock gate joins its
+flow. A wire to a branch is split by repeaters only beyond 4000 um, because
+at ss a stage costs more than the wire it saves. A clock gate joins its
 tree one level above the leaves, and its registers get leaf buffers of
 their own below the gate, cut like the ungated leaves. Once the tree is placed, a gate whose registers
 still see the clock more than 0.25 ns after the latest ungated leaf is moved

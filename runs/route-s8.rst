@@ -266,3 +266,46 @@ FIFO's core side beside the SPI-4.2 sink. Of the 146 branches, 67 are
 longer than 2 mm. Keeping the ``core_clk`` registers between x 870 and
 4,870 um, or giving the longest branches a tap one fan-out stage higher,
 are the candidates for the next pass; neither has been run.
+
+A slew limit of 0.5 ns on every pin (pass14)
+--------------------------------------------
+
+pass14 is a work tree on commit 656a4a0, run from synthesis with
+``make NUM_THREADS=7 build/flow/global_route.odb``: the design-level limit
+of 0.5 ns, the repaired scan controls, leaves of 24 registers, branch wires
+repeated beyond 2 mm, the spi_rclk and fc_clk muxes at their registers,
+and 16 branches to a fan-out buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pass13 (limit 1.5 ns in repair)
+     - pass14 (limit 0.5 ns)
+   * - buffers added by repair in global placement and in the repair stage
+     - 4,820 and 1,074
+     - 23,929 and 6,447
+   * - design area after the repair stage
+     - 3,493,355 um2, 43%
+     - 3,871,122 um2, 47%
+   * - setup WNS after the trees, before and after repair (ss, placement parasitics)
+     - -3.664 and -0.068 ns
+     - -4.735 and -3.662 ns
+   * - design area after the trees and repair
+     - 3,521,437 um2, 43%
+     - 3,955,042 um2, 48%
+
+The worst path of pass14 after repair runs from ``u_regs.xon[9]`` to
+``u_rd_seq.next_burst[10]`` through three chains of 6 to 11 repeaters of
+0.22 to 0.28 ns each, which the tighter limit puts about every 250 um.
+The limit returns to 1.5 ns, the cell library's own, set on the design
+(commit after d215b27). The flow still repairs the SRAM address and mask
+pins to the views' default of 0.5 ns: on pass13's tree the worst of them
+was 0.47 ns at ss. The branch wires are again repeated only beyond 4 mm,
+since the 1.15 ns of slew on a 4 mm branch is within the library's limit.
+The scan-control repair, the scan-port budgets and the SCD bounds stay.
+
+The early sign-off run (``signoff run --early``) on pass14's placed
+database, with the constraints of commit 578dbcf, passed lock, exceptions
+(3 of 3), constrained (19 of 19), sdc (26 of 26) and placement: the two
+constraint checks that failed on pass10 pass now.

@@ -38,7 +38,7 @@ name = [
   "u_buffer.u_tag.u_macro/addr1*",
   "u_buffer.u_tag.u_macro/wmask0*",
 ]
-reason = "the SRAM views limit address and mask slew to 0.04 ns, the end of their own tables, which no driver meets at ss; the constraints hold these pins to the views' default limit of 0.5 ns instead"
+reason = "the SRAM views limit address and mask slew to 0.04 ns, the end of their own tables, which no driver meets at ss; the flow repairs these pins to the views' default limit of 0.5 ns, and the constraints hold them to the library limit of 1.5 ns"
 
 # the forwarded status clock, launched by core_clk through the divider
 [[timing.port]]
