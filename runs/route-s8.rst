@@ -299,7 +299,7 @@ The worst path of pass14 after repair runs from ``u_regs.xon[9]`` to
 ``u_rd_seq.next_burst[10]`` through three chains of 6 to 11 repeaters of
 0.22 to 0.28 ns each, which the tighter limit puts about every 250 um.
 The limit returns to 1.5 ns, the cell library's own, set on the design
-(commit after d215b27). The flow still repairs the SRAM address and mask
+(commit d8174de). The flow still repairs the SRAM address and mask
 pins to the views' default of 0.5 ns: on pass13's tree the worst of them
 was 0.47 ns at ss. The branch wires are again repeated only beyond 4 mm,
 since the 1.15 ns of slew on a 4 mm branch is within the library's limit.
