@@ -309,3 +309,24 @@ The early sign-off run (``signoff run --early``) on pass14's placed
 database, with the constraints of commit 578dbcf, passed lock, exceptions
 (3 of 3), constrained (19 of 19), sdc (26 of 26) and placement: the two
 constraint checks that failed on pass10 pass now.
+
+Targets of pass14 on its shift-repaired checkpoint (``scripts/targets.py
+--database build/flow/post_cts_shift.odb``, placement parasitics), the
+first full-flow run of the muxes at their registers and of the shift
+clock's separate wires::
+
+    insertion_func_core_clk_max_ss     3.686 ns   3.5  FAIL
+    skew_func_core_clk_ss              0.413 ns   0.6  PASS
+    skew_func_spi_rclk_ss              0.364 ns   0.6  PASS
+    insertion_shift_core_clk_max_ss    5.696 ns   3.5  FAIL
+    skew_shift_scan_clk_ss             0.529 ns   0.6  PASS
+    skew_shift_scan_clk_ff             0.223 ns   0.6  PASS
+    sram_capture_lead_ss              -0.261 ns   0.0  PASS
+    sram_capture_lead_ff              -0.080 ns   0.0  PASS
+    hold_buffer_share                  0.420 %    8.0  PASS
+    utilization                       48.420 %   56.0  PASS
+
+Shift skew across the five domains is met at both corners for the first
+time. Both insertion figures stay missed: pass14 carries the repeated
+branch wires and 16 branches to a fan-out buffer, which the scratch runs
+above put at 0.13 to 0.17 ns each.

@@ -283,3 +283,21 @@ Runs
      - 1,623 first route, 1,836 after the second
      - not run
      - 43.34%
+   * - route-s8, pass13
+     - db03432 (124.2 um gaps, read groups, renamed port flops)
+     - global route twice with repair between; detailed route running at the stop
+     - -2.43 (ss alone, global-route parasitics)
+     - -73.5
+     - -0.85 at ss (spi_rdat inputs), -0.45 at ff (tsclk)
+     - 1,305 first route, 1,536 after the second; no net across a macro
+     - 198,024 router violations after iteration 0
+     - 43% after repair
+   * - route-s8, pass14
+     - 656a4a0 (slew limit 0.5 ns on every pin)
+     - clock trees and repair in both modes; stopped at global route
+     - -3.66 after the trees and repair (ss, placement parasitics)
+     - -65.5 (repaired endpoints)
+     - 571 hold buffers, 0.42% of cell area
+     - not routed
+     - not run
+     - 48.4% after the trees
