@@ -12,5 +12,9 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 read_spef $flow_dir/final.spef
 
+# Drive the inputs ideally. The timing model would otherwise count the
+# constraints' driving cell into every arc, and the top adds its own.
+set_drive 0 [all_inputs]
+
 write_timing_model -library_name ${design}_$corner $flow_dir/${design}_$corner.lib
 puts "flow: wrote $flow_dir/${design}_$corner.lib"
