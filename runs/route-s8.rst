@@ -330,3 +330,28 @@ Shift skew across the five domains is met at both corners for the first
 time. Both insertion figures stay missed: pass14 carries the repeated
 branch wires and 16 branches to a fan-out buffer, which the scratch runs
 above put at 0.13 to 0.17 ns each.
+
+Timing views
+------------
+
+flow/views.tcl ran for the first time, on pass10's routed database and its
+SPEF, one corner a session: both Liberty views were written, 551 timing
+arcs on 383 pins at ss, in about five minutes each. The run warned that
+the SPEF names no parasitics for the port nets whose flops bore the port
+names, the fault that synthesis has since mended. The views now drive the
+inputs ideally (commit d9d709f), since the timing model would otherwise
+count the constraints' ``buf_4`` driving cell into every input arc, and the
+top adds its own driver.
+
+Placement that sets the critical paths
+--------------------------------------
+
+The worst paths of pass13 and pass14 start at the second stage of the XON
+synchronizer (named ``u_regs.xon`` in the netlist) and cross the strip
+more than once on their way through the scheduler's eligibility logic to
+``u_sched`` or ``u_rd_seq``. The synchronizer's flops stand beside the
+flow-control receiver at the north-east (x about 5,300 um), 2.4 mm from
+the scheduler. The crossing into them is bounded at 12.86 ns, so the whole
+synchronizer could stand beside the scheduler and take the long wire on
+the crossing side instead. Neither this nor the ``core_clk`` register
+range above has been tried.
