@@ -115,9 +115,8 @@ proc build_top {net name branches} {
 # centre. Above the last level the clock's own tree takes its branches
 # from beside the driver. Above its leaves a gated tree is cut by fanout
 # alone and ends in one buffer beside its gate, since the gate is a weak
-# cell. Gated branches
-# are built first and join one level up, where the tap is earlier by about
-# the delay of the gate.
+# cell. Gated branches are built first and join one level up, where the
+# tap is earlier by about the delay of the gate.
 proc build_tree {net name clock} {
   global clock_fanouts clock_spans clock_buffer clock_leaves
   foreach iterm [$net getITerms] {
