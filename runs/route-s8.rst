@@ -350,8 +350,12 @@ The worst paths of pass13 and pass14 start at the second stage of the XON
 synchronizer (named ``u_regs.xon`` in the netlist) and cross the strip
 more than once on their way through the scheduler's eligibility logic to
 ``u_sched`` or ``u_rd_seq``. The synchronizer's flops stand beside the
-flow-control receiver at the north-east (x about 5,300 um), 2.4 mm from
-the scheduler. The crossing into them is bounded at 12.86 ns, so the whole
-synchronizer could stand beside the scheduler and take the long wire on
-the crossing side instead. Neither this nor the ``core_clk`` register
-range above has been tried.
+flow-control receiver at the north-east (x about 5,300 um). The crossing
+into them is bounded at 12.86 ns, so the whole synchronizer could stand
+elsewhere and take the long wire on the crossing side. A scratch trial on
+pass13's placed database (ss, ideal clocks, placement parasitics) moved
+its 48 flops to the centre of the scheduler's 1,608 registers
+(x 4,182 um, y 1,236 um), legalized and repaired the design: WNS went
+from -3.123 to -3.981 ns and TNS from -80.8 to -115.3 ns, since the XON
+bits also feed the burst builder and the register file. The trial was not
+kept. The ``core_clk`` register range above has not been tried.
