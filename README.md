@@ -72,11 +72,15 @@ with the capture registers of each read group a buffer ahead of their
 SRAMs. It has not yet been measured on a routed database with that tree.
 
 RTL freeze is not declared. The first sign-off run called for one change
-of naming in synthesis (flops that drive output ports now carry a ``_reg``
-suffix), and the routed pass with the new tree has not yet run. The
-outline of the current floorplan is 5737.58 x 1452.48 um (8,333,720 um2),
-with a 5717.34 x 1430.72 um core at 39.98% utilization (pass13, main at
-865e3a4, with the renamed flops of 87,477 cells).
+of naming in synthesis (flops that drive output ports carry a ``_reg``
+suffix), and no routed pass has yet run with the constraints and clock
+trees of runs/route-s8.rst. The worst setup paths before routing run from
+the XON synchronizer through the scheduler's eligibility logic and cross
+the strip more than once (runs/route-s8.rst), so an RTL change there is
+still possible. The outline of the current floorplan is
+5737.58 x 1452.48 um (8,333,720 um2), with a 5717.34 x 1430.72 um core at
+39.98% utilization at the floorplan and 43% after the trees and repair
+(pass13, 87,477 cells).
 
 ## Using it
 
