@@ -359,3 +359,52 @@ its 48 flops to the centre of the scheduler's 1,608 registers
 from -3.123 to -3.981 ns and TNS from -80.8 to -115.3 ns, since the XON
 bits also feed the burst builder and the register file. The trial was not
 kept. The ``core_clk`` register range above has not been tried.
+
+Pass15: this session's flow as a whole
+--------------------------------------
+
+pass15 is a work tree on commit 28d8940, whose flow, constraints and
+scripts are those of main at the end of this record. It ran from synthesis
+with ``make NUM_THREADS=7 build/flow/global_route.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pass13 (db03432)
+     - pass15 (28d8940)
+   * - buffers added in global placement and in the repair stage
+     - 4,820 and 1,074
+     - 4,793 and 1,086
+   * - core_clk branches, fan-out stages
+     - not recorded
+     - 144, one stage
+   * - setup WNS after the trees, before and after repair (ss, placement parasitics)
+     - -3.664 and -0.068 ns
+     - -2.276 and -0.229 ns
+   * - worst hold after the hold rounds
+     - 0.061 ns (ff alone)
+     - 0.049 ns at ss, 0.052 ns at ff
+   * - design area after the trees and repair
+     - 3,526,902 um2, 43%
+     - 3,581,587 um2, 44%
+
+Targets on its shift-repaired checkpoint (``scripts/targets.py --database
+build/flow/post_cts_shift.odb``, placement parasitics)::
+
+    insertion_func_core_clk_max_ss     3.502 ns   3.5  FAIL
+    skew_func_core_clk_ss              0.399 ns   0.6  PASS
+    skew_func_spi_rclk_ss              0.364 ns   0.6  PASS
+    skew_func_fc_clk_ss                0.290 ns   0.6  PASS
+    insertion_shift_core_clk_max_ss    5.401 ns   3.5  FAIL
+    skew_shift_scan_clk_ss             0.529 ns   0.6  PASS
+    skew_shift_scan_clk_ff             0.248 ns   0.6  PASS
+    sram_capture_lead_ss              -0.261 ns   0.0  PASS
+    sram_capture_lead_ff              -0.079 ns   0.0  PASS
+    hold_buffer_share                  0.720 %    8.0  PASS
+    utilization                       43.790 %   56.0  PASS
+
+The 135 scheduled offsets lie between -0.348 and -0.186 ns at ss. At tt,
+135 of 16,223 register clock pins are over 150 ps, all capture registers
+of the read groups (worst 330 ps at ``buf_rd_data[31]/CLK``); the rest lie
+under 150 ps. core_clk insertion misses its target by 2 ps before routing.

@@ -39,13 +39,13 @@ with the read channel between them.
 | Egress payload, 256-byte bursts | at least 15.0 B/cycle | 15.52 B/cycle | same |
 | XOFF latency | at most 12 core cycles | 6 cycles (worst seen) | bench xoff, same |
 | Cell count | about 37,000 planned | 87,624 (81,881 without buffers and ties) at N_CHAN = 24; 100,215 at 32 at the first synthesis | synthesis, runs/placed-s6.rst |
-| core_clk insertion delay, ss, func | at most 3.5 ns | 3.56 ns latest with leaves of 24 registers and repeated branch wires, placement parasitics (pass13's placement, tree of c9928b6 with the muxes of 656a4a0); 3.40 ns with the earlier tree (pass12 at 3a1741c); 5.43 ns routed in pass10 at 76e5f11 (old tree, 7,854-violation route) | runs/route-s8.rst, runs/route-s7.rst, runs/signoff-s7.rst |
-| core_clk insertion delay, ss, shift | at most 3.5 ns | 5.35 ns from scan_clk with the spi_rclk and fc_clk muxes at their registers (pass13's placement, tree of c9928b6 with the muxes of 656a4a0); about 4.1 ns is core_clk's own floor behind the scan port; 8.97 ns routed in pass10 at 76e5f11 | runs/route-s8.rst |
-| Skew without scheduled offset | at most 0.6 ns | at ss with the tree of c9928b6 and the muxes of 656a4a0 on pass13's placement: core_clk 0.37, spi_rclk 0.36, fc_clk 0.27 ns; shift across all five domains 0.584 ns at ss, 0.265 at ff. Routed pass10 at 76e5f11: core_clk 2.46 ns at ss | runs/route-s8.rst |
-| Scheduled offsets | within 1.5 ns either way | 135 SRAM capture registers, -0.45 to -0.03 ns (pass12 at 3a1741c), listed in flow/offsets.tcl | runs/trees-s7.rst, runs/route-s7.rst |
-| Hold buffers | at most 8% of cell area | 0.63% (601 buffers, 6,047 um2), pass12 at 3a1741c before routing | runs/route-s7.rst |
-| SRAM clock against its capture registers (case S3) | lead at most 0 ns | -0.262 ns at ss, -0.078 ns at ff (pass12 at 3a1741c, read groups); +1.383 ns routed in pass10 at 76e5f11 (old tree) | runs/trees-s7.rst, runs/signoff-s7.rst |
-| Clock-pin slew at tt (sign-off clocks check) | at most 150 ps | 135 of 16,223 register clock pins over, all SRAM capture registers of the read groups, worst 331 ps (tree of c9928b6 on pass13's placement); 14,195 over with leaves of 64 | runs/route-s8.rst |
+| core_clk insertion delay, ss, func | at most 3.5 ns | 3.502 ns after the trees and repair, placement parasitics (pass15 at 28d8940); 5.43 ns routed in pass10 at 76e5f11 (old tree, 7,854-violation route) | runs/route-s8.rst, runs/signoff-s7.rst |
+| core_clk insertion delay, ss, shift | at most 3.5 ns | 5.401 ns from scan_clk (pass15 at 28d8940); about 4.1 ns is core_clk's own floor behind the scan port, so three attempts have missed it; 8.97 ns routed in pass10 at 76e5f11 | runs/route-s8.rst |
+| Skew without scheduled offset | at most 0.6 ns | pass15 at 28d8940, ss: core_clk 0.399, spi_rclk 0.364, fc_clk 0.290, pclk 0.299, tsclk 0.295 ns; shift across all five domains 0.529 ns at ss, 0.248 at ff. Routed pass10 at 76e5f11: core_clk 2.46 ns at ss | runs/route-s8.rst |
+| Scheduled offsets | within 1.5 ns either way | 135 SRAM capture registers, -0.348 to -0.186 ns at ss (pass15 at 28d8940), listed in flow/offsets.tcl | runs/route-s8.rst |
+| Hold buffers | at most 8% of cell area | 0.72% (712 buffers, 7,132 um2), pass15 at 28d8940 before routing | runs/route-s8.rst |
+| SRAM clock against its capture registers (case S3) | lead at most 0 ns | -0.261 ns at ss, -0.079 ns at ff (pass15 at 28d8940, before routing); +1.383 ns routed in pass10 at 76e5f11 (old tree) | runs/route-s8.rst, runs/signoff-s7.rst |
+| Clock-pin slew at tt (sign-off clocks check) | at most 150 ps | 135 of 16,223 register clock pins over, all SRAM capture registers of the read groups, worst 330 ps (pass15 at 28d8940, placement parasitics); 14,195 over with leaves of 64 | runs/route-s8.rst |
 | Static IR drop per rail | at most 3% | not measured: the sign-off power run could not read the parasitics of the ports whose flops bore the ports' names (fixed in synthesis for the next pass) | runs/signoff-s7.rst |
 | Setup WNS, routed, func, ss | 0 ns | -19.31 ns (u_sched.g_engine[0].slot[1] to step_diff[10]), 1,551 endpoints, pass10 at 76e5f11 before post-route repair | runs/signoff-s7.rst |
 | Hold WNS, routed | 0 ns | func -1.28 ns at ss, -0.49 ns at ff; shift -1.58 ns at ss, -0.57 ns at ff (pass10 at 76e5f11) | runs/signoff-s7.rst |
