@@ -408,3 +408,22 @@ The 135 scheduled offsets lie between -0.348 and -0.186 ns at ss. At tt,
 135 of 16,223 register clock pins are over 150 ps, all capture registers
 of the read groups (worst 330 ps at ``buf_rd_data[31]/CLK``); the rest lie
 under 150 ps. core_clk insertion misses its target by 2 ps before routing.
+
+The first global route of pass15 overflows far more than pass13's::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1           1374281        552793           40.22%             2 /  1 / 51
+    met2           1312667        419384           31.95%             0 /  1 / 41
+    met3            940904        312034           33.16%             5 /  0 / 1319
+    met4            609228         93786           15.39%             1 /  8 / 2962
+    Total          4237080       1377997           32.52%             8 / 10 / 4373
+
+against 1,305 in pass13. The congested tiles lie around the ``core_clk``
+root (horizontal, x 2,000 to 4,000 um, y 1,000 to 1,400 um) and in the
+gap below it down to the read channel (vertical, x 2,500 to 3,000 um,
+y 600 to 800 um). With leaves of 24 registers ``core_clk`` has 144
+branches, and each branch is an undivided wire on met3 and met4 from a
+buffer beside the mux, so 144 long clock wires leave one spot. The next
+pass should cut the branch count back to that of the 64-register leaves
+(larger groups at the branch level) while keeping the small leaves; it has
+not been run.
