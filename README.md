@@ -23,9 +23,11 @@ reaches the west and east domains sooner, and hold is repaired at ss as
 well as ff. The macro-edge faults of its LVS were routes across the
 north-row SRAMs, and the global route of pass13 (124.2 um macro gaps) takes
 no net across a macro, with 1,536 overflows and -2.43 ns of setup slack.
-pass15, this flow as a whole, meets every clock target but insertion
-before routing, and its first global route overflows 4,373 times around
-the ``core_clk`` root, where the smaller leaves brought 144 clock branches.
+pass15, this flow as a whole, meets the skew, offset, SRAM-capture and
+hold-buffer targets before routing and misses core_clk insertion by 2 ps
+in func and 1.9 ns in shift. Its first global route overflows 4,373 times
+around the ``core_clk`` root, where the smaller leaves brought 144 clock
+branches.
 
 ![Routed layout of the first routed pass](runs/route-s7-pass10.png)
 
