@@ -427,3 +427,49 @@ buffer beside the mux, so 144 long clock wires leave one spot. The next
 pass should cut the branch count back to that of the 64-register leaves
 (larger groups at the branch level) while keeping the small leaves; it has
 not been run.
+
+Detailed route of pass13
+------------------------
+
+pass13 went on from its global-route checkpoint with ``make
+NUM_THREADS=8 gds``. The stage repaired antennas on the global routes
+(825 jumpers on 695 nets and 3,504 diodes, then 105 jumpers and 77 diodes,
+then 5 and 16), filled the rows and started the router. Violations after
+each iteration, against pass10's (62.1 um gaps, old tree, 11 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - pass10
+     - 207,873
+     - 160,259
+     - 150,858
+     - 53,919
+     - 24,673
+     - 15,248
+     - 11,952
+     - 10,415
+   * - pass13
+     - 198,024
+     - 151,722
+     - 142,491
+     - 47,766
+     - 21,464
+     - 13,546
+     - 10,200
+     - 8,437
+
+Iteration 0 took 37 minutes at 8 threads. After iteration 1 the markers
+lay mostly in the SPI-4.2 sink at the west end (x 0 to 1,000 um,
+y 400 to 1,200 um) and in the north band around the ``core_clk`` root.
+Iteration 8 and the antenna round were still running when the session
+stopped, so no routed database of pass13 was written.

@@ -285,12 +285,12 @@ Runs
      - 43.34%
    * - route-s8, pass13
      - db03432 (124.2 um gaps, read groups, renamed port flops)
-     - global route twice with repair between; detailed route running at the stop
+     - global route twice with repair between; detailed route to iteration 7, stopped with the session
      - -2.43 (ss alone, global-route parasitics)
      - -73.5
      - -0.85 at ss (spi_rdat inputs), -0.45 at ff (tsclk)
      - 1,305 first route, 1,536 after the second; no net across a macro
-     - 198,024 router violations after iteration 0
+     - 8,437 router violations after iteration 7
      - 43% after repair
    * - route-s8, pass14
      - 656a4a0 (slew limit 0.5 ns on every pin)
@@ -301,3 +301,12 @@ Runs
      - not routed
      - not run
      - 48.4% after the trees
+   * - route-s8, pass15
+     - 28d8940 (this session's flow)
+     - clock trees, repair in both modes, first global route; the repair at global route was running at the stop
+     - -0.229 after the trees and repair (ss, placement parasitics)
+     - -0.4 (repaired endpoints)
+     - 0.049 at ss, 0.052 at ff; 712 hold buffers, 0.72% of cell area
+     - 4,373 first route (met3 1,319, met4 2,962)
+     - not run
+     - 43.8% after the trees
