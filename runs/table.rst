@@ -305,7 +305,7 @@ Runs
      - 28d8940 (this session's flow)
      - clock trees, repair in both modes, first global route; the repair at global route was running at the stop
      - -0.229 after the trees and repair (ss, placement parasitics)
-     - -0.4 (repaired endpoints)
+     - -0.436
      - 0.049 at ss, 0.052 at ff; 712 hold buffers, 0.72% of cell area
      - 4,373 first route (met3 1,319, met4 2,962)
      - not run
