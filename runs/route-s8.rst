@@ -360,8 +360,8 @@ from -3.123 to -3.981 ns and TNS from -80.8 to -115.3 ns, since the XON
 bits also feed the burst builder and the register file. The trial was not
 kept. The ``core_clk`` register range above has not been tried.
 
-Pass15: this session's flow as a whole
---------------------------------------
+Pass15: the whole flow of this record
+-------------------------------------
 
 pass15 is a work tree on commit 28d8940, whose flow, constraints and
 scripts are those of main at the end of this record. It ran from synthesis
@@ -471,5 +471,5 @@ each iteration, against pass10's (62.1 um gaps, old tree, 11 threads):
 Iteration 0 took 37 minutes at 8 threads. After iteration 1 the markers
 lay mostly in the SPI-4.2 sink at the west end (x 0 to 1,000 um,
 y 400 to 1,200 um) and in the north band around the ``core_clk`` root.
-Iteration 8 and the antenna round were still running when the session
+Iteration 8 and the antenna round were still running when the run was
 stopped, so no routed database of pass13 was written.

@@ -285,7 +285,7 @@ Runs
      - 43.34%
    * - route-s8, pass13
      - db03432 (124.2 um gaps, read groups, renamed port flops)
-     - global route twice with repair between; detailed route to iteration 7, stopped with the session
+     - global route twice with repair between; detailed route to iteration 7, then stopped
      - -2.43 (ss alone, global-route parasitics)
      - -73.5
      - -0.85 at ss (spi_rdat inputs), -0.45 at ff (tsclk)
@@ -302,7 +302,7 @@ Runs
      - not run
      - 48.4% after the trees
    * - route-s8, pass15
-     - 28d8940 (this session's flow)
+     - 28d8940 (the whole flow of runs/route-s8.rst)
      - clock trees, repair in both modes, first global route; the repair at global route was running at the stop
      - -0.229 after the trees and repair (ss, placement parasitics)
      - -0.436
