@@ -643,13 +643,17 @@ port, and in ``shift`` every other domain is delayed to match the latest.
 The tree is built from the leaves up, in two levels of groups. The
 registers are cut at the median into compact groups of at most 24 within a
 half-perimeter of 200 um, each driven by a leaf buffer at its centre. The
-leaf buffers are grouped the same way, at most 8 to a branch buffer within
-600 um. The leaf size comes from the clock-pin slew limit of 150 ps at tt:
+leaf buffers are grouped the same way, at most 16 to a branch buffer within
+1000 um. The leaf size comes from the clock-pin slew limit of 150 ps at tt:
 with placement parasitics a ``buf_16`` leaf of 36 registers within 150 um
 reached 130 to 150 ps, and leaves of up to 64 within 600 um reached
 330 ps. Every branch then gets a driver of its own beside the multiplexer,
-which drives one undivided wire to the branch buffer. The branch drivers
-hang from fan-out buffers beside the multiplexer, at most 12 to each. Every
+which drives one undivided wire to the branch buffer, so the branch size
+sets how many wires leave the root. With 8 leaves within 600 um,
+``core_clk`` had 144 branches, and their wires overflowed the global route
+around the root 4,373 times; with 16 within 1000 um it has 70, and the
+route overflows 1,231 times (runs/route-s9.rst). The branch drivers hang
+from fan-out buffers beside the multiplexer, at most 12 to each. Every
 buffer is a ``buf_16``, about 0.06 ns a stage faster than ``clkbuf_16`` at
 ss with the same drive, and the multiplexer is sized up to ``mux2_8`` by the
 flow. A wire to a branch is split by repeaters only beyond 4000 um, because
@@ -818,8 +822,16 @@ insertion delay with it, and it took 0.8 mm2 of the core from placement.
 Global placement aims at a cell density of 0.40. At 0.50 the north band
 packed and overflowed again (30,357). The placer does not model the
 routing demand itself, because on this design that mode inflated the cells
-by up to 227% and doubled the wire length. Global routing gives up 0.2 of
-the tracks on every layer.
+by up to 227% and doubled the wire length. It places every cell with two
+free sites on either side instead. Unpadded, the cells of the west block
+abutted at up to 62% local density, and the detailed router's first pass
+left 126,692 met1 shorts there and in the north band. Padded, the global
+route has no overflow and the first pass leaves 99,499 (runs/route-s9.rst).
+The padding spreads the registers further along the strip, and the latest
+``core_clk`` leaf comes about 0.4 ns later. Global routing gives up 0.2 of
+the tracks on every layer. Taking 0.6 of met1 and 0.45 of met2 moved the
+demand onto met3, the only other horizontal layer, and overflowed 58,243
+times.
 
 The SPI-4.2 sink, its queue and the FIFO's write side sit at the west edge,
 west of the macro rows, and the writer and the FIFO's read side at the west

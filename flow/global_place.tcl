@@ -23,7 +23,7 @@ foreach port {scan_mode scan_en} {
 # nets sit. Placement is not driven by routing demand: on this design it
 # inflated the cells by 44 to 227% and spread them over every free site,
 # which doubled the wire length (runs/placed-spread.rst).
-global_placement -density $place_density
+global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding
 
 # Give a wide net a tree of buffers, each at the centre of its own loads.
 # The resizer rebuilds the Steiner tree of the whole net after each buffer
@@ -82,7 +82,7 @@ foreach name $wide {
 # nets by timing once, late: each reweighting repairs the whole design,
 # which takes a quarter of an hour here.
 global_placement -timing_driven -timing_driven_net_reweight_overflow $timing_overflow \
-  -density $place_density
+  -density $place_density -pad_left $place_padding -pad_right $place_padding
 estimate_parasitics -placement
 
 connect_supplies

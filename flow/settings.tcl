@@ -93,6 +93,12 @@ set strap_pitch_met5 54.4
 # carry all of their own wiring: at 0.55 their tiles ran at 90 to 94% of
 # capacity (runs/placed-compact.rst), so the cells are spread further.
 set place_density 0.40
+# Each cell is placed with this many free sites on either side. Unpadded,
+# the west block's cells reached 62% local density and the first routing
+# pass left 126,692 met1 shorts; padded by 2, the global route has no
+# overflow (runs/route-s9.rst). The legalizer takes no padding, since with
+# the read-channel fence it crashes in its group placement.
+set place_padding 2
 set timing_overflow {20}
 set tree_fanout 100
 set tree_group 32
@@ -121,11 +127,13 @@ set scan_chains 8
 # half-perimeter (um), and each group of the upper level is a branch with
 # a buffer of its own beside the clock mux. Leaves of up to 64 registers
 # within 600 um left 14,195 of 16,223 clock pins over 150 ps at tt, the
-# limit for clock pins; compact leaves of 36 stayed just under it.
-set clock_fanouts {24 8}
-set clock_spans {200 600}
-# With the smaller leaves core_clk has about 146 branches and two fan-out
-# stages. Sixteen to a fan-out buffer saved the second stage but loaded the
+# limit for clock pins; compact leaves of 36 stayed just under it. Branches
+# of 8 leaves within 600 um gave core_clk 144 branch wires, which overflowed
+# the global route around the root 4,373 times; 16 within 1000 um give 70
+# and 1,231 overflows (runs/route-s9.rst).
+set clock_fanouts {24 16}
+set clock_spans {200 1000}
+# Sixteen branches to a fan-out buffer saved a fan-out stage but loaded the
 # mux with ten buffers, and the latest leaf came 0.13 ns later (3.705
 # against 3.575 ns at ss, runs/route-s8.rst).
 set clock_near_fanout 12
