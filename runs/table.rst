@@ -310,3 +310,39 @@ Runs
      - 4,373 first route (met3 1,319, met4 2,962)
      - not run
      - 43.8% after the trees
+   * - route-s9, pass16a, branches of 16 leaves
+     - work tree on 29d11d8, from pass15's placement
+     - global route with repair; detailed route stopped in antenna repair (GRT-0183)
+     - -0.401 after the trees and repair; -7.10 at global route
+     - -0.667; -140.4 at global route
+     - 0.047 at ss, 0.052 at ff; 682 hold buffers, 0.69%
+     - 1,231 first route, 1,344 after repair; 58,243 first route with adjustments 0.6 / 0.45 / 0.2 / 0.15
+     - not run
+     - 43.7% after the trees
+   * - route-s9, pass16b, branches of 24 leaves
+     - work tree on 29d11d8, from pass15's placement
+     - clock trees and repair; global route stopped by hand
+     - -0.683 after the trees and repair
+     - -1.294
+     - 0.058 at ss, 0.055 at ff
+     - 54,737 first route with adjustments 0.6 / 0.45 / 0.2 / 0.15
+     - not run
+     - 44% after the trees
+   * - route-s9, pass16c
+     - pass16a's trees
+     - first global route with adjustments 0.5 / 0.3 / 0.15 / 0.1, stopped by hand
+     - not reported
+     - not reported
+     - not reported
+     - 25,173 first route
+     - not run
+     - 44% after the trees
+   * - route-s9, pass17, padded placement
+     - work tree on 29d11d8 with this session's placement and tree settings, from pass15's floorplan
+     - detailed route, stopped by hand in its third pass at the stop
+     - -0.442 after the trees and repair; -0.712 at global route
+     - -2.477; -13.84 at global route
+     - 0.057 at ss, 0.047 at ff; 1,031 hold buffers, 0.97%
+     - 0 first route, 0 after repair
+     - 156,998 after the first pass, 111,073 after the second
+     - 44.6% after the trees
