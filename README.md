@@ -17,18 +17,18 @@ and detailed routing, post-route repair, the final database and the GDS.
 The first routed database (runs/route-s7.rst, pass10) was taken through
 `signoff run` before its post-route repair, and its sign-off run shows
 every class of miss (runs/signoff-s7.rst). Its findings are traced in
-runs/route-s8.rst. runs/route-s9.rst makes the layout routable: every cell
-is placed with two free sites on either side, and the clock branches are
+runs/route-s8.rst. runs/route-s9.rst eases the routing: every cell is
+placed with two free sites on either side, and the clock branches are
 groups of 16 leaves, which halves the wires that leave the ``core_clk``
-root. pass17, this flow from pass15's floorplan, routes globally with no
-overflow and -0.71 ns of setup slack at ss, against 1,536 overflows and
--2.43 ns for pass13, and the first two passes of its detailed route took
-20 minutes each and left 156,998 and 111,073 violations, against 37 and
-42 minutes and 198,024 and 151,722. The padding costs the clock trees
-0.4 ns, and core_clk insertion (3.745 ns in func before routing) and the
-skew across the five domains in shift (0.787 ns) are missed again. No
-routed database of this flow exists yet, and `make signoff` has not run
-as a whole.
+root. pass17, this placement and tree on pass15's floorplan, routes
+globally with no overflow and -0.71 ns of setup slack at ss, against 1,536
+overflows and -2.43 ns for pass13, and the first three passes of its
+detailed route took about 20 minutes each and left 156,998, 111,073 and
+101,551 violations, against 37 to 51 minutes and 198,024, 151,722 and
+142,491 for pass13. The padding costs the clock trees 0.4 ns, and core_clk
+insertion (3.745 ns in func before routing) and the skew across the five
+domains in shift (0.787 ns) are missed again. No routed database of this
+flow exists yet, and `make signoff` has not run as a whole.
 
 ![Routed layout of the first routed pass](runs/route-s7-pass10.png)
 
@@ -79,14 +79,14 @@ SRAMs. It has not yet been measured on a routed database with that tree.
 
 RTL freeze is not declared. The first sign-off run called for one change
 of naming in synthesis (flops that drive output ports carry a ``_reg``
-suffix), and no routed pass has yet run with the constraints and clock
-trees of runs/route-s8.rst. The worst setup paths before routing run from
+suffix), and no routed pass has yet run with the constraints, clock
+trees and padded placement of runs/route-s8.rst and runs/route-s9.rst. The worst setup paths before routing run from
 the XON synchronizer through the scheduler's eligibility logic and cross
 the strip more than once (runs/route-s8.rst), so an RTL change there is
 still possible. The outline of the current floorplan is
 5737.58 x 1452.48 um (8,333,720 um2), with a 5717.34 x 1430.72 um core at
-39.98% utilization at the floorplan and 43% after the trees and repair
-(pass13, 87,477 cells).
+39.98% utilization at the floorplan and 44.6% after the trees and repair
+(pass17).
 
 ## Using it
 
