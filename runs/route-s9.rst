@@ -290,9 +290,18 @@ clocks on met3 and met4 in the antenna repair, at 8 threads:
      - 57.7 min
      - 16,170
      - 21.2 min
+   * - 4
+     - 21,464
+     - 23.8 min
+     - 2,924
+     - 6.0 min
+   * - 5
+     - 13,546
+     - 14.2 min
+     - 1,280
+     - 4.2 min
 
 After the fourth pass the 15,263 violations that the report lists lie in
 the north band (y 1000 to 1450 um), most between x 2500 and 4500 um, and
-the west block holds under 900 of them. The route was stopped by hand
-after its fourth pass, so no routed database of this flow was written.
-Passes 0 to 3 took 82 minutes against 188 for pass13.
+the west block holds under 900 of them. Passes 0 to 5 took 92 minutes,
+where pass13 had taken 188 minutes for passes 0 to 3.
