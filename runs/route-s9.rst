@@ -50,18 +50,18 @@ detailed placement (pass16a and pass16b), with the leaves unchanged:
    * - hold buffers
      - 712 (0.72%)
      - 682 (0.69%)
-     -
+     - 790 (0.80%)
    * - first global route, adjustment 0.2 on every layer
      - 4,373 overflows
      - 1,231 overflows
      - not run
 
-The larger groups put the tap of each leaf one wire further from the root
-but drop the second fan-out stage's load, and 16 within 1000 um gave the
-earliest latest leaf. pass16a's first global route, with the adjustments
-unchanged, overflows 1,231 times (met3 422, met4 715), against 4,373 for
-pass15 and 1,305 for pass13. The branch level is now 16 leaves within
-1000 um.
+The larger groups give each branch buffer a longer net to its leaves,
+but the multiplexer drives 6 fan-out buffers instead of 12, and 16 within
+1000 um gave the earliest latest leaf. pass16a's first global route, with
+the adjustments unchanged, overflows 1,231 times (met3 422, met4 715),
+against 4,373 for pass15 and 1,305 for pass13. The branch level is now 16
+leaves within 1000 um.
 
 Layer adjustments
 -----------------
