@@ -300,8 +300,32 @@ clocks on met3 and met4 in the antenna repair, at 8 threads:
      - 14.2 min
      - 1,280
      - 4.2 min
+   * - 6
+     - 10,200
+     - 12.5 min
+     - 946
+     - 2.8 min
+   * - 7
+     - 8,437
+     - 12.5 min
+     - 741
+     - 1.8 min
+   * - 8
+     - not reached
+     - none
+     - 689
+     - 2.0 min
 
 After the fourth pass the 15,263 violations that the report lists lie in
 the north band (y 1000 to 1450 um), most between x 2500 and 4500 um, and
-the west block holds under 900 of them. Passes 0 to 5 took 92 minutes,
-where pass13 had taken 188 minutes for passes 0 to 3.
+the west block holds under 900 of them. The whole first route took
+1 h 39 min, where pass13 had taken 4 h 23 min to reach pass 7. Its last
+pass left 689 violations (met1 350 shorts and 68 spacing, met2 150 and
+35, met3 43 and 21, met4 17 and 3, 2 mcon cut spacing), and the antenna
+check found 585 nets and 776 pins over the ratio::
+
+    [INFO ANT-0002] Found 585 net violations.
+    [INFO ANT-0001] Found 776 pin violations.
+
+The stage's antenna round (diodes and a second route) was running at the
+stop, so no routed checkpoint of pass17 was written.

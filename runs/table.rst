@@ -339,10 +339,10 @@ Runs
      - 44% after the trees
    * - route-s9, pass17, padded placement
      - work tree on 29d11d8 with this session's placement and tree settings, from pass15's floorplan
-     - detailed route, stopped by the session's end after its fourth pass
+     - detailed route: first route done, its antenna round running at the stop
      - -0.442 after the trees and repair; -0.712 at global route
      - -2.477; -13.84 at global route
      - 0.057 at ss, 0.047 at ff; 1,031 hold buffers, 0.97%
      - 0 first route, 0 after repair
-     - 156,998, 111,073, 101,551 and 16,170 after the first four passes
+     - 156,998 after the first pass, 689 after the ninth (1 h 39 min); 585 antenna nets
      - 44.6% after the trees

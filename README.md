@@ -22,13 +22,13 @@ placed with two free sites on either side, and the clock branches are
 groups of 16 leaves, which halves the wires that leave the ``core_clk``
 root. pass17, this placement and tree on pass15's floorplan, routes
 globally with no overflow and -0.71 ns of setup slack at ss, against 1,536
-overflows and -2.43 ns for pass13. Its detailed route fell from 156,998
-violations after the first pass to 1,280 after the sixth in 92 minutes at 8
-threads, where pass13 took 188 minutes to reach 47,766 after its fourth.
-The padding costs the clock trees 0.4 ns, and core_clk insertion (3.745 ns
-in func before routing) and the skew across the five domains in shift
-(0.787 ns) are missed again. No routed database of this flow has been
-repaired or signed off yet, and `make signoff` has not run as a whole.
+overflows and -2.43 ns for pass13. Its detailed route ended its nine passes
+with 689 violations in 1 h 39 min at 8 threads, where pass13 took 4 h 23
+min to reach 8,437 after eight. The padding costs the clock trees 0.4 ns,
+and core_clk insertion (3.745 ns in func before routing) and the skew
+across the five domains in shift (0.787 ns) are missed again. No routed
+database of this flow has been repaired or signed off yet, and `make
+signoff` has not run as a whole.
 
 ![Routed layout of the first routed pass](runs/route-s7-pass10.png)
 
