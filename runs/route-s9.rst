@@ -327,5 +327,5 @@ check found 585 nets and 776 pins over the ratio::
     [INFO ANT-0002] Found 585 net violations.
     [INFO ANT-0001] Found 776 pin violations.
 
-The stage's antenna round (diodes and a second route) was running at the
-stop, so no routed checkpoint of pass17 was written.
+The stage's antenna round inserted 1,080 diodes and was routing again at
+the stop, so no routed checkpoint of pass17 was written.
