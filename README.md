@@ -27,8 +27,7 @@ with 689 violations in 1 h 39 min at 8 threads, where pass13 took 4 h 23
 min to reach 8,437 after eight. The padding costs the clock trees 0.4 ns,
 and core_clk insertion (3.745 ns in func before routing) and the skew
 across the five domains in shift (0.787 ns) are missed again. No routed
-database of this flow has been repaired or signed off yet, and `make
-signoff` has not run as a whole.
+database of this flow has been repaired or signed off yet, and `make signoff` has not run as a whole.
 
 ![Routed layout of the first routed pass](runs/route-s7-pass10.png)
 
@@ -77,16 +76,16 @@ capture rule (case S3) is met on the clock tree of pass12 before routing,
 with the capture registers of each read group a buffer ahead of their
 SRAMs. It has not yet been measured on a routed database with that tree.
 
-RTL freeze is not declared. The first sign-off run called for one change
-of naming in synthesis (flops that drive output ports carry a ``_reg``
-suffix), and no routed pass has yet run with the constraints, clock
-trees and padded placement of runs/route-s8.rst and runs/route-s9.rst. The worst setup paths before routing run from
-the XON synchronizer through the scheduler's eligibility logic and cross
-the strip more than once (runs/route-s8.rst), so an RTL change there is
-still possible. The outline of the current floorplan is
-5737.58 x 1452.48 um (8,333,720 um2), with a 5717.34 x 1430.72 um core at
-39.98% utilization at the floorplan and 44.6% after the trees and repair
-(pass17).
+RTL freeze is not declared. The first sign-off run called for one change of
+naming in synthesis (flops that drive output ports carry a ``_reg``
+suffix), and no routed pass has yet run with the constraints, clock trees
+and padded placement of runs/route-s8.rst and runs/route-s9.rst. The worst
+setup paths before routing run from the XON synchronizer through the
+scheduler's eligibility logic and cross the strip more than once
+(runs/route-s8.rst), so an RTL change there is still possible. The outline
+of the current floorplan is 5737.58 x 1452.48 um (8,333,720 um2), with a
+5717.34 x 1430.72 um core at 39.98% utilization at the floorplan and 44.6%
+after the trees and repair (pass17).
 
 ## Using it
 
