@@ -327,5 +327,6 @@ check found 585 nets and 776 pins over the ratio::
     [INFO ANT-0002] Found 585 net violations.
     [INFO ANT-0001] Found 776 pin violations.
 
-The stage's antenna round inserted 1,080 diodes and was routing again at
-the stop, so no routed checkpoint of pass17 was written.
+The stage's antenna round inserted 1,080 diodes, and its second route was
+stopped by hand in pin access before the stop, so no routed checkpoint of
+pass17 was written.

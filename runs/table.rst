@@ -339,7 +339,7 @@ Runs
      - 44% after the trees
    * - route-s9, pass17, padded placement
      - work tree on 29d11d8 with this session's placement and tree settings, from pass15's floorplan
-     - detailed route: first route done, its antenna round running at the stop
+     - detailed route: first route done; its antenna round's second route stopped by hand
      - -0.442 after the trees and repair; -0.712 at global route
      - -2.477; -13.84 at global route
      - 0.057 at ss, 0.047 at ff; 1,031 hold buffers, 0.97%
