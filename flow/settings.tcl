@@ -174,9 +174,11 @@ set decap_cells {
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
 }
 
-# Stop the router after eight iterations, in the first route, its antenna
-# round and each post-route repair. Past the eighth each iteration took 10
-# to 20 minutes for a few thousand violations (runs/route-s6.rst), and an
-# incremental route leaves the routed nets alone in its first iterations,
-# so a shorter repair route lays new wires over old (runs/route-s7.rst).
-set route_end_iteration 8
+# Stop the router after twenty iterations, in the first route, its antenna
+# round and each post-route repair. On the padded placement the passes
+# after the fifth took two to four minutes each and still removed 50 to
+# 300 violations, and 689 were left after the eighth (runs/route-s9.rst).
+# An incremental route leaves the routed nets alone in its first
+# iterations, so a short repair route lays new wires over old
+# (runs/route-s7.rst).
+set route_end_iteration 20
