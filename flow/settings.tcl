@@ -141,8 +141,11 @@ set clock_near_fanout 12
 set clock_buffer sky130_fd_sc_hd__buf_16
 set clock_mux sky130_fd_sc_hd__mux2_8
 set clock_wire_max 1000
-# a branch wire of up to 4 mm is faster undivided than with a repeater
-set clock_top_wire_max 4000
+# A branch wire from the root is never divided, since every one is faster
+# without a repeater. The one repeater that 4 mm allowed, on a 4.0 mm
+# branch to the east end, put that branch 0.37 ns after an undivided
+# 3.85 mm one and set core_clk's latest leaf (pass17, runs/route-s10.rst).
+set clock_top_wire_max 5000
 # delay cells with their delay at ss and the late derate when driving a leaf buffer
 set clock_delays {
   sky130_fd_sc_hd__clkdlybuf4s50_1 1.02 sky130_fd_sc_hd__clkdlybuf4s25_1 0.70
