@@ -36,7 +36,13 @@ if {$mode eq "func"} {
 # input by what its tree lacks against the latest, so that the registers of
 # all five domains take the shift clock together. The delay cells drive a
 # light mux input here, so they take their delays from mux_input_delays,
-# and a second pass adds what the first left short.
+# and a second pass adds what the first left short. Each domain is timed
+# at the middle of its registers' range on their active edges, since the
+# skew runs from the earliest to the latest register, and the new cells are
+# legalized before the second pass measures their wires. Matched on the
+# mean rising arrival, fc_clk's falling-edge registers set the earliest
+# arrival and the skew was 0.787 ns at ss; this gave 0.753 ns (cts10,
+# runs/route-s10.rst).
 proc sink_nets {net} {
   set nets {}
   set sinks 0
@@ -78,25 +84,30 @@ proc mux_inputs {net} {
 if {$mode eq "shift"} {
   set clock_delays $mux_input_delays
   set scan_net [[[ord::get_db_block] findBTerm scan_clk] getNet]
+  set half_period [expr {[get_property [get_clocks scan_clk] period] / 2.0}]
   foreach pass {1 2} {
     set arrivals {}
     foreach iterm [mux_inputs $scan_net] {
       set mux [$iterm getInst]
-      set sum 0.0
-      set count 0
+      set times {}
       foreach name [sink_nets [[$mux findITerm X] getNet]] {
-        foreach pin [get_pins -of_objects [get_nets $name] -filter "is_clock==1"] {
-          set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-          incr count
+        foreach pin [get_pins -of_objects [get_nets $name] -filter "is_clock==1 && direction==input"] {
+          if {[string match */CLK_N [get_full_name $pin]]} {
+            lappend times [expr {[get_property $pin arrival_max_fall] - $half_period}]
+          } else {
+            lappend times [get_property $pin arrival_max_rise]
+          }
         }
       }
-      lappend arrivals $iterm [expr {$sum / $count}]
+      set count [llength $times]
+      lappend arrivals $iterm [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
       puts [format "flow: pass %d, %s, %d registers at %.3f ns from scan_clk" $pass [$mux getName] $count [lindex $arrivals end]]
     }
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     dict for {iterm arrival} $arrivals {
       delay_pin $iterm [expr {$latest - $arrival}] scan_clock_delay
     }
+    legalize
     estimate_parasitics -placement
   }
 }
