@@ -722,8 +722,9 @@ on wires pushed over the north row. The detailed router then stopped at
 135,000 violations (runs/route-s5.rst). The outline was therefore enlarged
 to u = 0.40, which adds its whole height gain to the north band (344 um) and
 brought the ten-round global route of the same netlist from 13,453
-overflows to 198 (runs/placed-s5.rst). The die is 5734.82 x 1452.48 um. The
-outline is fixed at RTL freeze.
+overflows to 198 (runs/placed-s5.rst). The outline was frozen with the
+RTL: the die is 5737.58 x 1452.48 um (8,333,720 um2) and the core 5717.34 x
+1430.72 um, which the synthesized netlist fills to 39.98% at the floorplan.
 
 .. list-table:: Macros, from their LEF
    :header-rows: 1

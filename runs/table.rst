@@ -346,3 +346,21 @@ Runs
      - 0 first route, 0 after repair
      - 156,998 after the first pass, 689 after the ninth (1 h 39 min); 585 antenna nets
      - 44.6% after the trees
+   * - route-s10, cts10, undivided branch wires
+     - work tree on 0ff5d44, from pass17's detailed placement
+     - clock trees and repair in both modes
+     - -0.332 after the trees and repair
+     - -1.845
+     - 0.060 at ss, 0.053 at ff; 1,051 hold buffers, 0.99%
+     - not run
+     - not run
+     - 44.63% after the trees
+   * - route-s10, cts10b, far branches four to a fan-out buffer
+     - cts10 with a changed top of the tree
+     - clock trees only
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not reported

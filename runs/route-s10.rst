@@ -1,0 +1,121 @@
+Clock branch wires and the routed pass
+======================================
+
+pass17 (runs/route-s9.rst) missed the ``core_clk`` insertion target by
+0.245 ns before routing, with its latest leaf at the east end of the
+strip. The runs below were made in work trees on commit 0ff5d44 from
+pass17's detailed placement, with the stage scripts run one by one in the
+Makefile's order at 4 threads.
+
+Where the latest leaf lay
+-------------------------
+
+The clock arrival at each level-1 buffer of ``core_clk`` was read from
+pass17's database at ss with placement parasitics. The latest branch was
+the only one that the 4 mm limit had divided::
+
+   branch  63  dist 3990 um  l1 5579,108   arrival at l1 2.717 ns  (one repeater)
+   branch  64  dist 3850 um  l1 5553,244   arrival at l1 2.343 ns
+   branch   2  dist 3619 um  l1   17,671   arrival at l1 2.326 ns
+   branch  67  dist 3642 um  l1 5549,424   arrival at l1 2.296 ns
+
+The flow measures a branch from the multiplexer's centre, before the
+branch buffer is legalized, and that put branch 63 just over the 4000 um
+limit. Between the placed buffers it is 3990 um. The repeater cost that branch
+0.37 ns against a longer undivided one, and every other leaf was delayed
+to match it.
+
+Fix
+---
+
+A branch wire from the root is never divided (``clock_top_wire_max`` 5000
+um, longer than any wire from the north edge's middle). cts10 is pass17's
+detailed placement with this setting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, after the trees and repair, placement parasitics
+     - pass17
+     - cts10
+   * - ``core_clk`` insertion, func, ss, latest / mean (limit 3.5 ns)
+     - 3.745 / 3.504 ns
+     - 3.561 / 3.338 ns
+   * - insertion from ``scan_clk``, shift, ss
+     - 5.983 ns
+     - 5.915 ns
+   * - skew, ``core_clk``, func, ss
+     - 0.370 ns
+     - 0.367 ns
+   * - skew across the five domains, shift, ss / ff (limit 0.6 ns)
+     - 0.787 / 0.327 ns
+     - 0.787 / 0.339 ns
+   * - SRAM capture lead, ss / ff
+     - -0.242 / -0.076 ns
+     - -0.242 / -0.076 ns
+   * - setup WNS / TNS after repair, func, ss
+     - -0.442 / -2.48 ns
+     - -0.332 / -1.85 ns
+   * - hold buffers
+     - 1,031 (0.97%)
+     - 1,051 (0.99%)
+
+The latest leaf is now below the undivided 3990 um branch (3.559 ns at
+its level-0 buffer), followed by the 3851 um branch (3.525 ns) and the
+3642 um one (3.475 ns). The insertion target is still missed by 0.061 ns
+before routing.
+
+A rejected variant
+------------------
+
+cts10b gave the sixteen longest branches fan-out buffers of four loads
+and the others buffers of up to twelve. The far branches came 0.07 ns
+earlier, but the multiplexer drove ten fan-out buffers instead of seven
+(0.691 ns against 0.612 ns to its output) and the near fan-out buffers
+each drove more, so the near branches came 0.12 ns later. Leaves below
+clock gates hang on those branches, and one of them became the latest:
+3.694 ns before balancing and 3.675 ns after, against 3.561 ns for cts10.
+The change was not kept.
+
+Shift skew
+----------
+
+The shift skew (0.787 ns at ss in cts10) ran from
+``u_fc_rx.fall_sync/CLK_N`` at 5.207 ns to ``prdata[30]_reg/CLK`` at
+5.994 ns, both in small domains. The shift clock reaches the ``fc_clk``
+multiplexer through three delay cells, whose falling edge is faster than
+their rising one (0.698 against 0.879 ns for one ``clkdlybuf4s50_1``), so
+``fc_clk``'s falling-edge registers see the shift clock about 0.45 ns
+before its rising-edge ones. The matching stage timed each domain at the
+mean rising arrival of its clock pins, which takes no account of that.
+
+Three variants of the matching in shift were run on cts10's checkpoint
+after hold repair, each measured with the targets script at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Skew, shift, ss
+     - Earliest / latest register
+   * - cts10: mean rising arrival, the kit's delay cells
+     - 0.787 ns
+     - ``u_fc_rx.fall_sync`` 5.207 / ``prdata[30]_reg`` 5.994 ns
+   * - mid-range on active edges, chains of ``clkbuf_1`` (0.20 ns a step)
+     - 0.918 ns
+     - ``u_cdc_fifo`` 5.450 / ``prdata[30]_reg`` 6.368 ns
+   * - the same at 0.15 ns a step
+     - 1.459 ns
+     - ``u_cdc_fifo`` 5.450 / ``prdata[30]_reg`` 6.909 ns
+   * - mid-range on active edges, the kit's delay cells, legalized
+       before the second pass
+     - 0.753 ns
+     - ``u_fc_rx.fall_sync`` 5.207 / ``u_cdc_fifo`` 5.960 ns
+
+The ``clkbuf_1`` chains are symmetric, but the stage times them before
+legalization, with every cell of a chain on one spot. Legalization spread
+the 20 cells of the ``pclk`` chain, and each took 0.14 to 0.27 ns instead
+of the 0.15 planned, so ``pclk`` came 1.2 ns late. The last variant is kept
+(e9067a8). The falling-edge ``fc_clk`` registers still set the earliest
+arrival, and ``fc_clk``'s own range in shift sets the floor of the skew,
+so the target stays missed.

@@ -76,16 +76,15 @@ capture rule (case S3) is met on the clock tree of pass12 before routing,
 with the capture registers of each read group a buffer ahead of their
 SRAMs. It has not yet been measured on a routed database with that tree.
 
-RTL freeze is not declared. The first sign-off run called for one change of
-naming in synthesis (flops that drive output ports carry a ``_reg``
-suffix), and no routed pass has yet run with the constraints, clock trees
-and padded placement of runs/route-s8.rst and runs/route-s9.rst. The worst
-setup paths before routing run from the XON synchronizer through the
-scheduler's eligibility logic and cross the strip more than once
-(runs/route-s8.rst), so an RTL change there is still possible. The outline
-of the current floorplan is 5737.58 x 1452.48 um (8,333,720 um2), with a
-5717.34 x 1430.72 um core at 39.98% utilization at the floorplan and 44.6%
-after the trees and repair (pass17).
+RTL freeze is declared. The frozen RTL is that of commit f1f613b, and an
+RTL change from here on needs a reason from a report, a review finding or
+a failing test, given in its commit message. The worst setup paths before
+routing run from the XON synchronizer through the scheduler's eligibility
+logic (runs/route-s8.rst). They are left to the post-route repair, so an
+RTL change there would rest on the routed pass's timing report. The frozen
+outline is a die of 5737.58 x 1452.48 um (8,333,720 um2) with a core of
+5717.34 x 1430.72 um, at 39.98% utilization at the floorplan and 44.63%
+after the trees and repair (cts10, runs/route-s10.rst).
 
 ## Using it
 
