@@ -37,7 +37,7 @@ place-ci: $(FLOW)/global_place.odb check-constraints check-floorplan
 report: $(FLOW)/reports/timing_detail_place.txt $(FLOW)/reports/layout.png
 cts: $(FLOW)/post_cts_shift.odb
 route: $(FLOW)/detail_route.odb
-eco: $(FLOW)/eco_hold.odb
+eco: $(FLOW)/eco_hold_shift.odb
 gds: $(FLOW)/final.gds $(FLOW)/reports/final.png
 views: $(FLOW)/final.gds $(FLOW)/elaeagnus_brg_ss.lib $(FLOW)/elaeagnus_brg_ff.lib
 
@@ -173,8 +173,8 @@ $(STAMPS)/detail_route: flow/detail_route.tcl $(COMMON) $(FLOW)/global_route.odb
 $(FLOW)/detail_route.odb: $(STAMPS)/detail_route
 	$(call openroad_stage,detail_route)
 
-# Repair setup at ss and then hold at ff on the extracted routed wires,
-# each followed by an incremental route.
+# Repair setup at ss, hold in func at ss and at ff, and hold in shift, each
+# on the extracted routed wires and followed by an incremental route.
 define eco_stage
 	@echo "flow: extract $(2)"
 	@CHECKPOINT=$(2) $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_$(2).log 2>&1 || { tail -30 $(LOGS)/extract_$(2).log; exit 1; }
@@ -189,13 +189,25 @@ $(STAMPS)/eco_setup: flow/eco.tcl flow/extract.tcl flow/legalize.tcl $(COMMON) c
 $(FLOW)/eco_setup.odb: $(STAMPS)/eco_setup
 	$(call eco_stage,setup,detail_route)
 
-$(STAMPS)/eco_hold: flow/eco.tcl flow/extract.tcl flow/legalize.tcl $(COMMON) constraints/func.sdc $(FLOW)/eco_setup.odb FORCE
+$(STAMPS)/eco_hold_ss: flow/eco.tcl flow/extract.tcl flow/legalize.tcl $(COMMON) constraints/func.sdc $(FLOW)/eco_setup.odb FORCE
 	$(stamp)
 
-$(FLOW)/eco_hold.odb: $(STAMPS)/eco_hold
-	$(call eco_stage,hold,eco_setup)
+$(FLOW)/eco_hold_ss.odb: $(STAMPS)/eco_hold_ss
+	$(call eco_stage,hold_ss,eco_setup)
 
-$(STAMPS)/final: flow/final.tcl $(COMMON) $(FLOW)/eco_hold.odb FORCE
+$(STAMPS)/eco_hold_ff: flow/eco.tcl flow/extract.tcl flow/legalize.tcl $(COMMON) constraints/func.sdc $(FLOW)/eco_hold_ss.odb FORCE
+	$(stamp)
+
+$(FLOW)/eco_hold_ff.odb: $(STAMPS)/eco_hold_ff
+	$(call eco_stage,hold_ff,eco_hold_ss)
+
+$(STAMPS)/eco_hold_shift: flow/eco.tcl flow/extract.tcl flow/legalize.tcl $(COMMON) constraints/shift.sdc $(FLOW)/eco_hold_ff.odb FORCE
+	$(stamp)
+
+$(FLOW)/eco_hold_shift.odb: $(STAMPS)/eco_hold_shift
+	$(call eco_stage,hold_shift,eco_hold_ff)
+
+$(STAMPS)/final: flow/final.tcl $(COMMON) $(FLOW)/eco_hold_shift.odb FORCE
 	$(stamp)
 
 $(FLOW)/final.odb: $(STAMPS)/final

@@ -3,14 +3,21 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] legalize.tcl]
 
-# Repair setup at ss, then hold at ff, each in a session with its corner
-# alone: with both corners loaded the divided clock's latency mixes them.
+# Repair setup at ss, then hold in func at ss and at ff, each in a session
+# with its corner alone: with both corners loaded the divided clock's
+# latency mixes them. Hold in shift, where every domain takes scan_clk,
+# is repaired last at both corners.
 set step $::env(ECO_STEP)
-set source_stage [dict get {setup detail_route hold eco_setup} $step]
-set ::env(CORNERS) [dict get {setup ss hold ff} $step]
+lassign [dict get {
+  setup      {detail_route ss func}
+  hold_ss    {eco_setup ss func}
+  hold_ff    {eco_hold_ss ff func}
+  hold_shift {eco_hold_ff {ss ff} shift}
+} $step] source_stage corners mode
+set ::env(CORNERS) $corners
 open_checkpoint $source_stage
 set ::clock_tree_built 1
-read_constraints $sdc_func
+read_constraints [set sdc_$mode]
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_place
 set_wire_parasitics

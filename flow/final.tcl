@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_checkpoint eco_hold
+open_checkpoint eco_hold_shift
 connect_supplies
 check_supplies
 write_checkpoint final
