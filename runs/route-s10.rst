@@ -119,3 +119,27 @@ of the 0.15 planned, so ``pclk`` came 1.2 ns late. The last variant is kept
 (e9067a8). The falling-edge ``fc_clk`` registers still set the earliest
 arrival, and ``fc_clk``'s own range in shift sets the floor of the skew,
 so the target stays missed.
+
+The release run
+---------------
+
+rel10 is ``make signoff`` at 8 threads in a clean clone of main, started
+on 0ff5d44 and brought to e9067a8 while its resize stage ran, before any
+stage that e9067a8 changes had started. Its checkpoints from synthesis to
+the trees repeat pass17's placement and cts10's figures exactly: setup
+WNS -0.332 ns and TNS -1.845 ns after the trees, hold 0.060 ns at ss and
+0.053 ns at ff. The targets script on its shift checkpoint gives:
+
+.. code-block:: text
+
+   insertion_func_core_clk_max_ss    3.561 ns   3.5  FAIL
+   skew_func_core_clk_ss             0.367 ns   0.6  PASS
+   skew_func_spi_rclk_ss             0.510 ns   0.6  PASS
+   skew_func_fc_clk_ss               0.557 ns   0.6  PASS
+   sram_capture_lead_ss             -0.242 ns   0.0  PASS
+   sram_capture_lead_ff             -0.076 ns   0.0  PASS
+   insertion_shift_core_clk_max_ss   5.915 ns   3.5  FAIL
+   skew_shift_scan_clk_ss            0.753 ns   0.6  FAIL
+   skew_shift_scan_clk_ff            0.339 ns   0.6  PASS
+   hold_buffer_share                 0.990 %    8.0  PASS
+   utilization                      44.630 %   56.0  PASS
