@@ -120,6 +120,40 @@ of the 0.15 planned, so ``pclk`` came 1.2 ns late. The last variant is kept
 arrival, and ``fc_clk``'s own range in shift sets the floor of the skew,
 so the target stays missed.
 
+The routed pass
+---------------
+
+pass17 (the padded placement with the old tree) was routed again with
+this session's detailed-route stage: the antenna repairs may move clock
+nets onto met1 to met4 (31c2e91) and the router runs twenty iterations
+(94a070c). The run was made in pass17's work tree at 7 threads, beside
+rel10 and the runs above, so its times are long.
+
+Before the route, antenna repair on the global routes found 2,589
+violations, inserted 2,072 jumpers on 1,580 nets and 4,510 diodes, then 84
+more, and ended with none. It also passed in runs/route-s9.rst with
+the old clock layers on this placement, so this run does not show that
+the change is needed here. The router's violations after each
+iteration::
+
+   iteration  0 166,817    7 756     14 217
+              1 118,270    8 642     15 217
+              2 108,726    9 626     16 217
+              3  17,555   10 484     17 726
+              4   3,266   11 336     18 307
+              5   1,458   12 218     19 166
+              6     918   13 217     20 125
+
+It took 3 h 9 min (pass17 in runs/route-s9.rst: 689 after iteration 8 in
+1 h 39 min at 8 threads on an idle machine). The count stalled at 217 for
+four iterations, rose when the router's schedule raised its costs at the
+seventeenth, and fell to 125 by the twentieth, so more iterations would
+still help. The antenna check on the routed wires then found 597 nets
+(770 pins) over the ratio. The antenna round rerouted those nets and
+inserted 1,081 diodes, moving 125 cells, and its second route started
+from 51,109 violations: 21,238 and 19,336 after the next two iterations
+and 5,291 after the fourth.
+
 The release run
 ---------------
 
@@ -143,3 +177,14 @@ WNS -0.332 ns and TNS -1.845 ns after the trees, hold 0.060 ns at ss and
    skew_shift_scan_clk_ff            0.339 ns   0.6  PASS
    hold_buffer_share                 0.990 %    8.0  PASS
    utilization                      44.630 %   56.0  PASS
+
+Its global route has no overflow in either route and no net across a
+macro. The repair between the routes brought setup from -2.005 to
+-0.578 ns on the first route's wires (``u_sched.g_engine[1].step_diff[9]``
+worst both times), and the second route left -1.494 ns and a TNS of
+-24.04 ns (pass17: -0.681 and -0.712 ns). Its detailed route reached 965
+violations after iteration 7, close to pass17's figures, and was stopped
+by hand there: it could not end before this landing, and its cores went
+to pass17's antenna round. The stamps of rel10's stages up to the global
+route are kept, so the next ``make signoff`` in that clone starts from the
+detailed route.

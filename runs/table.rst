@@ -364,3 +364,22 @@ Runs
      - not run
      - not run
      - not reported
+   * - route-s10, rel10, ``make signoff`` from a clean clone
+     - e9067a8
+     - detailed route, stopped by hand after iteration 7
+     - -0.332 after the trees and repair; -1.494 at global route
+     - -1.845; -24.04 at global route
+     - 0.060 at ss, 0.053 at ff; 1,051 hold buffers, 0.99%
+     - 0 first route, 0 after repair
+     - 166,028 after the first iteration, 965 after the eighth
+     - 44.63% after the trees
+   * - route-s10, pass17 routed again
+     - pass17's work tree with the detailed-route stage of 94a070c
+     - detailed route with its antenna round
+     - not reported
+     - not reported
+     - pass17's
+     - pass17's (0 and 0)
+     - 125 after iteration 20 of the first route; 597 antenna nets; antenna round's route 5,291 after its fourth iteration
+     - 44.6% after the trees
+

@@ -11,23 +11,21 @@ SRAM macros, built for a 75 MHz core clock with scheduled clock skew, and
 signed off in two modes (func, shift) at the ss and ff corners.
 
 The design is **not signed off**. The RTL, bench, models and constraints
-are complete at full size. The flow runs from synthesis through placement,
-scan stitching, its own clock trees, timing repair in both modes, global
-and detailed routing, post-route repair, the final database and the GDS.
-The first routed database (runs/route-s7.rst, pass10) was taken through
-`signoff run` before its post-route repair, and its sign-off run shows
-every class of miss (runs/signoff-s7.rst). Its findings are traced in
-runs/route-s8.rst. runs/route-s9.rst eases the routing: every cell is
-placed with two free sites on either side, and the clock branches are
-groups of 16 leaves, which halves the wires that leave the ``core_clk``
-root. pass17, this placement and tree on pass15's floorplan, routes
-globally with no overflow and -0.71 ns of setup slack at ss, against 1,536
-overflows and -2.43 ns for pass13. Its detailed route ended its nine passes
-with 689 violations in 1 h 39 min at 8 threads, where pass13 took 4 h 23
-min to reach 8,437 after eight. The padding costs the clock trees 0.4 ns,
-and core_clk insertion (3.745 ns in func before routing) and the skew
-across the five domains in shift (0.787 ns) are missed again. No routed
-database of this flow has been repaired or signed off yet, and `make signoff` has not run as a whole.
+are complete at full size, and the RTL is frozen. The flow runs from
+synthesis through placement, scan stitching, its own clock trees, timing
+repair in both modes, global and detailed routing, post-route repair, the
+final database and the GDS. The first routed database (runs/route-s7.rst,
+pass10) was taken through `signoff run` before its post-route repair, and
+its sign-off run shows every class of miss (runs/signoff-s7.rst).
+runs/route-s9.rst eased the routing with padded placement and larger
+clock branches. runs/route-s10.rst takes the longest clock branch off its
+repeater, which brings the ``core_clk`` insertion delay before routing
+from 3.745 to 3.561 ns, and routes pass17 with twenty router iterations:
+125 violations at the end of the first route, against 689 after nine.
+`make signoff` (rel10) has run from a clean checkout through global
+routing. Its detailed route was stopped by hand after eight iterations,
+since it could not end before this landing, so no database of the current
+flow has yet been repaired after routing or signed off.
 
 ![Routed layout of the first routed pass](runs/route-s7-pass10.png)
 
@@ -44,18 +42,18 @@ with the read channel between them.
 | Egress payload, 256-byte bursts | at least 15.0 B/cycle | 15.52 B/cycle | same |
 | XOFF latency | at most 12 core cycles | 6 cycles (worst seen) | bench xoff, same |
 | Cell count | about 37,000 planned | 87,624 (81,881 without buffers and ties) at N_CHAN = 24; 100,215 at 32 at the first synthesis | synthesis, runs/placed-s6.rst |
-| core_clk insertion delay, ss, func | at most 3.5 ns | 3.745 ns after the trees and repair, placement parasitics (pass17, runs/route-s9.rst, padded placement); 3.343 ns unpadded (pass16a); 5.43 ns routed in pass10 at 76e5f11 (old tree, 7,854-violation route) | runs/route-s9.rst, runs/signoff-s7.rst |
-| core_clk insertion delay, ss, shift | at most 3.5 ns | 5.983 ns from scan_clk (pass17); 5.282 ns unpadded (pass16a); about 4.1 ns is core_clk's own floor behind the scan port, so three attempts have missed it; 8.97 ns routed in pass10 at 76e5f11 | runs/route-s9.rst, runs/route-s8.rst |
-| Skew without scheduled offset | at most 0.6 ns | pass17, ss: core_clk 0.370, spi_rclk 0.510, fc_clk 0.557, pclk 0.108, tsclk 0.203 ns; shift across all five domains 0.787 ns at ss (missed), 0.327 at ff. Routed pass10 at 76e5f11: core_clk 2.46 ns at ss | runs/route-s9.rst |
-| Scheduled offsets | within 1.5 ns either way | 135 SRAM capture registers, -0.422 to -0.183 ns at ss (pass17), listed in flow/offsets.tcl | runs/route-s9.rst |
-| Hold buffers | at most 8% of cell area | 0.97% (1,031 buffers, 10,320 um2), pass17 before routing | runs/route-s9.rst |
-| SRAM clock against its capture registers (case S3) | lead at most 0 ns | -0.242 ns at ss, -0.076 ns at ff (pass17, before routing); +1.383 ns routed in pass10 at 76e5f11 (old tree) | runs/route-s9.rst, runs/signoff-s7.rst |
+| core_clk insertion delay, ss, func | at most 3.5 ns | 3.561 ns after the trees and repair, placement parasitics (rel10 at e9067a8); 3.745 ns with the divided branch (pass17); 5.43 ns routed in pass10 at 76e5f11 (old tree, 7,854-violation route) | runs/route-s10.rst, runs/signoff-s7.rst |
+| core_clk insertion delay, ss, shift | at most 3.5 ns | 5.915 ns from scan_clk (rel10); about 4.1 ns is core_clk's own floor behind the scan port, so three attempts have missed it; 8.97 ns routed in pass10 at 76e5f11 | runs/route-s10.rst, runs/route-s8.rst |
+| Skew without scheduled offset | at most 0.6 ns | rel10, ss: core_clk 0.367, spi_rclk 0.510, fc_clk 0.557, pclk 0.108, tsclk 0.203 ns; shift across all five domains 0.753 ns at ss (missed), 0.339 at ff. Routed pass10 at 76e5f11: core_clk 2.46 ns at ss | runs/route-s10.rst |
+| Scheduled offsets | within 1.5 ns either way | 135 SRAM capture registers, -0.256 to -0.144 ns at ss (rel10), listed in flow/offsets.tcl | runs/route-s10.rst |
+| Hold buffers | at most 8% of cell area | 0.99% (1,051 buffers, 10,520 um2), rel10 before routing | runs/route-s10.rst |
+| SRAM clock against its capture registers (case S3) | lead at most 0 ns | -0.242 ns at ss, -0.076 ns at ff (rel10, before routing); +1.383 ns routed in pass10 at 76e5f11 (old tree) | runs/route-s10.rst, runs/signoff-s7.rst |
 | Clock-pin slew at tt (sign-off clocks check) | at most 150 ps | 135 of 16,223 register clock pins over, all SRAM capture registers of the read groups, worst 330 ps (pass15 at 28d8940, placement parasitics); 14,195 over with leaves of 64 | runs/route-s8.rst |
 | Static IR drop per rail | at most 3% | not measured: the sign-off power run could not read the parasitics of the ports whose flops bore the ports' names (fixed in synthesis for the next pass) | runs/signoff-s7.rst |
 | Setup WNS, routed, func, ss | 0 ns | -19.31 ns (u_sched.g_engine[0].slot[1] to step_diff[10]), 1,551 endpoints, pass10 at 76e5f11 before post-route repair | runs/signoff-s7.rst |
 | Hold WNS, routed | 0 ns | func -1.28 ns at ss, -0.49 ns at ff; shift -1.58 ns at ss, -0.57 ns at ff (pass10 at 76e5f11) | runs/signoff-s7.rst |
-| Setup WNS at global route, ss | none set (signed off on the routed design) | -0.71 ns, TNS -13.8 ns, no overflow, no net across a macro (pass17); -2.43 ns and 1,536 overflows in pass13 at db03432; -7.10 ns and 1,344 unpadded in pass16a | runs/route-s9.rst, runs/route-s8.rst |
-| Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -0.35 ns after trees and repair (core_clk, u_buf_write.chan_ptr_stored[6]), TNS -2.09 ns; spi_rclk -0.12 ns, every other clock met | runs/placed-s6.rst, 40% outline |
+| Setup WNS at global route, ss | none set (signed off on the routed design) | -1.494 ns, TNS -24.04 ns, no overflow, no net across a macro (rel10; -0.578 ns after the repair, before the second global route); -0.71 ns in pass17; -2.43 ns and 1,536 overflows in pass13 at db03432 | runs/route-s10.rst, runs/route-s9.rst |
+| Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -0.332 ns after the trees and repair, TNS -1.845 ns (rel10) | runs/route-s10.rst |
 
 Mutants: 27 of 30 caught over all modules and 16 of 20 in control logic
 (bars 85% and 70%), from `signoff run --only mutants` at 24 channels on
