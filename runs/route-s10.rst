@@ -151,8 +151,28 @@ seventeenth, and fell to 125 by the twentieth, so more iterations would
 still help. The antenna check on the routed wires then found 597 nets
 (770 pins) over the ratio. The antenna round rerouted those nets and
 inserted 1,081 diodes, moving 125 cells, and its second route started
-from 51,109 violations: 21,238 and 19,336 after the next two iterations
-and 5,291 after the fourth.
+from 51,109 violations. It went the same way as the first::
+
+   iteration  0 51,109    7 833     14 271
+              1 21,238    8 684     15 270
+              2 19,336    9 653     16 270
+              3  5,291   10 458     17 577
+              4  1,923   11 438     18 258
+              5    999   12 271     19 215
+              6    873   13 271     20 208
+
+and took 1 h 16 min. The stage ended with 208 violations and 99 nets (134
+pins) over the antenna ratio:
+
+.. code-block:: text
+
+   Viol/Layer        met1   met2   met3   met4
+   Metal Spacing       19     39      4      2
+   Short               73     62      7      2
+
+The antenna round rips up every net that it repairs, so its route costs
+nearly as much as the first, and it still leaves 99 nets. A wider margin
+on the repair before routing, where diodes cost no reroute, was not tried.
 
 The release run
 ---------------
