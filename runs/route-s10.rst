@@ -174,6 +174,57 @@ The antenna round rips up every net that it repairs, so its route costs
 nearly as much as the first, and it still leaves 99 nets. A wider margin
 on the repair before routing, where diodes cost no reroute, was not tried.
 
+Sign-off on the routed pass17
+-----------------------------
+
+pass17's routed checkpoint, before any post-route repair, was copied to a
+scratch tree as its final database and given to ``signoff run --only
+lock,routing,antenna,parasitics,slack,clocks,electrical`` (``-j 8``), to
+the targets script with an extracted SPEF, and to the GDS stage for the
+picture. The routing and clocks checks had not reported at this landing.
+The sign-off lines:
+
+.. code-block:: text
+
+   OPEN  antenna      99 nets break an antenna rule: net19866 on met2 at _070787_/B2 (ratio 2615.85, at most 400.00), ...
+   FAIL  parasitics   3 of 4 items passed; nothing fails under the pending row elaeagnus_brg:parasitics: remove the row
+   OPEN  electrical   slew/func/ss: 2993 pins over; worst fc_clk_clk_l1_0/A 4.032 ns (at most 1.5)
+                      capacitance/func/ss: 221 pins over; worst _133592_/Y 408.5 fF (at most 227.1)
+   OPEN  slack        setup/func/ss: -2.1722 ns, u_buf_write.walk_active/Q to u_buf_write.chan_ptr_stored[9]/D; 514 of 32979 endpoints miss, by 299.3 ns in all
+                      hold/func/ss: -0.14185 ns, u_xon_sync.stage1[19]/Q to u_regs.xon[19]/D; 1 endpoint
+                      hold/func/ff: -0.1189 ns, the same path; 1 endpoint
+                      hold/shift/ss: -0.35702 ns, u_fc_rx.xon[20]/Q to u_xon_sync.stage1[20]/D; 13 endpoints
+                      hold/shift/ff: -0.15558 ns, the same path; 61 endpoints
+
+The first routed pass (pass10, runs/signoff-s7.rst) had -19.31 ns of
+setup and -1.28 ns of hold at ss. The port nets now carry parasitics.
+
+The targets script on the same database with extracted wires:
+
+.. code-block:: text
+
+   insertion_func_core_clk_max_ss    4.220 ns   3.5  FAIL
+   skew_func_core_clk_ss             1.004 ns   0.6  FAIL
+   skew_func_fc_clk_ss               1.723 ns   0.6  FAIL
+   skew_func_core_clk_ff             0.569 ns   0.6  PASS
+   skew_func_fc_clk_ff               0.940 ns   0.6  FAIL
+   sram_capture_lead_ss             -0.230 ns   0.0  PASS
+   sram_capture_lead_ff              0.009 ns   0.0  FAIL
+   insertion_shift_core_clk_max_ss   6.515 ns   3.5  FAIL
+   skew_shift_scan_clk_ss            1.792 ns   0.6  FAIL
+   hold_buffer_share                 0.950 %    8.0  PASS
+
+The worst slew is at the level-1 buffer of an ``fc_clk`` branch. Its
+input net, ``fc_clk_clk_branch_0_net``, runs 1,506 um on met1 and 137 um
+on met2 beside 1,916 um on met3 and met4, although the global route keeps
+clock nets on met3 and met4. The detailed-route stage allows clocks on
+met1 to met4 for its antenna repairs (31c2e91), and the repair after
+routing reroutes the nets that it fixes, so this branch was most likely
+taken down to met1 there. The clock figures above rest on such wires and
+are not a measure of the tree. The stage should hold clocks to met3 and
+met4 in the repair after routing, or leave clock nets out of it; neither
+was run before this landing.
+
 The release run
 ---------------
 

@@ -25,12 +25,16 @@ from 3.745 to 3.561 ns, and routes pass17 with twenty router iterations:
 `make signoff` (rel10) has run from a clean checkout through global
 routing. Its detailed route was stopped by hand after eight iterations,
 since it could not end before this landing, so no database of the current
-flow has yet been repaired after routing or signed off.
+flow has yet been repaired after routing or signed off. pass17's routed
+database, before repair, has -2.17 ns of setup slack at ss and at most
+-0.36 ns of hold, against -19.31 and -1.28 ns on the first routed pass,
+and the repair after routing took some clock nets down to met1.
 
-![Routed layout of the first routed pass](runs/route-s7-pass10.png)
+![Routed layout of pass17](runs/route-s10-pass17.png)
 
-The picture is met1 to met4 of the first routed pass, drawn from its GDS
-by `make gds` (flow/images.py): the SPI-4.2 sink at the west edge, the
+The picture is met1 to met4 of pass17's routed database after its
+antenna round (runs/route-s10.rst), drawn from its GDS by flow/gds.py and
+flow/images.py: the SPI-4.2 sink at the west edge, the
 core logic in the north band and at the east end, and the two macro rows
 with the read channel between them.
 
@@ -50,8 +54,8 @@ with the read channel between them.
 | SRAM clock against its capture registers (case S3) | lead at most 0 ns | -0.242 ns at ss, -0.076 ns at ff (rel10, before routing); +1.383 ns routed in pass10 at 76e5f11 (old tree) | runs/route-s10.rst, runs/signoff-s7.rst |
 | Clock-pin slew at tt (sign-off clocks check) | at most 150 ps | 135 of 16,223 register clock pins over, all SRAM capture registers of the read groups, worst 330 ps (pass15 at 28d8940, placement parasitics); 14,195 over with leaves of 64 | runs/route-s8.rst |
 | Static IR drop per rail | at most 3% | not measured: the sign-off power run could not read the parasitics of the ports whose flops bore the ports' names (fixed in synthesis for the next pass) | runs/signoff-s7.rst |
-| Setup WNS, routed, func, ss | 0 ns | -19.31 ns (u_sched.g_engine[0].slot[1] to step_diff[10]), 1,551 endpoints, pass10 at 76e5f11 before post-route repair | runs/signoff-s7.rst |
-| Hold WNS, routed | 0 ns | func -1.28 ns at ss, -0.49 ns at ff; shift -1.58 ns at ss, -0.57 ns at ff (pass10 at 76e5f11) | runs/signoff-s7.rst |
+| Setup WNS, routed, func, ss | 0 ns | -2.17 ns (u_buf_write.walk_active to chan_ptr_stored[9]), 514 endpoints, TNS -299.3 ns, pass17 before post-route repair; -19.31 ns in pass10 | runs/route-s10.rst, runs/signoff-s7.rst |
+| Hold WNS, routed | 0 ns | func -0.14 ns at ss, -0.12 ns at ff; shift -0.36 ns at ss, -0.16 ns at ff, all on the XON synchronizer (pass17 before post-route repair); pass10: -1.28 ns at ss in func | runs/route-s10.rst, runs/signoff-s7.rst |
 | Setup WNS at global route, ss | none set (signed off on the routed design) | -1.494 ns, TNS -24.04 ns, no overflow, no net across a macro (rel10; -0.578 ns after the repair, before the second global route); -0.71 ns in pass17; -2.43 ns and 1,536 overflows in pass13 at db03432 | runs/route-s10.rst, runs/route-s9.rst |
 | Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -0.332 ns after the trees and repair, TNS -1.845 ns (rel10) | runs/route-s10.rst |
 
