@@ -7,12 +7,12 @@ if {![grt::have_routes]} {
   error "flow: the global_route checkpoint holds no global routes"
 }
 
-# Let the antenna repairs reroute clock nets on every signal layer. Held to
-# met3 and met4, the reroute of a diode on a clock branch stopped the stage
-# (GRT-0183, heap underflow), and with met1 allowed it passed
-# (runs/route-s9.rst). The clock routes of the global-route stage stay on
-# met3 and met4.
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+# Keep clock nets on met3 and met4 in the antenna repairs too. With met1
+# allowed, the repair before routing left 1,506 um of an fc_clk branch on
+# met1 and 4 ns of slew at its end (runs/route-s10.rst). Held to met3 and
+# met4, that repair once stopped on pass16a's tree with GRT-0183 (heap
+# underflow, runs/route-s9.rst), and passed on pass17's.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 
 # Remove the read channel's fence first: the diodes of the read path's
 # nets belong beside their pins, and outside the fence the nearest free

@@ -217,13 +217,14 @@ The targets script on the same database with extracted wires:
 The worst slew is at the level-1 buffer of an ``fc_clk`` branch. Its
 input net, ``fc_clk_clk_branch_0_net``, runs 1,506 um on met1 and 137 um
 on met2 beside 1,916 um on met3 and met4, although the global route keeps
-clock nets on met3 and met4. The detailed-route stage allows clocks on
-met1 to met4 for its antenna repairs (31c2e91), and the repair after
-routing reroutes the nets that it fixes, so this branch was most likely
-taken down to met1 there. The clock figures above rest on such wires and
-are not a measure of the tree. The stage should hold clocks to met3 and
-met4 in the repair after routing, or leave clock nets out of it; neither
-was run before this landing.
+clock nets on met3 and met4. The detailed-route stage lets its antenna
+repairs reroute clocks on met1 to met4 (31c2e91), and this net is not
+among the 597 that the repair after routing fixed, so it was taken down
+to met1 by the repair before routing, which inserted 2,072 jumpers on
+1,580 nets. The clock figures above rest on such wires and are not a
+measure of the tree. The stage now holds clocks to met3 and met4 in both
+repairs again (the GRT-0183 stop of pass16a may come back with it); it
+was not run before this landing.
 
 The release run
 ---------------

@@ -28,7 +28,7 @@ since it could not end before this landing, so no database of the current
 flow has yet been repaired after routing or signed off. pass17's routed
 database, before repair, has -2.17 ns of setup slack at ss and at most
 -0.36 ns of hold, against -19.31 and -1.28 ns on the first routed pass,
-and the repair after routing took some clock nets down to met1.
+and its antenna repair before routing took some clock nets down to met1.
 
 ![Routed layout of pass17](runs/route-s10-pass17.png)
 
