@@ -226,6 +226,25 @@ measure of the tree. The stage now holds clocks to met3 and met4 in both
 repairs again (the GRT-0183 stop of pass16a may come back with it); it
 was not run before this landing.
 
+Setup repair after routing
+--------------------------
+
+The eco stage's setup step (f3a530d's eco.tcl) then ran on pass17's
+routed checkpoint with its own extraction, at nice 10 beside the runs
+above. On the extracted wires at ss the flow's timer gave WNS -1.536 ns
+and TNS -144.5 ns; design repair resized 183 cells and added 112 buffers,
+and setup repair resized 213 more and cloned 5, to WNS -0.529 ns
+(``u_sched.g_engine[1].step_diff[10]``). 475 cells were added, resized or
+moved and 1,262 nets stripped for the incremental route. The router then
+stopped on a pin without access point::
+
+   flow: route stopped at u_cdc_fifo.u_rd_ptr_sync.stage1\[2\] without access point, 6 of its nets stripped, attempt 1
+
+and the stage's retry stripped that cell's nets and routed again, the
+first time the retry has run. That route had not ended at this landing,
+and the hold steps and the final stage have not run on any database of
+this flow.
+
 The release run
 ---------------
 
