@@ -74,9 +74,10 @@ Open from the design review: short last bursts of more than 16 ports back
 to back still overflow the sink queue and drop units, counted in
 RX_OVERFLOW (design review, case S1); the bench checks 16 ports without
 drop and, with every port, only that the damage is counted. The SRAM
-capture rule (case S3) is met on the clock tree of pass12 before routing,
-with the capture registers of each read group a buffer ahead of their
-SRAMs. It has not yet been measured on a routed database with that tree.
+capture rule (case S3) is met before routing (rel10: -0.242 ns at ss,
+-0.076 ns at ff), with the capture registers of each read group a buffer
+ahead of their SRAMs. On pass17's routed database, before repair, it holds
+at ss (-0.230 ns) and is missed by 0.009 ns at ff (runs/route-s10.rst).
 
 RTL freeze is declared. The frozen RTL is that of commit f1f613b, and an
 RTL change from here on needs a reason from a report, a review finding or
