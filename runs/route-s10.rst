@@ -181,8 +181,8 @@ pass17's routed checkpoint, before any post-route repair, was copied to a
 scratch tree as its final database and given to ``signoff run --only
 lock,routing,antenna,parasitics,slack,clocks,electrical`` (``-j 8``), to
 the targets script with an extracted SPEF, and to the GDS stage for the
-picture. The routing and clocks checks had not reported at this landing.
-The sign-off lines:
+picture. The routing check had not reported at this landing and was
+stopped. The sign-off lines:
 
 .. code-block:: text
 
@@ -195,6 +195,9 @@ The sign-off lines:
                       hold/func/ff: -0.1189 ns, the same path; 1 endpoint
                       hold/shift/ss: -0.35702 ns, u_fc_rx.xon[20]/Q to u_xon_sync.stage1[20]/D; 13 endpoints
                       hold/shift/ff: -0.15558 ns, the same path; 61 endpoints
+   OPEN  clocks       port_skew/func/ss/core_clk: 0.52028 ns (at most 0.5), u_tx_burst.head[91]/CLK at 4.075, mean 3.555; 6 of 628 port registers over
+                      port_skew/func/ss/fc_clk: 0.65964 ns (at most 0.6), u_fc_rx.fall_sync/CLK_N at 3.821, mean 4.48; 2 of 4 port registers over
+                      slew/func/tt: 421.57 ps (at most 150), buf_rd_data[31]/CLK; 135 of 16205 pins over
 
 The first routed pass (pass10, runs/signoff-s7.rst) had -19.31 ns of
 setup and -1.28 ns of hold at ss. The port nets now carry parasitics.
