@@ -11,6 +11,7 @@ from lef_sizes import lef_sizes
 PLAN_UTILIZATION = 46.0     # percent, the plan's start; the outline may only grow from it
 UTILIZATION_BAND = 2.0      # percentage points either side of the target
 ASPECT_BAND = (3.8, 4.2)    # die width over height
+FROZEN_DIE = (5909.16, 1496.00)  # um, the outline fixed at RTL freeze
 ROW_TOLERANCE = 0.2         # um, a row's top edge from its grid
 READ_CHANNEL_BAND = 10.0    # um either side of the setting
 SIGNAL_LAYERS = ("li1", "met1", "met2", "met3", "met4", "met5")
@@ -161,6 +162,9 @@ def check_floorplan_stage(design, settings, sizes):
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     report(ASPECT_BAND[0] <= aspect <= ASPECT_BAND[1], "outline",
            f"{die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, aspect {aspect:.2f}")
+    width, height = die[2] - die[0], die[3] - die[1]
+    report(abs(width - FROZEN_DIE[0]) < 0.01 and abs(height - FROZEN_DIE[1]) < 0.01, "frozen outline",
+           f"die {width:.2f} x {height:.2f} um, frozen at {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um")
     return core
 
 
