@@ -3003,8 +3003,12 @@ module elaeagnus_brg_tb;
     // Full SPI-4.2 rate with short last bursts. One port alone holds more
     // packets than its end table can take, because 65 to 78-byte packets
     // leave slower than they arrive, so that case allows whole packets
-    // dropped at their SOP and counted in END_FULL_DROP.
+    // dropped at their SOP and counted in END_FULL_DROP. With +strict it
+    // requires every packet whole instead, which this RTL misses.
+    static bit strict = 0;
+
     static task automatic test_rate();
+      strict = $test$plusargs("strict");
       phase("releasing resets");
       release_resets();
       use_status = 1;
@@ -3019,7 +3023,7 @@ module elaeagnus_brg_tb;
       clear_counters();
       packets_sent = 0;
       short_packets(0, 1, 65, 78, RATE_CYCLES, K_WHOLE, 0, 0);
-      rate_checks("one port", 1);
+      rate_checks(strict ? "one port, strict" : "one port", !strict);
 
       phase("16 ports interleaving 16-byte bursts and short last bursts, packets of 65 to 80 bytes, half of them 65 or 66");
       enable_channel(0, 0);
