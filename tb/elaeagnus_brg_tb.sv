@@ -1821,13 +1821,38 @@ module elaeagnus_brg_tb;
       end
     endtask
 
-    // each packet of send_empty_ends came out with its 96 stored bytes
-    static task automatic check_empty_ends(string closed_by);
+    // each packet of send_empty_ends came out with its stored bytes
+    static task automatic check_empty_ends(string closed_by, int stored = 96);
       foreach (empty_ends[k]) begin
-        if (!received_bytes.exists(empty_ends[k]) || received_bytes[empty_ends[k]] != 96) begin
-          fail($sformatf("packet %08h closed by %s came out with %0d bytes, expected the 96 stored",
-                         empty_ends[k], closed_by, received_bytes.exists(empty_ends[k]) ? received_bytes[empty_ends[k]] : -1));
+        if (!received_bytes.exists(empty_ends[k]) || received_bytes[empty_ends[k]] != stored) begin
+          fail($sformatf("packet %08h closed by %s came out with %0d bytes, expected the %0d stored",
+                         empty_ends[k], closed_by, received_bytes.exists(empty_ends[k]) ? received_bytes[empty_ends[k]] : -1,
+                         stored));
         end
+      end
+    endtask
+
+    // One case a port from first_port on: an 80-byte first burst, whose
+    // fifth unit the sink holds, then an empty burst that aborts the packet,
+    // and a packet of pad_bytes on another port. The packet comes out with
+    // its 80 bytes and an error end. A case takes 11 places of the sink's
+    // queue with a 65-byte pad and 9 with a 40-byte one, neither with a
+    // common factor with the queue's size, so the aborts of one sweep land
+    // in every place in turn.
+    static task automatic send_held_aborts(int first_port, int cases, int pad_bytes);
+      int unsigned id;
+      int port;
+      empty_ends.delete();
+      for (int k = 0; k < cases; k++) begin
+        port = (first_port + k) % NC;
+        align_stream();
+        id = expect_packet(port, 160, K_ERR);
+        empty_ends.push_back(id);
+        u_spi.burst(port, id, 160, 0, 80, 1, 0, 0, 0);
+        u_spi.burst(port, id, 160, 80, 0, 0, 0, 1, 0);
+        id = expect_packet((port + NC / 2) % NC, pad_bytes, pad_bytes < 64 ? K_DROP : K_GOOD);
+        u_spi.burst((port + NC / 2) % NC, id, pad_bytes, 0, pad_bytes, 1, 1, 0, 0);
+        u_spi.idles(8);
       end
     endtask
 
@@ -2018,6 +2043,23 @@ module elaeagnus_brg_tb;
       run_traffic();
       drain(3000);
       check_counter(A_PROTO_ERR, 0, 0, "PROTO_ERR");
+
+      // the same on ports that hold a unit, with a packet of another port behind
+      for (int pad = 0; pad < 2; pad++) begin
+        phase($sformatf("aborts of bursts without payload on ports that hold a unit, %0d-byte packets behind, %0d cases",
+                        pad == 0 ? 65 : 40, queue_units));
+        clear_counters();
+        send_held_aborts(pad == 0 ? 2 : 9, queue_units, pad == 0 ? 65 : 40);
+        drain(3000);
+        check_counter(A_PROTO_ERR, 0, 0, "PROTO_ERR");
+        check_counter(A_RUNT_DROP, pad == 0 ? 0 : queue_units, pad == 0 ? 0 : queue_units, "RUNT_DROP");
+        check_counter(A_RX_OVERFLOW, 0, 0, "RX_OVERFLOW");
+        check_packet_counts(pad == 0 ? queue_units : 0, pad == 0 ? 2 * queue_units : queue_units);
+        if (got_err != queue_units) begin
+          fail($sformatf("%0d of %0d aborted packets ended with an error", got_err, queue_units));
+        end
+        check_empty_ends("an abort of a burst without payload on a port that holds a unit", 80);
+      end
 
       // End a packet on every port from a burst opened in each lane, so that
       // the SOP of the port's next packet must find the port closed. Only an
