@@ -2198,6 +2198,126 @@ module elaeagnus_brg_tb;
       if (got_good != 10) begin
         fail($sformatf("%0d packets came out intact after the core reset, expected 10", got_good));
       end
+
+      forced_abort();
+    endtask
+
+    // Port 7 holds the fifth unit of an 80-byte burst when an empty burst
+    // aborts its packet, while ports 0 to 6 send 254-byte packets back to
+    // back. Such packets keep the unit boundaries off the cycle boundaries,
+    // so the sink never pauses with at most one unit queued, and the abort
+    // enters only once it has waited 32 spi_rclk cycles. Channel 7 holds
+    // four words until then and five once the held unit has reached the
+    // buffer with its error end.
+    static task automatic forced_abort();
+      int unsigned id;
+      int unsigned held_id;
+      logic [31:0] data;
+      logic [31:0] region;
+      realtime read_start [$];
+      realtime read_end [$];
+      int read_value [$];
+      realtime traffic_end;
+      realtime abort_time;
+      realtime wait_time;
+      real earliest;
+      real latest;
+      int seen;
+      phase("forced abort: port 7 holds a unit when an empty burst aborts its packet, ports 0 to 6 send 254-byte packets back to back");
+      disable_all();
+      for (int c = 0; c < 8; c++) begin
+        set_channel(c, 128 * c, 128, 32, 64, 512, cfg_map[c], 1);
+      end
+      wait_xon();
+      clear_counters();
+      align_stream();
+      held_id = expect_packet(7, 160, K_ERR);
+      u_spi.burst(7, held_id, 160, 0, 80, 1, 0, 0, 0);
+      u_spi.idles(8);
+      wait_stored();
+      reg_expect(a_chan(A_CHAN_STAT, 7), 32'h07FF, 32'h4, "CHAN_STAT occupancy of channel 7 with its fifth unit held in the sink");
+      enable_channel(7, 0);
+      reg_read(a_chan(A_REGION, 7), region);
+      reg_refused(a_chan(A_REGION, 7), region, "REGION of a disabled channel with a packet open");
+
+      // queue one round, the empty aborted burst, then four rounds
+      for (int round = 0; round < 5; round++) begin
+        if (round == 1) begin
+          u_spi.burst(7, held_id, 160, 80, 0, 0, 0, 1, 0);
+        end
+        for (int p = 0; p < 7; p++) begin
+          id = expect_packet(p, 254, K_GOOD);
+          u_spi.burst(p, id, 254, 0, 254, 1, 1, 0, 0);
+        end
+      end
+      u_spi.idles(8);
+
+      // poll the occupancy of channel 7 until it moves
+      traffic_end = 0;
+      seen = 4;
+      while (seen == 4 && read_start.size() < 200) begin
+        read_start.push_back($realtime);
+        reg_read(a_chan(A_CHAN_STAT, 7), data);
+        read_end.push_back($realtime);
+        seen = int'(data[10:0]);
+        read_value.push_back(seen);
+        if (traffic_end == 0 && u_spi.level() == 0) begin
+          traffic_end = $realtime;
+        end
+      end
+      if (!emit_end_time.exists(held_id)) begin
+        fail("forced abort: the aborting control word never left the source");
+        return;
+      end
+      abort_time = emit_end_time[held_id];
+      wait_time = 32 * spi_period;
+      earliest = -1.0;
+      latest = -1.0;
+      foreach (read_value[k]) begin
+        if (read_value[k] == 4) begin
+          earliest = (read_start[k] - abort_time) / spi_period;
+        end else begin
+          latest = (read_end[k] - abort_time) / spi_period;
+          if (read_end[k] < abort_time + wait_time) begin
+            fail($sformatf("forced abort: channel 7 held %0d words %0.1f spi_rclk cycles after the abort, before its 32 cycles of waiting",
+                           read_value[k], latest));
+          end
+        end
+      end
+      if (latest < 0) begin
+        fail("forced abort: channel 7 still held four words after 200 reads");
+      end else if (traffic_end != 0 && read_end[read_end.size() - 1] > traffic_end) begin
+        fail($sformatf("forced abort: the held unit reached the buffer only after the traffic ended, %0.1f spi_rclk cycles after the abort",
+                       latest));
+      end
+      $display("[%0t] %s: held unit of port 7 reached the buffer between %0.1f and %0.1f spi_rclk cycles after the abort (wait 32)",
+               $time, test_name, earliest, latest);
+      drain(6000);
+      if (!received_bytes.exists(held_id) || received_bytes[held_id] != 80) begin
+        fail($sformatf("forced abort: packet %08h came out with %0d bytes, expected 80 with an error end", held_id,
+                       received_bytes.exists(held_id) ? received_bytes[held_id] : -1));
+      end
+      if (got_err != 1) begin
+        fail($sformatf("forced abort: %0d packets ended with an error, expected 1", got_err));
+      end
+      check_packet_counts(35, 36);
+      check_counter(A_PROTO_ERR, 0, 0, "PROTO_ERR");
+      check_counter(A_RUNT_DROP, 0, 0, "RUNT_DROP");
+      check_counter(A_RX_OVERFLOW, 0, 0, "RX_OVERFLOW");
+      check_counter(A_OVERFLOW_DROP, 0, 0, "OVERFLOW_DROP");
+
+      // the channel no longer holds data, and takes whole packets again
+      reg_write(a_chan(A_REGION, 7), region);
+      enable_channel(7, 1);
+      clear_counters();
+      for (int k = 0; k < 4; k++) begin
+        add_packet(7, rnd_range(64, 400), K_GOOD);
+        add_packet(k, rnd_range(64, 400), K_GOOD);
+      end
+      run_traffic();
+      drain(3000);
+      check_packet_counts(8, 8);
+      check_no_drops();
     endtask
 
     // One-block calendars with every status bit set, whose CRC-4 field is
