@@ -2200,6 +2200,9 @@ module elaeagnus_brg_tb;
       end
 
       forced_abort();
+      for (int k = 0; k < 4; k++) begin
+        short_sop_on_held(k / 2, k % 2 == 0);
+      end
     endtask
 
     // Port 7 holds the fifth unit of an 80-byte burst when an empty burst
@@ -2317,6 +2320,79 @@ module elaeagnus_brg_tb;
       run_traffic();
       drain(3000);
       check_packet_counts(8, 8);
+      check_no_drops();
+    endtask
+
+    // A 10-byte and a 16-byte SOP packet on ports that hold a unit: port 1
+    // holds the fifth unit of an 80-byte burst and port 2 the third unit of
+    // a 48-byte burst. The held unit's packet ends with an error, so port
+    // 1's comes out with its 80 bytes and port 2's, under 64 bytes, is
+    // dropped. The short packets are dropped as runts. With sync_loss the
+    // sink loses sync first and regains it on the sixteenth good control
+    // word, straight ahead of the SOP bursts; without it the SOP closes
+    // the open packet, a protocol error.
+    static task automatic short_sop_on_held(bit sync_loss, bit ten_on_first);
+      int unsigned held_ids [2];
+      int unsigned id;
+      int ports [2] = '{1, 2};
+      int heads [2] = '{80, 48};
+      int lens [2];
+      string what;
+      lens[0] = ten_on_first ? 10 : 16;
+      lens[1] = ten_on_first ? 16 : 10;
+      what = $sformatf("%0d-byte SOP packet on port 1, %0d-byte on port 2, ", lens[0], lens[1]);
+      if (sync_loss) begin
+        what = {what, "after a loss of sync"};
+      end else begin
+        what = {what, "without a loss of sync"};
+      end
+      phase(what);
+      clear_counters();
+      align_stream();
+      for (int k = 0; k < 2; k++) begin
+        held_ids[k] = expect_packet(ports[k], 160, k == 0 ? K_ERR : K_DROP);
+        u_spi.burst(ports[k], held_ids[k], 160, 0, heads[k], 1, 0, 0, 0);
+      end
+      u_spi.idles(8);
+      if (sync_loss) begin
+        wait_stored();
+        for (int k = 0; k < 4; k++) begin
+          u_spi.idles(1, 1);
+        end
+        u_spi.training(3);
+        u_spi.idles(16);
+      end
+      for (int k = 0; k < 2; k++) begin
+        id = expect_packet(ports[k], lens[k], K_DROP);
+        u_spi.burst(ports[k], id, lens[k], 0, lens[k], 1, 1, 0, 0);
+        id = expect_packet(3, 100, K_GOOD);
+        u_spi.burst(3, id, 100, 0, 100, 1, 1, 0, 0);
+        u_spi.idles(4);
+      end
+      drain(3000);
+      if (!received_bytes.exists(held_ids[0]) || received_bytes[held_ids[0]] != 80) begin
+        fail($sformatf("%s: port 1 packet came out with %0d bytes, expected 80 with an error end", what,
+                       received_bytes.exists(held_ids[0]) ? received_bytes[held_ids[0]] : -1));
+      end
+      if (got_err != 1 || got_good != 2) begin
+        fail($sformatf("%s: %0d packets whole and %0d with an error, expected 2 and 1", what, got_good, got_err));
+      end
+      check_counter(A_RUNT_DROP, 3, 3, "RUNT_DROP");
+      check_counter(A_PROTO_ERR, sync_loss ? 0 : 2, sync_loss ? 0 : 2, "PROTO_ERR");
+      check_counter(A_SYNC_LOSS, sync_loss, sync_loss, "SYNC_LOSS");
+      check_counter(A_DIP4_ERR, sync_loss ? 1 : 0, sync_loss ? 2 : 0, "DIP4_ERR");
+      check_counter(A_RX_OVERFLOW, 0, 0, "RX_OVERFLOW");
+      check_packet_counts(2, 3);
+
+      // whole packets again on the same ports
+      clear_counters();
+      for (int k = 0; k < 2; k++) begin
+        add_packet(ports[k], rnd_range(64, 300), K_GOOD);
+        add_packet(ports[k], rnd_range(64, 300), K_GOOD);
+      end
+      run_traffic();
+      drain(3000);
+      check_packet_counts(4, 4);
       check_no_drops();
     endtask
 
