@@ -2203,6 +2203,7 @@ module elaeagnus_brg_tb;
       for (int k = 0; k < 4; k++) begin
         short_sop_on_held(k / 2, k % 2 == 0);
       end
+      sink_reset_walk();
     endtask
 
     // Port 7 holds the fifth unit of an 80-byte burst when an empty burst
@@ -2393,6 +2394,71 @@ module elaeagnus_brg_tb;
       run_traffic();
       drain(3000);
       check_packet_counts(4, 4);
+      check_no_drops();
+    endtask
+
+    // A packet open on every port, 32 bytes of it stored, when spi_rst_n is
+    // asserted. Each is ended with an error within N_CHAN + 11 core_clk
+    // cycles of the assertion and, being under 64 bytes, dropped and
+    // counted in RUNT_DROP. The read of RUNT_DROP starts on the first pclk
+    // edge at or after that bound, so the register file samples it later.
+    static task automatic sink_reset_walk();
+      int unsigned id;
+      logic [31:0] data;
+      logic [31:0] unused;
+      bit error;
+      bit abandoned;
+      realtime asserted;
+      realtime bound;
+      realtime setup_edge;
+      int size;
+      phase($sformatf("spi_rst_n with a packet open on each of %0d ports, RUNT_DROP read %0d core_clk cycles after the assertion",
+                      NC, NC + 11));
+      disable_all();
+      size = (1024 / NC) & ~1;
+      setup_uniform(NC, size, size / 4, size / 2, 3, 1);
+      wait_xon();
+      clear_counters();
+      align_stream();
+      for (int p = 0; p < NC; p++) begin
+        id = expect_packet(p, 400, K_DROP);
+        u_spi.burst(p, id, 400, 0, 32, 1, 0, 0, 0);
+      end
+      u_spi.idles(8);
+      wait_stored();
+      #(rnd_range(0, 13333) / 1000.0);
+      asserted = $realtime;
+      bound = asserted + (NC + 11) * core_period;
+      spi_rst_n = 0;
+      fork
+        begin
+          #(270.0 + rnd_range(0, 20000) / 1000.0);
+          spi_rst_n = 1;
+        end
+      join_none
+      @(posedge pclk);
+      while ($realtime + apb_period < bound) begin
+        @(posedge pclk);
+      end
+      setup_edge = $realtime + apb_period;
+      #2.0;
+      u_apb.access(0, A_RUNT_DROP, 32'h0, data, error, abandoned, 1);
+      $display("[%0t] %s: RUNT_DROP read from the pclk edge %0.1f core_clk cycles after the assertion: %0d", $time, test_name,
+               (setup_edge - asserted) / core_period, data[15:0]);
+      if (error || abandoned || int'(data[15:0]) != NC) begin
+        fail($sformatf("sink reset: RUNT_DROP is %0d (pslverr %0d) %0.1f core_clk cycles after the assertion, expected %0d open packets ended within %0d",
+                       data[15:0], error, (setup_edge - asserted) / core_period, NC, NC + 11));
+      end
+      wait_in_sync();
+      check_counter(A_RUNT_DROP, NC, NC, "RUNT_DROP");
+      check_counter(A_PROTO_ERR, 0, 0, "PROTO_ERR");
+      clear_counters();
+      for (int p = 0; p < NC; p++) begin
+        add_packet(p, rnd_range(64, 300), K_GOOD);
+      end
+      run_traffic();
+      drain(3000);
+      check_packet_counts(NC, NC);
       check_no_drops();
     endtask
 
