@@ -3494,6 +3494,7 @@ module elaeagnus_brg_tb;
       end
       reg_refused(a_chan(A_CHAN_STAT, 0), 32'hFFFF_FFFF, "CHAN_STAT is read-only");
       reg_refused(a_chan(A_CHAN_STAT, NC - 1), 32'hFFFF_FFFF, "CHAN_STAT is read-only");
+      map_change_refusals();
 
       phase("read and write");
       foreach (cfg_map[c]) begin
@@ -3724,6 +3725,122 @@ module elaeagnus_brg_tb;
       zero_quantum_while_enabled();
       zero_quantum_at_sop();
       disable_with_unit_held();
+    endtask
+
+    // channel map changes since the core reset, per port
+    static int map_changes [NC];
+
+    // a CHAN_CFG write of a disabled port's channel from the next pclk edge, and a read of the setting
+    static task automatic map_write(int port, int chan, output bit taken);
+      logic [31:0] data;
+      logic [31:0] unused;
+      bit error;
+      bit abandoned;
+      u_apb.access(1, a_chan(A_CHAN_CFG, port), chan_cfg_value(512, chan, 0), unused, error, abandoned, 1);
+      taken = !error && !abandoned;
+      if (taken && chan != cfg_map[port]) begin
+        map_changes[port]++;
+        cfg_map[port] = chan;
+        map_set(port, chan);
+      end
+      reg_read(a_chan(A_CHAN_CFG, port), data);
+      if (data !== chan_cfg_value(512, cfg_map[port], 0)) begin
+        fail($sformatf("map change: CHAN_CFG of port %0d reads %08h after a write (taken %0d), expected %08h", port, data,
+                       taken, chan_cfg_value(512, cfg_map[port], 0)));
+      end
+    endtask
+
+    static task automatic expect_map_write(int port, int chan, bit accept, string why);
+      bit taken;
+      string outcome;
+      map_write(port, chan, taken);
+      outcome = taken ? "accepted" : "refused";
+      if (taken != accept) begin
+        fail($sformatf("map change: port %0d to channel %0d %s, should be %s: %s", port, chan, outcome,
+                       accept ? "accepted" : "refused", why));
+      end else begin
+        $display("[%0t] %s: port %0d to channel %0d %s, %0d changes since the core reset: %s", $time, test_name, port, chan,
+                 outcome, map_changes[port], why);
+      end
+    endtask
+
+    // A further change of a port's channel is refused until the
+    // flow-control receiver has seen the last one, within 133 ns while
+    // fc_clk runs. fc_rst_n clears what the receiver has seen, so while it
+    // is asserted every port with an odd number of changes is refused.
+    static task automatic map_change_refusals();
+      logic [31:0] data;
+      logic [31:0] unused;
+      bit first_error;
+      bit second_error;
+      bit abandoned;
+      realtime first_done;
+      realtime second_done;
+      realtime asserted;
+      realtime released;
+      int ports [4] = '{12, 9, 8, 10};
+      phase("two changes of a port's channel back to back");
+      foreach (map_changes[p]) begin
+        map_changes[p] = 0;
+      end
+      u_apb.access(1, a_chan(A_CHAN_CFG, 8), chan_cfg_value(512, 40, 0), unused, first_error, abandoned, 1);
+      first_done = $realtime;
+      u_apb.access(1, a_chan(A_CHAN_CFG, 8), chan_cfg_value(512, 41, 0), unused, second_error, abandoned, 1);
+      second_done = $realtime;
+      reg_read(a_chan(A_CHAN_CFG, 8), data);
+      if (first_error) begin
+        fail("map change: the first change of port 8 was refused");
+      end else begin
+        map_changes[8]++;
+        cfg_map[8] = 40;
+        map_set(8, 40);
+      end
+      if (!second_error) begin
+        map_changes[8]++;
+        cfg_map[8] = 41;
+        map_set(8, 41);
+      end
+      if (second_error) begin
+        $display("[%0t] %s: second change of port 8, completed %0.1f ns after the first: refused", $time, test_name,
+                 second_done - first_done);
+      end else begin
+        $display("[%0t] %s: second change of port 8, completed %0.1f ns after the first: accepted", $time, test_name,
+                 second_done - first_done);
+      end
+      if (data !== chan_cfg_value(512, cfg_map[8], 0)) begin
+        fail($sformatf("map change: CHAN_CFG of port 8 reads %08h, expected %08h", data, chan_cfg_value(512, cfg_map[8], 0)));
+      end
+      if (second_error) begin
+        expect_map_write(8, 41, 1, "133 ns after the first change");
+      end
+
+      // ports 12, 9, 8 and 10 with 0, 1, 2 and 3 changes since the core reset
+      phase("channel map changes while fc_rst_n is asserted, on ports with 0 to 3 changes since the core reset");
+      #133.0;
+      expect_map_write(9, 42, 1, "a single change");
+      for (int k = 0; k < 3; k++) begin
+        #133.0;
+        expect_map_write(10, 43 + k, 1, "changes 133 ns apart");
+      end
+      fc_rst_n = 0;
+      asserted = $realtime;
+      #100.0;
+      foreach (ports[k]) begin
+        expect_map_write(ports[k], 50 + k, map_changes[ports[k]] % 2 == 0, "fc_rst_n asserted");
+      end
+      foreach (ports[k]) begin
+        expect_map_write(ports[k], 54 + k, 0, "fc_rst_n asserted, an odd number of changes");
+      end
+      while ($realtime < asserted + 400.0) begin
+        @(posedge pclk);
+      end
+      fc_rst_n = 1;
+      released = $realtime;
+      #(2 * fc_period + 133.0);
+      foreach (ports[k]) begin
+        expect_map_write(ports[k], ports[k], 1, "133 ns after fc_rst_n is released in its domain");
+      end
+      $display("[%0t] %s: fc_rst_n held %0.1f ns", $time, test_name, released - asserted);
     endtask
 
     // one 400-byte packet on port 0 and a write to its CHAN_CFG a set time after the first word
