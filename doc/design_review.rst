@@ -349,8 +349,10 @@ Fourth review
        the port's XON. While ``fc_rst_n`` is asserted, a port whose channel
        has changed an odd number of times since the core reset cannot
        change it again.
-     - No bench test stops ``fc_clk`` or changes a channel twice within
-       133 ns. ``apb`` passes with the refusal in place.
+     - ``apb``: two changes of one port back to back with ``fc_clk``
+       running, and changes while ``fc_rst_n`` is asserted on ports with 0
+       to 3 changes since the core reset, the odd ones refused. No bench
+       test stops ``fc_clk``.
    * - V3
      - A port-3 unit that pairs with its held unit, then a port-5 SOP unit
        while port 5 holds a unit after a loss of sync. The pair and the
@@ -375,8 +377,10 @@ Fourth review
      - An abort that has waited 32 ``spi_rclk`` cycles enters once the unit
        being filled is complete and the queue has room. With n ports waiting
        the last enters within about 33n cycles.
-     - scratch cases v4 and v4b (runs/sink-rate.rst), packet ended with an
-       error 32 cycles after the abort; no bench test covers it yet
+     - ``errors``: port 7 holds a unit while ports 0 to 6 send 254-byte
+       packets back to back, and channel 7 keeps its four words until the
+       abort has waited 32 cycles; scratch cases v4 and v4b
+       (runs/sink-rate.rst)
    * - V5
      - The reset-need table ends at the clears. The APB side's view of the
        cleared acknowledge settles 213 ns after the assertion and is used
@@ -397,7 +401,8 @@ Fourth review
      - low
      - Both give ``N_CHAN`` + 11 cycles from the assertion of ``spi_rst_n``
        (35 cycles, 467 ns).
-     - No bench test measures the walk.
+     - ``errors``: a packet open on every port, and ``RUNT_DROP`` read from
+       the first ``pclk`` edge ``N_CHAN`` + 11 cycles after the assertion
    * - V7
      - The rule that shared crossing state has no reset and only the core
        reset clears it, against ``fc_rst_n`` clearing the receiver's copies
@@ -417,6 +422,6 @@ Fourth review
      - Defined as two entries in two cycles, the held unit first, which is
        what the stage already did. Both units count as units that make an
        entry.
-     - scratch case v8 (runs/sink-rate.rst), 10 and 16-byte SOP packets on
-       ports that hold a unit, closed by the SOP without a loss of sync; no
-       bench test covers it yet
+     - ``errors``: 10 and 16-byte SOP packets on ports that hold a unit,
+       after a loss of sync and without one; scratch case v8
+       (runs/sink-rate.rst)

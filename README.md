@@ -91,9 +91,9 @@ in the sink, but the packets leave slower than they arrive, so its
 four-entry end table fills and later packets are dropped whole at their
 SOP and counted in END_FULL_DROP (bench run ``rate``). The status calendar
 follows buffer occupancy only, so it does not stop the source first.
-No bench test yet repeats the sink's forced abort after 32 cycles or a
-short SOP unit on a port that holds a unit (design review V4 and V8); the
-scratch runs of runs/sink-rate.rst cover them.
+`make rate-strict` runs that case with every packet required whole and
+fails on this RTL (903 of 1214 packets whole, 311 counted in
+END_FULL_DROP). It is kept out of the bench and of CI.
 
 The RTL freeze is declared anew at this commit: an RTL change from here on
 needs a reason from a report, a review finding or a failing test, given in
@@ -124,6 +124,7 @@ and sky130_sram_macros at `$PDK_ROOT`, and rumur for the models.
 | `make views` | the hand-off views: GDS, netlist, nominal SPEF and LEF of `make gds`, and a Liberty timing view at ss and at ff, each written in a session of its own on its corner's SPEF with ideal input drive (views.tcl ran on pass10's routed database, runs/route-s8.rst; not yet on a repaired one) |
 | `make signoff` | the scan shift and four-state gate simulations, the clock, area and SRAM-capture targets, the failing case of each (below), and `signoff run` on the routed design (not yet run as a whole; its parts ran on pass10's routed database in runs/signoff-s7.rst) |
 | `make model` | the two Murphi models and their faulty copies (outside CI) |
+| `make rate-strict` | the bench's `rate` run with `+strict`, which requires every packet of its one-port case whole; a known miss, outside CI |
 
 After routing, every timing step of the flow reads the wires of its own
 corner, extracted in a session of its own with the kit's OpenRCX rules:
