@@ -148,3 +148,43 @@ flag of slot 7). These seven survive, and none has a test yet:
      - ``hold_off`` stuck at 0 in the builder's close of a cancelled burst.
    * - 108
      - ``~head.last`` stuck at 0 in the builder's burst control word.
+
+Tests for the survivors
+-----------------------
+
+After the bench tests of design review V2, V4, V6 and V8 and the sweep of
+aborts over the queue on ports that hold a unit (commit 9d59e04),
+``signoff run signoff/elaeagnus_brg.toml --only mutants -j 4`` on the same
+RTL passed with 28 of 30 caught over all modules and 15 of 20 in control
+logic, one mutant proved equivalent. The seven survivors are those of the
+table above, under the same numbers, so none of the new tests catches one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - 91, 106
+     - The ``errors`` run now aborts a packet whose fifth unit the sink
+       holds, 26 times with a 65-byte packet of another port behind (11
+       places of the queue a case) and 26 times with a 40-byte one (9
+       places), so that the aborts land in every place of the 26-unit
+       queue. Each aborted packet came out with its 80 bytes and an error
+       end and the packets behind it as sent, with either mutant on
+       (``+signoff_mutant=91`` and ``106``, BENCH PASS). The place that an
+       abort takes was derived from the places of the units around it and
+       was not observed.
+   * - 7, 109
+     - Not tested. While the sink is in its own reset it is cleared and has
+       nothing to write, and while it sees the core reset it drops every
+       unit and its write pointer is held cleared, so no legal input at the
+       ports has shown the FIFO's ready.
+   * - 24
+     - Not tested. The interface counts a burst without EOP whose length is
+       not a multiple of 16 bytes in ``PROTO_ERR`` but gives no outcome for
+       its packet.
+   * - 98, 108
+     - Not tested. Every burst is 64 bytes or more (interface section
+       Scheduling), so no legal input makes a burst whose first 16-byte
+       entry is also its last. The ``xoff`` runs, which cancel bursts with
+       words still to come, pass with either mutant on.

@@ -70,9 +70,10 @@ with the read channel between them.
 
 Mutants: 28 of 30 caught over all modules and 15 of 20 in control logic
 (bars 26 and 14), from `signoff run --only mutants` on this commit's RTL
-(run record runs/mutants.rst, which lists the seven survivors; none has a
-test yet). Coverage of lines and branches passes
-(`signoff run --only coverage`) and runs in CI.
+(run record runs/mutants.rst, which lists the seven survivors). The
+bench tests written for the survivors' behaviour catch none of them.
+Coverage of lines and branches passes (`signoff run --only coverage`) and
+runs in CI.
 
 The cell count is 3.0 times the planned size, under the limit file's
 ceiling (74,000 with sign-off's 1.5 times allowance, counted without
