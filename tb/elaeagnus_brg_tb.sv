@@ -1821,13 +1821,38 @@ module elaeagnus_brg_tb;
       end
     endtask
 
-    // each packet of send_empty_ends came out with its 96 stored bytes
-    static task automatic check_empty_ends(string closed_by);
+    // each packet of send_empty_ends came out with its stored bytes
+    static task automatic check_empty_ends(string closed_by, int stored = 96);
       foreach (empty_ends[k]) begin
-        if (!received_bytes.exists(empty_ends[k]) || received_bytes[empty_ends[k]] != 96) begin
-          fail($sformatf("packet %08h closed by %s came out with %0d bytes, expected the 96 stored",
-                         empty_ends[k], closed_by, received_bytes.exists(empty_ends[k]) ? received_bytes[empty_ends[k]] : -1));
+        if (!received_bytes.exists(empty_ends[k]) || received_bytes[empty_ends[k]] != stored) begin
+          fail($sformatf("packet %08h closed by %s came out with %0d bytes, expected the %0d stored",
+                         empty_ends[k], closed_by, received_bytes.exists(empty_ends[k]) ? received_bytes[empty_ends[k]] : -1,
+                         stored));
         end
+      end
+    endtask
+
+    // One case a port from first_port on: an 80-byte first burst, whose
+    // fifth unit the sink holds, then an empty burst that aborts the packet,
+    // and a packet of pad_bytes on another port. The packet comes out with
+    // its 80 bytes and an error end. A case takes 11 places of the sink's
+    // queue with a 65-byte pad and 9 with a 40-byte one, neither with a
+    // common factor with the queue's size, so the aborts of one sweep land
+    // in every place in turn.
+    static task automatic send_held_aborts(int first_port, int cases, int pad_bytes);
+      int unsigned id;
+      int port;
+      empty_ends.delete();
+      for (int k = 0; k < cases; k++) begin
+        port = (first_port + k) % NC;
+        align_stream();
+        id = expect_packet(port, 160, K_ERR);
+        empty_ends.push_back(id);
+        u_spi.burst(port, id, 160, 0, 80, 1, 0, 0, 0);
+        u_spi.burst(port, id, 160, 80, 0, 0, 0, 1, 0);
+        id = expect_packet((port + NC / 2) % NC, pad_bytes, pad_bytes < 64 ? K_DROP : K_GOOD);
+        u_spi.burst((port + NC / 2) % NC, id, pad_bytes, 0, pad_bytes, 1, 1, 0, 0);
+        u_spi.idles(8);
       end
     endtask
 
@@ -2019,6 +2044,23 @@ module elaeagnus_brg_tb;
       drain(3000);
       check_counter(A_PROTO_ERR, 0, 0, "PROTO_ERR");
 
+      // the same on ports that hold a unit, with a packet of another port behind
+      for (int pad = 0; pad < 2; pad++) begin
+        phase($sformatf("aborts of bursts without payload on ports that hold a unit, %0d-byte packets behind, %0d cases",
+                        pad == 0 ? 65 : 40, queue_units));
+        clear_counters();
+        send_held_aborts(pad == 0 ? 2 : 9, queue_units, pad == 0 ? 65 : 40);
+        drain(3000);
+        check_counter(A_PROTO_ERR, 0, 0, "PROTO_ERR");
+        check_counter(A_RUNT_DROP, pad == 0 ? 0 : queue_units, pad == 0 ? 0 : queue_units, "RUNT_DROP");
+        check_counter(A_RX_OVERFLOW, 0, 0, "RX_OVERFLOW");
+        check_packet_counts(pad == 0 ? queue_units : 0, pad == 0 ? 2 * queue_units : queue_units);
+        if (got_err != queue_units) begin
+          fail($sformatf("%0d of %0d aborted packets ended with an error", got_err, queue_units));
+        end
+        check_empty_ends("an abort of a burst without payload on a port that holds a unit", 80);
+      end
+
       // End a packet on every port from a burst opened in each lane, so that
       // the SOP of the port's next packet must find the port closed. Only an
       // EOP burst without payload ends in lane 6's own cycle, and it counts
@@ -2156,6 +2198,268 @@ module elaeagnus_brg_tb;
       if (got_good != 10) begin
         fail($sformatf("%0d packets came out intact after the core reset, expected 10", got_good));
       end
+
+      forced_abort();
+      for (int k = 0; k < 4; k++) begin
+        short_sop_on_held(k / 2, k % 2 == 0);
+      end
+      sink_reset_walk();
+    endtask
+
+    // Port 7 holds the fifth unit of an 80-byte burst when an empty burst
+    // aborts its packet, while ports 0 to 6 send 254-byte packets back to
+    // back. Such packets keep the unit boundaries off the cycle boundaries,
+    // so the sink never pauses with at most one unit queued, and the abort
+    // enters only once it has waited 32 spi_rclk cycles. Channel 7 holds
+    // four words until then and five once the held unit has reached the
+    // buffer with its error end.
+    static task automatic forced_abort();
+      int unsigned id;
+      int unsigned held_id;
+      logic [31:0] data;
+      logic [31:0] region;
+      realtime read_start [$];
+      realtime read_end [$];
+      int read_value [$];
+      realtime traffic_end;
+      realtime abort_time;
+      realtime wait_time;
+      real earliest;
+      real latest;
+      int seen;
+      phase("forced abort: port 7 holds a unit when an empty burst aborts its packet, ports 0 to 6 send 254-byte packets back to back");
+      disable_all();
+      for (int c = 0; c < 8; c++) begin
+        set_channel(c, 128 * c, 128, 32, 64, 512, cfg_map[c], 1);
+      end
+      wait_xon();
+      clear_counters();
+      align_stream();
+      held_id = expect_packet(7, 160, K_ERR);
+      u_spi.burst(7, held_id, 160, 0, 80, 1, 0, 0, 0);
+      u_spi.idles(8);
+      wait_stored();
+      reg_expect(a_chan(A_CHAN_STAT, 7), 32'h07FF, 32'h4, "CHAN_STAT occupancy of channel 7 with its fifth unit held in the sink");
+      enable_channel(7, 0);
+      reg_read(a_chan(A_REGION, 7), region);
+      reg_refused(a_chan(A_REGION, 7), region, "REGION of a disabled channel with a packet open");
+
+      // queue one round, the empty aborted burst, then four rounds
+      for (int round = 0; round < 5; round++) begin
+        if (round == 1) begin
+          u_spi.burst(7, held_id, 160, 80, 0, 0, 0, 1, 0);
+        end
+        for (int p = 0; p < 7; p++) begin
+          id = expect_packet(p, 254, K_GOOD);
+          u_spi.burst(p, id, 254, 0, 254, 1, 1, 0, 0);
+        end
+      end
+      u_spi.idles(8);
+
+      // poll the occupancy of channel 7 until it moves
+      traffic_end = 0;
+      seen = 4;
+      while (seen == 4 && read_start.size() < 200) begin
+        read_start.push_back($realtime);
+        reg_read(a_chan(A_CHAN_STAT, 7), data);
+        read_end.push_back($realtime);
+        seen = int'(data[10:0]);
+        read_value.push_back(seen);
+        if (traffic_end == 0 && u_spi.level() == 0) begin
+          traffic_end = $realtime;
+        end
+      end
+      if (!emit_end_time.exists(held_id)) begin
+        fail("forced abort: the aborting control word never left the source");
+        return;
+      end
+      abort_time = emit_end_time[held_id];
+      wait_time = 32 * spi_period;
+      earliest = -1.0;
+      latest = -1.0;
+      foreach (read_value[k]) begin
+        if (read_value[k] == 4) begin
+          earliest = (read_start[k] - abort_time) / spi_period;
+        end else begin
+          latest = (read_end[k] - abort_time) / spi_period;
+          if (read_end[k] < abort_time + wait_time) begin
+            fail($sformatf("forced abort: channel 7 held %0d words %0.1f spi_rclk cycles after the abort, before its 32 cycles of waiting",
+                           read_value[k], latest));
+          end
+        end
+      end
+      if (latest < 0) begin
+        fail("forced abort: channel 7 still held four words after 200 reads");
+      end else if (traffic_end != 0 && read_end[read_end.size() - 1] > traffic_end) begin
+        fail($sformatf("forced abort: the held unit reached the buffer only after the traffic ended, %0.1f spi_rclk cycles after the abort",
+                       latest));
+      end
+      $display("[%0t] %s: held unit of port 7 reached the buffer between %0.1f and %0.1f spi_rclk cycles after the abort (wait 32)",
+               $time, test_name, earliest, latest);
+      drain(6000);
+      if (!received_bytes.exists(held_id) || received_bytes[held_id] != 80) begin
+        fail($sformatf("forced abort: packet %08h came out with %0d bytes, expected 80 with an error end", held_id,
+                       received_bytes.exists(held_id) ? received_bytes[held_id] : -1));
+      end
+      if (got_err != 1) begin
+        fail($sformatf("forced abort: %0d packets ended with an error, expected 1", got_err));
+      end
+      check_packet_counts(35, 36);
+      check_counter(A_PROTO_ERR, 0, 0, "PROTO_ERR");
+      check_counter(A_RUNT_DROP, 0, 0, "RUNT_DROP");
+      check_counter(A_RX_OVERFLOW, 0, 0, "RX_OVERFLOW");
+      check_counter(A_OVERFLOW_DROP, 0, 0, "OVERFLOW_DROP");
+
+      // the channel no longer holds data, and takes whole packets again
+      reg_write(a_chan(A_REGION, 7), region);
+      enable_channel(7, 1);
+      clear_counters();
+      for (int k = 0; k < 4; k++) begin
+        add_packet(7, rnd_range(64, 400), K_GOOD);
+        add_packet(k, rnd_range(64, 400), K_GOOD);
+      end
+      run_traffic();
+      drain(3000);
+      check_packet_counts(8, 8);
+      check_no_drops();
+    endtask
+
+    // A 10-byte and a 16-byte SOP packet on ports that hold a unit: port 1
+    // holds the fifth unit of an 80-byte burst and port 2 the third unit of
+    // a 48-byte burst. The held unit's packet ends with an error, so port
+    // 1's comes out with its 80 bytes and port 2's, under 64 bytes, is
+    // dropped. The short packets are dropped as runts. With sync_loss the
+    // sink loses sync first and regains it on the sixteenth good control
+    // word, straight ahead of the SOP bursts; without it the SOP closes
+    // the open packet, a protocol error.
+    static task automatic short_sop_on_held(bit sync_loss, bit ten_on_first);
+      int unsigned held_ids [2];
+      int unsigned id;
+      int ports [2] = '{1, 2};
+      int heads [2] = '{80, 48};
+      int lens [2];
+      string what;
+      lens[0] = ten_on_first ? 10 : 16;
+      lens[1] = ten_on_first ? 16 : 10;
+      what = $sformatf("%0d-byte SOP packet on port 1, %0d-byte on port 2, ", lens[0], lens[1]);
+      if (sync_loss) begin
+        what = {what, "after a loss of sync"};
+      end else begin
+        what = {what, "without a loss of sync"};
+      end
+      phase(what);
+      clear_counters();
+      align_stream();
+      for (int k = 0; k < 2; k++) begin
+        held_ids[k] = expect_packet(ports[k], 160, k == 0 ? K_ERR : K_DROP);
+        u_spi.burst(ports[k], held_ids[k], 160, 0, heads[k], 1, 0, 0, 0);
+      end
+      u_spi.idles(8);
+      if (sync_loss) begin
+        wait_stored();
+        for (int k = 0; k < 4; k++) begin
+          u_spi.idles(1, 1);
+        end
+        u_spi.training(3);
+        u_spi.idles(16);
+      end
+      for (int k = 0; k < 2; k++) begin
+        id = expect_packet(ports[k], lens[k], K_DROP);
+        u_spi.burst(ports[k], id, lens[k], 0, lens[k], 1, 1, 0, 0);
+        id = expect_packet(3, 100, K_GOOD);
+        u_spi.burst(3, id, 100, 0, 100, 1, 1, 0, 0);
+        u_spi.idles(4);
+      end
+      drain(3000);
+      if (!received_bytes.exists(held_ids[0]) || received_bytes[held_ids[0]] != 80) begin
+        fail($sformatf("%s: port 1 packet came out with %0d bytes, expected 80 with an error end", what,
+                       received_bytes.exists(held_ids[0]) ? received_bytes[held_ids[0]] : -1));
+      end
+      if (got_err != 1 || got_good != 2) begin
+        fail($sformatf("%s: %0d packets whole and %0d with an error, expected 2 and 1", what, got_good, got_err));
+      end
+      check_counter(A_RUNT_DROP, 3, 3, "RUNT_DROP");
+      check_counter(A_PROTO_ERR, sync_loss ? 0 : 2, sync_loss ? 0 : 2, "PROTO_ERR");
+      check_counter(A_SYNC_LOSS, sync_loss, sync_loss, "SYNC_LOSS");
+      check_counter(A_DIP4_ERR, sync_loss ? 1 : 0, sync_loss ? 2 : 0, "DIP4_ERR");
+      check_counter(A_RX_OVERFLOW, 0, 0, "RX_OVERFLOW");
+      check_packet_counts(2, 3);
+
+      // whole packets again on the same ports
+      clear_counters();
+      for (int k = 0; k < 2; k++) begin
+        add_packet(ports[k], rnd_range(64, 300), K_GOOD);
+        add_packet(ports[k], rnd_range(64, 300), K_GOOD);
+      end
+      run_traffic();
+      drain(3000);
+      check_packet_counts(4, 4);
+      check_no_drops();
+    endtask
+
+    // A packet open on every port, 32 bytes of it stored, when spi_rst_n is
+    // asserted. Each is ended with an error within N_CHAN + 11 core_clk
+    // cycles of the assertion and, being under 64 bytes, dropped and
+    // counted in RUNT_DROP. The read of RUNT_DROP starts on the first pclk
+    // edge at or after that bound, so the register file samples it later.
+    static task automatic sink_reset_walk();
+      int unsigned id;
+      logic [31:0] data;
+      logic [31:0] unused;
+      bit error;
+      bit abandoned;
+      realtime asserted;
+      realtime bound;
+      realtime setup_edge;
+      int size;
+      phase($sformatf("spi_rst_n with a packet open on each of %0d ports, RUNT_DROP read %0d core_clk cycles after the assertion",
+                      NC, NC + 11));
+      disable_all();
+      size = (1024 / NC) & ~1;
+      setup_uniform(NC, size, size / 4, size / 2, 3, 1);
+      wait_xon();
+      clear_counters();
+      align_stream();
+      for (int p = 0; p < NC; p++) begin
+        id = expect_packet(p, 400, K_DROP);
+        u_spi.burst(p, id, 400, 0, 32, 1, 0, 0, 0);
+      end
+      u_spi.idles(8);
+      wait_stored();
+      #(rnd_range(0, 13333) / 1000.0);
+      asserted = $realtime;
+      bound = asserted + (NC + 11) * core_period;
+      spi_rst_n = 0;
+      fork
+        begin
+          #(270.0 + rnd_range(0, 20000) / 1000.0);
+          spi_rst_n = 1;
+        end
+      join_none
+      @(posedge pclk);
+      while ($realtime + apb_period < bound) begin
+        @(posedge pclk);
+      end
+      setup_edge = $realtime + apb_period;
+      #2.0;
+      u_apb.access(0, A_RUNT_DROP, 32'h0, data, error, abandoned, 1);
+      $display("[%0t] %s: RUNT_DROP read from the pclk edge %0.1f core_clk cycles after the assertion: %0d", $time, test_name,
+               (setup_edge - asserted) / core_period, data[15:0]);
+      if (error || abandoned || int'(data[15:0]) != NC) begin
+        fail($sformatf("sink reset: RUNT_DROP is %0d (pslverr %0d) %0.1f core_clk cycles after the assertion, expected %0d open packets ended within %0d",
+                       data[15:0], error, (setup_edge - asserted) / core_period, NC, NC + 11));
+      end
+      wait_in_sync();
+      check_counter(A_RUNT_DROP, NC, NC, "RUNT_DROP");
+      check_counter(A_PROTO_ERR, 0, 0, "PROTO_ERR");
+      clear_counters();
+      for (int p = 0; p < NC; p++) begin
+        add_packet(p, rnd_range(64, 300), K_GOOD);
+      end
+      run_traffic();
+      drain(3000);
+      check_packet_counts(NC, NC);
+      check_no_drops();
     endtask
 
     // One-block calendars with every status bit set, whose CRC-4 field is
@@ -3003,8 +3307,12 @@ module elaeagnus_brg_tb;
     // Full SPI-4.2 rate with short last bursts. One port alone holds more
     // packets than its end table can take, because 65 to 78-byte packets
     // leave slower than they arrive, so that case allows whole packets
-    // dropped at their SOP and counted in END_FULL_DROP.
+    // dropped at their SOP and counted in END_FULL_DROP. With +strict it
+    // requires every packet whole instead, which this RTL misses.
+    static bit strict = 0;
+
     static task automatic test_rate();
+      strict = $test$plusargs("strict");
       phase("releasing resets");
       release_resets();
       use_status = 1;
@@ -3019,7 +3327,7 @@ module elaeagnus_brg_tb;
       clear_counters();
       packets_sent = 0;
       short_packets(0, 1, 65, 78, RATE_CYCLES, K_WHOLE, 0, 0);
-      rate_checks("one port", 1);
+      rate_checks(strict ? "one port, strict" : "one port", !strict);
 
       phase("16 ports interleaving 16-byte bursts and short last bursts, packets of 65 to 80 bytes, half of them 65 or 66");
       enable_channel(0, 0);
@@ -3186,6 +3494,7 @@ module elaeagnus_brg_tb;
       end
       reg_refused(a_chan(A_CHAN_STAT, 0), 32'hFFFF_FFFF, "CHAN_STAT is read-only");
       reg_refused(a_chan(A_CHAN_STAT, NC - 1), 32'hFFFF_FFFF, "CHAN_STAT is read-only");
+      map_change_refusals();
 
       phase("read and write");
       foreach (cfg_map[c]) begin
@@ -3416,6 +3725,122 @@ module elaeagnus_brg_tb;
       zero_quantum_while_enabled();
       zero_quantum_at_sop();
       disable_with_unit_held();
+    endtask
+
+    // channel map changes since the core reset, per port
+    static int map_changes [NC];
+
+    // a CHAN_CFG write of a disabled port's channel from the next pclk edge, and a read of the setting
+    static task automatic map_write(int port, int chan, output bit taken);
+      logic [31:0] data;
+      logic [31:0] unused;
+      bit error;
+      bit abandoned;
+      u_apb.access(1, a_chan(A_CHAN_CFG, port), chan_cfg_value(512, chan, 0), unused, error, abandoned, 1);
+      taken = !error && !abandoned;
+      if (taken && chan != cfg_map[port]) begin
+        map_changes[port]++;
+        cfg_map[port] = chan;
+        map_set(port, chan);
+      end
+      reg_read(a_chan(A_CHAN_CFG, port), data);
+      if (data !== chan_cfg_value(512, cfg_map[port], 0)) begin
+        fail($sformatf("map change: CHAN_CFG of port %0d reads %08h after a write (taken %0d), expected %08h", port, data,
+                       taken, chan_cfg_value(512, cfg_map[port], 0)));
+      end
+    endtask
+
+    static task automatic expect_map_write(int port, int chan, bit accept, string why);
+      bit taken;
+      string outcome;
+      map_write(port, chan, taken);
+      outcome = taken ? "accepted" : "refused";
+      if (taken != accept) begin
+        fail($sformatf("map change: port %0d to channel %0d %s, should be %s: %s", port, chan, outcome,
+                       accept ? "accepted" : "refused", why));
+      end else begin
+        $display("[%0t] %s: port %0d to channel %0d %s, %0d changes since the core reset: %s", $time, test_name, port, chan,
+                 outcome, map_changes[port], why);
+      end
+    endtask
+
+    // A further change of a port's channel is refused until the
+    // flow-control receiver has seen the last one, within 133 ns while
+    // fc_clk runs. fc_rst_n clears what the receiver has seen, so while it
+    // is asserted every port with an odd number of changes is refused.
+    static task automatic map_change_refusals();
+      logic [31:0] data;
+      logic [31:0] unused;
+      bit first_error;
+      bit second_error;
+      bit abandoned;
+      realtime first_done;
+      realtime second_done;
+      realtime asserted;
+      realtime released;
+      int ports [4] = '{12, 9, 8, 10};
+      phase("two changes of a port's channel back to back");
+      foreach (map_changes[p]) begin
+        map_changes[p] = 0;
+      end
+      u_apb.access(1, a_chan(A_CHAN_CFG, 8), chan_cfg_value(512, 40, 0), unused, first_error, abandoned, 1);
+      first_done = $realtime;
+      u_apb.access(1, a_chan(A_CHAN_CFG, 8), chan_cfg_value(512, 41, 0), unused, second_error, abandoned, 1);
+      second_done = $realtime;
+      reg_read(a_chan(A_CHAN_CFG, 8), data);
+      if (first_error) begin
+        fail("map change: the first change of port 8 was refused");
+      end else begin
+        map_changes[8]++;
+        cfg_map[8] = 40;
+        map_set(8, 40);
+      end
+      if (!second_error) begin
+        map_changes[8]++;
+        cfg_map[8] = 41;
+        map_set(8, 41);
+      end
+      if (second_error) begin
+        $display("[%0t] %s: second change of port 8, completed %0.1f ns after the first: refused", $time, test_name,
+                 second_done - first_done);
+      end else begin
+        $display("[%0t] %s: second change of port 8, completed %0.1f ns after the first: accepted", $time, test_name,
+                 second_done - first_done);
+      end
+      if (data !== chan_cfg_value(512, cfg_map[8], 0)) begin
+        fail($sformatf("map change: CHAN_CFG of port 8 reads %08h, expected %08h", data, chan_cfg_value(512, cfg_map[8], 0)));
+      end
+      if (second_error) begin
+        expect_map_write(8, 41, 1, "133 ns after the first change");
+      end
+
+      // ports 12, 9, 8 and 10 with 0, 1, 2 and 3 changes since the core reset
+      phase("channel map changes while fc_rst_n is asserted, on ports with 0 to 3 changes since the core reset");
+      #133.0;
+      expect_map_write(9, 42, 1, "a single change");
+      for (int k = 0; k < 3; k++) begin
+        #133.0;
+        expect_map_write(10, 43 + k, 1, "changes 133 ns apart");
+      end
+      fc_rst_n = 0;
+      asserted = $realtime;
+      #100.0;
+      foreach (ports[k]) begin
+        expect_map_write(ports[k], 50 + k, map_changes[ports[k]] % 2 == 0, "fc_rst_n asserted");
+      end
+      foreach (ports[k]) begin
+        expect_map_write(ports[k], 54 + k, 0, "fc_rst_n asserted, an odd number of changes");
+      end
+      while ($realtime < asserted + 400.0) begin
+        @(posedge pclk);
+      end
+      fc_rst_n = 1;
+      released = $realtime;
+      #(2 * fc_period + 133.0);
+      foreach (ports[k]) begin
+        expect_map_write(ports[k], ports[k], 1, "133 ns after fc_rst_n is released in its domain");
+      end
+      $display("[%0t] %s: fc_rst_n held %0.1f ns", $time, test_name, released - asserted);
     endtask
 
     // one 400-byte packet on port 0 and a write to its CHAN_CFG a set time after the first word
