@@ -178,7 +178,7 @@ spi_rclk cycle: ADR of ``N_CHAN`` or more (the burst is dropped), data words
 outside a burst (dropped), a burst without EOP whose length is not a
 multiple of 16 bytes, an EOP burst with no payload words, SOP on a port
 whose packet is open, and EOPS on a port without an open packet. In the last
-three cases the open packet, if any, is ended with an error. A packet whose
+four cases the open packet, if any, is ended with an error. A packet whose
 first burst lacks SOP is dropped up to its EOP, and its EOPS counts as EOPS
 on a port without an open packet. An abort (EOPS ``01``) of a burst with no
 payload words does not count as an EOP burst with no payload words, and it
