@@ -393,7 +393,7 @@ rate-strict:
 # Run every own script, each failing case and the sign-off command, each
 # whatever the others gave, and fail if any failed.
 SIGNOFF_SCRIPTS := scan-shift four-state targets test-scan-shift test-four-state test-targets test-targets-sram \
-	test-targets-hold test-targets-utilization test-targets-offsets test-targets-clock-slew
+	test-targets-hold test-targets-utilization test-targets-offsets test-targets-clock-slew rate-strict
 signoff: $(FLOW)/final.gds
 	@status=0; \
 	for script in $(SIGNOFF_SCRIPTS); do \

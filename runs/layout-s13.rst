@@ -1,0 +1,106 @@
+First layout of the mended RTL
+==============================
+
+rel12 is a clean clone of the project, first at f6ca9da (synthesis to
+global placement, from ``make ci``) and then at 90ebeca, whose changes
+after f6ca9da leave every input of the stages up to detailed routing as
+it was, so the stamps kept synthesis, floorplan and global placement.
+``make route NUM_THREADS=8`` took it from scan stitching on. This is the
+first layout of the RTL with the sink's packing stage, the CRC-4
+complement, the register refusals and the reset changes.
+
+Outline and size
+----------------
+
+Synthesis gave 111,804 cells. The floorplan sized the core from 40%
+utilization (``floorplan: 82540 taps, utilization 39.96%``), die
+5909.16 x 1496.00 um, core 5888.92 x 1474.24 um. This outline is now the
+frozen one: ``scripts/check_floorplan.py`` fails when the floorplan has
+another (``FAIL frozen outline: die 5737.58 x 1452.48 um, frozen at
+5909.16 x 1496.00 um`` on fz's floorplan of the old RTL). The flow's design
+area was 43% after global placement and 46% after the global route.
+
+Scan stitching put 20,978 flops on 8 chains of 2,622 and 2,623 with 4
+lockup latches. The spi_rclk domain grew to 11,030 flops with the packing
+stage, against 9,586 in core_clk.
+
+Timing after the trees and at global route
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - func, ss, flow timer
+     - rel10 (old RTL, b6c10df)
+     - rel12 (90ebeca)
+   * - setup WNS / TNS after the trees and their repair
+     - -0.332 / -1.845 ns
+     - -1.436 / -129.3 ns
+   * - setup WNS / TNS after the second global route
+     - -0.254 / -5.47 ns
+     - -1.313 / -104.8 ns
+   * - violating endpoints at global route
+     - not recorded
+     - 505
+   * - global route overflow, first and second route
+     - 0 and 0
+     - 614 and 583 (met3 268, met4 313)
+   * - core_clk leaves after the trees
+     - up to 3.561 ns
+     - 3.157 to 3.526 ns
+
+The misses are spread over many units, which the post-route repair will
+not close. After the trees, grouped by register::
+
+   worst   count  registers
+   -1.436     10  u_sched.applied_size
+   -1.337     11  u_rd_seq.next_burst
+   -1.249      4  u_spi4_rx.u_queue.even_row
+   -1.030    137  u_spi4_rx.u_queue slot clock gate enables
+   -0.815     54  u_cdc_fifo entry registers
+   -0.581     81  u_sched.deficit_q
+
+The worst spi_rclk path at global route runs from ``u_spi4_rx.u_queue.head``
+through about 35 cells to ``even_row`` (-1.313 ns), across 950 um of the
+north band, and the worst core_clk path starts at ``map_seen_core``, the
+XON mask of a map change, and ends at ``u_sched.applied_size`` through the
+eligibility and the pick. Both are logic of the mends that the old RTL did
+not have. Placement buffers on long nets add 0.2 to 0.5 ns each on both.
+The fix belongs in the RTL (a pipeline stage in the queue's slot choice,
+and the XON mask taken from a register) and in placement, and is left to
+a later change under the RTL freeze rule, with this report as its reason.
+
+Hold with both corners in one session reads -2.86 ns on tsclk and
+-4.04 ns on ``spi_tstat`` at ff. These are the divided clock's slow
+latency at the fast corner, which the per-corner hold sessions and
+sign-off do not see (hold_ff ended at 0.051 ns, hold_ss at 0.043 ns).
+Hold buffers: 720 at ss and 59 at ff in func, 687 in shift.
+
+Targets at global route
+-----------------------
+
+``scripts/targets.py`` on rel12's global-route database, wires estimated
+from placement (no SPEF)::
+
+   insertion_func_core_clk_max_ss      3.531 ns   3.5  FAIL
+   skew_func_core_clk_ss               0.369 ns   0.6  PASS
+   skew_func_spi_rclk_ss               0.462 ns   0.6  PASS
+   skew_func_fc_clk_ss                 0.397 ns   0.6  PASS
+   sram_capture_lead_ss               -0.224 ns   0.0  PASS
+   sram_capture_lead_ff               -0.065 ns   0.0  PASS
+   insertion_shift_core_clk_max_ss     6.162 ns   3.5  FAIL
+   skew_shift_scan_clk_ss              0.616 ns   0.6  FAIL
+   skew_shift_scan_clk_ff              0.254 ns   0.6  PASS
+   hold_buffer_share                   1.070 %    8.0  PASS
+   utilization                        45.660 %   56.0  PASS
+
+Against rel10 on the old RTL, core_clk insertion fell from 3.561 to
+3.531 ns and the shift skew from 0.753 to 0.616 ns at ss. Both still miss.
+
+Detailed route
+--------------
+
+Detailed routing was started with the global route's 583 overflows and
+-1.3 ns of setup, against the rule of routing only near closure, so that
+sign-off can judge every other class on a routed database of this RTL
+while its timing is mended.
