@@ -2009,6 +2009,8 @@ module elaeagnus_brg_tb;
       drain(3000);
       check_counter(A_PROTO_ERR, 2, 2, "PROTO_ERR");
 
+      short_bursts_without_eop();
+
       // Each case sends six units and an error end, seven places of the
       // sink's queue. Seven and the queue's size have no common factor, so
       // one case for each place ends at every place in turn.
@@ -2204,6 +2206,62 @@ module elaeagnus_brg_tb;
         short_sop_on_held(k / 2, k % 2 == 0);
       end
       sink_reset_walk();
+    endtask
+
+    // A 64-byte SOP burst, then a burst without EOP of 2, 14 or 40 bytes,
+    // which is a protocol error and ends the packet with an error. The
+    // control words that close the short bursts fall in lanes 3, 5 and 7.
+    static task automatic short_bursts_without_eop();
+      int ports [3] = '{12, 17, 22};
+      int tails [3] = '{2, 14, 40};
+      int gaps [3] = '{0, 4, 1};
+      int unsigned error_ids [3];
+      int unsigned id;
+      phase("bursts without EOP of 2, 14 and 40 bytes after a 64-byte SOP burst, on ports 12, 17 and 22");
+      clear_counters();
+
+      // send each short burst in a cycle of its own, then a whole packet
+      for (int k = 0; k < 3; k++) begin
+        align_stream();
+        u_spi.idles(gaps[k]);
+        error_ids[k] = expect_packet(ports[k], 400, K_ERR);
+        u_spi.burst(ports[k], error_ids[k], 400, 0, 64, 1, 0, 0, 0);
+        u_spi.burst(ports[k], error_ids[k], 400, 64, tails[k], 0, 0, 0, 0);
+        u_spi.idles(8);
+        id = expect_packet(ports[k], 100, K_GOOD);
+        u_spi.burst(ports[k], id, 100, 0, 100, 1, 1, 0, 0);
+        u_spi.idles(8);
+      end
+      drain(3000);
+
+      // report each error end
+      for (int k = 0; k < 3; k++) begin
+        if (!received_bytes.exists(error_ids[k])) begin
+          fail($sformatf("port %0d packet %08h with a %0d-byte burst without EOP never came out", ports[k], error_ids[k],
+                         tails[k]));
+        end else begin
+          $display("[%0t] %s: port %0d packet %08h with a %0d-byte burst without EOP came out in %0d bytes with an error end, %0d sent",
+                   $time, test_name, ports[k], error_ids[k], tails[k], received_bytes[error_ids[k]], 64 + tails[k]);
+        end
+      end
+      if (got_err != 3 || got_good != 3) begin
+        fail($sformatf("bursts without EOP: %0d packets whole and %0d with an error, expected 3 and 3", got_good, got_err));
+      end
+      check_counter(A_PROTO_ERR, 3, 3, "PROTO_ERR");
+      check_counter(A_RUNT_DROP, 0, 0, "RUNT_DROP");
+      check_counter(A_RX_OVERFLOW, 0, 0, "RX_OVERFLOW");
+      check_packet_counts(3, 6);
+
+      // whole packets again on the same ports
+      clear_counters();
+      for (int k = 0; k < 3; k++) begin
+        add_packet(ports[k], rnd_range(64, 300), K_GOOD);
+        add_packet(ports[k], rnd_range(64, 300), K_GOOD);
+      end
+      run_traffic();
+      drain(3000);
+      check_packet_counts(6, 6);
+      check_no_drops();
     endtask
 
     // Port 7 holds the fifth unit of an 80-byte burst when an empty burst
