@@ -2210,18 +2210,19 @@ module elaeagnus_brg_tb;
 
     // A 64-byte SOP burst, then a burst without EOP of 2, 14 or 40 bytes,
     // which is a protocol error and ends the packet with an error. The
-    // control words that close the short bursts fall in lanes 3, 5 and 7.
+    // control words that close the short bursts fall in lanes 3, 5 and 7,
+    // then in lane 0, a cycle after the burst's last word.
     static task automatic short_bursts_without_eop();
-      int ports [3] = '{12, 17, 22};
-      int tails [3] = '{2, 14, 40};
-      int gaps [3] = '{0, 4, 1};
-      int unsigned error_ids [3];
+      int ports [6] = '{12, 17, 22, 13, 18, 23};
+      int tails [6] = '{2, 14, 40, 2, 14, 40};
+      int gaps [6] = '{0, 4, 1, 5, 7, 2};
+      int unsigned error_ids [6];
       int unsigned id;
-      phase("bursts without EOP of 2, 14 and 40 bytes after a 64-byte SOP burst, on ports 12, 17 and 22");
+      phase("bursts without EOP of 2, 14 and 40 bytes after a 64-byte SOP burst, closed in lanes 3, 5, 7 and 0");
       clear_counters();
 
       // send each short burst in a cycle of its own, then a whole packet
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 6; k++) begin
         align_stream();
         u_spi.idles(gaps[k]);
         error_ids[k] = expect_packet(ports[k], 400, K_ERR);
@@ -2235,7 +2236,7 @@ module elaeagnus_brg_tb;
       drain(3000);
 
       // report each error end
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 6; k++) begin
         if (!received_bytes.exists(error_ids[k])) begin
           fail($sformatf("port %0d packet %08h with a %0d-byte burst without EOP never came out", ports[k], error_ids[k],
                          tails[k]));
@@ -2244,23 +2245,23 @@ module elaeagnus_brg_tb;
                    $time, test_name, ports[k], error_ids[k], tails[k], received_bytes[error_ids[k]], 64 + tails[k]);
         end
       end
-      if (got_err != 3 || got_good != 3) begin
-        fail($sformatf("bursts without EOP: %0d packets whole and %0d with an error, expected 3 and 3", got_good, got_err));
+      if (got_err != 6 || got_good != 6) begin
+        fail($sformatf("bursts without EOP: %0d packets whole and %0d with an error, expected 6 and 6", got_good, got_err));
       end
-      check_counter(A_PROTO_ERR, 3, 3, "PROTO_ERR");
+      check_counter(A_PROTO_ERR, 6, 6, "PROTO_ERR");
       check_counter(A_RUNT_DROP, 0, 0, "RUNT_DROP");
       check_counter(A_RX_OVERFLOW, 0, 0, "RX_OVERFLOW");
-      check_packet_counts(3, 6);
+      check_packet_counts(6, 12);
 
       // whole packets again on the same ports
       clear_counters();
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 6; k++) begin
         add_packet(ports[k], rnd_range(64, 300), K_GOOD);
         add_packet(ports[k], rnd_range(64, 300), K_GOOD);
       end
       run_traffic();
       drain(3000);
-      check_packet_counts(6, 6);
+      check_packet_counts(12, 12);
       check_no_drops();
     endtask
 
