@@ -84,10 +84,10 @@ its own cycle, so the 25 lane-7 variants change nothing). The second run
 caught 28 of 30 and 16 of 20. Its survivors are the six of the table
 above under new numbers (104 for 103, 106 for 105), and none is new.
 
-Two gaps in the documents follow from mutant 3 at 32 channels and
-mutant 23, and are open: the pick
-latency of a channel after its last pick, and the fate of a packet whose
-burst ends without EOP off a 16-byte boundary.
+Two gaps in the documents followed from mutant 3 at 32 channels and
+mutant 23: the pick latency of a channel after its last pick, which is
+still open, and the fate of a packet whose burst ends without EOP off a
+16-byte boundary, which the interface document now gives (Errors).
 
 Last long paths out of the RTL
 ------------------------------
@@ -188,3 +188,68 @@ table above, under the same numbers, so none of the new tests catches one.
        Scheduling), so no legal input makes a burst whose first 16-byte
        entry is also its last. The ``xoff`` runs, which cancel bursts with
        words still to come, pass with either mutant on.
+
+Bursts without EOP off a 16-byte boundary
+-----------------------------------------
+
+The interface document (Errors) gives the outcome of a burst without EOP
+whose length is not a multiple of 16 bytes. It counts in ``PROTO_ERR``,
+and the open packet is ended with an error. The ``errors`` run now sends
+a 64-byte SOP burst and then such a burst of 2, 14 or 40 bytes on ports
+12, 17, 22, 13, 18 and 23, each followed by a whole 100-byte packet on the
+same port. It expects six protocol errors, six error ends whose bytes after
+the last byte sent are zero, six whole packets, and then two more whole
+packets on each of the six ports.
+
+On the first three ports the control word that closes the short burst
+falls in lanes 3, 5 and 7, in the cycle of the burst's last word. Mutant
+24 (``eops == 2'b00`` stuck at 0 in the decoder's ``next_err``) passes
+those cases. On the last three it falls in lane 0 of the next cycle, and
+there the mutant lets the bytes after the end through::
+
+  [87598000] ERROR sink: port 13 packet 0d000039 ended with an error after 66 bytes, byte 66 after the end is 6f
+  [87825000] ERROR sink: port 18 packet 1200003b ended with an error after 78 bytes, byte 78 after the end is 7b
+  [88078000] ERROR sink: port 23 packet 1700003d ended with an error after 104 bytes, byte 104 after the end is 6f
+
+The lane-0 cases were found with a scratch sweep, outside the bench, of
+the idle words ahead of the SOP burst and the short burst's length (2 to
+50 bytes), built on the mutated RTL of the run before. With the mutant on,
+the sweep stopped at the bench's error limit after 51 cases (0 to 2 idle
+words). The six of them that closed the short burst in lane 0 failed, and
+no other did.
+
+``signoff run signoff/elaeagnus_brg.toml --only mutants -j 4`` on commit
+a4c6ee8 (the same RTL as the runs above) passed with 29 of 30 caught over
+all modules, one proved equivalent, and 16 of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules
+     - Control logic
+     - Survivors
+   * - 9d59e04
+     - 28 of 30
+     - 15 of 20
+     - 7, 24, 91, 98, 106, 108, 109
+   * - a4c6ee8
+     - 29 of 30
+     - 16 of 20
+     - 7, 98, 106, 108, 109
+
+Mutant 24 fails the ``errors`` run on the lane-0 cases above. Mutant 91
+(``slot_is_abort[25]`` stuck at 0 in the aligner's ``meta_sop``) now
+fails the same run later, in the phase that ends packets from every lane
+(``counter RUNT_DROP is 1, expected 0``). Its cause was not traced. The
+new case sends traffic ahead of that phase, so the phase's units take
+other places of the sink's queue than before. That catch was not
+designed and can be lost by any change of the traffic ahead of it.
+Mutants 7, 98, 106, 108 and 109 survive for the reasons given above.
+
+With the new case the bench took 38.7 s of simulation in all (the
+``rtl_simulation_s`` figure of ``signoff run --only
+design,bench,coverage -j 4`` on a4c6ee8), under the limit of 40 s, on a
+machine with a load average of about 11. The run before it gave 34.4 s at
+a load that was not recorded. The case takes about 16 us of the
+``errors`` run's 377 us of simulated time.

@@ -68,10 +68,14 @@ with the read channel between them.
 | Setup WNS at global route, ss | none set (signed off on the routed design) | -0.254 ns, TNS -5.47 ns, no overflow, layers by resistance (rel10 at b6c10df); -1.494 ns, TNS -24.04 ns without (rel10 at e9067a8; -0.578 ns after the repair, before the second global route); -0.71 ns in pass17; -2.43 ns and 1,536 overflows in pass13 at db03432 | runs/route-s11.rst, runs/route-s10.rst, runs/route-s9.rst |
 | Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -0.332 ns after the trees and repair, TNS -1.845 ns (rel10) | runs/route-s10.rst |
 
-Mutants: 28 of 30 caught over all modules and 15 of 20 in control logic
+Mutants: 29 of 30 caught over all modules and 16 of 20 in control logic
 (bars 26 and 14), from `signoff run --only mutants` on this commit's RTL
-(run record runs/mutants.rst, which lists the seven survivors). The
-bench tests written for the survivors' behaviour catch none of them.
+with the bench of commit a4c6ee8 (run record runs/mutants.rst, which lists
+the five survivors). The `errors` run's bursts without EOP off a 16-byte
+boundary, closed in lane 0, catch mutant 24. Mutant 91 is now caught in a
+later phase of the same run, whose units the new case moves to other
+places of the sink's queue. No test was written for it, and that catch
+was not traced.
 Coverage of lines and branches passes (`signoff run --only coverage`) and
 runs in CI.
 
