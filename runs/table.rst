@@ -437,3 +437,12 @@ Runs
      - none
      - 882 after iteration 7
      - as rel10
+   * - layout-s13, rel12, ``make route`` at 8 threads from a clean clone
+     - f6ca9da to global placement, 90ebeca after it (the same stage inputs)
+     - detailed route, running at this record
+     - -1.436 after the trees and repair; -1.313 at global route
+     - -129.3; -104.8 at global route
+     - 0.043 at ss, 0.051 at ff in func, 0.041 in shift, each in its own session; 1,466 hold buffers, 1.07%
+     - 614 first route, 583 after repair
+     - 156,892 after iteration 0
+     - 43% after global placement, 46% at global route

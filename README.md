@@ -10,10 +10,10 @@ from the network processor. It is one flat block in sky130hd with nine
 SRAM macros, built for a 75 MHz core clock with scheduled clock skew, and
 signed off in two modes (func, shift) at the ss and ff corners.
 
-The design is **not signed off**, and the RTL of this commit has not been
-laid out. The RTL was changed after its freeze at f1f613b to mend defects
-found by tests at the ports and by two design reviews of the changes (doc/design_review.rst, rows T1 to T6 and V1 to V8):
-the flow-control receiver now takes the complemented CRC-4 of the
+The design is **not signed off**. The RTL was changed after its freeze at
+f1f613b to mend defects found by tests at the ports and by two design
+reviews of the changes (doc/design_review.rst, rows T1 to T6 and V1 to
+V8): the flow-control receiver now takes the complemented CRC-4 of the
 Interlaken out-of-band calendar, the SPI-4.2 sink packs units per port
 across bursts so that no legal traffic at the full rate loses a unit
 (runs/sink-rate.rst), the register file refuses region, map and quantum
@@ -22,30 +22,33 @@ domain reaches state that another running domain reads only through a
 synchronizer (crossing FIFO, APB handshake, event counters and the
 flow-control receiver). Each mend has a bench test or an RTL assertion
 that fails without it. The mends add about 24,000 cells (111,804 after
-synthesis at N_CHAN = 24 in rel12, 87,477 before), so every layout figure in the
-table below was measured on databases of the RTL at f1f613b and is
-superseded until the new RTL is laid out.
+synthesis at N_CHAN = 24, 87,477 before).
 
-The flow runs from synthesis through placement, scan stitching, its own
-clock trees, timing repair in both modes, global and detailed routing,
-post-route repair, the final database and the GDS. Routed parasitics are
-now extracted per corner, with the kit's max RC rules for ss and min RC
-rules for ff as sign-off times them, and scan_in is timed in shift from
-the scan_clk pin (runs/scan-in-pin.rst). No database of the current flow
-has yet been through the post-route repair or `signoff run`. On the RTL
-at f1f613b, rel10 (runs/route-s11.rst) routed in 2 h 6 min to 136
-violations after iteration 20 and met setup at ss before post-route repair
-on the flow's own timer, then on nominal RC; pass17's routed database
-(runs/route-s10.rst), before repair, has -2.17 ns of setup slack at ss on
-the sign-off timer and at most -0.36 ns of hold.
+rel12, a clean clone of this RTL (runs/layout-s13.rst), is the first
+layout of it. It has been through placement, scan stitching, the clock
+trees and their repair, and the global route, and its detailed route was
+running at this commit. At the global route it misses setup by 1.313 ns
+at ss (TNS -104.8 ns, 505 endpoints) with 583 overflows, against
+-0.254 ns and no overflow for the RTL at f1f613b. The misses lie mostly
+in logic that the mends added (the sink queue's slot choice and the XON
+mask in front of the scheduler's pick), and closing them needs an RTL
+change and placement work. The post-route repair, the final database, the
+GDS and `signoff run` have not run on this RTL. Figures in the table
+below name their run; those of pass10, pass17 and rel10 are of the RTL at
+f1f613b.
 
-![Routed layout of pass17](runs/route-s10-pass17.png)
+Routed parasitics are extracted per corner, with the kit's max RC rules
+for ss and min RC rules for ff as sign-off times them, and scan_in is
+timed in shift from the scan_clk pin (runs/scan-in-pin.rst); the
+extraction has not yet run on a routed database.
 
-The picture is met1 to met4 of pass17's routed database after its
-antenna round (runs/route-s10.rst), drawn from its GDS by flow/gds.py and
-flow/images.py: the SPI-4.2 sink at the west edge, the
-core logic in the north band and at the east end, and the two macro rows
-with the read channel between them.
+![Placement of rel12](runs/layout-s13-placed.png)
+
+The picture is rel12's detailed placement (cells green, SRAM macros blue,
+the placement blockages over the gaps between macros orange), drawn by
+flow/images.py: the two macro
+rows with the read channel between them, and the logic in the bands
+around them.
 
 ## Targets
 
@@ -55,18 +58,18 @@ with the read channel between them.
 | Egress payload, 256-byte bursts | at least 15.0 B/cycle | 15.52 B/cycle | same |
 | XOFF latency | at most 12 core cycles | 6 cycles (worst seen) | bench xoff, same |
 | Cell count | about 37,000 planned | 111,804 (103,517 without buffers and ties) at N_CHAN = 24 (rel12, this commit's RTL); 87,624 at f1f613b; 100,215 at 32 at the first synthesis | synthesis, runs/sink-rate.rst, runs/placed-s6.rst |
-| core_clk insertion delay, ss, func | at most 3.5 ns | 3.561 ns after the trees and repair, placement parasitics (rel10 at e9067a8); 3.745 ns with the divided branch (pass17); 5.43 ns routed in pass10 at 76e5f11 (old tree, 7,854-violation route) | runs/route-s10.rst, runs/signoff-s7.rst |
-| core_clk insertion delay, ss, shift | at most 3.5 ns | 5.915 ns from scan_clk (rel10); about 4.1 ns is core_clk's own floor behind the scan port, so three attempts have missed it; 8.97 ns routed in pass10 at 76e5f11 | runs/route-s10.rst, runs/route-s8.rst |
-| Skew without scheduled offset | at most 0.6 ns | rel10, ss: core_clk 0.367, spi_rclk 0.510, fc_clk 0.557, pclk 0.108, tsclk 0.203 ns; shift across all five domains 0.753 ns at ss (missed), 0.339 at ff. Routed pass10 at 76e5f11: core_clk 2.46 ns at ss | runs/route-s10.rst |
-| Scheduled offsets | within 1.5 ns either way | 135 SRAM capture registers, -0.256 to -0.144 ns at ss (rel10), listed in flow/offsets.tcl | runs/route-s10.rst |
-| Hold buffers | at most 8% of cell area | 0.99% (1,051 buffers, 10,520 um2), rel10 before routing | runs/route-s10.rst |
-| SRAM clock against its capture registers (case S3) | lead at most 0 ns | -0.242 ns at ss, -0.076 ns at ff (rel10, before routing); +1.383 ns routed in pass10 at 76e5f11 (old tree) | runs/route-s10.rst, runs/signoff-s7.rst |
+| core_clk insertion delay, ss, func | at most 3.5 ns | 3.531 ns on rel12's global-route database of this RTL, placement parasitics (runs/layout-s13.rst); on f1f613b's RTL: 3.561 ns after the trees and repair, placement parasitics (rel10 at e9067a8); 3.745 ns with the divided branch (pass17); 5.43 ns routed in pass10 at 76e5f11 (old tree, 7,854-violation route) | runs/layout-s13.rst, runs/route-s10.rst, runs/signoff-s7.rst |
+| core_clk insertion delay, ss, shift | at most 3.5 ns | 6.162 ns from scan_clk on rel12's global-route database (runs/layout-s13.rst); 5.915 ns from scan_clk (rel10); about 4.1 ns is core_clk's own floor behind the scan port, so three attempts have missed it; 8.97 ns routed in pass10 at 76e5f11 | runs/layout-s13.rst, runs/route-s10.rst, runs/route-s8.rst |
+| Skew without scheduled offset | at most 0.6 ns | rel12 at global route, ss: core_clk 0.369, spi_rclk 0.462, fc_clk 0.397, pclk 0.364, tsclk 0.060 ns; shift across all five domains 0.616 ns at ss (missed), 0.254 at ff (runs/layout-s13.rst). rel10, ss: core_clk 0.367, spi_rclk 0.510, fc_clk 0.557, pclk 0.108, tsclk 0.203 ns; shift across all five domains 0.753 ns at ss (missed), 0.339 at ff. Routed pass10 at 76e5f11: core_clk 2.46 ns at ss | runs/layout-s13.rst, runs/route-s10.rst |
+| Scheduled offsets | within 1.5 ns either way | 135 SRAM capture registers, planned -0.300 ns, measured -0.375 to -0.142 ns at ss (rel12 at global route); -0.256 to -0.144 ns at ss (rel10), listed in flow/offsets.tcl | runs/layout-s13.rst, runs/route-s10.rst |
+| Hold buffers | at most 8% of cell area | 1.07% (1,466 buffers, 14,674 um2), rel12 at global route (runs/layout-s13.rst); 0.99% (1,051 buffers, 10,520 um2), rel10 before routing | runs/layout-s13.rst, runs/route-s10.rst |
+| SRAM clock against its capture registers (case S3) | lead at most 0 ns | -0.224 ns at ss, -0.065 ns at ff (rel12 at global route); -0.242 ns at ss, -0.076 ns at ff (rel10, before routing); +1.383 ns routed in pass10 at 76e5f11 (old tree) | runs/route-s10.rst, runs/signoff-s7.rst |
 | Clock-pin slew at tt (sign-off clocks check) | at most 150 ps | 135 of 16,223 register clock pins over, all SRAM capture registers of the read groups, worst 330 ps (pass15 at 28d8940, placement parasitics); 14,195 over with leaves of 64 | runs/route-s8.rst |
 | Static IR drop per rail | at most 3% | not measured: the sign-off power run could not read the parasitics of the ports whose flops bore the ports' names (fixed in synthesis for the next pass) | runs/signoff-s7.rst |
 | Setup WNS, routed, func, ss | 0 ns | 0 ns on the flow's timer, rel10 routed at f7d8f80, before post-route repair (not yet on the sign-off timer); -2.17 ns on the sign-off timer (u_buf_write.walk_active to chan_ptr_stored[9]), 514 endpoints, TNS -299.3 ns, pass17 before post-route repair; -19.31 ns in pass10 | runs/route-s11.rst, runs/route-s10.rst, runs/signoff-s7.rst |
 | Hold WNS, routed | 0 ns | rel10 before repair, flow's timer, func: -0.108 ns at ss (SRAM data pins), -0.206 ns at ff; pass17 on the sign-off timer: func -0.14 ns at ss, -0.12 ns at ff; shift -0.36 ns at ss, -0.16 ns at ff, all on the XON synchronizer (pass17 before post-route repair); pass10: -1.28 ns at ss in func | runs/route-s11.rst, runs/route-s10.rst, runs/signoff-s7.rst |
-| Setup WNS at global route, ss | none set (signed off on the routed design) | -0.254 ns, TNS -5.47 ns, no overflow, layers by resistance (rel10 at b6c10df); -1.494 ns, TNS -24.04 ns without (rel10 at e9067a8; -0.578 ns after the repair, before the second global route); -0.71 ns in pass17; -2.43 ns and 1,536 overflows in pass13 at db03432 | runs/route-s11.rst, runs/route-s10.rst, runs/route-s9.rst |
-| Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -0.332 ns after the trees and repair, TNS -1.845 ns (rel10) | runs/route-s10.rst |
+| Setup WNS at global route, ss | none set (signed off on the routed design) | -1.313 ns, TNS -104.8 ns, 505 endpoints, 583 overflows (rel12, this RTL, runs/layout-s13.rst); on f1f613b's RTL: -0.254 ns, TNS -5.47 ns, no overflow, layers by resistance (rel10 at b6c10df); -1.494 ns, TNS -24.04 ns without (rel10 at e9067a8; -0.578 ns after the repair, before the second global route); -0.71 ns in pass17; -2.43 ns and 1,536 overflows in pass13 at db03432 | runs/layout-s13.rst, runs/route-s11.rst, runs/route-s10.rst, runs/route-s9.rst |
+| Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -1.436 ns after the trees and repair, TNS -129.3 ns (rel12, missed); -0.332 ns after the trees and repair, TNS -1.845 ns (rel10) | runs/route-s10.rst |
 
 Mutants: 29 of 30 caught over all modules and 16 of 20 in control logic
 (bars 26 and 14), from `signoff run --only mutants` on this commit's RTL
@@ -100,15 +103,13 @@ follows buffer occupancy only, so it does not stop the source first.
 fails on this RTL (903 of 1214 packets whole, 311 counted in
 END_FULL_DROP). It is kept out of the bench and of CI.
 
-The RTL freeze is declared anew at this commit: an RTL change from here on
+The RTL freeze was declared anew at 60e9e4f: an RTL change from there on
 needs a reason from a report, a review finding or a failing test, given in
-its commit message. The floorplan sizes the core from 40% utilization, so
-the outline of the earlier freeze (die 5737.58 x 1452.48 um) no longer
-holds for the larger RTL. The outline is to be fixed in flow/settings.tcl
-from the first floorplan of this RTL. rel12, a clean clone of this
-commit, gave a die of 5909.16 x 1496.00 um with a core of 5888.92 x
-1474.24 um at 39.96% utilization; it was stopped after global placement
-for this landing.
+its commit message. The outline is frozen with it at the die of rel12's
+floorplan, 5909.16 x 1496.00 um (8,840,103 um2), with a core of
+5888.92 x 1474.24 um at 39.96% utilization. The floorplan still derives
+the outline from 40% utilization, and scripts/check_floorplan.py, which
+CI runs, fails when it differs from the frozen one.
 
 ## Using it
 
