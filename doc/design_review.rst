@@ -425,3 +425,34 @@ Fourth review
      - ``errors``: 10 and 16-byte SOP packets on ports that hold a unit,
        after a loss of sync and without one; scratch case v8
        (runs/sink-rate.rst)
+
+Found by tests after the fourth review
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 33 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - One port with room in its region, egress and XON on, the status
+       calendar honoured. The framer sends back-to-back packets of 65 to
+       78 bytes, each as four 16-byte bursts and a last burst of 1 to 7
+       words. Packets arrive every 5.0 core cycles and leave every 6.6,
+       so the port's four-entry end table fills. Occupancy stays far
+       below ``THRESH.low``, the status stays starving, and 311 of 1,214
+       packets are dropped whole at their SOP (``END_FULL_DROP``).
+     - high
+     - Not mended. The status calendar would have to report satisfied
+       while the end table is nearly full, and the table would have to
+       hold what arrives in one calendar period and the framer's reaction
+       (``N_CHAN`` + 2 tsclk cycles, 693 ns at 24 ports, about ten such
+       packets against eight that leave), so about eight entries. That
+       adds about 1,400 flops at ``N_CHAN`` = 24 and changes the
+       architecture, so it needs a review of its own first.
+     - ``make rate-strict`` (outside CI), which fails with 903 of 1,214
+       packets whole; the bench's ``rate`` run accepts the drops
