@@ -31,16 +31,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core so that cells, taps and macros fill the target share of it.
-# Taps stand one in every two tap distances of each row outside the macros.
-set site_width 0.46
-set row_height 2.72
-set tap_share [expr {$site_width / (2.0 * $tap_distance)}]
-set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_width [expr {$aspect * $core_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core from utilization %.0f x %.0f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
 # find the macros by master and instance name
 set bank0 {}
@@ -79,27 +70,21 @@ set tag_height [height_of $tag]
 set row_width [expr {4 * $slice_width + $tag_width + 4 * $macro_gap}]
 
 # Keep room for the macro rows, their channels and the north band.
-set min_height [expr {$south_channel + $tag_height + $read_channel + $slice_height + $north_band_min}]
-set min_width [expr {$row_width + 2 * 400.0}]
-if {$core_height < $min_height} {
-  puts [format "floorplan: core height raised from %.0f to %.0f um for the macro rows" $core_height $min_height]
-  set core_height $min_height
-  set core_width [expr {$aspect * $core_height}]
-}
-if {$core_width < $min_width} {
-  set core_width $min_width
-}
-
-# snap the core to the site and row grid
+set site_width 0.46
+set row_height 2.72
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
-set core_width [snap_up $core_width $site_width]
-set core_height [snap_up $core_height $row_height]
 set margin_x [snap_up $core_margin $site_width]
 set margin_y [snap_up $core_margin $row_height]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set min_height [expr {$south_channel + $tag_height + $read_channel + $slice_height + $north_band_min}]
+set min_width [expr {$row_width + 2 * 400.0}]
+if {$core_height < $min_height || $core_width < $min_width} {
+  error [format "floorplan: core %.2f x %.2f um is smaller than the macro rows need (%.0f x %.0f um)" \
+    $core_width $core_height $min_width $min_height]
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

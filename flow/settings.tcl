@@ -46,9 +46,11 @@ set dont_use {
 set tie_cell sky130_fd_sc_hd__conb_1
 set buffer_cell sky130_fd_sc_hd__buf_4
 
-# floorplan
+# floorplan: the outline fixed at RTL freeze, and the utilization that the
+# floorplan check expects in it
+set die_width 5909.16
+set die_height 1496.00
 set utilization 0.40
-set aspect 4.0
 set core_margin 10.0
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1

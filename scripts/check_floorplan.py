@@ -28,7 +28,7 @@ def report(ok, check, detail):
 
 def read_settings(path):
     """Source the Tcl settings and return the variables the checks need."""
-    names = ["utilization", "aspect", "south_channel", "read_channel", "macro_gap",
+    names = ["utilization", "south_channel", "read_channel", "macro_gap",
              "row_pitch", "row_offset", "macro_halo", "max_route_layer", "pin_hor_layer",
              "pin_ver_layer", "pins_west", "pins_east", "pins_north", "pins_south",
              "sram_2k", "sram_1k", "cell_lef", "macro_lefs", "scan_chains", "scan_twins"]
