@@ -184,17 +184,29 @@ module ilk_fc_rx
   logic [N_CHAN-1:0] stale;
   logic              block_start;
 
-  brg_sync2 #(.WIDTH(N_CHAN)) u_map_sync (.clk(clk), .rst_n(rst_n), .d(map_toggle), .q(map_sync));
+  // The toggle synchronizer and the copy ignore rst_n, so that a change
+  // made while the receiver is held in reset is still seen and answered.
+  // Only the core reset clears the copy, and it clears the toggles too.
+  brg_sync2 #(.WIDTH(N_CHAN)) u_map_sync (.clk(clk), .rst_n(1'b1), .d(map_toggle), .q(map_sync));
 
   assign map_changed = map_sync ^ map_seen;
   assign block_start = active & (pair_index == 6'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (core_rst_seen) begin
       map_seen <= '0;
-      stale <= '0;
     end else begin
       map_seen <= map_sync;
+    end
+  end
+
+  // A change seen in reset does not mark the port stale. The reset has
+  // cleared XON and every bit taken, and every block after the release
+  // starts with the new map, which is written ahead of its toggle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale <= '0;
+    end else begin
       for (int p = 0; p < N_CHAN; p++) begin
         if (map_changed[p]) begin
           stale[p] <= 1'b1;
