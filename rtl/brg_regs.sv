@@ -26,6 +26,7 @@ module brg_regs
   output logic                        cfg_egress_en,
   output logic [N_CHAN-1:0]           map_toggle,
   input  logic [N_CHAN-1:0]           map_pending,
+  input  logic                        fc_rst_seen,
 
   // status and counters
   input  logic [N_CHAN-1:0][ADDR_W:0] occupancy,
@@ -228,6 +229,11 @@ module brg_regs
   // the channel is off and empty. A second map change must also wait until
   // the receiver has seen the first, because two toggles that it never
   // sees cancel, and the old channel's XON would then show on the new one.
+  // The wait is dropped while the receiver is seen in reset, where it has
+  // no XON and no block under way. A change taken in the cycles after its
+  // release, before the view falls, still reaches it, because its toggle
+  // synchronizer has run since the fc_clk edge before the release, which
+  // took the previous change, at least one APB access older.
   assign holds_data = (sel_occupancy != '0) | sel_open;
   assign busy = sel_enable | holds_data;
 
@@ -251,7 +257,7 @@ module brg_regs
         refused = sel_enable;
       end
       A_CHAN_CFG: begin
-        if (map_change && (busy || sel_pending)) begin
+        if (map_change && (busy || (sel_pending && !fc_rst_seen))) begin
           refused = 1'b1;
         end
         if (quantum_zero && (new_enable || busy)) begin

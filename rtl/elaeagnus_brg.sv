@@ -104,11 +104,13 @@ module elaeagnus_brg
   // a core reset even while their own domain is in reset. The echo tells
   // the FIFO's read side that the write side has seen the core reset.
   logic spi_rst_seen_core;
+  logic fc_rst_seen_core;
   logic core_rst_seen_spi;
   logic core_rst_seen_fc;
   logic core_rst_echo;
 
   brg_sync2 u_spi_rst_seen_core (.clk(clk_core), .rst_n(rst_core_n), .d(~rst_spi_n),  .q(spi_rst_seen_core));
+  brg_sync2 u_fc_rst_seen_core  (.clk(clk_core), .rst_n(rst_core_n), .d(~rst_fc_n),   .q(fc_rst_seen_core));
   brg_sync2 u_core_rst_seen_spi (.clk(clk_spi),  .rst_n(1'b1),       .d(~rst_core_n), .q(core_rst_seen_spi));
   brg_sync2 u_core_rst_seen_fc  (.clk(clk_fc),   .rst_n(1'b1),       .d(~rst_core_n), .q(core_rst_seen_fc));
   brg_sync2 u_core_rst_echo     (.clk(clk_core), .rst_n(1'b1),       .d(core_rst_seen_spi), .q(core_rst_echo));
@@ -268,6 +270,7 @@ module elaeagnus_brg
     .cfg_egress_en  (cfg_egress_en),
     .map_toggle     (map_toggle),
     .map_pending    (map_pending),
+    .fc_rst_seen    (fc_rst_seen_core),
     .occupancy      (occupancy),
     .open_packet    (open_packet),
     .xon            (xon_core),
