@@ -472,6 +472,26 @@ module elaeagnus_brg
     end
   end
 
+  // The receiver must see every map change that it can act on, so while it
+  // runs a port's toggle may change again only after an fc_clk edge has
+  // taken the change before. Two changes may pass unseen while it is in
+  // reset, because every block after the release is decoded with the map
+  // as it is then.
+  logic [N_CHAN-1:0] toggle_at_edge;
+  logic [N_CHAN-1:0] toggle_before;
+
+  always_ff @(posedge clk_fc) begin
+    toggle_at_edge <= map_toggle;
+  end
+
+  always @(map_toggle) begin
+    for (int p = 0; p < N_CHAN; p++) begin
+      assert (map_toggle[p] === toggle_before[p] || toggle_before[p] === toggle_at_edge[p] || rst_fc_n !== 1'b1 || rst_core_n !== 1'b1)
+        else $error("map toggle %0d changed again before an fc_clk edge took its last change, while the flow-control receiver runs", p);
+    end
+    toggle_before = map_toggle;
+  end
+
   // ---------------------------------------------------------------
   // scheduler, core_clk
 
