@@ -101,6 +101,11 @@ from = ["u_apb_if.apb_seen", "u_apb_if.u_core_down.q", "u_apb_rst_sync.stage2", 
 reason = "crossing resets: each side of the FIFO and of the APB handshake, the sink and the event counts learn of the other side's reset through a two-flop synchronizer, and the core side learns the same way that the write side of the FIFO and the APB side have seen the core reset"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_fc_rst_sync.stage2"]
+reason = "the flow-control receiver's synchronized reset, seen in core_clk through a two-flop synchronizer that the core reset clears; while it is seen, the registers take a map change of a disabled, empty port without waiting for the receiver's answer to the change before, because the receiver then holds no XON and no block under way, and its map synchronizer, which runs through that reset, has taken the earlier change by the fc_clk edge before the release"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cdc_fifo.g_entry[*].held"]
 to = ["fifo_entry"]
