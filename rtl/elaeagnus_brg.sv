@@ -104,11 +104,13 @@ module elaeagnus_brg
   // a core reset even while their own domain is in reset. The echo tells
   // the FIFO's read side that the write side has seen the core reset.
   logic spi_rst_seen_core;
+  logic fc_rst_seen_core;
   logic core_rst_seen_spi;
   logic core_rst_seen_fc;
   logic core_rst_echo;
 
   brg_sync2 u_spi_rst_seen_core (.clk(clk_core), .rst_n(rst_core_n), .d(~rst_spi_n),  .q(spi_rst_seen_core));
+  brg_sync2 u_fc_rst_seen_core  (.clk(clk_core), .rst_n(rst_core_n), .d(~rst_fc_n),   .q(fc_rst_seen_core));
   brg_sync2 u_core_rst_seen_spi (.clk(clk_spi),  .rst_n(1'b1),       .d(~rst_core_n), .q(core_rst_seen_spi));
   brg_sync2 u_core_rst_seen_fc  (.clk(clk_fc),   .rst_n(1'b1),       .d(~rst_core_n), .q(core_rst_seen_fc));
   brg_sync2 u_core_rst_echo     (.clk(clk_core), .rst_n(1'b1),       .d(core_rst_seen_spi), .q(core_rst_echo));
@@ -268,6 +270,7 @@ module elaeagnus_brg
     .cfg_egress_en  (cfg_egress_en),
     .map_toggle     (map_toggle),
     .map_pending    (map_pending),
+    .fc_rst_seen    (fc_rst_seen_core),
     .occupancy      (occupancy),
     .open_packet    (open_packet),
     .xon            (xon_core),
@@ -467,6 +470,26 @@ module elaeagnus_brg
           else $error("cfg_map[%0d] changed to %0d while the flow-control receiver runs and the port is busy", p, cfg_map[p]);
       end
     end
+  end
+
+  // The receiver must see every map change that it can act on, so while it
+  // runs a port's toggle may change again only after an fc_clk edge has
+  // taken the change before. Two changes may pass unseen while it is in
+  // reset, because every block after the release is decoded with the map
+  // as it is then.
+  logic [N_CHAN-1:0] toggle_at_edge;
+  logic [N_CHAN-1:0] toggle_before;
+
+  always_ff @(posedge clk_fc) begin
+    toggle_at_edge <= map_toggle;
+  end
+
+  always @(map_toggle) begin
+    for (int p = 0; p < N_CHAN; p++) begin
+      assert (map_toggle[p] === toggle_before[p] || toggle_before[p] === toggle_at_edge[p] || rst_fc_n !== 1'b1 || rst_core_n !== 1'b1)
+        else $error("map toggle %0d changed again before an fc_clk edge took its last change, while the flow-control receiver runs", p);
+    end
+    toggle_before = map_toggle;
   end
 
   // ---------------------------------------------------------------
