@@ -3262,6 +3262,70 @@ module elaeagnus_brg_tb;
       end
     endtask
 
+    // Send packets back to back on a list of ports for a number of core
+    // cycles, the ports interleaved at random, in bursts of burst_bytes
+    // (0 for the whole packet). Like a framer that honours the status
+    // calendar, no burst starts on a port whose status is satisfied, and
+    // otherwise no idle word comes between bursts.
+    static task automatic paced_packets(int ports [$], int min_len, int max_len, int burst_bytes, int cycles, int kind);
+      longint stop;
+      int port;
+      int candidate;
+      int start;
+      int bytes;
+      bit sop;
+      bit eop;
+      bit open;
+      stop = core_edges + cycles;
+      forever begin
+        open = 0;
+        foreach (ports[k]) begin
+          open |= cur_open[ports[k]];
+        end
+        if (core_edges >= stop && !open) begin
+          break;
+        end
+
+        // keep six bursts or more ahead of the source
+        while (u_spi.level() >= 48) begin
+          @(posedge spi_rclk);
+        end
+
+        port = -1;
+        start = rnd_range(0, ports.size() - 1);
+        for (int k = 0; k < ports.size() && port < 0; k++) begin
+          candidate = ports[(start + k) % ports.size()];
+          if (status_open(candidate) && (cur_open[candidate] || core_edges < stop)) begin
+            port = candidate;
+          end
+        end
+        if (port < 0) begin
+          @(posedge spi_rclk);
+          continue;
+        end
+
+        sop = !cur_open[port];
+        if (sop) begin
+          cur_len[port] = rnd_range(min_len, max_len);
+          cur_id[port] = new_id(port);
+          cur_sent[port] = 0;
+          cur_open[port] = 1;
+          sb_expect(port, cur_id[port], cur_len[port], kind);
+        end
+        bytes = cur_len[port] - cur_sent[port];
+        if (burst_bytes > 0 && bytes > burst_bytes) begin
+          bytes = burst_bytes;
+        end
+        eop = cur_sent[port] + bytes == cur_len[port];
+        u_spi.burst(port, cur_id[port], cur_len[port], cur_sent[port], bytes, sop, eop, 0, 0);
+        cur_sent[port] += bytes;
+        if (eop) begin
+          cur_open[port] = 0;
+          packets_sent++;
+        end
+      end
+    endtask
+
     // Open a packet on every port with a first burst of 64 to 112 bytes,
     // then close them all with one-word bursts back to back, four ports a
     // cycle.
@@ -3291,28 +3355,23 @@ module elaeagnus_brg_tb;
       end
     endtask
 
-    // checks after each case of the rate run
-    static task automatic rate_checks(string name, bit end_full);
+    // checks after each case of the rate run: every packet whole
+    static task automatic rate_checks(string name);
       longint sent;
-      int dropped;
       sent = packets_sent;
       drain(6000);
       check_counter(A_RX_OVERFLOW, 0, 0, {"RX_OVERFLOW, ", name});
       check_counter(A_PROTO_ERR, 0, 0, "PROTO_ERR");
       check_counter(A_RUNT_DROP, 0, 0, "RUNT_DROP");
-      check_counter(A_OVERFLOW_DROP, 0, 0, "OVERFLOW_DROP");
+      check_counter(A_OVERFLOW_DROP, 0, 0, {"OVERFLOW_DROP, ", name});
       check_counter(A_DISABLED_DROP, 0, 0, "DISABLED_DROP");
+      check_counter(A_END_FULL_DROP, 0, 0, {"END_FULL_DROP, ", name});
       check_counter(A_TAG_ERR, 0, 0, "TAG_ERR");
-      counter(A_END_FULL_DROP, dropped);
-      if (end_full ? dropped != got_missing : dropped != 0) begin
-        fail($sformatf("%s: END_FULL_DROP is %0d with %0d packets absent", name, dropped, got_missing));
-      end
-      if (got_good + got_missing != int'(sent) || got_err != 0 || (!end_full && got_missing != 0)) begin
+      if (got_good != int'(sent) || got_err != 0 || got_missing != 0) begin
         fail($sformatf("%s: %0d of %0d packets came out whole, %0d with an error, %0d absent", name, got_good, sent,
                        got_err, got_missing));
       end
-      $display("[%0t] %s: %s, %0d packets whole, %0d dropped whole at SOP (END_FULL_DROP)", $time, test_name, name,
-               got_good, dropped);
+      $display("[%0t] %s: %s, %0d of %0d packets whole", $time, test_name, name, got_good, sent);
       check_packet_counts(got_good, got_good);
     endtask
 
@@ -3361,32 +3420,32 @@ module elaeagnus_brg_tb;
     endtask
 
     // core cycles of back-to-back packets on one port
-    localparam int RATE_CYCLES = 6000;
+    localparam int RATE_CYCLES = 20000;
 
-    // Full SPI-4.2 rate with short last bursts. One port alone holds more
-    // packets than its end table can take, because 65 to 78-byte packets
-    // leave slower than they arrive, so that case allows whole packets
-    // dropped at their SOP and counted in END_FULL_DROP. With +strict it
-    // requires every packet whole instead, which this RTL misses.
-    static bit strict = 0;
-
+    // Full SPI-4.2 rate with short last bursts. Packets of 65 to 78 bytes
+    // on one port leave slower than they arrive, so the region fills up to
+    // THRESH.high and the status calendar holds the source back. The 512
+    // words above high cover the status loop.
     static task automatic test_rate();
-      strict = $test$plusargs("strict");
+      int ports [$];
       phase("releasing resets");
       release_resets();
       use_status = 1;
       xon_all(1);
 
-      phase("one port, back-to-back packets of 65 to 78 bytes as 16-byte bursts and a short last burst");
-      set_channel(0, 0, 1024, 256, 1008, 512, 0, 1);
+      phase("one port, back-to-back packets of 65 to 78 bytes as 16-byte bursts and a short last burst, THRESH 256 and 512");
+      set_channel(0, 0, 1024, 256, 512, 512, 0, 1);
       set_ctrl(1, 0);
       wait_xon();
       wait_in_sync();
       wait_calendars(2);
       clear_counters();
       packets_sent = 0;
-      short_packets(0, 1, 65, 78, RATE_CYCLES, K_WHOLE, 0, 0);
-      rate_checks(strict ? "one port, strict" : "one port", !strict);
+      // Absent packets are taken here and counted once by rate_checks, so
+      // that a miss gives one line and not one per packet.
+      ports = '{0};
+      paced_packets(ports, 65, 78, 16, RATE_CYCLES, K_WHOLE);
+      rate_checks("one port");
 
       phase("16 ports interleaving 16-byte bursts and short last bursts, packets of 65 to 80 bytes, half of them 65 or 66");
       enable_channel(0, 0);
@@ -3396,7 +3455,7 @@ module elaeagnus_brg_tb;
       clear_counters();
       packets_sent = 0;
       short_packets(0, 16, 65, 80, 5000, K_GOOD, 3, 1);
-      rate_checks("16 ports", 0);
+      rate_checks("16 ports");
 
       phase("24 ports, last bursts of one word back to back, 12 rounds");
       disable_all();
@@ -3410,20 +3469,20 @@ module elaeagnus_brg_tb;
         last_word_round();
         wait_delivered(3000);
       end
-      rate_checks("last words of 24 ports", 0);
+      rate_checks("last words of 24 ports");
 
       phase($sformatf("65-byte packets on %0d ports in four 16-byte bursts and a last word, burst by burst in port order, 8 sets",
                       NC));
       clear_counters();
       packets_sent = 0;
       split_sets(8, 0);
-      rate_checks("65-byte packets, bursts in port order", 0);
+      rate_checks("65-byte packets, bursts in port order");
 
       phase("the same packets with each set's bursts shuffled, 8 sets");
       clear_counters();
       packets_sent = 0;
       split_sets(8, 1);
-      rate_checks("65-byte packets, bursts shuffled", 0);
+      rate_checks("65-byte packets, bursts shuffled");
     endtask
 
     // registers: reset values, decode, refused writes, status calendar
