@@ -3483,6 +3483,19 @@ module elaeagnus_brg_tb;
       packets_sent = 0;
       split_sets(8, 1);
       rate_checks("65-byte packets, bursts shuffled");
+
+      phase("ports 2 and 9, packets of 64 to 79 bytes in one burst each, interleaved at random, THRESH 128 and 256 of 512 words");
+      disable_all();
+      set_channel(2, 0, 512, 128, 256, 512, 2, 1);
+      set_channel(9, 512, 512, 128, 256, 512, 9, 1);
+      xon_all(1);
+      wait_xon();
+      wait_calendars(2);
+      clear_counters();
+      packets_sent = 0;
+      ports = '{2, 9};
+      paced_packets(ports, 64, 79, 0, RATE_CYCLES, K_WHOLE);
+      rate_checks("ports 2 and 9");
     endtask
 
     // registers: reset values, decode, refused writes, status calendar
