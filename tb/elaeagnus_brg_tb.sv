@@ -3496,6 +3496,55 @@ module elaeagnus_brg_tb;
       ports = '{2, 9};
       paced_packets(ports, 64, 79, 0, RATE_CYCLES, K_WHOLE);
       rate_checks("ports 2 and 9");
+
+      stopped_departures(5);
+    endtask
+
+    // Under XOFF the region of one port fills with 64-byte packets until
+    // its status turns satisfied and the source stops, then XON lets every
+    // packet go. The source stops at most at the region's size.
+    static task automatic stopped_departures(int port);
+      logic [31:0] data;
+      int unsigned id;
+      phase($sformatf("port %0d under XOFF, 64-byte packets until its status is satisfied, THRESH 256 and 512 of 1024 words",
+                      port));
+      disable_all();
+      set_channel(port, 0, 1024, 256, 512, 512, port, 1);
+      u_fc.xon_request[port] = 0;
+      wait_xon();
+      wait_calendars(2);
+      clear_counters();
+      packets_sent = 0;
+      forever begin
+        while (u_spi.level() >= 48) begin
+          @(posedge spi_rclk);
+        end
+        if (!status_open(port) || packets_sent == 1024 / 4) begin
+          break;
+        end
+        id = expect_packet(port, 64, K_WHOLE);
+        u_spi.burst(port, id, 64, 0, 64, 1, 1, 0, 0);
+        packets_sent++;
+      end
+
+      // the region holds every packet sent, and nothing has left
+      wait_stored();
+      reg_read(a_chan(A_CHAN_STAT, port), data);
+      $display("[%0t] %s: %0d packets sent, status %b, occupancy %0d words", $time, test_name, packets_sent,
+               u_status.status[port], data[10:0]);
+      if (status_open(port)) begin
+        fail($sformatf("status of port %0d is %b after %0d packets of 64 bytes under XOFF", port, u_status.status[port],
+                       packets_sent));
+      end
+      if (int'(data[10:0]) != 4 * packets_sent) begin
+        fail($sformatf("occupancy of port %0d is %0d words under XOFF after %0d packets of 64 bytes", port, data[10:0],
+                       packets_sent));
+      end
+
+      // XON, and every packet leaves before the checks
+      u_fc.xon_request[port] = 1;
+      wait_register(a_chan(A_CHAN_STAT, port), 32'h7FF, 32'h0, $sformatf("port %0d emptying after XON", port));
+      rate_checks("departures stopped");
     endtask
 
     // registers: reset values, decode, refused writes, status calendar
