@@ -3498,6 +3498,7 @@ module elaeagnus_brg_tb;
       rate_checks("ports 2 and 9");
 
       stopped_departures(5);
+      region_edges();
     endtask
 
     // Under XOFF the region of one port fills with 64-byte packets until
@@ -3545,6 +3546,72 @@ module elaeagnus_brg_tb;
       u_fc.xon_request[port] = 1;
       wait_register(a_chan(A_CHAN_STAT, port), 32'h7FF, 32'h0, $sformatf("port %0d emptying after XON", port));
       rate_checks("departures stopped");
+    endtask
+
+    // Regions whose bases and sizes are 0 or 2 modulo 4, side by side, each
+    // filled with as many 64-byte packets as it holds (size / 4) under XOFF
+    // and then emptied, round after round, so that each region wraps.
+    localparam int EDGE_PORTS = 6;
+    localparam int EDGE_BASE [EDGE_PORTS] = '{0, 32, 66, 100, 134, 170};
+    localparam int EDGE_SIZE [EDGE_PORTS] = '{32, 34, 34, 34, 36, 34};
+    localparam int EDGE_ROUNDS = 6;
+
+    static task automatic region_edges();
+      logic [31:0] data;
+      int unsigned id;
+      int wrong;
+      string first_wrong;
+      phase($sformatf("%0d regions of 32 to 36 words, filled exactly with 64-byte packets under XOFF, %0d rounds", EDGE_PORTS,
+                      EDGE_ROUNDS));
+      disable_all();
+      for (int p = 0; p < EDGE_PORTS; p++) begin
+        set_channel(p, EDGE_BASE[p], EDGE_SIZE[p], 8, 16, 512, p, 1);
+      end
+      clear_counters();
+      packets_sent = 0;
+      wrong = 0;
+      for (int round = 0; round < EDGE_ROUNDS; round++) begin
+        for (int p = 0; p < EDGE_PORTS; p++) begin
+          u_fc.xon_request[p] = 0;
+        end
+        wait_xon();
+
+        // fill every region, the ports in turn
+        for (int k = 0; k < 9; k++) begin
+          for (int p = 0; p < EDGE_PORTS; p++) begin
+            if (k < EDGE_SIZE[p] / 4) begin
+              id = expect_packet(p, 64, K_WHOLE);
+              u_spi.burst(p, id, 64, 0, 64, 1, 1, 0, 0);
+              packets_sent++;
+            end
+          end
+        end
+        wait_stored();
+        for (int p = 0; p < EDGE_PORTS; p++) begin
+          reg_read(a_chan(A_CHAN_STAT, p), data);
+          if (int'(data[10:0]) != 4 * (EDGE_SIZE[p] / 4)) begin
+            if (wrong == 0) begin
+              first_wrong = $sformatf("port %0d in round %0d holds %0d words", p, round, data[10:0]);
+            end
+            wrong++;
+          end
+        end
+
+        // empty them
+        for (int p = 0; p < EDGE_PORTS; p++) begin
+          u_fc.xon_request[p] = 1;
+        end
+        for (int p = 0; p < EDGE_PORTS; p++) begin
+          wait_register(a_chan(A_CHAN_STAT, p), 32'h7FF, 32'h0, $sformatf("port %0d emptying", p));
+        end
+      end
+      $display("[%0t] %s: occupancy short of the region's packets in %0d of %0d fills", $time, test_name, wrong,
+               EDGE_PORTS * EDGE_ROUNDS);
+      if (wrong > 0) begin
+        fail($sformatf("occupancy short of the region's packets in %0d of %0d fills, first %s", wrong,
+                       EDGE_PORTS * EDGE_ROUNDS, first_wrong));
+      end
+      rate_checks("regions filled exactly");
     endtask
 
     // registers: reset values, decode, refused writes, status calendar
