@@ -158,12 +158,17 @@ module elaeagnus_brg_tb;
     end
   end
 
+  // fc_clk stops low on request and starts again on its own grid
+  bit fc_clock_stop = 0;
+
   initial begin
     wait (clocks_ready);
     #(fc_phase);
     forever begin
       #(fc_period / 2.0);
-      fc_clk = ~fc_clk;
+      if (fc_clk || !fc_clock_stop) begin
+        fc_clk = ~fc_clk;
+      end
     end
   end
 
@@ -4015,8 +4020,8 @@ module elaeagnus_brg_tb;
 
     // A further change of a port's channel is refused until the
     // flow-control receiver has seen the last one, within 133 ns while
-    // fc_clk runs. fc_rst_n clears what the receiver has seen, so while it
-    // is asserted every port with an odd number of changes is refused.
+    // fc_clk runs, so a second write right after the first may go either
+    // way and one 133 ns later must be taken.
     static task automatic map_change_refusals();
       logic [31:0] data;
       logic [31:0] unused;
@@ -4025,9 +4030,6 @@ module elaeagnus_brg_tb;
       bit abandoned;
       realtime first_done;
       realtime second_done;
-      realtime asserted;
-      realtime released;
-      int ports [4] = '{12, 9, 8, 10};
       phase("two changes of a port's channel back to back");
       foreach (map_changes[p]) begin
         map_changes[p] = 0;
@@ -4063,33 +4065,117 @@ module elaeagnus_brg_tb;
         expect_map_write(8, 41, 1, "133 ns after the first change");
       end
 
-      // ports 12, 9, 8 and 10 with 0, 1, 2 and 3 changes since the core reset
-      phase("channel map changes while fc_rst_n is asserted, on ports with 0 to 3 changes since the core reset");
-      #133.0;
-      expect_map_write(9, 42, 1, "a single change");
-      for (int k = 0; k < 3; k++) begin
-        #133.0;
-        expect_map_write(10, 43 + k, 1, "changes 133 ns apart");
+      // the changes in fc_rst_n, then the state of the run's start again
+      map_change_in_fc_reset(0);
+      map_change_in_fc_reset(1);
+      core_reset();
+      for (int k = 0; k < 256; k++) begin
+        u_fc.xon_request[k] = 0;
       end
+    endtask
+
+    // core_rst_n alone for its minimum and a little more, every clock running
+    static task automatic core_reset();
+      logic [31:0] data;
+      core_rst_n = 0;
+      #420.0;
+      core_rst_n = 1;
+      read_until_ok(A_ID, data);
+      mirror_reset();
+      fc_blocks = 0;
+      foreach (map_changes[p]) begin
+        map_changes[p] = 0;
+      end
+    endtask
+
+    // After the core reset each port's channel is changed once, which the
+    // running receiver sees, and again while fc_rst_n is asserted, with
+    // fc_clk running or stopped. Every write must be taken. For each port
+    // one of its two channels is XON in every calendar and the other XOFF,
+    // and the blocks after the first good one since the release carry a
+    // bad CRC-4, so that CHAN_STAT shows what that first block set.
+    static task automatic map_change_in_fc_reset(bit stop_clock);
+      int old_chan [NC];
+      int new_chan [NC];
+      int shift;
+      int refused;
+      int good_before;
+      realtime asserted;
+      bit taken;
+      phase($sformatf("each port's channel changed after the core reset and again while fc_rst_n is asserted, fc_clk %s",
+                      stop_clock ? "stopped" : "running"));
+      core_reset();
+      shift = stop_clock ? 7 : 0;
+      for (int k = 0; k < 256; k++) begin
+        u_fc.xon_request[k] = 0;
+      end
+      for (int p = 0; p < NC; p++) begin
+        old_chan[p] = 32 + (p + shift) % 32;
+        new_chan[p] = (p + 1 + shift) % 32;
+        u_fc.xon_request[old_chan[p]] = (p % 2 == 0) ^ stop_clock;
+        u_fc.xon_request[new_chan[p]] = (p % 2 != 0) ^ stop_clock;
+      end
+
+      // first change, seen by the running receiver
+      refused = 0;
+      for (int p = 0; p < NC; p++) begin
+        map_write(p, old_chan[p], taken);
+        refused += taken ? 0 : 1;
+      end
+      if (refused > 0) begin
+        fail($sformatf("map change: %0d of %0d first changes after the core reset refused", refused, NC));
+      end
+      wait_xon();
+      check_xon_all(1, "on the first channel");
+
+      // second change in fc_rst_n, 2 us or more after the first
+      @(posedge fc_clk);
+      #(rnd_range(0, 19000) / 1000.0);
       fc_rst_n = 0;
       asserted = $realtime;
-      #100.0;
-      foreach (ports[k]) begin
-        expect_map_write(ports[k], 50 + k, map_changes[ports[k]] % 2 == 0, "fc_rst_n asserted");
+      if (stop_clock) begin
+        repeat (2) @(posedge fc_clk);
+        fc_clock_stop = 1;
+        #(fc_period);
       end
-      foreach (ports[k]) begin
-        expect_map_write(ports[k], 54 + k, 0, "fc_rst_n asserted, an odd number of changes");
+      refused = 0;
+      for (int p = 0; p < NC; p++) begin
+        map_write(p, new_chan[p], taken);
+        refused += taken ? 0 : 1;
+      end
+      $display("[%0t] %s: %0d of %0d changes taken while fc_rst_n is asserted", $time, test_name, NC - refused, NC);
+      if (refused > 0) begin
+        fail($sformatf("map change: %0d of %0d changes refused while fc_rst_n is asserted, fc_clk %s", refused, NC,
+                       stop_clock ? "stopped" : "running"));
+      end
+      check_xon_all(0, "while fc_rst_n is asserted");
+
+      // the reset ends with 20 fc_clk cycles or more of a running clock
+      if (stop_clock) begin
+        fc_clock_stop = 0;
+        repeat (24) @(posedge fc_clk);
       end
       while ($realtime < asserted + 400.0) begin
-        @(posedge pclk);
+        @(posedge fc_clk);
       end
+
+      // release, and keep what the first good block sets
+      good_before = u_fc.good_blocks;
+      u_fc.freeze_after = good_before + 1;
       fc_rst_n = 1;
-      released = $realtime;
-      #(2 * fc_period + 133.0);
-      foreach (ports[k]) begin
-        expect_map_write(ports[k], ports[k], 1, "133 ns after fc_rst_n is released in its domain");
+      while (u_fc.good_blocks == good_before) begin
+        @(posedge fc_clk);
       end
-      $display("[%0t] %s: fc_rst_n held %0.1f ns", $time, test_name, released - asserted);
+      repeat (8) @(posedge core_clk);
+      check_xon_all(1, "after the first good block since fc_rst_n, on the new channel");
+      $display("[%0t] %s: fc_rst_n held %0.1f ns", $time, test_name, $realtime - asserted);
+
+      // good blocks again before anything else
+      u_fc.freeze_after = -1;
+      good_before = u_fc.good_blocks;
+      while (u_fc.good_blocks == good_before) begin
+        @(posedge fc_clk);
+      end
     endtask
 
     // one 400-byte packet on port 0 and a write to its CHAN_CFG a set time after the first word

@@ -16,9 +16,11 @@ module fc_calendar_driver
   bit xon_request[256];
   int blocks = 1;
 
-  // fault requests
+  // fault requests; from freeze_after good blocks on, every block carries
+  // a bad CRC-4 (-1 for never)
   int corrupt_blocks = 0;
   int slip_request = 0;
+  int freeze_after = -1;
 
   // record of what was sent
   int good_blocks = 0;
@@ -110,6 +112,9 @@ module fc_calendar_driver
       corrupt = 0;
       if (corrupt_blocks > 0) begin
         corrupt_blocks--;
+        corrupt = 1;
+        crc = crc ^ 4'(1 << rnd_range(0, 3));
+      end else if (freeze_after >= 0 && good_blocks >= freeze_after) begin
         corrupt = 1;
         crc = crc ^ 4'(1 << rnd_range(0, 3));
       end
