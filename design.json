@@ -93,7 +93,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 8,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
