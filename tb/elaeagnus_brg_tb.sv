@@ -158,12 +158,17 @@ module elaeagnus_brg_tb;
     end
   end
 
+  // fc_clk stops low on request and starts again on its own grid
+  bit fc_clock_stop = 0;
+
   initial begin
     wait (clocks_ready);
     #(fc_phase);
     forever begin
       #(fc_period / 2.0);
-      fc_clk = ~fc_clk;
+      if (fc_clk || !fc_clock_stop) begin
+        fc_clk = ~fc_clk;
+      end
     end
   end
 
@@ -2693,16 +2698,18 @@ module elaeagnus_brg_tb;
       check_counter(A_DISABLED_DROP, 4, 4, "DISABLED_DROP");
       check_packet_counts(1, 1);
 
-      phase("end table full");
+      // Only the region's words limit the packets held, so END_FULL_DROP
+      // stays 0.
+      phase("five 64-byte packets held on one port with egress off");
       clear_counters();
       set_ctrl(0, 0);
       for (int k = 0; k < 5; k++) begin
-        add_packet(1, 64, k < 4 ? K_GOOD : K_DROP);
+        add_packet(1, 64, K_GOOD);
       end
       run_traffic();
       wait_stored();
-      check_counter(A_END_FULL_DROP, 1, 1, "END_FULL_DROP");
-      reg_expect(a_chan(A_CHAN_STAT, 1), 32'h7FF, 32'd16, "CHAN_STAT occupancy with four packets");
+      check_counter(A_END_FULL_DROP, 0, 0, "END_FULL_DROP");
+      reg_expect(a_chan(A_CHAN_STAT, 1), 32'h7FF, 32'd20, "CHAN_STAT occupancy with five packets");
 
       phase("region overflow");
       set_channel(2, 256, 32, 8, 16, 512, cfg_map[2], 1);
@@ -2727,8 +2734,8 @@ module elaeagnus_brg_tb;
         fail($sformatf("overflowed packet came out with %0d bytes, expected the 208 stored",
                        received_bytes.exists(error_id) ? received_bytes[error_id] : -1));
       end
-      check_counter(A_PKT_IN, 7, 8, "PKT_IN");
-      check_counter(A_PKT_OUT, 8, 8, "PKT_OUT");
+      check_counter(A_PKT_IN, 8, 9, "PKT_IN");
+      check_counter(A_PKT_OUT, 9, 9, "PKT_OUT");
 
       phase("overlapping regions: a stored tag that disagrees");
       clear_counters();
@@ -3262,6 +3269,70 @@ module elaeagnus_brg_tb;
       end
     endtask
 
+    // Send packets back to back on a list of ports for a number of core
+    // cycles, the ports interleaved at random, in bursts of burst_bytes
+    // (0 for the whole packet). Like a framer that honours the status
+    // calendar, no burst starts on a port whose status is satisfied, and
+    // otherwise no idle word comes between bursts.
+    static task automatic paced_packets(int ports [$], int min_len, int max_len, int burst_bytes, int cycles, int kind);
+      longint stop;
+      int port;
+      int candidate;
+      int start;
+      int bytes;
+      bit sop;
+      bit eop;
+      bit open;
+      stop = core_edges + cycles;
+      forever begin
+        open = 0;
+        foreach (ports[k]) begin
+          open |= cur_open[ports[k]];
+        end
+        if (core_edges >= stop && !open) begin
+          break;
+        end
+
+        // keep six bursts or more ahead of the source
+        while (u_spi.level() >= 48) begin
+          @(posedge spi_rclk);
+        end
+
+        port = -1;
+        start = rnd_range(0, ports.size() - 1);
+        for (int k = 0; k < ports.size() && port < 0; k++) begin
+          candidate = ports[(start + k) % ports.size()];
+          if (status_open(candidate) && (cur_open[candidate] || core_edges < stop)) begin
+            port = candidate;
+          end
+        end
+        if (port < 0) begin
+          @(posedge spi_rclk);
+          continue;
+        end
+
+        sop = !cur_open[port];
+        if (sop) begin
+          cur_len[port] = rnd_range(min_len, max_len);
+          cur_id[port] = new_id(port);
+          cur_sent[port] = 0;
+          cur_open[port] = 1;
+          sb_expect(port, cur_id[port], cur_len[port], kind);
+        end
+        bytes = cur_len[port] - cur_sent[port];
+        if (burst_bytes > 0 && bytes > burst_bytes) begin
+          bytes = burst_bytes;
+        end
+        eop = cur_sent[port] + bytes == cur_len[port];
+        u_spi.burst(port, cur_id[port], cur_len[port], cur_sent[port], bytes, sop, eop, 0, 0);
+        cur_sent[port] += bytes;
+        if (eop) begin
+          cur_open[port] = 0;
+          packets_sent++;
+        end
+      end
+    endtask
+
     // Open a packet on every port with a first burst of 64 to 112 bytes,
     // then close them all with one-word bursts back to back, four ports a
     // cycle.
@@ -3291,28 +3362,23 @@ module elaeagnus_brg_tb;
       end
     endtask
 
-    // checks after each case of the rate run
-    static task automatic rate_checks(string name, bit end_full);
+    // checks after each case of the rate run: every packet whole
+    static task automatic rate_checks(string name);
       longint sent;
-      int dropped;
       sent = packets_sent;
       drain(6000);
       check_counter(A_RX_OVERFLOW, 0, 0, {"RX_OVERFLOW, ", name});
       check_counter(A_PROTO_ERR, 0, 0, "PROTO_ERR");
       check_counter(A_RUNT_DROP, 0, 0, "RUNT_DROP");
-      check_counter(A_OVERFLOW_DROP, 0, 0, "OVERFLOW_DROP");
+      check_counter(A_OVERFLOW_DROP, 0, 0, {"OVERFLOW_DROP, ", name});
       check_counter(A_DISABLED_DROP, 0, 0, "DISABLED_DROP");
+      check_counter(A_END_FULL_DROP, 0, 0, {"END_FULL_DROP, ", name});
       check_counter(A_TAG_ERR, 0, 0, "TAG_ERR");
-      counter(A_END_FULL_DROP, dropped);
-      if (end_full ? dropped != got_missing : dropped != 0) begin
-        fail($sformatf("%s: END_FULL_DROP is %0d with %0d packets absent", name, dropped, got_missing));
-      end
-      if (got_good + got_missing != int'(sent) || got_err != 0 || (!end_full && got_missing != 0)) begin
+      if (got_good != int'(sent) || got_err != 0 || got_missing != 0) begin
         fail($sformatf("%s: %0d of %0d packets came out whole, %0d with an error, %0d absent", name, got_good, sent,
                        got_err, got_missing));
       end
-      $display("[%0t] %s: %s, %0d packets whole, %0d dropped whole at SOP (END_FULL_DROP)", $time, test_name, name,
-               got_good, dropped);
+      $display("[%0t] %s: %s, %0d of %0d packets whole", $time, test_name, name, got_good, sent);
       check_packet_counts(got_good, got_good);
     endtask
 
@@ -3361,32 +3427,32 @@ module elaeagnus_brg_tb;
     endtask
 
     // core cycles of back-to-back packets on one port
-    localparam int RATE_CYCLES = 6000;
+    localparam int RATE_CYCLES = 20000;
 
-    // Full SPI-4.2 rate with short last bursts. One port alone holds more
-    // packets than its end table can take, because 65 to 78-byte packets
-    // leave slower than they arrive, so that case allows whole packets
-    // dropped at their SOP and counted in END_FULL_DROP. With +strict it
-    // requires every packet whole instead, which this RTL misses.
-    static bit strict = 0;
-
+    // Full SPI-4.2 rate with short last bursts. Packets of 65 to 78 bytes
+    // on one port leave slower than they arrive, so the region fills up to
+    // THRESH.high and the status calendar holds the source back. The 512
+    // words above high cover the status loop.
     static task automatic test_rate();
-      strict = $test$plusargs("strict");
+      int ports [$];
       phase("releasing resets");
       release_resets();
       use_status = 1;
       xon_all(1);
 
-      phase("one port, back-to-back packets of 65 to 78 bytes as 16-byte bursts and a short last burst");
-      set_channel(0, 0, 1024, 256, 1008, 512, 0, 1);
+      phase("one port, back-to-back packets of 65 to 78 bytes as 16-byte bursts and a short last burst, THRESH 256 and 512");
+      set_channel(0, 0, 1024, 256, 512, 512, 0, 1);
       set_ctrl(1, 0);
       wait_xon();
       wait_in_sync();
       wait_calendars(2);
       clear_counters();
       packets_sent = 0;
-      short_packets(0, 1, 65, 78, RATE_CYCLES, K_WHOLE, 0, 0);
-      rate_checks(strict ? "one port, strict" : "one port", !strict);
+      // Absent packets are taken here and counted once by rate_checks, so
+      // that a miss gives one line and not one per packet.
+      ports = '{0};
+      paced_packets(ports, 65, 78, 16, RATE_CYCLES, K_WHOLE);
+      rate_checks("one port");
 
       phase("16 ports interleaving 16-byte bursts and short last bursts, packets of 65 to 80 bytes, half of them 65 or 66");
       enable_channel(0, 0);
@@ -3396,7 +3462,7 @@ module elaeagnus_brg_tb;
       clear_counters();
       packets_sent = 0;
       short_packets(0, 16, 65, 80, 5000, K_GOOD, 3, 1);
-      rate_checks("16 ports", 0);
+      rate_checks("16 ports");
 
       phase("24 ports, last bursts of one word back to back, 12 rounds");
       disable_all();
@@ -3410,20 +3476,149 @@ module elaeagnus_brg_tb;
         last_word_round();
         wait_delivered(3000);
       end
-      rate_checks("last words of 24 ports", 0);
+      rate_checks("last words of 24 ports");
 
       phase($sformatf("65-byte packets on %0d ports in four 16-byte bursts and a last word, burst by burst in port order, 8 sets",
                       NC));
       clear_counters();
       packets_sent = 0;
       split_sets(8, 0);
-      rate_checks("65-byte packets, bursts in port order", 0);
+      rate_checks("65-byte packets, bursts in port order");
 
       phase("the same packets with each set's bursts shuffled, 8 sets");
       clear_counters();
       packets_sent = 0;
       split_sets(8, 1);
-      rate_checks("65-byte packets, bursts shuffled", 0);
+      rate_checks("65-byte packets, bursts shuffled");
+
+      phase("ports 2 and 9, packets of 64 to 79 bytes in one burst each, interleaved at random, THRESH 128 and 256 of 512 words");
+      disable_all();
+      set_channel(2, 0, 512, 128, 256, 512, 2, 1);
+      set_channel(9, 512, 512, 128, 256, 512, 9, 1);
+      xon_all(1);
+      wait_xon();
+      wait_calendars(2);
+      clear_counters();
+      packets_sent = 0;
+      ports = '{2, 9};
+      paced_packets(ports, 64, 79, 0, RATE_CYCLES, K_WHOLE);
+      rate_checks("ports 2 and 9");
+
+      stopped_departures(5);
+      region_edges();
+    endtask
+
+    // Under XOFF the region of one port fills with 64-byte packets until
+    // its status turns satisfied and the source stops, then XON lets every
+    // packet go. The source stops at most at the region's size.
+    static task automatic stopped_departures(int port);
+      logic [31:0] data;
+      int unsigned id;
+      phase($sformatf("port %0d under XOFF, 64-byte packets until its status is satisfied, THRESH 256 and 512 of 1024 words",
+                      port));
+      disable_all();
+      set_channel(port, 0, 1024, 256, 512, 512, port, 1);
+      u_fc.xon_request[port] = 0;
+      wait_xon();
+      wait_calendars(2);
+      clear_counters();
+      packets_sent = 0;
+      forever begin
+        while (u_spi.level() >= 48) begin
+          @(posedge spi_rclk);
+        end
+        if (!status_open(port) || packets_sent == 1024 / 4) begin
+          break;
+        end
+        id = expect_packet(port, 64, K_WHOLE);
+        u_spi.burst(port, id, 64, 0, 64, 1, 1, 0, 0);
+        packets_sent++;
+      end
+
+      // the region holds every packet sent, and nothing has left
+      wait_stored();
+      reg_read(a_chan(A_CHAN_STAT, port), data);
+      $display("[%0t] %s: %0d packets sent, status %b, occupancy %0d words", $time, test_name, packets_sent,
+               u_status.status[port], data[10:0]);
+      if (status_open(port)) begin
+        fail($sformatf("status of port %0d is %b after %0d packets of 64 bytes under XOFF", port, u_status.status[port],
+                       packets_sent));
+      end
+      if (int'(data[10:0]) != 4 * packets_sent) begin
+        fail($sformatf("occupancy of port %0d is %0d words under XOFF after %0d packets of 64 bytes", port, data[10:0],
+                       packets_sent));
+      end
+
+      // XON, and every packet leaves before the checks
+      u_fc.xon_request[port] = 1;
+      wait_register(a_chan(A_CHAN_STAT, port), 32'h7FF, 32'h0, $sformatf("port %0d emptying after XON", port));
+      rate_checks("departures stopped");
+    endtask
+
+    // Regions whose bases and sizes are 0 or 2 modulo 4, side by side, each
+    // filled with as many 64-byte packets as it holds (size / 4) under XOFF
+    // and then emptied, round after round, so that each region wraps.
+    localparam int EDGE_PORTS = 6;
+    localparam int EDGE_BASE [EDGE_PORTS] = '{0, 32, 66, 100, 134, 170};
+    localparam int EDGE_SIZE [EDGE_PORTS] = '{32, 34, 34, 34, 36, 34};
+    localparam int EDGE_ROUNDS = 6;
+
+    static task automatic region_edges();
+      logic [31:0] data;
+      int unsigned id;
+      int wrong;
+      string first_wrong;
+      phase($sformatf("%0d regions of 32 to 36 words, filled exactly with 64-byte packets under XOFF, %0d rounds", EDGE_PORTS,
+                      EDGE_ROUNDS));
+      disable_all();
+      for (int p = 0; p < EDGE_PORTS; p++) begin
+        set_channel(p, EDGE_BASE[p], EDGE_SIZE[p], 8, 16, 512, p, 1);
+      end
+      clear_counters();
+      packets_sent = 0;
+      wrong = 0;
+      for (int round = 0; round < EDGE_ROUNDS; round++) begin
+        for (int p = 0; p < EDGE_PORTS; p++) begin
+          u_fc.xon_request[p] = 0;
+        end
+        wait_xon();
+
+        // fill every region, the ports in turn
+        for (int k = 0; k < 9; k++) begin
+          for (int p = 0; p < EDGE_PORTS; p++) begin
+            if (k < EDGE_SIZE[p] / 4) begin
+              id = expect_packet(p, 64, K_WHOLE);
+              u_spi.burst(p, id, 64, 0, 64, 1, 1, 0, 0);
+              packets_sent++;
+            end
+          end
+        end
+        wait_stored();
+        for (int p = 0; p < EDGE_PORTS; p++) begin
+          reg_read(a_chan(A_CHAN_STAT, p), data);
+          if (int'(data[10:0]) != 4 * (EDGE_SIZE[p] / 4)) begin
+            if (wrong == 0) begin
+              first_wrong = $sformatf("port %0d in round %0d holds %0d words", p, round, data[10:0]);
+            end
+            wrong++;
+          end
+        end
+
+        // empty them
+        for (int p = 0; p < EDGE_PORTS; p++) begin
+          u_fc.xon_request[p] = 1;
+        end
+        for (int p = 0; p < EDGE_PORTS; p++) begin
+          wait_register(a_chan(A_CHAN_STAT, p), 32'h7FF, 32'h0, $sformatf("port %0d emptying", p));
+        end
+      end
+      $display("[%0t] %s: occupancy short of the region's packets in %0d of %0d fills", $time, test_name, wrong,
+               EDGE_PORTS * EDGE_ROUNDS);
+      if (wrong > 0) begin
+        fail($sformatf("occupancy short of the region's packets in %0d of %0d fills, first %s", wrong,
+                       EDGE_PORTS * EDGE_ROUNDS, first_wrong));
+      end
+      rate_checks("regions filled exactly");
     endtask
 
     // registers: reset values, decode, refused writes, status calendar
@@ -3825,8 +4020,8 @@ module elaeagnus_brg_tb;
 
     // A further change of a port's channel is refused until the
     // flow-control receiver has seen the last one, within 133 ns while
-    // fc_clk runs. fc_rst_n clears what the receiver has seen, so while it
-    // is asserted every port with an odd number of changes is refused.
+    // fc_clk runs, so a second write right after the first may go either
+    // way and one 133 ns later must be taken.
     static task automatic map_change_refusals();
       logic [31:0] data;
       logic [31:0] unused;
@@ -3835,9 +4030,6 @@ module elaeagnus_brg_tb;
       bit abandoned;
       realtime first_done;
       realtime second_done;
-      realtime asserted;
-      realtime released;
-      int ports [4] = '{12, 9, 8, 10};
       phase("two changes of a port's channel back to back");
       foreach (map_changes[p]) begin
         map_changes[p] = 0;
@@ -3873,33 +4065,117 @@ module elaeagnus_brg_tb;
         expect_map_write(8, 41, 1, "133 ns after the first change");
       end
 
-      // ports 12, 9, 8 and 10 with 0, 1, 2 and 3 changes since the core reset
-      phase("channel map changes while fc_rst_n is asserted, on ports with 0 to 3 changes since the core reset");
-      #133.0;
-      expect_map_write(9, 42, 1, "a single change");
-      for (int k = 0; k < 3; k++) begin
-        #133.0;
-        expect_map_write(10, 43 + k, 1, "changes 133 ns apart");
+      // the changes in fc_rst_n, then the state of the run's start again
+      map_change_in_fc_reset(0);
+      map_change_in_fc_reset(1);
+      core_reset();
+      for (int k = 0; k < 256; k++) begin
+        u_fc.xon_request[k] = 0;
       end
+    endtask
+
+    // core_rst_n alone for its minimum and a little more, every clock running
+    static task automatic core_reset();
+      logic [31:0] data;
+      core_rst_n = 0;
+      #420.0;
+      core_rst_n = 1;
+      read_until_ok(A_ID, data);
+      mirror_reset();
+      fc_blocks = 0;
+      foreach (map_changes[p]) begin
+        map_changes[p] = 0;
+      end
+    endtask
+
+    // After the core reset each port's channel is changed once, which the
+    // running receiver sees, and again while fc_rst_n is asserted, with
+    // fc_clk running or stopped. Every write must be taken. For each port
+    // one of its two channels is XON in every calendar and the other XOFF,
+    // and the blocks after the first good one since the release carry a
+    // bad CRC-4, so that CHAN_STAT shows what that first block set.
+    static task automatic map_change_in_fc_reset(bit stop_clock);
+      int old_chan [NC];
+      int new_chan [NC];
+      int shift;
+      int refused;
+      int good_before;
+      realtime asserted;
+      bit taken;
+      phase($sformatf("each port's channel changed after the core reset and again while fc_rst_n is asserted, fc_clk %s",
+                      stop_clock ? "stopped" : "running"));
+      core_reset();
+      shift = stop_clock ? 7 : 0;
+      for (int k = 0; k < 256; k++) begin
+        u_fc.xon_request[k] = 0;
+      end
+      for (int p = 0; p < NC; p++) begin
+        old_chan[p] = 32 + (p + shift) % 32;
+        new_chan[p] = (p + 1 + shift) % 32;
+        u_fc.xon_request[old_chan[p]] = (p % 2 == 0) ^ stop_clock;
+        u_fc.xon_request[new_chan[p]] = (p % 2 != 0) ^ stop_clock;
+      end
+
+      // first change, seen by the running receiver
+      refused = 0;
+      for (int p = 0; p < NC; p++) begin
+        map_write(p, old_chan[p], taken);
+        refused += taken ? 0 : 1;
+      end
+      if (refused > 0) begin
+        fail($sformatf("map change: %0d of %0d first changes after the core reset refused", refused, NC));
+      end
+      wait_xon();
+      check_xon_all(1, "on the first channel");
+
+      // second change in fc_rst_n, 2 us or more after the first
+      @(posedge fc_clk);
+      #(rnd_range(0, 19000) / 1000.0);
       fc_rst_n = 0;
       asserted = $realtime;
-      #100.0;
-      foreach (ports[k]) begin
-        expect_map_write(ports[k], 50 + k, map_changes[ports[k]] % 2 == 0, "fc_rst_n asserted");
+      if (stop_clock) begin
+        repeat (2) @(posedge fc_clk);
+        fc_clock_stop = 1;
+        #(fc_period);
       end
-      foreach (ports[k]) begin
-        expect_map_write(ports[k], 54 + k, 0, "fc_rst_n asserted, an odd number of changes");
+      refused = 0;
+      for (int p = 0; p < NC; p++) begin
+        map_write(p, new_chan[p], taken);
+        refused += taken ? 0 : 1;
+      end
+      $display("[%0t] %s: %0d of %0d changes taken while fc_rst_n is asserted", $time, test_name, NC - refused, NC);
+      if (refused > 0) begin
+        fail($sformatf("map change: %0d of %0d changes refused while fc_rst_n is asserted, fc_clk %s", refused, NC,
+                       stop_clock ? "stopped" : "running"));
+      end
+      check_xon_all(0, "while fc_rst_n is asserted");
+
+      // the reset ends with 20 fc_clk cycles or more of a running clock
+      if (stop_clock) begin
+        fc_clock_stop = 0;
+        repeat (24) @(posedge fc_clk);
       end
       while ($realtime < asserted + 400.0) begin
-        @(posedge pclk);
+        @(posedge fc_clk);
       end
+
+      // release, and keep what the first good block sets
+      good_before = u_fc.good_blocks;
+      u_fc.freeze_after = good_before + 1;
       fc_rst_n = 1;
-      released = $realtime;
-      #(2 * fc_period + 133.0);
-      foreach (ports[k]) begin
-        expect_map_write(ports[k], ports[k], 1, "133 ns after fc_rst_n is released in its domain");
+      while (u_fc.good_blocks == good_before) begin
+        @(posedge fc_clk);
       end
-      $display("[%0t] %s: fc_rst_n held %0.1f ns", $time, test_name, released - asserted);
+      repeat (8) @(posedge core_clk);
+      check_xon_all(1, "after the first good block since fc_rst_n, on the new channel");
+      $display("[%0t] %s: fc_rst_n held %0.1f ns", $time, test_name, $realtime - asserted);
+
+      // good blocks again before anything else
+      u_fc.freeze_after = -1;
+      good_before = u_fc.good_blocks;
+      while (u_fc.good_blocks == good_before) begin
+        @(posedge fc_clk);
+      end
     endtask
 
     // one 400-byte packet on port 0 and a write to its CHAN_CFG a set time after the first word
