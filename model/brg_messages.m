@@ -9,7 +9,6 @@ const
   NPKT: 2;            -- packets sent on each port
   HIGH: 16;           -- THRESH.high in words
   QUANTUM: 16;        -- CHAN_CFG.quantum in words
-  END_DEPTH: 2;       -- packet-end table entries of port 1
   LINK_DEPTH: 2;      -- bursts between the source and the writer
   SPI_BURST: 8;       -- SPI-4.2 burst in words, 128 bytes
   MAXLEN: 33;         -- longest packet in words
@@ -67,11 +66,13 @@ type
     sent: words_t;
   end;
 
+  -- The end storage has room for every packet of the port, so the writer
+  -- never refuses one. An invariant below bounds what it holds.
   writer_t: record
     open: boolean;
     dropping: boolean;
-    count: 0..END_DEPTH+1;
-    packets: array[0..END_DEPTH] of packet_t;
+    count: 0..NPKT;
+    packets: array[0..NPKT-1] of packet_t;
   end;
 
   receiver_t: record
@@ -93,9 +94,9 @@ var
   sent_len: array[port_t] of array[tag_t] of words_t;
   sent_partial: array[port_t] of array[tag_t] of boolean;
 
--- Port 0 has a legal region of high + 16 words and a one-entry end table,
--- so that its second packet can be refused. Port 1 has a smaller region,
--- which the registers refuse, so that the model also reaches an overflow.
+-- Port 0 has a legal region of high + 16 words. Port 1 has a smaller
+-- region, which the registers refuse, so that the model also reaches an
+-- overflow.
 function RegionOf(p: port_t): region_t;
 begin
   if p = 0 then
@@ -105,13 +106,10 @@ begin
   end;
 end;
 
-function EndDepthOf(p: port_t): 1..END_DEPTH;
+-- packet ends that the port's part of the end ring holds, one per four words
+function EndCapacityOf(p: port_t): region_t;
 begin
-  if p = 0 then
-    return 1;
-  else
-    return END_DEPTH;
-  end;
+  return RegionOf(p) / 4;
 end;
 
 -- length classes: 49-63 B (runt), 64 B, 257-271 B, 320 B and 513-527 B
@@ -136,7 +134,7 @@ function Occupancy(p: port_t): region_t;
 var total: region_t;
 begin
   total := 0;
-  for i := 0 to END_DEPTH do
+  for i := 0 to NPKT - 1 do
     if i < writer[p].count then
       total := total + writer[p].packets[i].words - writer[p].packets[i].sched;
     end;
@@ -144,11 +142,11 @@ begin
   return total;
 end;
 
-function EndsHeld(p: port_t): 0..END_DEPTH+1;
-var n: 0..END_DEPTH+1;
+function EndsHeld(p: port_t): 0..NPKT;
+var n: 0..NPKT;
 begin
   n := 0;
-  for i := 0 to END_DEPTH do
+  for i := 0 to NPKT - 1 do
     if i < writer[p].count then
       if writer[p].packets[i].ended then
         n := n + 1;
@@ -230,7 +228,7 @@ end;
 
 procedure RemoveHead(p: port_t);
 begin
-  for i := 0 to END_DEPTH - 1 do
+  for i := 0 to NPKT - 2 do
     if i + 1 < writer[p].count then
       writer[p].packets[i] := writer[p].packets[i + 1];
     end;
@@ -248,7 +246,7 @@ end;
 -- store one SPI-4.2 burst, as the writer does unit by unit
 procedure Store(m: spi_burst_t);
 var p: port_t;
-var last: 0..END_DEPTH;
+var last: 0..NPKT-1;
 begin
   p := m.port;
 
@@ -256,12 +254,6 @@ begin
   if m.sop then
     assert !writer[p].open & !writer[p].dropping "SOP on an open packet";
     assert fate[p][m.tag] = PENDING "packet seen twice";
-    if EndsHeld(p) = EndDepthOf(p) then
-      cover "end table full" true;
-      fate[p][m.tag] := DROPPED;
-      writer[p].dropping := !m.eop;
-      return;
-    end;
     writer[p].open := true;
     last := writer[p].count;
     writer[p].packets[last].tag := m.tag;
@@ -488,11 +480,14 @@ end;
 cover "two packets held"
   exists p: port_t do writer[p].count = 2 end;
 
+cover "two packet ends held"
+  exists p: port_t do EndsHeld(p) = 2 end;
+
 invariant "region within its size"
   forall p: port_t do Occupancy(p) <= RegionOf(p) end;
 
-invariant "end table within its depth"
-  forall p: port_t do EndsHeld(p) <= EndDepthOf(p) end;
+invariant "end storage within a quarter of the region"
+  forall p: port_t do EndsHeld(p) <= EndCapacityOf(p) end;
 
 invariant "every stored packet is sent"
   (link_count = 0
