@@ -269,18 +269,16 @@ cases:
    * - packet shorter than 64 bytes
      - whole packet dropped at its EOP
      - ``RUNT_DROP``
-   * - four packets of the channel already held and not yet sent
-     - whole packet dropped
-     - ``END_FULL_DROP``
    * - region full when a unit arrives
      - if 64 bytes or more are stored, the packet ends with an error at
        its last stored word; otherwise it is dropped. The rest of the
        packet is dropped.
      - ``OVERFLOW_DROP``
 
-A unit that reaches the buffer without SOP while its channel has no open
-packet is dropped and not counted. This is how the units after the drop
-of a packet at SOP or at a full region are handled.
+No packet is refused for the number of packets that its channel already
+holds. A unit that reaches the buffer without SOP while its channel has no
+open packet is dropped and not counted. This is how the units after the
+drop of a packet at SOP or at a full region are handled.
 
 A packet that is ended with an error, or aborted, before 64 bytes of it are
 stored is dropped and counted in ``RUNT_DROP``, except that a packet dropped
@@ -458,6 +456,50 @@ sent is its complement. While the sink is out of sync, and while
 ``core_rst_n`` holds the status logic in reset, ``spi_tstat`` is ``11``; the
 calendar starts again at its framing entry when either ends.
 
+The status calendar is the sink's only flow control. A framer can rely on
+it to lose no data if it starts no burst on a port later than 8 spi_rclk
+cycles after it has sampled the DIP-2 of a calendar that reports the port
+satisfied. No packet of 64 bytes or more is then dropped or cut in the
+sink queue or at a full region, as long as every enabled channel meets
+
+  ``size`` - ``THRESH.high`` >= M + B words,
+
+where B is the longest burst that the framer sends, in 16-byte words
+rounded up, and M is given by ``N_CHAN``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_CHAN``
+     - M
+   * - 24
+     - 187 words
+   * - 32
+     - 234 words
+   * - 40
+     - 279 words
+
+M covers the words that reach the buffer from the write that takes the
+occupancy to ``THRESH.high`` until the framer stops, at the full SPI-4.2
+rate, and is derived in "Specification of elaeagnus_brg", section Data
+flow and rates. With the buffer split evenly over the channels (42 words
+each at ``N_CHAN`` = 24) no channel meets it, so a framer that only stops
+on satisfied can overrun such a region at the full rate, and the packet
+then ends at the full region (``OVERFLOW_DROP``). The SPI-4.2 credit rule, under which the framer sends
+at most MaxBurst1 16-byte blocks after a starving status and MaxBurst2
+after a hungry one, bounds what it sends per status and needs a much
+smaller margin, which is not derived here.
+
+The rule does not cover:
+
+* Packets shorter than 64 bytes, which are dropped at the writer.
+* A packet whose first unit reaches the buffer after its channel's enable
+  is cleared. A disabled port reads satisfied only from a later calendar,
+  so such a packet is dropped and counted in ``DISABLED_DROP``.
+* Packets that are aborted or end with an error.
+* Runs of aborts on bursts without payload words (see Rate).
+* Packets cut by a reset or a loss of sync.
+
 Registers
 ---------
 
@@ -538,7 +580,8 @@ ignored.
    * - 0x038
      - ``END_FULL_DROP``
      - RWC
-     - [15:0]
+     - [15:0] always 0, because no packet is dropped for the number of
+       packets held; a write is accepted and has no effect
    * - 0x03C
      - ``CANCEL``
      - RWC
