@@ -430,12 +430,23 @@ synchronized XON (``CHAN_STAT``, the scheduler and the builder) from the
 cycle in which it is applied. XON returns only from a good block of the
 new channel that the receiver starts after it has seen the change, so a
 port never uses an XON bit decoded for its old channel. While ``fc_clk``
-runs and ``fc_rst_n`` is released, the receiver sees the change, and its
-answer reaches the core, within 133 ns. Until then a further change of the
-port's channel is refused (see Registers).
+runs, the receiver sees the change, and its answer reaches the core, within
+133 ns, whether or not ``fc_rst_n`` is asserted. Until then a further
+change of the port's channel is refused (see Registers), except while
+``fc_rst_n`` holds the receiver in reset. In reset every XON is clear, so a
+change is accepted without the wait, and the port's XON returns only from a
+good block of its new channel after ``fc_rst_n`` is released. The core sees
+the receiver's reset through a synchronizer, so a change can also be
+accepted in the first few ``core_clk`` cycles after the release. The
+receiver still sees such a change and handles it as one made while it
+runs.
 
 Hold ``fc_rst_n`` asserted while ``fc_clk`` is stopped. Without its clock
 the receiver keeps the XON bits that it last took and sees no map change.
+After ``fc_clk`` starts again, keep ``fc_rst_n`` asserted for at least 20
+more ``fc_clk`` cycles, so that the receiver has seen every change made
+while its clock was stopped before it leaves reset. A change made in those
+cycles is accepted.
 
 XOFF latency is counted in core_clk rising edges from the ``fc_clk`` edge
 that captures the last CRC-4 bit of a block that clears a port's XON, up to
@@ -623,10 +634,8 @@ includes every burst until the PCS takes its last word.
 * ``CHAN_CFG`` that changes the Interlaken channel while the channel is
   enabled or holds data.
 * ``CHAN_CFG`` that changes the Interlaken channel before the flow-control
-  receiver has seen the port's previous change (see Flow control).
-  ``fc_rst_n`` clears what the receiver has seen, so while it is asserted
-  this refuses a change of every port whose channel has changed an odd
-  number of times since the core reset.
+  receiver has seen the port's previous change, while the receiver is out
+  of reset (see Flow control).
 * ``CHAN_CFG`` with quantum 0, unless the channel is disabled and holds
   no data and the write leaves enable clear.
 * ``CHAN_CFG`` that sets enable on a disabled channel that holds data, or
@@ -723,7 +732,8 @@ stopped is not complete. After a core reset without ``spi_rclk``, for
 example, the RO counters of the sink read arbitrary values, and the sink
 carries on packets that the core has closed. If ``spi_rclk`` or ``fc_clk``
 is absent at power-up or stops later, keep that domain's own reset
-(``spi_rst_n`` or ``fc_rst_n``) asserted until its clock runs. Then give
+(``spi_rst_n`` or ``fc_rst_n``) asserted until its clock has run for the
+reset's minimum length (see also Flow control). Then give
 ``core_rst_n``, or keep it asserted, so that it lasts its minimum in every
 clock. ``presetn`` likewise needs ``core_clk`` to run for its 30 cycles.
 
@@ -760,7 +770,8 @@ Events in the first 3 cycles of their clock after the core side is released
        ``spi_tstat`` is ``11`` until the sink is in sync again
    * - ``fc_rst_n``
      - 400 ns (20 fc_clk cycles)
-     - clears the calendar receiver and every XON
+     - clears the calendar receiver and every XON, but not the receiver's
+       view of map changes, which goes on while ``fc_clk`` runs
    * - ``presetn``
      - 400 ns (20 pclk and 30 core_clk cycles)
      - clears the APB side; an access in progress is abandoned, though a
