@@ -21,8 +21,9 @@ feeds a packing stage, which pairs consecutive units of a packet, across
 bursts, into one entry of an 8-entry asynchronous FIFO into ``core_clk``.
 
 In the core domain the writer stores each entry in the channel's circular
-region of the buffer and keeps the channel's write pointer and packet-end
-table. The scheduler picks one channel per cycle by deficit round robin and
+region of the buffer, keeps the channel's write pointer and writes each
+packet's end into the channel's part of the packet-end ring. The scheduler
+picks one channel per cycle by deficit round robin and
 hands the burst to the read sequencer, which reads its words from the SRAMs.
 The Interlaken builder wraps the words in burst and idle control words with
 CRC-24, sends two 64-bit words per cycle to the PCS, and reports each burst
@@ -68,16 +69,20 @@ handshake.
        gate per entry, head register in core_clk
    * - ``brg_buf_write``
      - core_clk
-     - regions, write and free pointers, packet-end tables, drops, tag
+     - regions, write and free pointers, end-ring tails, drops, tag
        writes
+   * - ``brg_end_ring``
+     - core_clk
+     - 256 packet ends in flops, shared by all channels, one write and one
+       read per cycle
    * - ``brg_buffer``
      - core_clk
      - eight 512x32 data macros, the 1024x8 tag macro, read capture and bank
        multiplexer
    * - ``brg_drr_sched``
      - core_clk
-     - eligibility, burst length, deficits, one pick per cycle, restore on
-       cancel
+     - eligibility, burst length, deficits, end-ring heads, one pick per
+       cycle, restore on cancel
    * - ``brg_rd_seq``
      - core_clk
      - one read per cycle against credits from the builder
@@ -611,6 +616,87 @@ on every port, ahead of one-word last bursts and 65-byte packets, the queue
 held at most 2 units when a forced abort entered, and the peaks stayed at 23,
 30 and 38 units.
 
+Status loop and region margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Egress over 256-byte bursts is slower than full ingress, so under full
+input a region fills, and only the status calendar stops the framer. This
+part derives the margin M of the loss-free rule in "Interface of
+elaeagnus_brg", section SPI-4.2 status path.
+
+``spi4_tx_status`` steps a slot counter through the calendar of
+``N_CHAN`` + 2 tsclk cycles and fetches each port's occupancy and
+thresholds two slots ahead of the port's entry. The fetch register takes
+them at the end of the slot before the port's own, the status register at
+the end of the port's slot, and ``spi_tstat`` at the end of the slot after
+it. Port 0's entry leaves ``N_CHAN`` slots before the calendar's DIP-2,
+and every other port's entry less.
+
+A write that takes a channel's occupancy to ``THRESH.high`` can come just
+after the port's fetch. The next fetch comes a calendar later, the entry
+leaves two cycles after that, the DIP-2 at most ``N_CHAN`` cycles after
+the entry, and the framer samples it on the next ``spi_tsclk`` edge. The
+status loop is therefore at most 2 ``N_CHAN`` + 5 tsclk cycles of
+26.667 ns. The framer's reaction after the DIP-2 is taken as 8 spi_rclk
+cycles (102.9 ns). Over both, packets of 64 bytes or more arrive at most
+at 20/17 buffer words per spi_rclk cycle, the rate of back-to-back 65-byte
+packets, each one burst of 34 SPI-4.2 words that fills 5 words.
+
+The words already past the framer when the occupancy crosses are written
+too. They are the sink queue (26, 34 or 40 units), the crossing FIFO (8
+entries of 2 units), the FIFO's read-side head register (2 units), the
+writer's entry register (2 units) and the port's held unit in the packing
+stage (1). An entry of two units can cross the threshold by one word,
+which adds 1.
+
+.. list-table:: Loss-free margin M
+   :header-rows: 1
+
+   * - ``N_CHAN``
+     - Status loop
+     - Loop and reaction
+     - spi_rclk cycles
+     - Words at 20/17, rounded up
+     - Words past the framer
+     - M
+   * - 24
+     - 53 cycles
+     - 1,516 ns
+     - 117.9
+     - 139
+     - 47
+     - 187
+   * - 32
+     - 69 cycles
+     - 1,943 ns
+     - 151.1
+     - 178
+     - 55
+     - 234
+   * - 40
+     - 85 cycles
+     - 2,370 ns
+     - 184.3
+     - 217
+     - 61
+     - 279
+
+After the crossing the occupancy therefore stays within ``THRESH.high`` +
+M words, and within ``THRESH.high`` + M + B with the rest of a burst that
+is under way when the framer stops, B being the framer's longest burst.
+Frees only lower it. The region holds it when its size less
+``THRESH.high`` is at least M + B.
+
+M is large against the buffer. With ``THRESH.high`` at its lowest, 16
+words, and bursts of 256 bytes (B = 16), a region needs 220 words at
+``N_CHAN`` = 24 (16 + 187 + 16, rounded up to an even size), so no more
+than four channels can meet the rule at once, and an even split of 42
+words per channel is far from it. A calendar of ``N_CHAN`` + 2 tsclk
+cycles cannot stop a source at the full rate sooner. The SPI-4.2 credit
+rule (MaxBurst1 16-byte blocks per starving status, MaxBurst2 per hungry
+one) bounds what the framer sends per status and needs a smaller margin,
+which is not derived here.
+
 Sink timing
 ~~~~~~~~~~~
 
@@ -674,7 +760,7 @@ word: SOP, EOP, error and byte count (0 meaning 16). The writer writes it at
 most once per cycle, for the first and the last word of each packet (once for
 a packet of one word). The tag is read beside every data word, and the
 builder uses it at the packet's first and last word as a cross-check of what
-the pointers and the packet-end table say. The first word of a burst with
+the pointers and the packet-end ring say. The first word of a burst with
 SOP must carry SOP, and the last word of a burst with EOP must carry EOP and
 the same byte count. A packet whose tag disagrees is counted in ``TAG_ERR``
 and closed with EOP_Format ``0001``. The tag is also how an error reaches the
@@ -707,20 +793,45 @@ plus the offset.
      - builder's free report
      - first word not yet sent, moves when a burst's last data word is
        taken by the PCS
-   * - end-table tail
+   * - end-ring tail
      - writer
-     - entries written, at the packet's EOP word
-   * - end-table head
+     - next entry of the channel's part of the end ring, moved at the
+       packet's EOP word
+   * - end-ring head
      - pick
-     - next packet end the scheduler uses, restored on a cancel
-   * - end-table free head
-     - builder's free report
-     - released with the burst that carries the packet's EOP
+     - next packet end the scheduler uses, moved by a pick that carries
+       EOP, restored on a cancel
 
-The packet-end table holds 4 entries per channel, each with the position of
-a packet's last word and its byte count. The scheduler learns a packet's
-length only from this table. The writer refuses a packet at its SOP when 4
-packets of the channel are held and not yet freed.
+Packet ends are kept in one ring of 256 entries in flops
+(``brg_end_ring``), shared by all channels. An entry holds the position of
+a packet's last word (offset and wrap bit) and its byte count, 15 bits.
+With ``base`` and ``size`` of its region in words, channel c owns the
+entries from ``base >> 2`` up to but not including ``(base + size) >> 2``.
+Its capacity, ``((base + size) >> 2) - (base >> 2)``, is at least
+floor(``size`` / 4), because floor((``base`` + ``size``) / 4) is at least
+floor(``base`` / 4) + floor(``size`` / 4). Regions
+that do not overlap get parts of the ring that do not overlap, and the
+largest index, for a region that ends at word 1024, is 255.
+
+The writer keeps a tail per channel, an index relative to the channel's
+first entry, modulo its capacity, with a wrap bit. It writes each packet
+end at ``(base >> 2)`` + tail, and the tail is cleared when enable rises.
+The scheduler keeps a head per channel in the same form and a register
+with the ring entry at the head. The register is loaded by a read of the
+ring when the head changes, and takes the writer's value instead when the
+writer writes the entry at the head, also when the head moves onto that
+entry in the same cycle. The scheduler learns a packet's length only from
+this register.
+
+The ring never fills, so no packet is refused at its SOP and no free head
+is kept. Every stored packet holds at least four words, because runts are
+dropped and a packet ended with an error is kept only with four units
+stored. Words are freed per whole burst when its last data word is taken,
+and no burst leaves less than 64 bytes of its packet behind (see
+Scheduling). Each end that is written and not yet freed therefore belongs
+to a packet with at least four words counted in the channel's occupancy.
+Occupancy never exceeds ``size``, so at most floor(``size`` / 4) ends are
+held at once, which the channel's part of the ring holds.
 
 Occupancy is the distance from the free pointer to the write pointer. The
 writer's full check and the status calendar use it, so words picked but not
@@ -787,7 +898,7 @@ control word that carries the previous burst's EOP_Format and its own
 CRC-24, the burst's words are dropped as they reach the builder, and the
 builder reports the cancel. The cancel report carries the burst's
 descriptor, from which the scheduler restores the scheduled pointer, the
-end-table head, the SOP flag and the deficit. The words are still in the
+end-ring head, the SOP flag and the deficit. The words are still in the
 buffer, because the free pointer has not passed them.
 
 Later bursts of the same channel may already be picked, or already read,
@@ -1312,9 +1423,13 @@ Main sizes and margins
    * - ``THRESH.high``
      - 16 words or more
      - a stopped source has a 256-byte burst held
-   * - packet-end table
-     - 4 entries per channel
-     - 4 packets of 64 bytes or more held per channel
+   * - end ring
+     - 256 entries of 15 bits, at least floor(size / 4) per channel
+     - every held end keeps four words of its packet in the occupancy
+   * - loss-free margin
+     - size - ``THRESH.high`` of M + B words, M = 187 at ``N_CHAN`` = 24
+     - status loop and framer reaction at 20/17 words per cycle (139),
+       47 words past the framer, 1 for a crossing entry
    * - FIFO entry
      - 270 bits at ``N_CHAN`` = 24 and 271 from 33 channels (port of
        ceil(log2 ``N_CHAN``) bits, 5 flags, byte count, two units)
@@ -1353,7 +1468,7 @@ Protocol models
 
 Two Murphi models check the ordering rules of the buffer. ``make model``
 runs them with rumur (Debian package ``rumur``), compiling the generated C
-with ``-O2 -mcx16`` on two threads, outside CI. It also runs three copies of
+with ``-O2 -mcx16`` on two threads, outside CI. It also runs four copies of
 the models with a known fault put in, each of which must fail, so that you
 can see the checks bite.
 
@@ -1363,22 +1478,27 @@ bursts out to an Interlaken receiver. Lengths are counted in 16-byte words,
 and a packet's last word is full or partial, which is exact for the 64, 256
 and 320-byte thresholds of the burst rule. The source sends 8-word bursts
 while the port's status is not satisfied (occupancy below ``THRESH.high``).
-The writer stores them with the runt drop, the overflow rule and the
-end-table refusal, and the scheduler applies the burst rule and the DRR
-deficits. The writer and the receiver treat a message that their state does
+The writer stores them with the runt drop and the overflow rule. Its end
+storage for each port holds a quarter of the region's words in packet
+ends, as the end ring does, and never refuses a packet. The scheduler
+applies the burst rule and the DRR deficits. The writer and the receiver treat a message that their state does
 not expect (SOP on an open packet, a burst without one, a packet out of
 order) as an error. The model checks that no burst is under 64 bytes or over
 256, per-channel order, that every stored packet arrives whole or ends with
-an error and every dropped one never arrives, and that no state hangs. Port 0
-has a legal region of high + 16 words and a one-entry end table, and port 1
-a region of high + 8 words, which the registers refuse, so that one run
-reaches both an end-table refusal and an overflow. Every row of the burst
-table is covered.
+an error and every dropped one never arrives, that the end storage never
+holds more than a quarter of the region's words in ends, and that no state
+hangs. Port 0 has a legal region of high + 16 words, and port 1 a region of
+high + 8 words, which the registers refuse, so that the run reaches an
+overflow. Their end storage holds 8 and 6 ends. With two packets per port
+the bound is never approached in the model itself, and only the faulty
+copy below shows that the check bites. Every row of the burst table is
+covered.
 
 The pipeline model (``model/brg_pipeline.m``) runs the writer, scheduler,
 read sequencer, read port and builder cycle by cycle, one rule per
-``core_clk`` cycle, with the write, scheduled and free pointers, the
-packet-end table, the epoch bits, the credits and the two read stages. Its
+``core_clk`` cycle, with the write, scheduled and free pointers, a
+two-entry packet-end table per channel in place of the end ring, the epoch
+bits, the credits and the two read stages. Its
 inputs in each cycle are a word for either channel, the synchronized XON of
 channel 0, whether the scheduler sees that XON a cycle late, and
 ``ilk_tx_ready``. It checks ownership (no word read before the cycle after
@@ -1389,7 +1509,7 @@ It covers a cancel with a later burst of the channel in flight, a pick and a
 cancel of one channel in one cycle, a write and a free on one region in one
 cycle, and a read of the newest word of a region.
 
-.. list-table:: Model runs, two threads
+.. list-table:: Model runs, two threads, ``make model`` on the models of commit 5d66225
    :header-rows: 1
 
    * - Model
@@ -1397,25 +1517,29 @@ cycle, and a read of the newest word of a region.
      - Time
      - Result
    * - messages
-     - 2,750,291
-     - 42 s
+     - 2,298,753
+     - 35 s
      - no error, all covers reached
    * - pipeline
      - 670,976
-     - 125 s
+     - 102 s
      - no error, all covers reached
    * - messages, ``THRESH.high`` of 12 words
      -
-     - under 1 s
+     - 2 s
      - hangs, as expected
    * - messages, 256-byte burst when 256 to 319 bytes are held without the
        end
      -
      - under 1 s
      - burst under 64 bytes, as expected
+   * - messages, one end-ring entry per 16 words
+     -
+     - under 1 s
+     - end storage over its share, as expected
    * - pipeline without the epoch check
      -
-     - about 1 s
+     - under 1 s
      - data out of order, as expected
 
 The models found no fault in the planned design. These points had to be
@@ -1436,7 +1560,7 @@ decided to write them, and the design follows them:
 * A source stopped by the satisfied status must have 256 bytes held, which
   is why ``THRESH.high`` is 16 words or more.
 
-The three faulty copies give these traces, which the testbench takes over as
+The four faulty copies give these traces, which the testbench takes over as
 directed cases:
 
 * ``THRESH.high`` of 12 words: a 513-byte packet on port 1 stops with 12
@@ -1446,6 +1570,9 @@ directed cases:
 * The burst rule of the earlier version: a 257-byte packet arrives slowly,
   256 bytes leave as one burst and the last byte follows as a burst of its
   own (``bursts`` and ``workload`` check every burst length).
+* An end ring of one entry per 16 words: port 1, whose 24-word region then
+  has one entry, holds two 64-byte packets ended by an abort (``rate``
+  fills small regions with 64-byte packets while XOFF stops departures).
 * No epoch check: channel 0 holds a one-word packet and the start of a
   longer one, and both bursts are picked while XON is on. XON drops as the
   first burst's word reaches the builder, so that burst is cancelled and the
@@ -1466,7 +1593,9 @@ it.
   bursts on the link. Deficits count whole words.
 * Pipeline model: DRR deficits and the 64-byte remainder rule (bursts are
   one or two words, packets up to three words), drops in the writer (the
-  source waits instead), the pairing of units and the banks, the Interlaken
+  source waits instead), the shared end ring with the scheduler's head
+  register and its bypass from the writer (a two-entry table per channel
+  stands in, and the source waits for a free entry), the pairing of units and the banks, the Interlaken
   lanes (one word per cycle at the port), CRC-24 and the tag check, and
   channel 1's XON. To stay under five minutes the regions are three words
   (channel 0) and one word (channel 1) and the builder's input FIFO holds
