@@ -1151,7 +1151,7 @@ runs/route-s7.rst).
 Floorplan
 ---------
 
-The die is a 4:1 strip with the long side east-west. The core area is set
+The die is a 4:1 strip with the long side east-west. The outline was sized
 from a utilization u:
 
   core area = (standard-cell area + 2.480 mm2) / u,
@@ -1165,9 +1165,11 @@ on wires pushed over the north row. The detailed router then stopped at
 135,000 violations (runs/route-s5.rst). The outline was therefore enlarged
 to u = 0.40, which adds its whole height gain to the north band (344 um) and
 brought the ten-round global route of the same netlist from 13,453
-overflows to 198 (runs/placed-s5.rst). The outline was frozen with the
-RTL: the die is 5737.58 x 1452.48 um (8,333,720 um2) and the core 5717.34 x
-1430.72 um, which the synthesized netlist fills to 39.98% at the floorplan.
+overflows to 198 (runs/placed-s5.rst). The outline is fixed in the flow
+settings at a die of 5909.16 x 1496.00 um (8,840,103 um2) and a core of
+5888.92 x 1474.24 um, inside margins of 10.12 um east and west and 10.88 um
+north and south. The utilization that the netlist reaches in it is given
+by the layout run, and is to be measured at the next layout.
 
 .. list-table:: Macros, from their LEF
    :header-rows: 1
@@ -1315,15 +1317,16 @@ only.
 
 The limit is 3% per rail, 54 mV at 1.80 V. The estimate uses 8 mW per SRAM
 (72 mW) and 40 mW for the standard cells, a planning figure that the power
-run replaces, which is 62 mA in all, or 7.4 mA per mm2 spread over the
-8.33 mm2 die. A met4 rail at 1.6 um every 54.28 um, at 0.047 ohm per square,
-is 0.047 x 54.28 / 1.6 = 1.6 ohm per square of grid, and for a strip 1.45 mm
-high fed at both edges the mid-height drop is R x j x H^2 / 8, about 3 mV.
-The read channel draws its standard-cell current (22 mA over the 5.85 mm2
-outside the macros, 3.8 mA per mm2) through the gap straps, 416 um long
-(12 ohm). Each gap serves about 807 x 120 um of the channel, 0.37 mA,
-through two straps per rail in the north row and two in the south row, so
-each strap carries 0.09 mA and drops about 1 mV. Each SRAM's 4.4 mA reaches
+run replaces, which is 62 mA in all, or 7.0 mA per mm2 spread over the
+8.84 mm2 die. A met4 rail at 1.6 um every 54.28 um, at 0.047 ohm per square,
+is 0.047 x 54.28 / 1.6 = 1.6 ohm per square of grid, and for a strip
+1.496 mm high fed at both edges the mid-height drop is R x j x H^2 / 8,
+about 3 mV. The read channel draws its standard-cell current (22 mA over
+the 6.36 mm2 outside the macros, whose nine LEF outlines take 2.48 mm2,
+3.5 mA per mm2) through the gap straps, 416 um long (12 ohm). Each gap
+serves about 807 x 120 um of the channel, 0.34 mA, through two straps per
+rail in the north row and two in the south row, so each strap carries
+0.08 mA and drops about 1 mV. Each SRAM's 4.4 mA reaches
 the gaps along the met5 straps over it, at least seven per rail and each fed
 from both ends, so each end carries about 0.3 mA over at most 390 um (7 ohm
 at 0.0285 ohm per square), about 2 mV. The total of about 6 mV per rail leaves
