@@ -192,7 +192,11 @@ asserted, until it has lasted its minimum in every clock. A reset during
 which one of its clocks stops lasts until that clock has run its cycles.
 Hold ``fc_rst_n`` asserted while ``fc_clk`` is stopped, because the
 receiver without a clock keeps the XON bits that it last took and cannot
-see a map change.
+see a map change. After ``fc_clk`` starts again, ``fc_rst_n`` must stay
+asserted for 20 more of its cycles ("Interface of elaeagnus_brg", section
+Flow control). They cover the 133 ns in which the receiver sees the changes
+made while its clock was stopped and its answer returns (below), so that
+no change is still on its way at the release.
 
 A reset of one domain reaches state that another running domain reads only
 through a synchronizer. The state that a crossing shares has no reset of
@@ -203,14 +207,11 @@ crossing carries while it sees it, and takes up the crossing again when it
 ends. Shared state is cleared only by the core reset, and only while its
 reader ignores it.
 
-The receiver's copies of the map change toggles are the one exception.
-``fc_rst_n`` clears them asynchronously while ``core_clk`` reads them,
-because every change that this makes is safe. Where a copy falls from 1 to
-0, the port's XON mask is either set, which only keeps XON low longer, or
-cleared at the moment that the same reset clears the port's XON. The XON
-synchronizer is one stage shorter than the copy's, so the core sees the
-XOFF first, and after the reset the receiver takes XON only from blocks
-that it decodes with the current map.
+The map change toggles follow the same rule. The receiver's synchronizer of
+the toggles and its copy of them, which returns to ``core_clk``, are left
+alone by ``fc_rst_n``. With ``fc_clk`` running, the receiver therefore keeps
+seeing map changes while it is held in reset, and only the core reset
+clears the copy, while ``fc_clk`` sees it.
 
 .. list-table:: Crossing state and resets
    :header-rows: 1
@@ -237,9 +238,10 @@ that it decodes with the current map.
      - left alone by ``spi_rst_n`` and ``fc_rst_n``
      - cleared while their domain sees the core reset
    * - map change toggles, one per port
-     - ``fc_rst_n`` clears the receiver's copies (the exception above)
-     - cleared with the core, which holds the receiver in reset at the
-       same time
+     - left alone by ``fc_rst_n``. While the core sees the receiver in
+       reset, a map change is accepted without its answer.
+     - The toggles are cleared with the core, and the receiver's copy
+       while ``fc_clk`` sees the core reset.
 
 A pointer or toggle step flips one bit, chosen from the register itself.
 An enable that a reset clears between two edges can therefore upset only
@@ -266,10 +268,24 @@ of the toggle returns to ``core_clk``, and the core masks the port's XON
 from the write until the copy arrives, one stage behind the XON
 synchronizer, so the cleared XON is seen first. The clear takes priority
 over the update at the end of a good block on the same ``fc_clk`` edge.
-While ``fc_clk`` runs the copy is back within 80 + 53 = 133 ns. The
-registers refuse a further change of the port's map while the mask is
-set, because two toggles that the receiver never sees (``fc_clk``
-stopped) cancel, and the old channel's XON would then show on the new
+While ``fc_clk`` runs the copy is back within 80 + 53 = 133 ns, in reset or
+out of it. The registers refuse a further change of the port's map while
+the mask is set, because two toggles that the receiver never sees
+(``fc_clk`` stopped) cancel, and the old channel's XON would then show on
+the new channel.
+
+The core takes the receiver's reset into ``core_clk`` through a plain
+two-flop synchronizer, and while that view is set the registers accept a
+map change of a disabled and empty port whatever the mask says. In reset
+the receiver has no XON to keep and no block under way, and it decodes
+every block after the release with the map as it is then, so toggles that
+cancel unseen do no harm. The view falls a few ``core_clk`` cycles after
+the release, and a change accepted in those cycles still reaches the
+receiver as a change made while it runs. Its toggle synchronizer has run
+since the ``fc_clk`` edge before the release, which took the previous
+change, and that change is at least one APB access older. The 20 cycles
+of ``fc_clk`` under ``fc_rst_n`` after a restart make sure of that edge.
+A port's XON returns after the reset only from a good block of its new
 channel.
 
 The event counts of the sink and the receiver cross into ``core_clk`` as
@@ -344,7 +360,7 @@ in its period.
      - 20 cycles
    * -
      - fc_clk
-     - CRC-4 error count
+     - CRC-4 error count, the receiver's copy of the map toggles
      - 4 cycles, 80 ns
      - 20 cycles
    * -
@@ -380,7 +396,7 @@ in its period.
    * - ``fc_rst_n``
      - fc_clk
      - receiver and every XON bit, asynchronously, but not the CRC-4
-       error count
+       error count or the view of map changes
      - 0
      - 20 cycles
    * - ``presetn``
