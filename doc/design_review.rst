@@ -3,11 +3,12 @@ Design review
 
 The plan was reviewed before design work from the requirements and the plan
 alone, reviewed again after the fixes changed the architecture, a third
-time after the packing stage, the reset and the register changes, and a
-fourth time after the fixes of the third. Each row
-gives a failing case that the review worked through, its severity, the fix
-taken or the reason for none, and the testbench run, flow run or script that
-covers it. Testbench runs are ``workload``, ``xoff``, ``resets``, ``errors``,
+time after the packing stage, the reset and the register changes, a fourth
+time after the fixes of the third, and a fifth time after the packet-end
+ring and the map changes accepted while the flow-control receiver is in
+reset. Each row gives a failing case that the review worked through, its
+severity, the fix taken or the reason for none, and the testbench run,
+flow run or script that covers it. Testbench runs are ``workload``, ``xoff``, ``resets``, ``errors``,
 ``limits``, ``drr``, ``bursts``, ``rate`` and ``apb``. Flow runs are ``placed`` and
 ``routed``. The rules themselves are in "Specification of elaeagnus_brg" and
 "Interface of elaeagnus_brg".
@@ -50,7 +51,7 @@ First review
        before they are read.
      - high
      - Separate write, scheduled and free pointers per channel, and a
-       scheduled end-table head moved by the pick.
+       scheduled head of the packet ends moved by the pick.
      - ``limits`` with packets of 64 to 1518 bytes, a full region and
        ``ilk_tx_ready`` toggling; pipeline model
    * - R4
@@ -344,15 +345,17 @@ Fourth review
        shows on channel 12.
      - low
      - A ``CHAN_CFG`` that changes the channel is refused while the port's
-       XON mask is set, and ``fc_rst_n`` must be held while ``fc_clk`` is
-       stopped. A map change seen on the edge that ends a good block clears
-       the port's XON. While ``fc_rst_n`` is asserted, a port whose channel
-       has changed an odd number of times since the core reset cannot
-       change it again.
+       XON mask is set and the receiver is out of reset. ``fc_rst_n`` must
+       be held while ``fc_clk`` is stopped and for 20 ``fc_clk`` cycles
+       after it starts again (G1). A map change seen on the edge that ends
+       a good block clears the port's XON. While ``fc_rst_n`` holds the
+       receiver in reset, every change is accepted, because the reset has
+       cleared every XON and XON returns only from a good block of the new
+       channel after the release.
      - ``apb``: two changes of one port back to back with ``fc_clk``
-       running, and changes while ``fc_rst_n`` is asserted on ports with 0
-       to 3 changes since the core reset, the odd ones refused. No bench
-       test stops ``fc_clk``.
+       running. Its case of changes while ``fc_rst_n`` is asserted still
+       expects the ports with an odd number of changes to be refused, and
+       must expect every change accepted. No bench test stops ``fc_clk``.
    * - V3
      - A port-3 unit that pairs with its held unit, then a port-5 SOP unit
        while port 5 holds a unit after a loss of sync. The pair and the
@@ -408,12 +411,12 @@ Fourth review
        reset clears it, against ``fc_rst_n`` clearing the receiver's copies
        of the map toggles while ``core_clk`` reads them.
      - low
-     - The copies are named as the exception. A copy that ``fc_rst_n``
-       clears either sets the port's XON mask or clears it together with
-       the port's XON, which the core sees one stage sooner.
+     - ``fc_rst_n`` leaves the copies and their synchronizer alone, and only
+       the core reset clears them, so the rule holds without an exception
+       (fifth review).
      - ``resets``: the two-block phase changes every port's channel,
-       asserts ``fc_rst_n`` and checks that port 3's XON returns. No test
-       clears a copy while a change is still pending.
+       asserts ``fc_rst_n`` and checks that port 3's XON returns. No bench
+       test stops ``fc_clk``.
    * - V8
      - After a loss of sync, a 16-byte packet on a port that holds a unit
        needs an entry for the held unit's error end and one for the new
@@ -447,12 +450,111 @@ Found by tests after the fourth review
        below ``THRESH.low``, the status stays starving, and 311 of 1,214
        packets are dropped whole at their SOP (``END_FULL_DROP``).
      - high
-     - Not mended. The status calendar would have to report satisfied
-       while the end table is nearly full, and the table would have to
-       hold what arrives in one calendar period and the framer's reaction
-       (``N_CHAN`` + 2 tsclk cycles, 693 ns at 24 ports, about ten such
-       packets against eight that leave), so about eight entries. That
-       adds about 1,400 flops at ``N_CHAN`` = 24 and changes the
-       architecture, so it needs a review of its own first.
-     - ``make rate-strict`` (outside CI), which fails with 903 of 1,214
-       packets whole; the bench's ``rate`` run accepts the drops
+     - Packet ends are kept in a shared ring of 256 entries, with an entry
+       for every four words of each region. It never fills, so no packet
+       is refused for the number held, and ``END_FULL_DROP`` always reads
+       zero. The status calendar alone then guards the region, and the
+       interface gives the margin above ``THRESH.high`` that it needs
+       (fifth review).
+     - ``rate``, which now requires every packet whole and covers the two
+       cases of the defect, a run with departures stopped by XOFF, and
+       regions whose base and size are 2 modulo 4
+
+Fifth review
+------------
+
+The fifth review covered the packet-end ring, the loss-free rule of the
+status calendar and the map changes accepted while the flow-control
+receiver is in reset. Its failing cases are the review's own reasoning and
+arithmetic, not measurements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 33 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - F1
+     - The margin left out the rest of a burst already under way, and
+       nothing bounds a burst's length. A 3,200-byte packet sent as one
+       burst into a region of 198 words with ``THRESH.high`` of 16
+       overflows at any phase of the calendar.
+     - high
+     - The rule adds the framer's longest burst B to the margin.
+     - the interface's rule, no test
+   * - F2
+     - The margin is so large that with regions split evenly no channel
+       meets it (table below), so under a framer that honours only
+       satisfied the loss comes back as ``OVERFLOW_DROP`` in such
+       settings.
+     - medium
+     - A status protocol with a calendar of ``N_CHAN`` + 2 tsclk cycles
+       cannot stop a source at the full rate sooner. The rule states the
+       margin, and the SPI-4.2 credit rule (MaxBurst1, MaxBurst2) is the
+       framer setting that bounds it.
+     - the documents, no test
+   * - F3
+     - The margin left out the FIFO's read-side head register, the
+       writer's entry register, the port's held unit, and the word by
+       which a two-unit entry can cross the threshold, about 6 words.
+     - low
+     - Added to M (187 words at ``N_CHAN`` = 24).
+     - the documents, no test
+   * - F4
+     - "No data lost" needed its exceptions. A port disabled while hungry
+       reads satisfied only a calendar later, so a packet that starts
+       meanwhile is dropped and counted in ``DISABLED_DROP``.
+     - low
+     - The exceptions are listed with the rule.
+     - the documents, no test
+   * - G1
+     - ``fc_clk`` is restarted and ``fc_rst_n`` released at once. Whether a
+       second map change of a port near the release is refused then
+       depends on the phases of the clocks.
+     - low
+     - After a restart ``fc_clk`` must run at least 20 cycles while
+       ``fc_rst_n`` is still asserted, so that every change made while it
+       was stopped is seen before the release. A change made in that time
+       is accepted.
+     - No bench test. The testbench never stops ``fc_clk``.
+
+The review's arithmetic for F2, before F3 and without a burst, with
+``THRESH.high`` at its lowest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_CHAN``
+     - M
+     - Smallest region with ``THRESH.high`` of 16
+     - Channels that fit in 1024 words
+   * - 24
+     - 181
+     - 198
+     - 5
+   * - 32
+     - 228
+     - 244
+     - 4
+   * - 40
+     - 273
+     - 290
+     - 3
+
+The review checked these points and found no fault in them:
+
+* The capacity of each channel's part of the ring, at least
+  floor(size / 4) entries, and that the parts of regions that do not
+  overlap do not overlap.
+* That every kept end has four full units, so the ends held fit the
+  capacity.
+* The scheduler's head register where a pick, a cancel and a write of the
+  same channel meet, the wrap bits of tail and head, enable rise and
+  changes of the settings.
+* That the sink queue and the crossing FIFO are unchanged.
+* That a map change accepted right after the receiver leaves reset is
+  still seen, and the cases of a block under way, ``fc_clk`` stopped and
+  restarted, the core reset alone, and a stale XON of the old channel.
