@@ -12,17 +12,21 @@ signed off in two modes (func, shift) at the ss and ff corners.
 
 The design is **not signed off**. The RTL was changed after its freeze at
 f1f613b to mend defects found by tests at the ports and by two design
-reviews of the changes (doc/design_review.rst, rows T1 to T6 and V1 to
-V8): the flow-control receiver now takes the complemented CRC-4 of the
-Interlaken out-of-band calendar, the SPI-4.2 sink packs units per port
-across bursts so that no legal traffic at the full rate loses a unit
-(runs/sink-rate.rst), the register file refuses region, map and quantum
-changes that would corrupt or strand stored data, and a reset of one
-domain reaches state that another running domain reads only through a
-synchronizer (crossing FIFO, APB handshake, event counters and the
-flow-control receiver). Each mend has a bench test or an RTL assertion
-that fails without it. The mends add about 24,000 cells (111,804 after
-synthesis at N_CHAN = 24, 87,477 before).
+reviews of the changes (doc/design_review.rst, rows T1 to T6, V1 to V8
+and E1): the flow-control receiver now takes the complemented CRC-4 of
+the Interlaken out-of-band calendar, the SPI-4.2 sink packs units per
+port across bursts so that no legal traffic at the full rate loses a unit
+(runs/sink-rate.rst), packet ends are kept in a shared end ring with an
+entry for every four words of each region, so that no packet is dropped
+at its SOP for the number of packets held, the register file refuses
+region, map and quantum changes that would corrupt or strand stored
+data, and a reset of one domain reaches state that another running
+domain reads only through a synchronizer (crossing FIFO, APB handshake,
+event counters and the flow-control receiver). Each mend has a bench test
+or an RTL assertion that fails without it. The mends before the end ring
+add about 24,000 cells (111,804 after synthesis at N_CHAN = 24, 87,477
+before). The cell figures in this file are of the RTL before the end
+ring.
 
 rel12, a clean clone of this RTL (runs/layout-s13.rst), is the first
 layout of it. It has been through placement, scan stitching, the clock
@@ -93,16 +97,6 @@ registers of each read group a buffer
 ahead of their SRAMs. On pass17's routed database, before repair, it holds
 at ss (-0.230 ns) and is missed by 0.009 ns at ff (runs/route-s10.rst).
 
-Open at the ports: one port sending back-to-back packets of 65 to 78 bytes
-at the full SPI-4.2 rate, with the status calendar honoured, loses no unit
-in the sink, but the packets leave slower than they arrive, so its
-four-entry end table fills and later packets are dropped whole at their
-SOP and counted in END_FULL_DROP (bench run ``rate``). The status calendar
-follows buffer occupancy only, so it does not stop the source first.
-`make rate-strict` runs that case with every packet required whole and
-fails on this RTL (903 of 1214 packets whole, 311 counted in
-END_FULL_DROP). It is kept out of the bench and of CI.
-
 The RTL freeze was declared anew at 60e9e4f: an RTL change from there on
 needs a reason from a report, a review finding or a failing test, given in
 its commit message. The outline is frozen with it at the die of rel12's
@@ -130,7 +124,6 @@ and sky130_sram_macros at `$PDK_ROOT`, and rumur for the models.
 | `make views` | the hand-off views: GDS, netlist, nominal SPEF and LEF of `make gds`, and a Liberty timing view at ss and at ff, each written in a session of its own on its corner's SPEF with ideal input drive (views.tcl ran on pass10's routed database, runs/route-s8.rst; not yet on a repaired one) |
 | `make signoff` | the scan shift and four-state gate simulations, the clock, area and SRAM-capture targets, the failing case of each (below), and `signoff run` on the routed design (not yet run as a whole; its parts ran on pass10's routed database in runs/signoff-s7.rst) |
 | `make model` | the two Murphi models and their faulty copies (outside CI) |
-| `make rate-strict` | the bench's `rate` run with `+strict`, which requires every packet of its one-port case whole; a known miss, outside CI |
 
 After routing, every timing step of the flow reads the wires of its own
 corner, extracted in a session of its own with the kit's OpenRCX rules:
