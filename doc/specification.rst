@@ -825,9 +825,9 @@ With ``base`` and ``size`` of its region in words, channel c owns the
 entries from ``base >> 2`` up to but not including ``(base + size) >> 2``.
 Its capacity, ``((base + size) >> 2) - (base >> 2)``, is at least
 floor(``size`` / 4), because floor((``base`` + ``size``) / 4) is at least
-floor(``base`` / 4) + floor(``size`` / 4). Regions
-that do not overlap get parts of the ring that do not overlap, and the
-largest index, for a region that ends at word 1024, is 255.
+floor(``base`` / 4) + floor(``size`` / 4). Regions that do not overlap get
+parts of the ring that do not overlap, and the largest index, for a region
+that ends at word 1024, is 255.
 
 The writer keeps a tail per channel, an index relative to the channel's
 first entry, modulo its capacity, with a wrap bit. It writes each packet
@@ -839,15 +839,15 @@ writer writes the entry at the head, also when the head moves onto that
 entry in the same cycle. The scheduler learns a packet's length only from
 this register.
 
-The ring never fills, so no packet is refused at its SOP and no free head
-is kept. Every stored packet holds at least four words, because runts are
-dropped and a packet ended with an error is kept only with four units
-stored. Words are freed per whole burst when its last data word is taken,
-and no burst leaves less than 64 bytes of its packet behind (see
-Scheduling). Each end that is written and not yet freed therefore belongs
-to a packet with at least four words counted in the channel's occupancy.
-Occupancy never exceeds ``size``, so at most floor(``size`` / 4) ends are
-held at once, which the channel's part of the ring holds.
+The ring never fills. Every stored packet holds at least four words,
+because runts are dropped and a packet ended with an error is kept only
+with four units stored. Words are freed per whole burst when its last data
+word is taken, and no burst leaves less than 64 bytes of its packet behind
+(see Scheduling). Each end that is written and not yet freed therefore
+belongs to a packet with at least four words counted in the channel's
+occupancy. Occupancy never exceeds ``size``, so at most floor(``size`` / 4)
+ends are held at once, and the channel's part of the ring has room for
+them. No packet is therefore refused at its SOP, and no free head is kept.
 
 Occupancy is the distance from the free pointer to the write pointer. The
 writer's full check and the status calendar use it, so words picked but not
