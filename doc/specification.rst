@@ -1498,35 +1498,35 @@ and a packet's last word is full or partial, which is exact for the 64, 256
 and 320-byte thresholds of the burst rule. The source sends 8-word bursts
 while the port's status is not satisfied (occupancy below ``THRESH.high``).
 The writer stores them with the runt drop and the overflow rule. Its end
-storage for each port holds a quarter of the region's words in packet
-ends, as the end ring does, and never refuses a packet. The scheduler
-applies the burst rule and the DRR deficits. The writer and the receiver treat a message that their state does
-not expect (SOP on an open packet, a burst without one, a packet out of
-order) as an error. The model checks that no burst is under 64 bytes or over
-256, per-channel order, that every stored packet arrives whole or ends with
-an error and every dropped one never arrives, that the end storage never
-holds more than a quarter of the region's words in ends, and that no state
-hangs. Port 0 has a legal region of high + 16 words, and port 1 a region of
-high + 8 words, which the registers refuse, so that the run reaches an
-overflow. Their end storage holds 8 and 6 ends. With two packets per port
-the bound is never approached in the model itself, and only the faulty
-copy below shows that the check bites. Every row of the burst table is
-covered.
+storage for each port holds a quarter of the region's words in packet ends,
+as the end ring does, and never refuses a packet. The scheduler applies the
+burst rule and the DRR deficits. The writer and the receiver treat a message
+that their state does not expect (SOP on an open packet, a burst without
+one, a packet out of order) as an error. The model checks that no burst is
+under 64 bytes or over 256, per-channel order, that every stored packet
+arrives whole or ends with an error and every dropped one never arrives,
+that the end storage never holds more than a quarter of the region's words
+in ends, and that no state hangs. Port 0 has a legal region of high + 16
+words, and port 1 a region of high + 8 words, which the registers refuse, so
+that the run reaches an overflow. Their end storage holds 8 and 6 ends. With
+two packets per port the bound is never approached in the model itself, and
+only the faulty copy below shows that the check bites. Every row of the
+burst table is covered.
 
 The pipeline model (``model/brg_pipeline.m``) runs the writer, scheduler,
 read sequencer, read port and builder cycle by cycle, one rule per
-``core_clk`` cycle, with the write, scheduled and free pointers, a
-two-entry packet-end table per channel in place of the end ring, the epoch
-bits, the credits and the two read stages. Its
-inputs in each cycle are a word for either channel, the synchronized XON of
-channel 0, whether the scheduler sees that XON a cycle late, and
-``ilk_tx_ready``. It checks ownership (no word read before the cycle after
-its write or after its free, never overwritten before it is sent, frees in
-order), data (each channel's words reach the PCS once and in order,
-with SOP and EOP where they belong) and that the pipeline can always drain.
-It covers a cancel with a later burst of the channel in flight, a pick and a
-cancel of one channel in one cycle, a write and a free on one region in one
-cycle, and a read of the newest word of a region.
+``core_clk`` cycle, with the write, scheduled and free pointers, a two-entry
+packet-end table per channel in place of the end ring, the epoch bits, the
+credits and the two read stages. Its inputs in each cycle are a word for
+either channel, the synchronized XON of channel 0, whether the scheduler
+sees that XON a cycle late, and ``ilk_tx_ready``. It checks ownership (no
+word read before the cycle after its write or after its free, never
+overwritten before it is sent, frees in order), data (each channel's words
+reach the PCS once and in order, with SOP and EOP where they belong) and
+that the pipeline can always drain. It covers a cancel with a later burst of
+the channel in flight, a pick and a cancel of one channel in one cycle, a
+write and a free on one region in one cycle, and a read of the newest word
+of a region.
 
 .. list-table:: Model runs, two threads, ``make model`` on the models of commit 5d66225
    :header-rows: 1
