@@ -269,18 +269,16 @@ cases:
    * - packet shorter than 64 bytes
      - whole packet dropped at its EOP
      - ``RUNT_DROP``
-   * - four packets of the channel already held and not yet sent
-     - whole packet dropped
-     - ``END_FULL_DROP``
    * - region full when a unit arrives
      - if 64 bytes or more are stored, the packet ends with an error at
        its last stored word; otherwise it is dropped. The rest of the
        packet is dropped.
      - ``OVERFLOW_DROP``
 
-A unit that reaches the buffer without SOP while its channel has no open
-packet is dropped and not counted. This is how the units after the drop
-of a packet at SOP or at a full region are handled.
+No packet is refused for the number of packets that its channel already
+holds. A unit that reaches the buffer without SOP while its channel has no
+open packet is dropped and not counted. This is how the units after the
+drop of a packet at SOP or at a full region are handled.
 
 A packet that is ended with an error, or aborted, before 64 bytes of it are
 stored is dropped and counted in ``RUNT_DROP``, except that a packet dropped
@@ -432,12 +430,23 @@ synchronized XON (``CHAN_STAT``, the scheduler and the builder) from the
 cycle in which it is applied. XON returns only from a good block of the
 new channel that the receiver starts after it has seen the change, so a
 port never uses an XON bit decoded for its old channel. While ``fc_clk``
-runs and ``fc_rst_n`` is released, the receiver sees the change, and its
-answer reaches the core, within 133 ns. Until then a further change of the
-port's channel is refused (see Registers).
+runs, the receiver sees the change, and its answer reaches the core, within
+133 ns, whether or not ``fc_rst_n`` is asserted. Until then a further
+change of the port's channel is refused (see Registers), except while
+``fc_rst_n`` holds the receiver in reset. In reset every XON is clear, so a
+change is accepted without the wait, and the port's XON returns only from a
+good block of its new channel after ``fc_rst_n`` is released. The core sees
+the receiver's reset through a synchronizer, so a change can also be
+accepted in the first few ``core_clk`` cycles after the release. The
+receiver still sees such a change and handles it as one made while it
+runs.
 
 Hold ``fc_rst_n`` asserted while ``fc_clk`` is stopped. Without its clock
 the receiver keeps the XON bits that it last took and sees no map change.
+After ``fc_clk`` starts again, keep ``fc_rst_n`` asserted for at least 20
+more ``fc_clk`` cycles, so that the receiver has seen every change made
+while its clock was stopped before it leaves reset. A change made in those
+cycles is accepted.
 
 XOFF latency is counted in core_clk rising edges from the ``fc_clk`` edge
 that captures the last CRC-4 bit of a block that clears a port's XON, up to
@@ -457,6 +466,50 @@ is swapped (bit 1 and bit 0 exchange) and the entry is XORed in; the value
 sent is its complement. While the sink is out of sync, and while
 ``core_rst_n`` holds the status logic in reset, ``spi_tstat`` is ``11``; the
 calendar starts again at its framing entry when either ends.
+
+The status calendar is the sink's only flow control. A framer can rely on
+it to lose no data if it starts no burst on a port later than 8 spi_rclk
+cycles after it has sampled the DIP-2 of a calendar that reports the port
+satisfied. No packet of 64 bytes or more is then dropped or cut in the
+sink queue or at a full region, as long as every enabled channel meets
+
+  ``size`` - ``THRESH.high`` >= M + B words,
+
+where B is the longest burst that the framer sends, in 16-byte words
+rounded up, and M is given by ``N_CHAN``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_CHAN``
+     - M
+   * - 24
+     - 187 words
+   * - 32
+     - 234 words
+   * - 40
+     - 279 words
+
+M covers the words that reach the buffer from the write that takes the
+occupancy to ``THRESH.high`` until the framer stops, at the full SPI-4.2
+rate, and is derived in "Specification of elaeagnus_brg", section Data
+flow and rates. With the buffer split evenly over the channels (42 words
+each at ``N_CHAN`` = 24) no channel meets it, so a framer that only stops
+on satisfied can overrun such a region at the full rate, and the packet
+then ends at the full region (``OVERFLOW_DROP``). The SPI-4.2 credit rule, under which the framer sends
+at most MaxBurst1 16-byte blocks after a starving status and MaxBurst2
+after a hungry one, bounds what it sends per status and needs a much
+smaller margin, which is not derived here.
+
+The rule does not cover:
+
+* Packets shorter than 64 bytes, which are dropped at the writer.
+* A packet whose first unit reaches the buffer after its channel's enable
+  is cleared. A disabled port reads satisfied only from a later calendar,
+  so such a packet is dropped and counted in ``DISABLED_DROP``.
+* Packets that are aborted or end with an error.
+* Runs of aborts on bursts without payload words (see Rate).
+* Packets cut by a reset or a loss of sync.
 
 Registers
 ---------
@@ -538,7 +591,8 @@ ignored.
    * - 0x038
      - ``END_FULL_DROP``
      - RWC
-     - [15:0]
+     - [15:0] always 0, because no packet is dropped for the number of
+       packets held; a write is accepted and has no effect
    * - 0x03C
      - ``CANCEL``
      - RWC
@@ -580,10 +634,8 @@ includes every burst until the PCS takes its last word.
 * ``CHAN_CFG`` that changes the Interlaken channel while the channel is
   enabled or holds data.
 * ``CHAN_CFG`` that changes the Interlaken channel before the flow-control
-  receiver has seen the port's previous change (see Flow control).
-  ``fc_rst_n`` clears what the receiver has seen, so while it is asserted
-  this refuses a change of every port whose channel has changed an odd
-  number of times since the core reset.
+  receiver has seen the port's previous change, while the receiver is out
+  of reset (see Flow control).
 * ``CHAN_CFG`` with quantum 0, unless the channel is disabled and holds
   no data and the write leaves enable clear.
 * ``CHAN_CFG`` that sets enable on a disabled channel that holds data, or
@@ -680,7 +732,8 @@ stopped is not complete. After a core reset without ``spi_rclk``, for
 example, the RO counters of the sink read arbitrary values, and the sink
 carries on packets that the core has closed. If ``spi_rclk`` or ``fc_clk``
 is absent at power-up or stops later, keep that domain's own reset
-(``spi_rst_n`` or ``fc_rst_n``) asserted until its clock runs. Then give
+(``spi_rst_n`` or ``fc_rst_n``) asserted until its clock has run for the
+reset's minimum length (see also Flow control). Then give
 ``core_rst_n``, or keep it asserted, so that it lasts its minimum in every
 clock. ``presetn`` likewise needs ``core_clk`` to run for its 30 cycles.
 
@@ -717,7 +770,8 @@ Events in the first 3 cycles of their clock after the core side is released
        ``spi_tstat`` is ``11`` until the sink is in sync again
    * - ``fc_rst_n``
      - 400 ns (20 fc_clk cycles)
-     - clears the calendar receiver and every XON
+     - clears the calendar receiver and every XON, but not the receiver's
+       view of map changes, which goes on while ``fc_clk`` runs
    * - ``presetn``
      - 400 ns (20 pclk and 30 core_clk cycles)
      - clears the APB side; an access in progress is abandoned, though a
