@@ -16,6 +16,7 @@
     "rtl/spi4_rx_pack.sv",
     "rtl/spi4_rx.sv",
     "rtl/brg_cdc_fifo.sv",
+    "rtl/brg_end_ring.sv",
     "rtl/brg_buf_write.sv",
     "rtl/brg_buffer.sv",
     "rtl/brg_drr_sched.sv",

@@ -15,6 +15,10 @@ package brg_pkg;
   localparam int END_DEPTH = 4;
   localparam int END_W = $clog2(END_DEPTH);
 
+  // packet-end ring: one entry per four buffer words
+  localparam int RING_DEPTH = (1 << ADDR_W) / 4;
+  localparam int RING_W = $clog2(RING_DEPTH);
+
   // crossing FIFO entry: one or two 16-byte units of one packet
   typedef struct packed {
     logic [CH_W-1:0] port;
@@ -43,6 +47,12 @@ package brg_pkg;
     logic [ADDR_W-1:0] offset;
   } ptr_t;
 
+  // end ring pointer: index within the channel's part of the ring and a wrap bit
+  typedef struct packed {
+    logic              wrap;
+    logic [RING_W-1:0] index;
+  } end_ptr_t;
+
   // one scheduled burst, from the pick to the builder
   typedef struct packed {
     logic [CH_W-1:0]   chan;
@@ -61,6 +71,15 @@ package brg_pkg;
     ptr_t       pos;
     logic [3:0] last_bytes;
   } end_t;
+
+  // Last ring entry of a region, relative to its first, from size[ADDR_W:1]
+  // and base[1]. With base and size even, ((base + size) >> 2) - (base >> 2)
+  // reduces to (size / 2 + base[1]) / 2.
+  function automatic logic [RING_W-1:0] ring_last(input logic [ADDR_W:1] size_pairs, input logic base_odd);
+    logic [ADDR_W:0] twice_count;
+    twice_count = {1'b0, size_pairs} + {{ADDR_W{1'b0}}, base_odd};
+    return RING_W'((twice_count >> 1) - 1'b1);
+  endfunction
 
   // builder input FIFO depth, counted by the read sequencer's credits
   localparam int RD_FIFO_DEPTH = 8;
