@@ -23,13 +23,16 @@ module brg_buf_write
   output tag_t                             tag_wr_data,
 
   output ptr_t [N_CHAN-1:0]                wr_ptr,
-  output end_t [N_CHAN-1:0][END_DEPTH-1:0] end_table,
-  output logic [N_CHAN-1:0][END_W:0]       end_tail,
+  output end_ptr_t [N_CHAN-1:0]            end_tail,
+
+  output logic                             ring_wr_en,
+  output logic [CH_W-1:0]                  ring_wr_chan,
+  output logic [RING_W-1:0]                ring_wr_index,
+  output end_t                             ring_wr_data,
 
   input  logic                             free_valid,
   input  logic [CH_W-1:0]                  free_chan,
   input  logic [4:0]                       free_words,
-  input  logic                             free_eop,
 
   output logic [N_CHAN-1:0][ADDR_W:0]      occupancy,
   output logic [N_CHAN-1:0]                open_packet,
@@ -37,8 +40,7 @@ module brg_buf_write
   output logic                             ev_pkt_in,
   output logic                             ev_runt,
   output logic                             ev_overflow,
-  output logic                             ev_disabled,
-  output logic                             ev_end_full
+  output logic                             ev_disabled
 );
 
   // Packets need at least four stored units (64 bytes) to be kept.
@@ -48,10 +50,8 @@ module brg_buf_write
   // channel state
 
   ptr_t [N_CHAN-1:0]                wr_ptr_q;
-  end_t [N_CHAN-1:0][END_DEPTH-1:0] end_table_q;
-  logic [N_CHAN-1:0][END_W:0]       end_tail_q;
+  end_ptr_t [N_CHAN-1:0]            end_tail_q;
   logic [N_CHAN-1:0][ADDR_W:0]      occupancy_q;
-  logic [N_CHAN-1:0][END_W:0]       held_q;
   logic [N_CHAN-1:0][2:0]           units_q;
   logic [N_CHAN-1:0]                enable_q;
   logic [N_CHAN-1:0]                enable_rise;
@@ -59,7 +59,6 @@ module brg_buf_write
   assign enable_rise = cfg_enable & ~enable_q;
 
   assign wr_ptr = wr_ptr_q;
-  assign end_table = end_table_q;
   assign end_tail = end_tail_q;
   assign occupancy = occupancy_q;
 
@@ -118,13 +117,14 @@ module brg_buf_write
   logic [ADDR_W:0]      entry_size;
   logic [ADDR_W:0]      entry_size_less;
   logic [ADDR_W:0]      entry_size_less2;
+  logic [RING_W-1:0]    entry_ring_last;
   logic                 entry_enabled;
   logic [CH_W-1:0]      load_port;
   logic [N_CHAN-1:0]    entry_hot;
   logic [ADDR_W:0]      entry_occupancy;
-  logic [END_W:0]       entry_held;
   logic [2:0]           entry_units;
   ptr_t                 entry_ptr_stored;
+  end_ptr_t             entry_tail_stored;
 
   assign entry_free = ~entry_valid | entry_take;
 
@@ -178,6 +178,7 @@ module brg_buf_write
       entry_size <= cfg_size[load_port];
       entry_size_less <= cfg_size[load_port] - 1'b1;
       entry_size_less2 <= cfg_size[load_port] - (ADDR_W+1)'(2);
+      entry_ring_last <= ring_last(cfg_size[load_port][ADDR_W:1], cfg_base[load_port][1]);
       entry_enabled <= cfg_enable[load_port];
     end
   end
@@ -208,7 +209,6 @@ module brg_buf_write
   logic [N_CHAN-1:0] free_hot;
   logic [N_CHAN-1:0] release_hot;
   logic [4:0]        release_words;
-  logic              release_eop;
   logic              release_here;
 
   always_comb begin
@@ -221,32 +221,26 @@ module brg_buf_write
     if (!rst_n) begin
       release_hot <= '0;
       release_words <= '0;
-      release_eop <= 1'b0;
     end else begin
       release_hot <= free_hot;
       release_words <= free_words;
-      release_eop <= free_eop;
     end
   end
 
-  // counts of the released channel after its release
+  // occupancy of the released channel after its release
   logic [ADDR_W:0] release_amount;
   logic [ADDR_W:0] release_occupancy;
-  logic [END_W:0]  release_held;
 
   assign release_amount = {{(ADDR_W-4){1'b0}}, release_words};
 
   always_comb begin
     release_occupancy = '0;
-    release_held = '0;
     for (int c = 0; c < N_CHAN; c++) begin
       if (release_hot[c]) begin
         release_occupancy = release_occupancy | occupancy_q[c];
-        release_held = release_held | held_q[c];
       end
     end
     release_occupancy = release_occupancy - release_amount;
-    release_held = release_held - {{END_W{1'b0}}, release_eop};
   end
 
   // ---------------------------------------------------------------
@@ -257,6 +251,8 @@ module brg_buf_write
   logic [CH_W-1:0]                 commit_chan;
   ptr_t                            commit_ptr;
   end_t                            commit_end;
+  end_ptr_t                        commit_tail;
+  logic [RING_W-1:0]               commit_ring_index;
 
   // ---------------------------------------------------------------
   // decide one entry against its channel
@@ -264,7 +260,6 @@ module brg_buf_write
   logic [ADDR_W-1:0] chan_base;
   logic [ADDR_W:0]   chan_size;
   logic [ADDR_W:0]   chan_occupancy;
-  logic [END_W:0]    chan_held;
   logic              chan_open;
   logic [2:0]        chan_units;
   logic              chan_enabled;
@@ -275,7 +270,6 @@ module brg_buf_write
   assign chan_size = entry_size;
 
   assign chan_occupancy = entry_occupancy;
-  assign chan_held = entry_held;
   assign chan_units = entry_units;
   assign chan_ptr_stored = entry_ptr_stored;
 
@@ -315,7 +309,7 @@ module brg_buf_write
   assign close_first = entry_valid & ~entry_abort & entry_sop & chan_open;
   assign close_request = close_first | (entry_valid & entry_abort & chan_open);
   assign start = entry_valid & ~entry_abort & entry_sop & ~chan_open;
-  assign start_ok = start & chan_enabled & (chan_held != (END_W+1)'(END_DEPTH));
+  assign start_ok = start & chan_enabled;
   assign data_accept = start_ok | (entry_valid & ~entry_abort & ~entry_sop & chan_open);
 
   assign units_before = start_ok ? 3'd0 : chan_units;
@@ -424,6 +418,21 @@ module brg_buf_write
     endcase
   end
 
+  // The end goes to the ring entry at the channel's tail, which never runs
+  // into the scheduler's head: a packet keeps at least four words counted in
+  // the occupancy while its end is held, and the channel owns a ring entry
+  // for every four words of its region.
+  end_ptr_t          chan_tail;
+  logic              tail_at_last;
+  end_ptr_t          tail_next;
+  logic [RING_W-1:0] ring_index;
+
+  assign chan_tail = (commit_end_en && commit_chan == entry_port) ? commit_tail : entry_tail_stored;
+  assign tail_at_last = chan_tail.index == entry_ring_last;
+  assign tail_next.wrap = chan_tail.wrap ^ tail_at_last;
+  assign tail_next.index = tail_at_last ? '0 : chan_tail.index + 1'b1;
+  assign ring_index = entry_base[ADDR_W-1:2] + chan_tail.index;
+
   // word addresses
   logic [ADDR_W-1:0] addr_cur;
   logic [ADDR_W-1:0] addr_next1;
@@ -494,7 +503,6 @@ module brg_buf_write
 
   // next state of the entry's channel
   logic [ADDR_W:0] occupancy_new;
-  logic [END_W:0]  held_new;
   logic [2:0]      units_new;
   logic [2:0]      units_sum;
 
@@ -523,7 +531,6 @@ module brg_buf_write
     end
   end
 
-  assign held_new = chan_held + {{END_W{1'b0}}, end_write} - {{END_W{1'b0}}, release_here & release_eop};
   assign units_sum = units_before + {1'b0, units_written};
 
   // an open packet always holds at least one unit, so a zero count means closed
@@ -545,12 +552,11 @@ module brg_buf_write
   // ---------------------------------------------------------------
   // channel state update
 
-  // Occupancy, held ends and the open count are already zero when enable
-  // rises, because enable is refused while a channel holds data.
+  // Occupancy and the open count are already zero when enable rises,
+  // because enable is refused while a channel holds data.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occupancy_q <= '0;
-      held_q <= '0;
       units_q <= '0;
       enable_q <= '0;
     end else begin
@@ -558,11 +564,9 @@ module brg_buf_write
       for (int c = 0; c < N_CHAN; c++) begin
         if (entry_valid && entry_hot[c]) begin
           occupancy_q[c] <= occupancy_new;
-          held_q[c] <= held_new;
           units_q[c] <= units_new;
         end else if (release_hot[c]) begin
           occupancy_q[c] <= release_occupancy;
-          held_q[c] <= release_held;
         end
       end
     end
@@ -584,11 +588,12 @@ module brg_buf_write
       commit_chan <= '0;
       commit_ptr <= '0;
       commit_end <= '0;
+      commit_tail <= '0;
+      commit_ring_index <= '0;
       ev_pkt_in <= 1'b0;
       ev_runt <= 1'b0;
       ev_overflow <= 1'b0;
       ev_disabled <= 1'b0;
-      ev_end_full <= 1'b0;
     end else begin
       buf_wr_en <= entry_valid ? bank_en : 2'b00;
       tag_wr_en <= sop_tag | end_write;
@@ -598,11 +603,12 @@ module brg_buf_write
       commit_ptr <= ptr_new;
       commit_end.pos <= end_pos;
       commit_end.last_bytes <= good_end ? entry_last_bytes : 4'd0;
+      commit_tail <= tail_next;
+      commit_ring_index <= ring_index;
       ev_pkt_in <= good_end & ~entry_err;
       ev_runt <= runt | close_drop;
       ev_overflow <= overflow;
       ev_disabled <= start & ~chan_enabled;
-      ev_end_full <= start & chan_enabled & ~start_ok;
     end
   end
 
@@ -614,7 +620,8 @@ module brg_buf_write
   end
 
   // commit pointers and ends as the words are written
-  ptr_t [N_CHAN-1:0] wr_ptr_next;
+  ptr_t [N_CHAN-1:0]     wr_ptr_next;
+  end_ptr_t [N_CHAN-1:0] end_tail_next;
 
   always_comb begin
     for (int c = 0; c < N_CHAN; c++) begin
@@ -625,6 +632,13 @@ module brg_buf_write
       end else begin
         wr_ptr_next[c] = wr_ptr_q[c];
       end
+      if (enable_rise[c]) begin
+        end_tail_next[c] = '0;
+      end else if (commit_end_en && commit_chan == CH_W'(c)) begin
+        end_tail_next[c] = commit_tail;
+      end else begin
+        end_tail_next[c] = end_tail_q[c];
+      end
     end
   end
 
@@ -634,15 +648,14 @@ module brg_buf_write
       end_tail_q <= '0;
     end else begin
       wr_ptr_q <= wr_ptr_next;
-      for (int c = 0; c < N_CHAN; c++) begin
-        if (enable_rise[c]) begin
-          end_tail_q[c] <= '0;
-        end else if (commit_end_en && commit_chan == CH_W'(c)) begin
-          end_tail_q[c] <= end_tail_q[c] + 1'b1;
-        end
-      end
+      end_tail_q <= end_tail_next;
     end
   end
+
+  assign ring_wr_en = commit_end_en;
+  assign ring_wr_chan = commit_chan;
+  assign ring_wr_index = commit_ring_index;
+  assign ring_wr_data = commit_end;
 
   // ---------------------------------------------------------------
   // channel state of the next entry
@@ -658,9 +671,9 @@ module brg_buf_write
   logic              state_release;
   logic [ADDR_W:0]   state_occupancy;
   logic [ADDR_W:0]   state_value;
-  logic [END_W:0]    state_held;
   logic [2:0]        state_units;
   ptr_t              state_ptr;
+  end_ptr_t          state_tail;
 
   assign state_load = fifo_pop | walk_load;
   assign state_hot = state_load ? load_hot : entry_hot;
@@ -669,15 +682,15 @@ module brg_buf_write
 
   always_comb begin
     state_occupancy = '0;
-    state_held = '0;
     state_units = '0;
     state_ptr = '0;
+    state_tail = '0;
     for (int c = 0; c < N_CHAN; c++) begin
       if (state_hot[c]) begin
         state_occupancy = state_occupancy | occupancy_q[c];
-        state_held = state_held | held_q[c];
         state_units = state_units | units_q[c];
         state_ptr = state_ptr | wr_ptr_next[c];
+        state_tail = state_tail | end_tail_next[c];
       end
     end
   end
@@ -697,34 +710,19 @@ module brg_buf_write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_occupancy <= '0;
-      entry_held <= '0;
       entry_units <= '0;
       entry_ptr_stored <= '0;
+      entry_tail_stored <= '0;
     end else if (state_load || (entry_valid && !entry_take)) begin
       if (state_same) begin
         entry_occupancy <= occupancy_new;
-        entry_held <= held_new;
         entry_units <= units_new;
       end else begin
         entry_occupancy <= state_value;
-        entry_held <= state_release ? release_held : state_held;
         entry_units <= state_units;
       end
       entry_ptr_stored <= state_ptr;
-    end
-  end
-
-  for (genvar c = 0; c < N_CHAN; c++) begin : g_end_table
-    logic [END_W-1:0] slot;
-
-    assign slot = end_tail_q[c][END_W-1:0];
-
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < END_DEPTH; i++) begin
-        if (commit_end_en && commit_chan == CH_W'(c) && slot == END_W'(i)) begin
-          end_table_q[c][i] <= commit_end;
-        end
-      end
+      entry_tail_stored <= state_tail;
     end
   end
 

@@ -7,14 +7,21 @@ module brg_drr_sched
   input  logic                             rst_n,
 
   input  logic [N_CHAN-1:0]                cfg_enable,
+  input  logic [N_CHAN-1:0][ADDR_W-1:0]    cfg_base,
   input  logic [N_CHAN-1:0][ADDR_W:0]      cfg_size,
   input  logic [N_CHAN-1:0][11:0]          cfg_quantum,
   input  logic                             cfg_egress_en,
   input  logic [N_CHAN-1:0]                xon,
 
   input  ptr_t [N_CHAN-1:0]                wr_ptr,
-  input  end_t [N_CHAN-1:0][END_DEPTH-1:0] end_table,
-  input  logic [N_CHAN-1:0][END_W:0]       end_tail,
+  input  end_ptr_t [N_CHAN-1:0]            end_tail,
+
+  input  logic                             ring_wr_en,
+  input  logic [CH_W-1:0]                  ring_wr_chan,
+  input  logic [RING_W-1:0]                ring_wr_index,
+  input  end_t                             ring_wr_data,
+  output logic [RING_W-1:0]                ring_rd_index,
+  input  end_t                             ring_rd_data,
 
   input  logic                             seq_ready,
   output logic                             pick_valid,
@@ -45,7 +52,8 @@ module brg_drr_sched
   // channel state
 
   ptr_t [N_CHAN-1:0]                   sched_q;
-  logic [N_CHAN-1:0][END_W:0]          head_q;
+  end_ptr_t [N_CHAN-1:0]               head_q;
+  end_t [N_CHAN-1:0]                   head_end_q;
   logic [N_CHAN-1:0]                   at_sop_q;
   logic [N_CHAN-1:0][DEF_W-1:0]        deficit_q;
   logic [N_CHAN-1:0]                   epoch_q;
@@ -73,8 +81,9 @@ module brg_drr_sched
   ptr_t              applied_start;
   logic [4:0]        applied_words;
   logic              applied_eop;
-  logic [END_W:0]    applied_head;
+  end_ptr_t          applied_head;
   logic [8:0]        applied_bytes;
+  logic [ADDR_W-1:1] applied_base;
   logic [ADDR_W:0]   applied_size;
   logic [DEF_W-1:0]  applied_deficit;
 
@@ -82,8 +91,27 @@ module brg_drr_sched
   logic              restore_first;
   ptr_t              restore_start;
   logic              restore_sop;
-  logic [END_W:0]    restore_head;
+  end_ptr_t          restore_head;
+  logic [RING_W-1:0] restore_index;
   logic [8:0]        restore_bytes;
+
+  // A copy of the region settings is kept here, a cycle behind, so that the
+  // pick multiplexer reads nearby flops rather than the register file across
+  // the die. A region can change only while its channel is disabled.
+  logic [N_CHAN-1:0][ADDR_W-1:1] base_q;
+  logic [N_CHAN-1:0][ADDR_W:0]   size_q;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CHAN; c++) begin
+      base_q[c] <= cfg_base[c][ADDR_W-1:1];
+    end
+    size_q <= cfg_size;
+  end
+
+  // The ring entry of a dropped burst's head is located as the drop comes.
+  logic [RING_W-1:0] drop_ring_base;
+
+  assign drop_ring_base = base_q[drop_burst.chan][ADDR_W-1:2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,6 +120,7 @@ module brg_drr_sched
       restore_start <= '0;
       restore_sop <= 1'b0;
       restore_head <= '0;
+      restore_index <= '0;
       restore_bytes <= '0;
     end else begin
       restore_valid <= drop_valid;
@@ -99,6 +128,7 @@ module brg_drr_sched
       restore_start <= drop_burst.start;
       restore_sop <= drop_burst.sop;
       restore_head <= drop_burst.end_head;
+      restore_index <= drop_ring_base + drop_burst.end_head.index;
       restore_bytes <= drop_burst.bytes;
     end
   end
@@ -131,22 +161,38 @@ module brg_drr_sched
     end
   end
 
-  // The lowest waiting channel is chosen a cycle ahead. A choice that has
-  // meanwhile been served is masked by the waiting bits.
+  // The lowest waiting channel is chosen a cycle ahead, with the first entry
+  // of its ring. A choice that has meanwhile been served is masked by the
+  // waiting bits.
+  logic [N_CHAN-1:0] reset_choice;
+  logic [RING_W-1:0] reset_ring_base;
   logic [N_CHAN-1:0] reset_next_q;
+  logic [RING_W-1:0] reset_index_q;
   logic              reset_any_q;
 
   assign apply_reset = ~applied_pick & ~restore_valid & reset_any_q;
   assign reset_hot = apply_reset ? (reset_next_q & reset_wait_q) : '0;
+  assign reset_choice = reset_wait_q & ~lower_set(reset_wait_q[N_CHAN-2:0]);
+
+  always_comb begin
+    reset_ring_base = '0;
+    for (int c = 0; c < N_CHAN; c++) begin
+      if (reset_choice[c]) begin
+        reset_ring_base = reset_ring_base | base_q[c][ADDR_W-1:2];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_wait_q <= '0;
       reset_next_q <= '0;
+      reset_index_q <= '0;
       reset_any_q <= 1'b0;
     end else begin
       reset_wait_q <= reset_wait_next;
-      reset_next_q <= reset_wait_q & ~lower_set(reset_wait_q[N_CHAN-2:0]);
+      reset_next_q <= reset_choice;
+      reset_index_q <= reset_ring_base;
       reset_any_q <= |reset_wait_q;
     end
   end
@@ -176,16 +222,6 @@ module brg_drr_sched
   // ---------------------------------------------------------------
   // parameter engines
 
-  // packet end at each channel's scheduled head
-  end_t [N_CHAN-1:0] head_end;
-
-  for (genvar c = 0; c < N_CHAN; c++) begin : g_head_end
-    logic [END_W-1:0] slot;
-
-    assign slot = head_q[c][END_W-1:0];
-    assign head_end[c] = end_table[c][slot];
-  end
-
   logic [GROUP_W-1:0] phase_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -205,8 +241,8 @@ module brg_drr_sched
   for (genvar e = 0; e < N_ENGINE; e++) begin : g_engine
     ptr_t [GROUP-1:0]                   member_sched;
     ptr_t [GROUP-1:0]                   member_wr;
-    logic [GROUP-1:0][END_W:0]          member_head;
-    logic [GROUP-1:0][END_W:0]          member_tail;
+    end_ptr_t [GROUP-1:0]               member_head;
+    end_ptr_t [GROUP-1:0]               member_tail;
     end_t [GROUP-1:0]                   member_end;
     logic [GROUP-1:0][ADDR_W:0]         member_size;
     logic [GROUP-1:0]                   member_exists;
@@ -221,7 +257,7 @@ module brg_drr_sched
         assign member_wr[j] = wr_ptr[e*GROUP+j];
         assign member_head[j] = head_q[e*GROUP+j];
         assign member_tail[j] = end_tail[e*GROUP+j];
-        assign member_end[j] = head_end[e*GROUP+j];
+        assign member_end[j] = head_end_q[e*GROUP+j];
         assign member_size[j] = cfg_size[e*GROUP+j];
         assign member_exists[j] = 1'b1;
         assign member_urgent[j] = dirty_next[e*GROUP+j] & ~reset_wait_q[e*GROUP+j] & ~enable_rise[e*GROUP+j];
@@ -464,27 +500,19 @@ module brg_drr_sched
     end
   end
 
-  // A copy of the region sizes is kept here, a cycle behind, so that the
-  // pick multiplexer reads nearby flops rather than the register file across
-  // the die. A size can change only while its channel is disabled.
-  logic [N_CHAN-1:0][ADDR_W:0] size_q;
-
-  always_ff @(posedge clk) begin
-    size_q <= cfg_size;
-  end
-
   // burst of the granted channel
 
-  logic [CH_W-1:0]  grant_chan;
-  ptr_t             grant_start;
-  logic [END_W:0]   grant_head;
-  logic             grant_sop;
-  logic             grant_epoch;
-  logic [4:0]       grant_words;
-  logic             grant_eop;
-  logic [3:0]       grant_last_bytes;
-  logic [ADDR_W:0]  grant_size;
-  logic [DEF_W-1:0] grant_deficit;
+  logic [CH_W-1:0]   grant_chan;
+  ptr_t              grant_start;
+  end_ptr_t          grant_head;
+  logic              grant_sop;
+  logic              grant_epoch;
+  logic [4:0]        grant_words;
+  logic              grant_eop;
+  logic [3:0]        grant_last_bytes;
+  logic [ADDR_W-1:1] grant_base;
+  logic [ADDR_W:0]   grant_size;
+  logic [DEF_W-1:0]  grant_deficit;
 
   always_comb begin
     grant_chan = '0;
@@ -495,6 +523,7 @@ module brg_drr_sched
     grant_words = '0;
     grant_eop = 1'b0;
     grant_last_bytes = '0;
+    grant_base = '0;
     grant_size = '0;
     grant_deficit = '0;
     for (int c = 0; c < N_CHAN; c++) begin
@@ -506,7 +535,8 @@ module brg_drr_sched
         grant_epoch = grant_epoch | epoch_q[c];
         grant_words = grant_words | words_q[c];
         grant_eop = grant_eop | eop_q[c];
-        grant_last_bytes = grant_last_bytes | (eop_q[c] ? head_end[c].last_bytes : 4'd0);
+        grant_last_bytes = grant_last_bytes | (eop_q[c] ? head_end_q[c].last_bytes : 4'd0);
+        grant_base = grant_base | base_q[c];
         grant_size = grant_size | size_q[c];
         grant_deficit = grant_deficit | deficit_q[c];
       end
@@ -534,6 +564,7 @@ module brg_drr_sched
       applied_eop <= 1'b0;
       applied_head <= '0;
       applied_bytes <= '0;
+      applied_base <= '0;
       applied_size <= '0;
       applied_deficit <= '0;
     end else begin
@@ -544,6 +575,7 @@ module brg_drr_sched
       applied_eop <= pick.eop;
       applied_head <= pick.end_head;
       applied_bytes <= pick.bytes;
+      applied_base <= grant_base;
       applied_size <= grant_size;
       applied_deficit <= grant_deficit;
     end
@@ -552,7 +584,7 @@ module brg_drr_sched
   // ---------------------------------------------------------------
   // apply a pick, a drop or an enable rise
 
-  // The picked channel's size and deficit come with the pick, so that only
+  // The picked channel's region and deficit come with the pick, so that only
   // a restore reads a deficit here. No other change of the picked channel
   // can come between the pick and this cycle.
   logic [DEF_W-1:0]  restore_deficit;
@@ -583,11 +615,21 @@ module brg_drr_sched
     end
   end
 
+  // head after the burst, stepped over the channel's part of the ring
+  logic [RING_W-1:0] applied_ring_base;
+  logic              applied_at_last;
+  end_ptr_t          stepped_head;
+
+  assign applied_ring_base = applied_base[ADDR_W-1:2];
+  assign applied_at_last = applied_head.index == ring_last(applied_size[ADDR_W:1], applied_base[1]);
+  assign stepped_head.wrap = applied_head.wrap ^ applied_at_last;
+  assign stepped_head.index = applied_at_last ? '0 : applied_head.index + 1'b1;
+
   // new state of the changed channel
   logic             move;
   logic             toggle;
   ptr_t             move_sched;
-  logic [END_W:0]   move_head;
+  end_ptr_t         move_head;
   logic             move_sop;
   logic [DEF_W-1:0] move_deficit;
 
@@ -596,7 +638,7 @@ module brg_drr_sched
     toggle = 1'b0;
     if (applied_pick) begin
       move_sched = advanced;
-      move_head = applied_head + {{END_W{1'b0}}, applied_eop};
+      move_head = applied_eop ? stepped_head : applied_head;
       move_sop = applied_eop;
       move_deficit = applied_deficit - {{(DEF_W-9){1'b0}}, applied_bytes};
     end else if (restore_valid) begin
@@ -611,6 +653,54 @@ module brg_drr_sched
       move_head = '0;
       move_sop = 1'b1;
       move_deficit = '0;
+    end
+  end
+
+  // Read the ring at the new head. The index is formed from registers in
+  // parallel sums rather than from move_head, to keep the ring's read
+  // multiplexer early in the cycle.
+  logic [RING_W-1:0] index_same;
+  logic [RING_W-1:0] index_next;
+  end_t              head_read;
+
+  assign index_same = applied_ring_base + applied_head.index;
+  assign index_next = applied_ring_base + applied_head.index + 1'b1;
+
+  always_comb begin
+    if (applied_pick) begin
+      if (!applied_eop) begin
+        ring_rd_index = index_same;
+      end else if (applied_at_last) begin
+        ring_rd_index = applied_ring_base;
+      end else begin
+        ring_rd_index = index_next;
+      end
+    end else if (restore_valid) begin
+      ring_rd_index = restore_index;
+    end else begin
+      ring_rd_index = reset_index_q;
+    end
+  end
+
+  // take an end that the writer commits to the entry read
+  assign head_read = (ring_wr_en && ring_wr_index == ring_rd_index) ? ring_wr_data : ring_rd_data;
+
+  // An end committed to a channel whose ring is empty lands at its head.
+  logic [N_CHAN-1:0] commit_at_head;
+
+  always_comb begin
+    for (int c = 0; c < N_CHAN; c++) begin
+      commit_at_head[c] = ring_wr_en && ring_wr_chan == CH_W'(c) && end_tail[c] == head_q[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CHAN; c++) begin
+      if (change_hot[c] && move) begin
+        head_end_q[c] <= head_read;
+      end else if (commit_at_head[c]) begin
+        head_end_q[c] <= ring_wr_data;
+      end
     end
   end
 

@@ -11,10 +11,6 @@ package brg_pkg;
   localparam int ADDR_W = 10;
   localparam int BANK_ADDR_W = ADDR_W - 1;
 
-  // per-channel packet-end table depth
-  localparam int END_DEPTH = 4;
-  localparam int END_W = $clog2(END_DEPTH);
-
   // packet-end ring: one entry per four buffer words
   localparam int RING_DEPTH = (1 << ADDR_W) / 4;
   localparam int RING_W = $clog2(RING_DEPTH);
@@ -61,12 +57,12 @@ package brg_pkg;
     logic              sop;
     logic              eop;
     logic [3:0]        last_bytes;
-    logic [END_W:0]    end_head;
+    end_ptr_t          end_head;
     logic [8:0]        bytes;
     logic              epoch;
   } burst_t;
 
-  // packet-end table entry: last word of a packet and its byte count
+  // packet-end ring entry: last word of a packet and its byte count
   typedef struct packed {
     ptr_t       pos;
     logic [3:0] last_bytes;

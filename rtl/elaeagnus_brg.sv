@@ -222,7 +222,6 @@ module elaeagnus_brg
   logic ev_runt;
   logic ev_overflow;
   logic ev_disabled;
-  logic ev_end_full;
   logic ev_pkt_out;
   logic ev_cancel;
   logic ev_tag_err;
@@ -237,7 +236,7 @@ module elaeagnus_brg
   assign stats.runt = ev_runt;
   assign stats.overflow = ev_overflow;
   assign stats.disabled = ev_disabled;
-  assign stats.end_full = ev_end_full;
+  assign stats.end_full = 1'b0;
   assign stats.pkt_out = ev_pkt_out;
   assign stats.cancel = ev_cancel;
   assign stats.tag_err = ev_tag_err;
@@ -286,8 +285,11 @@ module elaeagnus_brg
   tag_t                          tag_wr_data;
 
   ptr_t [N_CHAN-1:0]             wr_ptr;
-  end_t [N_CHAN-1:0][END_DEPTH-1:0] end_table;
-  logic [N_CHAN-1:0][END_W:0]    end_tail;
+  end_ptr_t [N_CHAN-1:0]         end_tail;
+  logic                          ring_wr_en;
+  logic [CH_W-1:0]               ring_wr_chan;
+  logic [RING_W-1:0]             ring_wr_index;
+  end_t                          ring_wr_data;
 
   logic                          free_valid;
   logic [CH_W-1:0]               free_chan;
@@ -311,19 +313,35 @@ module elaeagnus_brg
     .tag_wr_addr    (tag_wr_addr),
     .tag_wr_data    (tag_wr_data),
     .wr_ptr         (wr_ptr),
-    .end_table      (end_table),
     .end_tail       (end_tail),
+    .ring_wr_en     (ring_wr_en),
+    .ring_wr_chan   (ring_wr_chan),
+    .ring_wr_index  (ring_wr_index),
+    .ring_wr_data   (ring_wr_data),
     .free_valid     (free_valid),
     .free_chan      (free_chan),
     .free_words     (free_words),
-    .free_eop       (free_eop),
     .occupancy      (occupancy),
     .open_packet    (open_packet),
     .ev_pkt_in      (ev_pkt_in),
     .ev_runt        (ev_runt),
     .ev_overflow    (ev_overflow),
-    .ev_disabled    (ev_disabled),
-    .ev_end_full    (ev_end_full)
+    .ev_disabled    (ev_disabled)
+  );
+
+  // ---------------------------------------------------------------
+  // packet-end ring, core_clk
+
+  logic [RING_W-1:0]             ring_rd_index;
+  end_t                          ring_rd_data;
+
+  brg_end_ring u_end_ring (
+    .clk            (clk_core),
+    .wr_en          (ring_wr_en),
+    .wr_index       (ring_wr_index),
+    .wr_data        (ring_wr_data),
+    .rd_index       (ring_rd_index),
+    .rd_data        (ring_rd_data)
   );
 
   // ---------------------------------------------------------------
@@ -484,13 +502,19 @@ module elaeagnus_brg
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .cfg_enable     (cfg_enable),
+    .cfg_base       (cfg_base),
     .cfg_size       (cfg_size),
     .cfg_quantum    (cfg_quantum),
     .cfg_egress_en  (cfg_egress_en),
     .xon            (xon_core),
     .wr_ptr         (wr_ptr),
-    .end_table      (end_table),
     .end_tail       (end_tail),
+    .ring_wr_en     (ring_wr_en),
+    .ring_wr_chan   (ring_wr_chan),
+    .ring_wr_index  (ring_wr_index),
+    .ring_wr_data   (ring_wr_data),
+    .ring_rd_index  (ring_rd_index),
+    .ring_rd_data   (ring_rd_data),
     .seq_ready      (seq_ready),
     .pick_valid     (pick_valid),
     .pick           (pick),
@@ -577,5 +601,9 @@ module elaeagnus_brg
   // unused scan inputs until the chains are stitched
   logic unused_scan;
   assign unused_scan = ^scan_in;
+
+  // the end flag of a freed burst, which no unit needs
+  logic unused_free_eop;
+  assign unused_free_eop = free_eop;
 
 endmodule
