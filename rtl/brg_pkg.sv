@@ -86,7 +86,6 @@ package brg_pkg;
     logic        runt;
     logic        overflow;
     logic        disabled;
-    logic        end_full;
     logic        pkt_out;
     logic        cancel;
     logic        tag_err;

@@ -145,7 +145,6 @@ module brg_regs
   logic [15:0] runt_count;
   logic [15:0] overflow_count;
   logic [15:0] disabled_count;
-  logic [15:0] end_full_count;
   logic [15:0] cancel_count;
   logic [15:0] tag_err_count;
   logic [3:0]  fifo_peak;
@@ -185,7 +184,6 @@ module brg_regs
       runt_count <= '0;
       overflow_count <= '0;
       disabled_count <= '0;
-      end_full_count <= '0;
       cancel_count <= '0;
       tag_err_count <= '0;
       fifo_peak <= '0;
@@ -195,7 +193,6 @@ module brg_regs
       runt_count <= count16(runt_count, stats.runt, global_write(write_req, global_hit, global_word, A_RUNT_DROP));
       overflow_count <= count16(overflow_count, stats.overflow, global_write(write_req, global_hit, global_word, A_OVERFLOW_DROP));
       disabled_count <= count16(disabled_count, stats.disabled, global_write(write_req, global_hit, global_word, A_DISABLED_DROP));
-      end_full_count <= count16(end_full_count, stats.end_full, global_write(write_req, global_hit, global_word, A_END_FULL_DROP));
       cancel_count <= count16(cancel_count, stats.cancel, global_write(write_req, global_hit, global_word, A_CANCEL));
       tag_err_count <= count16(tag_err_count, stats.tag_err, global_write(write_req, global_hit, global_word, A_TAG_ERR));
       if (global_write(write_req, global_hit, global_word, A_FIFO_PEAK) || fifo_level > fifo_peak) begin
@@ -329,8 +326,10 @@ module brg_regs
       A_DISABLED_DROP: begin
         global_data = {16'h0, disabled_count};
       end
+      // No packet is dropped for want of an end entry. The address stays
+      // mapped, reads 0 and ignores writes, for software that reads it.
       A_END_FULL_DROP: begin
-        global_data = {16'h0, end_full_count};
+        global_data = 32'h0;
       end
       A_CANCEL: begin
         global_data = {16'h0, cancel_count};

@@ -236,7 +236,6 @@ module elaeagnus_brg
   assign stats.runt = ev_runt;
   assign stats.overflow = ev_overflow;
   assign stats.disabled = ev_disabled;
-  assign stats.end_full = 1'b0;
   assign stats.pkt_out = ev_pkt_out;
   assign stats.cancel = ev_cancel;
   assign stats.tag_err = ev_tag_err;
