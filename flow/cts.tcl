@@ -210,7 +210,7 @@ proc capture_registers {macro} {
           continue
         }
         set seen($name) 1
-        if {[regexp {__s?df} [[$inst getMaster] getName]]} {
+        if {[regexp {__s?e?df} [[$inst getMaster] getName]]} {
           lappend registers $inst
           continue
         }

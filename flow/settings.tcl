@@ -37,9 +37,11 @@ set sdc_shift $root/constraints/shift.sdc
 # synthesis
 set synth_script [expr {[info exists ::env(SYNTH_SCRIPT)] ? $::env(SYNTH_SCRIPT) : "delay"}]
 set synth_period_ps 13333
+# Registers with a load enable map to edfxtp, one cell where a plain flop
+# and its feedback gates take three; the scan step gives each its sedfxtp.
 set dont_use {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
-  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxbp_1
   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dfbb*
   sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
 }
@@ -121,6 +123,7 @@ set scan_twins {
   sky130_fd_sc_hd__dfsbp sky130_fd_sc_hd__sdfsbp
   sky130_fd_sc_hd__dfbbn sky130_fd_sc_hd__sdfbbn
   sky130_fd_sc_hd__dfbbp sky130_fd_sc_hd__sdfbbp
+  sky130_fd_sc_hd__edfxtp sky130_fd_sc_hd__sedfxtp
 }
 set scan_chains 8
 
