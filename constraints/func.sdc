@@ -156,7 +156,8 @@ set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks spi_rclk] -t
 set_false_path -hold -from [get_clocks spi_rclk] -to [get_clocks tsclk]
 
 # flow control to core: one synchronizer per XON bit, per answer to a map
-# change and per bit of the Gray CRC count
+# change and per bit of the Gray CRC count, and one for the receiver's
+# reset state
 set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks fc_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fc_clk] -to [get_clocks core_clk]
 
