@@ -7,7 +7,9 @@ after f6ca9da leave every input of the stages up to detailed routing as
 it was, so the stamps kept synthesis, floorplan and global placement.
 ``make route NUM_THREADS=8`` took it from scan stitching on. This is the
 first layout of the RTL with the sink's packing stage, the CRC-4
-complement, the register refusals and the reset changes.
+complement, the register refusals and the reset changes. It is not a
+layout of the RTL with the end ring (commit b2f0f97 and later), which
+rel13 lays out (runs/layout-s14.rst).
 
 Outline and size
 ----------------
@@ -104,3 +106,55 @@ Detailed routing was started with the global route's 583 overflows and
 -1.3 ns of setup, against the rule of routing only near closure, so that
 sign-off can judge every other class on a routed database of this RTL
 while its timing is mended.
+
+The route converged without a restart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 8
+     - 12
+     - 14 (last)
+   * - Violations
+     - 156,892
+     - 106,918
+     - 98,934
+     - 14,355
+     - 2,113
+     - 660
+     - 88
+     - 3
+     - 0
+
+It took 2 h 24 min at 8 threads (``DRT-0267 ... elapsed time =
+02:23:49``, peak 10.5 GB) and left 11,880,302 um of wire: met1
+5,298,564, met2 3,584,001, met3 2,645,790 and met4 351,946 um.
+
+The antenna round found 548 nets over the ratio (696 pins), gave them
+894 diodes and routed again. Its first three routes stopped on pins
+without an access point (``DRT-1231`` at ``u_fc_rx.pending[19]``, then
+``cfg_thr_high[67]``, ``map_toggle[6]`` and ``u_sched.deficit_q[266]``,
+then ``occupancy[46]``); the retry stripped the nets on and over each and
+the fourth route ran from 12,851 violations to 0 in 30 min. 32 nets
+(37 pins) were left over the ratio, and the router's DRC report is empty.
+
+Post-route repair
+-----------------
+
+The setup step read -1.756 ns at ss on the extracted wires (max RC rules)
+and repaired 10% of the 976 failing endpoints, ending at -1.001 ns on
+``u_spi4_rx.u_queue.even_row[0]/D``, 35 endpoints, with 652 cells added,
+resized or moved. Its incremental global route then stopped on
+congestion that the repair did not cause (``GRT-0232 Routing congestion
+too high``), because the first global route had left overflow in the
+north band. The incremental route now accepts that overflow (commit
+55c5fd3), and the step was run again. The figures after its detailed
+route, the later repair steps, the final database and sign-off on rel12
+are not in this record.

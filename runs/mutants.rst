@@ -237,6 +237,10 @@ all modules, one proved equivalent, and 16 of 20 in control logic.
      - 29 of 30
      - 16 of 20
      - 7, 98, 106, 108, 109
+   * - b2f0f97 (end ring, map changes in reset)
+     - 29 of 30
+     - 18 of 20
+     - 7, 101, 109
 
 Mutant 24 fails the ``errors`` run on the lane-0 cases above. Mutant 91
 (``slot_is_abort[25]`` stuck at 0 in the aligner's ``meta_sop``) now
@@ -253,3 +257,33 @@ design,bench,coverage -j 4`` on a4c6ee8), under the limit of 40 s, on a
 machine with a load average of about 11. The run before it gave 34.4 s at
 a load that was not recorded. The case takes about 16 us of the
 ``errors`` run's 377 us of simulated time.
+
+End ring and map changes in reset
+---------------------------------
+
+On b2f0f97, whose RTL keeps packet ends in the shared end ring and takes
+map changes while the flow-control receiver is in reset, ``signoff run
+signoff/elaeagnus_brg.toml --only lock,design,bench,coverage,mutants -j 6``
+passed: 29 of 30 caught over all modules (one more proved equivalent) and
+18 of 20 in control logic, in 554 s. The sample is drawn from the changed
+RTL, so the numbers differ from the runs above. The three survivors are
+of kinds listed before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Line
+     - Listed before as
+   * - 7
+     - brg_cdc_fifo.sv:78, ``wr_running`` stuck at 1
+     - 7 (no legal input reaches it)
+   * - 101
+     - ilk_tx_burst.sv:584, ``hold_off`` stuck at 0
+     - 96 and 98 (needs a burst whose first 16-byte entry is also its last)
+   * - 109
+     - spi4_rx_align.sv:326, ``slot_is_abort[3]`` inverted in ``meta_err``
+     - 91 and 106 (abort flags of other queue slots in the aligner's slot
+       metadata)
+
+No new test was written for them in this run.
