@@ -11,40 +11,49 @@ SRAM macros, built for a 75 MHz core clock with scheduled clock skew, and
 signed off in two modes (func, shift) at the ss and ff corners.
 
 The design is **not signed off**. The RTL was changed after its freeze at
-f1f613b to mend defects found by tests at the ports and by two design
-reviews of the changes (doc/design_review.rst, rows T1 to T6, V1 to V8
-and E1): the flow-control receiver now takes the complemented CRC-4 of
-the Interlaken out-of-band calendar, the SPI-4.2 sink packs units per
-port across bursts so that no legal traffic at the full rate loses a unit
-(runs/sink-rate.rst), packet ends are kept in a shared end ring with an
-entry for every four words of each region, so that no packet is dropped
-at its SOP for the number of packets held, the register file refuses
-region, map and quantum changes that would corrupt or strand stored
-data, and a reset of one domain reaches state that another running
-domain reads only through a synchronizer (crossing FIFO, APB handshake,
-event counters and the flow-control receiver). Each mend has a bench test
-or an RTL assertion that fails without it. The mends before the end ring
-add about 24,000 cells (111,804 after synthesis at N_CHAN = 24, 87,477
-before). The cell figures in this file are of the RTL before the end
-ring.
+f1f613b to mend defects found by tests at the ports and by the design
+reviews of the changes (doc/design_review.rst, rows T1 to T6, V1 to V8,
+E1, F1 to F4 and G1): the flow-control receiver takes the complemented
+CRC-4 of the Interlaken out-of-band calendar, the SPI-4.2 sink packs units
+per port across bursts so that no legal traffic at the full rate loses a
+unit (runs/sink-rate.rst), packet ends are kept in a shared end ring with
+an entry for every four words of each region, so that no packet is
+dropped at its SOP for the number of packets held, the register file
+refuses region, map and quantum changes that would corrupt or strand
+stored data, a map change of a disabled, empty port is taken while the
+flow-control receiver is held in reset, and a reset of one domain reaches
+state that another running domain reads only through a synchronizer
+(crossing FIFO, APB handshake, event counters and the flow-control
+receiver). Each mend has a bench test or an RTL assertion that fails
+without it. With registers that have a load enable mapped to edfxtp,
+synthesis gives 116,501 cells (108,252 without buffers and ties) at
+N_CHAN = 24 (rel13).
 
-rel12, a clean clone of this RTL (runs/layout-s13.rst), is the first
-layout of it. It has been through placement, scan stitching, the clock
-trees and their repair, and the global route, and its detailed route was
-running at this commit. At the global route it misses setup by 1.313 ns
-at ss (TNS -104.8 ns, 505 endpoints) with 583 overflows, against
--0.254 ns and no overflow for the RTL at f1f613b. The misses lie mostly
-in logic that the mends added (the sink queue's slot choice and the XON
-mask in front of the scheduler's pick), and closing them needs an RTL
-change and placement work. The post-route repair, the final database, the
-GDS and `signoff run` have not run on this RTL. Figures in the table
-below name their run; those of pass10, pass17 and rel10 are of the RTL at
-f1f613b.
+Two layouts stand at this commit, neither through `signoff run`:
+
+- rel13 lays out this commit's RTL from a clean clone
+  (runs/layout-s14.rst). It was in global placement when this file was
+  written; the stage that it reached at the end of the session is in that
+  record.
+- rel12 laid out the RTL before the end ring and the map change in reset
+  (runs/layout-s13.rst). Its detailed route ended with no violation after
+  15 iterations and its antenna round left 32 nets over the ratio. At the
+  global route it missed setup by 1.313 ns at ss (TNS -104.8 ns) with 583
+  overflows, and the first post-route repair step ended at -1.001 ns. The
+  misses lie mostly in logic that the mends added (the sink queue's slot
+  choice and the XON mask in front of the scheduler's pick), and closing
+  them needs an RTL change and placement work. Its post-route repair was
+  running at this commit.
+
+Figures in the table below name their run; those of pass10, pass17 and
+rel10 are of the RTL at f1f613b, and those of rel12 of the RTL before the
+end ring.
 
 Routed parasitics are extracted per corner, with the kit's max RC rules
 for ss and min RC rules for ff as sign-off times them, and scan_in is
 timed in shift from the scan_clk pin (runs/scan-in-pin.rst); the
-extraction has not yet run on a routed database.
+extraction ran at ss on rel12's routed database for its first repair
+step.
 
 ![Placement of rel12](runs/layout-s13-placed.png)
 
@@ -58,11 +67,11 @@ around them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Ingress payload, 256-byte bursts | at least 15.0 B/cycle | 15.79 B/cycle | bench workload, commit 1a7e385 |
+| Ingress payload, 256-byte bursts | at least 15.0 B/cycle | 15.79 B/cycle | bench workload, commit b2f0f97 |
 | Egress payload, 256-byte bursts | at least 15.0 B/cycle | 15.52 B/cycle | same |
 | XOFF latency | at most 12 core cycles | 6 cycles (worst seen) | bench xoff, same |
-| Cell count | about 37,000 planned | 111,804 (103,517 without buffers and ties) at N_CHAN = 24 (rel12, this commit's RTL); 87,624 at f1f613b; 100,215 at 32 at the first synthesis | synthesis, runs/sink-rate.rst, runs/placed-s6.rst |
-| core_clk insertion delay, ss, func | at most 3.5 ns | 3.531 ns on rel12's global-route database of this RTL, placement parasitics (runs/layout-s13.rst); on f1f613b's RTL: 3.561 ns after the trees and repair, placement parasitics (rel10 at e9067a8); 3.745 ns with the divided branch (pass17); 5.43 ns routed in pass10 at 76e5f11 (old tree, 7,854-violation route) | runs/layout-s13.rst, runs/route-s10.rst, runs/signoff-s7.rst |
+| Cell count | about 37,000 planned | 116,501 (108,252 without buffers and ties) at N_CHAN = 24, this commit's RTL with enable flops mapped to edfxtp (rel13); 111,804 (103,517) for the RTL before the end ring (rel12); 87,624 at f1f613b; 100,215 at 32 at the first synthesis | synthesis, runs/layout-s14.rst, runs/sink-rate.rst, runs/placed-s6.rst |
+| core_clk insertion delay, ss, func | at most 3.5 ns | 3.531 ns on rel12's global-route database (RTL before the end ring), placement parasitics (runs/layout-s13.rst); on f1f613b's RTL: 3.561 ns after the trees and repair, placement parasitics (rel10 at e9067a8); 3.745 ns with the divided branch (pass17); 5.43 ns routed in pass10 at 76e5f11 (old tree, 7,854-violation route) | runs/layout-s13.rst, runs/route-s10.rst, runs/signoff-s7.rst |
 | core_clk insertion delay, ss, shift | at most 3.5 ns | 6.162 ns from scan_clk on rel12's global-route database (runs/layout-s13.rst); 5.915 ns from scan_clk (rel10); about 4.1 ns is core_clk's own floor behind the scan port, so three attempts have missed it; 8.97 ns routed in pass10 at 76e5f11 | runs/layout-s13.rst, runs/route-s10.rst, runs/route-s8.rst |
 | Skew without scheduled offset | at most 0.6 ns | rel12 at global route, ss: core_clk 0.369, spi_rclk 0.462, fc_clk 0.397, pclk 0.364, tsclk 0.060 ns; shift across all five domains 0.616 ns at ss (missed), 0.254 at ff (runs/layout-s13.rst). rel10, ss: core_clk 0.367, spi_rclk 0.510, fc_clk 0.557, pclk 0.108, tsclk 0.203 ns; shift across all five domains 0.753 ns at ss (missed), 0.339 at ff. Routed pass10 at 76e5f11: core_clk 2.46 ns at ss | runs/layout-s13.rst, runs/route-s10.rst |
 | Scheduled offsets | within 1.5 ns either way | 135 SRAM capture registers, planned -0.300 ns, measured -0.375 to -0.142 ns at ss (rel12 at global route); -0.256 to -0.144 ns at ss (rel10), listed in flow/offsets.tcl | runs/layout-s13.rst, runs/route-s10.rst |
@@ -72,23 +81,19 @@ around them.
 | Static IR drop per rail | at most 3% | not measured: the sign-off power run could not read the parasitics of the ports whose flops bore the ports' names (fixed in synthesis for the next pass) | runs/signoff-s7.rst |
 | Setup WNS, routed, func, ss | 0 ns | 0 ns on the flow's timer, rel10 routed at f7d8f80, before post-route repair (not yet on the sign-off timer); -2.17 ns on the sign-off timer (u_buf_write.walk_active to chan_ptr_stored[9]), 514 endpoints, TNS -299.3 ns, pass17 before post-route repair; -19.31 ns in pass10 | runs/route-s11.rst, runs/route-s10.rst, runs/signoff-s7.rst |
 | Hold WNS, routed | 0 ns | rel10 before repair, flow's timer, func: -0.108 ns at ss (SRAM data pins), -0.206 ns at ff; pass17 on the sign-off timer: func -0.14 ns at ss, -0.12 ns at ff; shift -0.36 ns at ss, -0.16 ns at ff, all on the XON synchronizer (pass17 before post-route repair); pass10: -1.28 ns at ss in func | runs/route-s11.rst, runs/route-s10.rst, runs/signoff-s7.rst |
-| Setup WNS at global route, ss | none set (signed off on the routed design) | -1.313 ns, TNS -104.8 ns, 505 endpoints, 583 overflows (rel12, this RTL, runs/layout-s13.rst); on f1f613b's RTL: -0.254 ns, TNS -5.47 ns, no overflow, layers by resistance (rel10 at b6c10df); -1.494 ns, TNS -24.04 ns without (rel10 at e9067a8; -0.578 ns after the repair, before the second global route); -0.71 ns in pass17; -2.43 ns and 1,536 overflows in pass13 at db03432 | runs/layout-s13.rst, runs/route-s11.rst, runs/route-s10.rst, runs/route-s9.rst |
+| Setup WNS at global route, ss | none set (signed off on the routed design) | -1.313 ns, TNS -104.8 ns, 505 endpoints, 583 overflows (rel12, RTL before the end ring, runs/layout-s13.rst); on f1f613b's RTL: -0.254 ns, TNS -5.47 ns, no overflow, layers by resistance (rel10 at b6c10df); -1.494 ns, TNS -24.04 ns without (rel10 at e9067a8; -0.578 ns after the repair, before the second global route); -0.71 ns in pass17; -2.43 ns and 1,536 overflows in pass13 at db03432 | runs/layout-s13.rst, runs/route-s11.rst, runs/route-s10.rst, runs/route-s9.rst |
 | Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -1.436 ns after the trees and repair, TNS -129.3 ns (rel12, missed); -0.332 ns after the trees and repair, TNS -1.845 ns (rel10) | runs/route-s10.rst |
 
-Mutants: 29 of 30 caught over all modules and 16 of 20 in control logic
-(bars 26 and 14), from `signoff run --only mutants` on this commit's RTL
-with the bench of commit a4c6ee8 (run record runs/mutants.rst, which lists
-the five survivors). The `errors` run's bursts without EOP off a 16-byte
-boundary, closed in lane 0, catch mutant 24. Mutant 91 is now caught in a
-later phase of the same run, whose units the new case moves to other
-places of the sink's queue. No test was written for it, and that catch
-was not traced.
+Mutants: 29 of 30 caught over all modules and 18 of 20 in control logic
+(bars 26 and 14), from `signoff run --only mutants` on commit b2f0f97, the
+RTL and bench of this commit (run record runs/mutants.rst, which gives the
+three survivors and why no legal input at the ports tells them apart).
 Coverage of lines and branches passes (`signoff run --only coverage`) and
 runs in CI.
 
-The cell count is 3.0 times the planned size, under the limit file's
+The cell count is 2.9 times the planned size, under the limit file's
 ceiling (74,000 with sign-off's 1.5 times allowance, counted without
-buffers and ties: 103,517 in rel12). N_CHAN is 24, the value in the accepted range
+buffers and ties: 108,252 in rel13). N_CHAN is 24, the value in the accepted range
 of 24 to 40 that came nearest 37,000 cells at the first synthesis.
 
 Open from the design review: the SRAM capture rule (case S3) is met before
@@ -101,9 +106,10 @@ The RTL freeze was declared anew at 60e9e4f: an RTL change from there on
 needs a reason from a report, a review finding or a failing test, given in
 its commit message. The outline is frozen with it at the die of rel12's
 floorplan, 5909.16 x 1496.00 um (8,840,103 um2), with a core of
-5888.92 x 1474.24 um at 39.96% utilization. The floorplan still derives
-the outline from 40% utilization, and scripts/check_floorplan.py, which
-CI runs, fails when it differs from the frozen one.
+5888.92 x 1474.24 um. The flow settings give that die, which this
+commit's RTL fills to 41.71% at the floorplan (rel13), and
+scripts/check_floorplan.py, which CI runs, fails when the floorplan has
+another.
 
 ## Using it
 
