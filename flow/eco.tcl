@@ -45,6 +45,14 @@ global_route -start_incremental
 if {$step eq "setup"} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_percent -max_passes $setup_passes
+} elseif {$step eq "hold_ss"} {
+  # Repair slew, capacitance and setup again on the wires that the setup
+  # step's route laid, since that step knew its own new wires only by
+  # estimate. On rel12 one of its buffers came to drive 0.324 pF at a
+  # 5.9 ns slew after the route, and setup fell from -1.0 to -4.4 ns.
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_percent -max_passes $setup_passes
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 } else {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 }

@@ -88,11 +88,20 @@ proc strip_around {cells} {
   return $stripped
 }
 
+# Skip the route when the repair left every net routed.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr unrouted
+  }
+}
+puts "flow: $unrouted nets to route"
+
 # Strip the nets on and over the cells whose asynchronous set or reset
 # pins the route must reach. Incremental routes stopped on such pins
 # without access point (DRT-1231, runs/route-s11.rst); the cause is not
 # known, since pin_access on the routed database found a point on each.
-if {![info exists ::env(ATTEMPT)] || $::env(ATTEMPT) == 1} {
+if {$unrouted > 0 && (![info exists ::env(ATTEMPT)] || $::env(ATTEMPT) == 1)} {
   set cells {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
@@ -114,10 +123,13 @@ if {![info exists ::env(ATTEMPT)] || $::env(ATTEMPT) == 1} {
 # that the next attempt starts in a new session. A second route in the
 # same session laid every net again over the wires of the first attempt
 # (runs/route-s11.rst).
-utl::teeFileBegin $reports/${stage}_route.log
-set failed [catch {detailed_route \
-  -output_drc $reports/${stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]
-utl::teeFileEnd
+set failed 0
+if {$unrouted > 0} {
+  utl::teeFileBegin $reports/${stage}_route.log
+  set failed [catch {detailed_route \
+    -output_drc $reports/${stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]
+  utl::teeFileEnd
+}
 if {$failed} {
   set handle [open $reports/${stage}_route.log]
   set route_log [read $handle]
