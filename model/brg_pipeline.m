@@ -3,23 +3,25 @@
 -- One rule is one core_clk cycle. Every register is read at the start of
 -- the cycle and written at its end, so the body computes the cycle's
 -- events from the old state first and applies them afterwards. The rule
--- parameters are the cycle's inputs: a word arriving at the writer, the
--- synchronized XON of channel 0, whether the scheduler sees that XON one
--- cycle late, and ilk_tx_ready.
+-- parameters are the cycle's inputs: a word reaching the writer's
+-- decision, the synchronized XON of channel 0, whether the scheduler sees
+-- that XON one cycle late, and ilk_tx_ready.
 
 const
   NCH: 2;             -- channels
   SIZE: 3;            -- region size of channel 0 in words
   BMAX: 2;            -- longest burst in words
   MAXPKT: 3;          -- longest packet of channel 0 in words
-  END_DEPTH: 2;       -- packet-end table entries per channel
+  WORDS_PER_END: 1;   -- region words per end-ring entry
+  RING: SIZE + 1;     -- end-ring entries
   CREDITS: 1;         -- builder input FIFO depth
 
 type
   chan_t: 0..NCH-1;
   offset_t: 0..SIZE-1;
   ptr_t: 0..2*SIZE-1;          -- offset and wrap bit
-  end_ptr_t: 0..2*END_DEPTH-1; -- end-table index and wrap bit
+  end_ptr_t: 0..2*SIZE-1;      -- index in the channel's part of the ring and wrap bit
+  ring_index_t: 0..RING-1;
   words_t: 1..BMAX;
   seq_t: 0..2*SIZE-1;
 
@@ -32,6 +34,22 @@ type
   slot_t: record
     valid: boolean;
     data: word_t;
+  end;
+
+  end_t: record
+    pos: ptr_t;
+  end;
+
+  -- the writer's write stage, one cycle after the decision
+  commit_t: record
+    valid: boolean;
+    chan: chan_t;
+    pos: ptr_t;
+    ptr: ptr_t;
+    data: word_t;
+    end_en: boolean;
+    tail: end_ptr_t;
+    index: ring_index_t;
   end;
 
   burst_t: record
@@ -74,13 +92,18 @@ var
   src_seq: array[chan_t] of seq_t;
   wr_ptr: array[chan_t] of ptr_t;
   free_ptr: array[chan_t] of ptr_t;
-  end_pos: array[chan_t] of array[0..END_DEPTH-1] of ptr_t;
   end_tail: array[chan_t] of end_ptr_t;
+  commit: commit_t;
+
+  -- packet-end ring, and the ends not yet freed for the checks
+  ring: array[ring_index_t] of end_t;
   end_free: array[chan_t] of end_ptr_t;
+  end_count: array[chan_t] of 0..RING;
 
   -- scheduler
   sched_ptr: array[chan_t] of ptr_t;
   head: array[chan_t] of end_ptr_t;
+  head_end: array[chan_t] of end_t;
   at_sop: array[chan_t] of boolean;
   epoch: array[chan_t] of boolean;
   last_pick: chan_t;
@@ -127,6 +150,37 @@ begin
   return 1;
 end;
 
+function BaseOf(c: chan_t): 0..SIZE;
+begin
+  if c = 0 then
+    return 0;
+  end;
+  return SIZE;
+end;
+
+-- The design gives the ring an entry for every four words, because its
+-- stored packets are four words or longer. The model's packets can be one
+-- word long, so it gives an entry for every word, by the same rule.
+function RingBase(c: chan_t): ring_index_t;
+begin
+  return BaseOf(c) / WORDS_PER_END;
+end;
+
+function Capacity(c: chan_t): 1..RING;
+begin
+  return (BaseOf(c) + SizeOf(c)) / WORDS_PER_END - BaseOf(c) / WORDS_PER_END;
+end;
+
+function EndIndex(c: chan_t; e: end_ptr_t): ring_index_t;
+begin
+  return RingBase(c) + e % Capacity(c);
+end;
+
+function StepEnd(c: chan_t; e: end_ptr_t): end_ptr_t;
+begin
+  return (e + 1) % (2 * Capacity(c));
+end;
+
 function Distance(c: chan_t; upper: ptr_t; lower: ptr_t): 0..2*SIZE-1;
 begin
   return (upper + 2 * SizeOf(c) - lower) % (2 * SizeOf(c));
@@ -137,9 +191,32 @@ begin
   return (p + n) % (2 * SizeOf(c));
 end;
 
-function EndsHeld(c: chan_t): 0..2*END_DEPTH-1;
+-- write pointer as the writer's decision sees it, past a word in the write stage
+function WritePointer(c: chan_t): ptr_t;
 begin
-  return (end_tail[c] + 2 * END_DEPTH - end_free[c]) % (2 * END_DEPTH);
+  if commit.valid & commit.chan = c then
+    return commit.ptr;
+  end;
+  return wr_ptr[c];
+end;
+
+function CommitAt(i: ring_index_t): boolean;
+begin
+  return commit.valid & commit.end_en & commit.index = i;
+end;
+
+-- Load the head register of c from the ring at its head. The writer's end
+-- is taken instead when it is written to that entry in this cycle, because
+-- the ring holds it only from the next cycle.
+procedure LoadHead(c: chan_t);
+var index: ring_index_t;
+begin
+  index := EndIndex(c, head[c]);
+  if CommitAt(index) then
+    head_end[c].pos := commit.pos;
+  else
+    head_end[c] := ring[index];
+  end;
 end;
 
 -- words of the next burst, 0 when the channel has none
@@ -149,7 +226,7 @@ var held: 0..2*SIZE-1;
 begin
   held := Distance(c, wr_ptr[c], sched_ptr[c]);
   if head[c] != end_tail[c] then
-    remain := Distance(c, end_pos[c][head[c] % END_DEPTH], sched_ptr[c]) + 1;
+    remain := Distance(c, head_end[c].pos, sched_ptr[c]) + 1;
     assert remain <= held "packet end beyond the write pointer";
     if remain <= BMAX then
       return remain;
@@ -165,7 +242,7 @@ end;
 function BurstEnds(c: chan_t): boolean;
 begin
   return head[c] != end_tail[c]
-    & Distance(c, end_pos[c][head[c] % END_DEPTH], sched_ptr[c]) + 1 <= BMAX;
+    & Distance(c, head_end[c].pos, sched_ptr[c]) + 1 <= BMAX;
 end;
 
 -- another burst of b's channel, picked and not yet at the builder
@@ -189,17 +266,21 @@ begin
     src_seq[c] := 0;
     wr_ptr[c] := 0;
     free_ptr[c] := 0;
-    undefine end_pos[c];
     end_tail[c] := 0;
     end_free[c] := 0;
+    end_count[c] := 0;
     sched_ptr[c] := 0;
     head[c] := 0;
+    undefine head_end[c];
     at_sop[c] := true;
     epoch[c] := false;
     builder_epoch[c] := false;
     rx_open[c] := false;
     rx_seq[c] := 0;
   end;
+  undefine commit;
+  commit.valid := false;
+  undefine ring;
   last_pick := NCH - 1;
   xon_late := false;
   seq_busy := false;
@@ -223,13 +304,11 @@ end;
 
 ruleset arrive: 0..NCH; last: boolean; xon0: boolean; late: boolean; ready: boolean do
 rule "cycle"
-  -- A word arrives only where the writer's full check lets it in, and a
-  -- packet starts only with a free end-table entry. Inputs that cannot
-  -- change the next state are fixed, to save rule firings.
+  -- A word arrives only where the writer's full check lets it in. Inputs
+  -- that cannot change the next state are fixed, to save rule firings.
   ((arrive = NCH & !last)
    | (arrive < NCH
-     & Distance(arrive, wr_ptr[arrive], free_ptr[arrive]) < SizeOf(arrive)
-     & (src_open[arrive] | EndsHeld(arrive) < END_DEPTH)
+     & Distance(arrive, WritePointer(arrive), free_ptr[arrive]) < SizeOf(arrive)
      & (last | src_len[arrive] < MaxPacketOf(arrive) - 1)))
   & (!late | xon_late != xon0)
   & (!ready | out.kind != IDLE)
@@ -249,6 +328,10 @@ var
   pick_valid: boolean;
   pick: burst_t;
   next_stage2: read_t;
+  next_commit: commit_t;
+  chan_tail: end_ptr_t;
+  commit_at_head: boolean;
+  moved: array[chan_t] of boolean;
   c: chan_t;
   o: offset_t;
   p: ptr_t;
@@ -399,10 +482,38 @@ begin
     c := stage1.burst.chan;
     o := stage1.ptr % SizeOf(c);
     assert mem[c][o].valid "word freed before its read completed";
-    assert !(arrive = c & wr_ptr[c] % SizeOf(c) = o) "read and write of one word in one cycle";
+    assert !(commit.valid & commit.chan = c & commit.pos % SizeOf(c) = o) "read and write of one word in one cycle";
     next_stage2 := stage1;
     next_stage2.data := mem[c][o].data;
   end;
+
+  -- Writer decision: the word, its end and the tail go to the write stage.
+  -- The pointer and tail of a word still in the write stage are taken over.
+  undefine next_commit;
+  next_commit.valid := false;
+  if arrive < NCH then
+    c := arrive;
+    next_commit.valid := true;
+    next_commit.chan := c;
+    next_commit.pos := WritePointer(c);
+    next_commit.ptr := Advance(c, next_commit.pos, 1);
+    next_commit.data.seq := src_seq[c];
+    next_commit.data.sop := !src_open[c];
+    next_commit.data.eop := last;
+    next_commit.end_en := last;
+    if last then
+      if commit.valid & commit.end_en & commit.chan = c then
+        chan_tail := commit.tail;
+      else
+        chan_tail := end_tail[c];
+      end;
+      next_commit.tail := StepEnd(c, chan_tail);
+      next_commit.index := EndIndex(c, chan_tail);
+    end;
+  end;
+
+  -- An end written to a channel whose tail equals its head lands at the head.
+  commit_at_head := commit.valid & commit.end_en & end_tail[commit.chan] = head[commit.chan];
 
   -- collisions the model must reach
   if drop_valid & drop_first then
@@ -437,50 +548,93 @@ begin
     end;
     free_ptr[c] := Advance(c, free_ptr[c], free_burst.words);
     if free_burst.eop then
-      end_free[c] := (end_free[c] + 1) % (2 * END_DEPTH);
+      assert free_burst.end_head = end_free[c] "packet end freed out of order";
+
+      -- Clear the freed entry, so that a head register loaded from it
+      -- while an end is held fails the head-register invariant.
+      undefine ring[EndIndex(c, end_free[c])];
+      end_free[c] := StepEnd(c, end_free[c]);
+      end_count[c] := end_count[c] - 1;
     end;
   end;
 
-  -- apply: writer, full check against the free pointer before this release
-  if arrive < NCH then
-    c := arrive;
-    o := wr_ptr[c] % SizeOf(c);
-    assert !mem[c][o].valid "word overwritten before it was sent";
-    mem[c][o].valid := true;
-    mem[c][o].data.seq := src_seq[c];
-    mem[c][o].data.sop := !src_open[c];
-    mem[c][o].data.eop := last;
-    src_seq[c] := (src_seq[c] + 1) % (2 * SizeOf(c));
-    if last then
-      end_pos[c][end_tail[c] % END_DEPTH] := wr_ptr[c];
-      end_tail[c] := (end_tail[c] + 1) % (2 * END_DEPTH);
-      src_open[c] := false;
-      src_len[c] := 0;
-    else
-      src_open[c] := true;
-      src_len[c] := src_len[c] + 1;
-    end;
-    wr_ptr[c] := Advance(c, wr_ptr[c], 1);
+  -- Apply: scheduler, pick first and any drop after it. A channel whose
+  -- head is set reads the ring at its head, and only a channel left
+  -- unchanged takes a commit at its head.
+  for n: chan_t do
+    moved[n] := false;
   end;
-
-  -- apply: scheduler, pick first and any drop after it
   if pick_valid then
     c := pick.chan;
     sched_ptr[c] := Advance(c, sched_ptr[c], pick.words);
     if pick.eop then
-      head[c] := (head[c] + 1) % (2 * END_DEPTH);
+      head[c] := StepEnd(c, head[c]);
     end;
+    cover "pick with EOP and a commit at the new head in one cycle"
+      pick.eop & CommitAt(EndIndex(c, head[c]));
+    cover "pick without EOP and a commit at the head in one cycle"
+      !pick.eop & CommitAt(EndIndex(c, head[c]));
+    LoadHead(c);
+    moved[c] := true;
     at_sop[c] := pick.eop;
     last_pick := c;
   end;
   if drop_valid then
     c := drop_burst.chan;
     if drop_first then
+      cover "restore of the head while the writer commits an end of the channel"
+        commit.valid & commit.end_en & commit.chan = c;
       sched_ptr[c] := drop_burst.start;
       head[c] := drop_burst.end_head;
+      LoadHead(c);
+      moved[c] := true;
       at_sop[c] := drop_burst.sop;
       epoch[c] := !epoch[c];
       builder_epoch[c] := !builder_epoch[c];
+    end;
+  end;
+  if commit_at_head then
+    c := commit.chan;
+    if !moved[c] then
+      cover "commit into an empty ring at the head" true;
+      head_end[c].pos := commit.pos;
+    end;
+  end;
+
+  -- apply: writer's write stage
+  if commit.valid then
+    c := commit.chan;
+    o := commit.pos % SizeOf(c);
+    assert !mem[c][o].valid "word overwritten before it was sent";
+    mem[c][o].valid := true;
+    mem[c][o].data := commit.data;
+    wr_ptr[c] := commit.ptr;
+    if commit.end_en then
+      ring[commit.index].pos := commit.pos;
+      end_tail[c] := commit.tail;
+      end_count[c] := end_count[c] + 1;
+    end;
+  end;
+
+  -- apply: writer's decision and the source
+  commit := next_commit;
+  if arrive < NCH then
+    c := arrive;
+    src_seq[c] := (src_seq[c] + 1) % (2 * SizeOf(c));
+    if last then
+      src_open[c] := false;
+      src_len[c] := 0;
+    else
+      src_open[c] := true;
+      src_len[c] := src_len[c] + 1;
+    end;
+  end;
+
+  -- Clear a head register that holds no end. It is never read then, and
+  -- states that differ only in it need not be told apart.
+  for n: chan_t do
+    if head[n] = end_tail[n] then
+      undefine head_end[n];
     end;
   end;
 
@@ -541,6 +695,21 @@ invariant "written words match the region pointers"
     end
   end;
 
+-- The count rather than the tail's distance from the oldest end is used,
+-- because a lap of a one-entry part of the ring leaves that distance at 0.
+invariant "ends held within the channel's part of the ring"
+  forall c: chan_t do
+    end_count[c] <= Capacity(c)
+  end;
+
+invariant "head register equals the ring entry at the head"
+  forall c: chan_t do
+    head[c] != end_tail[c]
+    -> (!isundefined(head_end[c].pos)
+        & !isundefined(ring[EndIndex(c, head[c])].pos)
+        & head_end[c].pos = ring[EndIndex(c, head[c])].pos)
+  end;
+
 liveness "the pipeline can always drain"
-  fifo_count = 0 & !stage1.valid & !stage2.valid & !seq_busy & out.kind = IDLE
+  fifo_count = 0 & !stage1.valid & !stage2.valid & !seq_busy & out.kind = IDLE & !commit.valid
   & forall c: chan_t do wr_ptr[c] = free_ptr[c] & !src_open[c] end;
