@@ -1487,7 +1487,7 @@ Protocol models
 
 Two Murphi models check the ordering rules of the buffer. ``make model``
 runs them with rumur (Debian package ``rumur``), compiling the generated C
-with ``-O2 -mcx16`` on two threads, outside CI. It also runs four copies of
+with ``-O2 -mcx16`` on two threads, outside CI. It also runs five copies of
 the models with a known fault put in, each of which must fail, so that you
 can see the checks bite.
 
@@ -1515,20 +1515,44 @@ burst table is covered.
 
 The pipeline model (``model/brg_pipeline.m``) runs the writer, scheduler,
 read sequencer, read port and builder cycle by cycle, one rule per
-``core_clk`` cycle, with the write, scheduled and free pointers, a two-entry
-packet-end table per channel in place of the end ring, the epoch bits, the
-credits and the two read stages. Its inputs in each cycle are a word for
-either channel, the synchronized XON of channel 0, whether the scheduler
-sees that XON a cycle late, and ``ilk_tx_ready``. It checks ownership (no
-word read before the cycle after its write or after its free, never
-overwritten before it is sent, frees in order), data (each channel's words
-reach the PCS once and in order, with SOP and EOP where they belong) and
-that the pipeline can always drain. It covers a cancel with a later burst of
-the channel in flight, a pick and a cancel of one channel in one cycle, a
-write and a free on one region in one cycle, and a read of the newest word
-of a region.
+``core_clk`` cycle, with the write, scheduled and free pointers, the end
+ring, the epoch bits, the credits and the two read stages. Its inputs in
+each cycle are a word for either channel, the synchronized XON of channel 0,
+whether the scheduler sees that XON a cycle late, and ``ilk_tx_ready``.
 
-.. list-table:: Model runs, two threads, ``make model`` on the models of commit 5d66225
+The writer decides on a word in one cycle and writes the word, the write
+pointer, the packet end and the tail in the next. A decision takes over the
+pointer and tail of a word still in that write stage. Each channel's part of
+the ring is sized by the design's rule, but with an entry for every word
+rather than every four words, because the model's packets can be one word
+long. Channel 0 therefore has three entries and channel 1 one, and no packet
+waits for an entry. A pick or a restore takes effect in the cycle that makes
+it, which stands for the cycle in which the design applies it. The
+scheduler then reads the ring at the channel's head into its head register,
+after every pick (also one without EOP) and every restore, and takes the
+writer's end instead when the writer writes the entry read in that cycle.
+A commit to a channel whose tail equals its head loads the register only if
+no pick or restore changes that channel in the same cycle. The scheduler
+learns a packet's end only from this register. The model clears a ring
+entry when its packet's last burst is freed, and a head register while it
+holds no end. Neither is used then, and a register loaded from a cleared
+entry while an end is held fails the check on the head register below.
+
+The model checks ownership (no word read before the cycle after its write or
+after its free, never overwritten before it is sent, frees in order), data
+(each channel's words reach the PCS once and in order, with SOP and EOP
+where they belong) and that the pipeline can always drain. For the ring it
+checks that no channel holds more ends than its part has entries, so that
+the tail never laps the oldest end not yet freed, and that the head register
+equals the ring entry at the head whenever an end is held. It covers a
+cancel with a later burst of the channel in flight, a pick and a cancel of
+one channel in one cycle, a write and a free on one region in one cycle, a
+read of the newest word of a region, a pick with EOP that meets a commit at
+the new head, a pick without EOP that meets a commit at the head, a restore
+of the head while the writer commits an end of the channel, and a commit
+into an empty ring at its head.
+
+.. list-table:: Model runs, two threads, ``make model`` on the models of commit 6038eea
    :header-rows: 1
 
    * - Model
@@ -1537,15 +1561,15 @@ of a region.
      - Result
    * - messages
      - 2,298,753
-     - 35 s
+     - 34 s
      - no error, all covers reached
    * - pipeline
-     - 670,976
-     - 102 s
+     - 785,664
+     - 178 s
      - no error, all covers reached
    * - messages, ``THRESH.high`` of 12 words
      -
-     - 2 s
+     - under 1 s
      - hangs, as expected
    * - messages, 256-byte burst when 256 to 319 bytes are held without the
        end
@@ -1558,8 +1582,12 @@ of a region.
      - end storage over its share, as expected
    * - pipeline without the epoch check
      -
-     - under 1 s
+     - 1 s
      - data out of order, as expected
+   * - pipeline without the writer's bypass to the head register
+     -
+     - under 1 s
+     - head register differs from the ring entry at the head, as expected
 
 The models found no fault in the planned design. These points had to be
 decided to write them, and the design follows them:
@@ -1579,8 +1607,8 @@ decided to write them, and the design follows them:
 * A source stopped by the satisfied status must have 256 bytes held, which
   is why ``THRESH.high`` is 16 words or more.
 
-The four faulty copies give these traces, which the testbench takes over as
-directed cases:
+The first four faulty copies give these traces, which the testbench takes
+over as directed cases:
 
 * ``THRESH.high`` of 12 words: a 513-byte packet on port 1 stops with 12
   words held and its end not received. The port is satisfied and the channel
@@ -1601,6 +1629,13 @@ directed cases:
   longer one picked back to back, and XON low for a few cycles around the
   first burst's control word).
 
+The copy without the writer's bypass fails in four cycles. Channel 0 holds
+two one-word packets, and the end of the second is written to the ring in
+the cycle in which the pick of the first, with EOP, moves the head onto that
+entry. The head register takes the entry's old content, although the second
+packet's end is now held. No case of the testbench is aimed at this
+sequence.
+
 The models leave out what the following list names. The testbench covers
 it.
 
@@ -1612,11 +1647,14 @@ it.
   bursts on the link. Deficits count whole words.
 * Pipeline model: DRR deficits and the 64-byte remainder rule (bursts are
   one or two words, packets up to three words), drops in the writer (the
-  source waits instead), the shared end ring with the scheduler's head
-  register and its bypass from the writer (a two-entry table per channel
-  stands in, and the source waits for a free entry), the pairing of units and the banks, the Interlaken
-  lanes (one word per cycle at the port), CRC-24 and the tag check, and
-  channel 1's XON. To stay under five minutes the regions are three words
-  (channel 0) and one word (channel 1) and the builder's input FIFO holds
-  one word instead of 8. With one credit a channel still has two bursts in
+  source waits instead), the writer's load of channel state a cycle ahead of
+  its decision, enables and the reset of the tail and head when an enable
+  rises, the scheduler's parameter engines (a pick uses the current state),
+  the cycle between a pick and its apply and the rule of one change per
+  cycle (a pick and a restore that meet are applied in one cycle, the pick
+  first), ends of partial words and their byte counts, the pairing of units
+  and the banks, the Interlaken lanes (one word per cycle at the port),
+  CRC-24 and the tag check, and channel 1's XON. To stay under five minutes
+  the regions are three words (channel 0) and one word (channel 1) and the
+  builder's input FIFO holds one word instead of 8. With one credit a channel still has two bursts in
   flight, one at the builder and one waiting in the read sequencer.
