@@ -437,12 +437,12 @@ Runs
      - none
      - 882 after iteration 7
      - as rel10
-   * - layout-s13, rel12, ``make route`` at 8 threads from a clean clone
-     - f6ca9da to global placement, 90ebeca after it (the same stage inputs)
-     - detailed route, running at this record
-     - -1.436 after the trees and repair; -1.313 at global route
-     - -129.3; -104.8 at global route
-     - 0.043 at ss, 0.051 at ff in func, 0.041 in shift, each in its own session; 1,466 hold buffers, 1.07%
+   * - layout-s13, rel12, ``make route`` and ``make eco`` at 8 threads from a clean clone (RTL before the end ring)
+     - f6ca9da to global placement, 90ebeca after it (the same stage inputs), eco.tcl of 55c5fd3 for the post-route repair
+     - post-route repair
+     - -1.436 after the trees and repair; -1.313 at global route; -1.756 routed, extracted at ss, -1.001 after the setup repair; -4.429 after that step's route
+     - -129.3; -104.8 at global route; -162.6 after the setup step's route
+     - 0.043 at ss, 0.051 at ff in func, 0.041 in shift, each in its own session; 1,466 hold buffers, 1.07%; 0.078 at ss routed
      - 614 first route, 583 after repair
-     - 156,892 after iteration 0
-     - 43% after global placement, 46% at global route
+     - 156,892 after iteration 0, 0 after iteration 14; 0 after the antenna round (32 antenna nets left)
+     - 43% after global placement, 46% at global route and routed
