@@ -45,3 +45,50 @@ the utilization (commit cf01ca4). The netlist fills it to 41.71% at the
 floorplan (``floorplan: 82540 taps, utilization 41.71%``), against 39.96%
 for rel12's. Macro places and channels are as rel12's (south channel
 102.4 um, read channel 121.7 um, north band 387.2 um).
+
+Placement and clock trees
+-------------------------
+
+``make ci`` passed on rel13 (constraints and floorplan checks with their
+failing cases, ``signoff run --early`` on the placed database, and
+``signoff run --only lock,design,bench,coverage,mutants``). Global
+placement took 83 min at 8 threads and left the flow's design area at 46%.
+Scan stitching put 24,311 flops on 8 chains of 3,038 and 3,039 with 4
+lockup latches; core_clk now clocks 12,919 flops (9,586 in rel12), most of
+the growth being the end ring's 3,840.
+
+The core_clk tree's leaves came out at 3.500 to 3.770 ns (``cts: core_clk
+round 4, leaves 3.500 to 3.770 ns``), against 3.157 to 3.526 ns in rel12,
+and spi_rclk's at 3.822 to 4.373 ns. Hold repair took 607 buffers at ss
+and 61 at ff in func, and 272 in shift, each ending at 0.05 ns or more.
+
+Setup after the trees and their repair, func, ss, placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - rel12
+     - rel13
+   * - WNS / TNS
+     - -1.436 / -129.3 ns
+     - -5.389 / -4,436.8 ns (2,602 endpoints before repair)
+   * - ring read: ``u_sched.applied_base`` to the head register
+     - (no ring)
+     - -5.39 ns, 360 of the 400 worst core_clk endpoints
+   * - XON mask: ``map_toggle`` to ``u_sched.applied_*``, ``u_rd_seq.next_burst``
+     - about -1.3 ns
+     - -4.56 ns
+   * - sink queue head to the packing stage, spi_rclk
+     - -1.44 ns (to ``even_row``)
+     - -4.66 ns (to ``u_pack.stage_first_bytes``)
+
+The ring read is one combinational path in the cycle that applies a pick:
+the sum of the region's ring base and the head index (about 3.7 ns), a
+buffer tree that takes the index to the select inputs of 3,840 flops
+(about 5.4 ns) and the 256-way multiplexer over flops spread across the
+die (about 7 ns). ``report_checks`` shows the two older paths with the
+same cells as in rel12 but with wires of 0.15 to 0.33 pF between them,
+about 3 ns longer in all, as the ring's flops and multiplexer now share
+the north band with the scheduler, the register file and the read
+sequencer.
