@@ -23,8 +23,11 @@ chformal -remove
 # muxes, the divider's buffer) even where a stub leaves an output unread.
 setattr -set keep 1 {t:sky130_*}
 
-# elaborate and flatten
-set synth_args [list -flatten -top $design]
+# Elaborate and flatten, keeping every state register as the RTL encodes
+# it. Recoded to one-hot, u_spi4_rx.u_pack.stage_first lost its RTL names,
+# and sign-off's comparison with the RTL failed on 1,025 registers behind
+# it (rel12).
+set synth_args [list -flatten -nofsm -top $design]
 if {$synth_script eq "delay"} {
   lappend synth_args -noabc
 }
