@@ -34,8 +34,10 @@ module brg_drr_sched
 
   // Burst parameters are worked out by engines that each serve a group of
   // channels in turn, a changed channel first, in two steps. A channel is
-  // refreshed at least every GROUP cycles and is eligible again on the third
-  // cycle after the one that applies its pick.
+  // refreshed at least every GROUP cycles. It is eligible again at the
+  // earliest on the third cycle after the one that applies its pick, or on
+  // the fifth when the change moves its head, because the head register is
+  // then refilled from the ring first.
   localparam int GROUP = 4;
   localparam int GROUP_W = $clog2(GROUP);
   localparam int N_ENGINE = (N_CHAN + GROUP - 1) / GROUP;
@@ -152,6 +154,10 @@ module brg_drr_sched
   logic              apply_reset;
   logic [N_CHAN-1:0] change_hot;
   logic [N_CHAN-1:0] pending;
+  logic              head_change;
+  logic [N_CHAN-1:0] refill_hot;
+  logic [N_CHAN-1:0] refill_read_q;
+  logic [N_CHAN-1:0] refill_load_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,10 +215,12 @@ module brg_drr_sched
 
   // Channels whose state changes at the end of this cycle or waits to. The
   // waiting resets stand in for the one served, to keep the pick path short.
+  // A channel whose head register is being refilled stays pending up to
+  // the load.
   logic [N_CHAN-1:0] changing;
 
   assign changing = (applied_pick ? applied_pick_hot : '0) | restore_hot | reset_wait_q;
-  assign pending = changing | enable_rise;
+  assign pending = changing | enable_rise | refill_read_q | refill_load_q;
 
   // the burst's size, flags and epoch are not needed to restore
   logic unused_drop_fields;
@@ -260,7 +268,7 @@ module brg_drr_sched
         assign member_end[j] = head_end_q[e*GROUP+j];
         assign member_size[j] = cfg_size[e*GROUP+j];
         assign member_exists[j] = 1'b1;
-        assign member_urgent[j] = dirty_next[e*GROUP+j] & ~reset_wait_q[e*GROUP+j] & ~enable_rise[e*GROUP+j];
+        assign member_urgent[j] = dirty_next[e*GROUP+j] & ~reset_wait_q[e*GROUP+j] & ~enable_rise[e*GROUP+j] & ~refill_hot[e*GROUP+j] & ~refill_read_q[e*GROUP+j];
         assign member_pending[j] = pending[e*GROUP+j];
       end else begin : g_none
         assign member_sched[j] = '0;
@@ -656,36 +664,49 @@ module brg_drr_sched
     end
   end
 
-  // Read the ring at the new head. The index is formed from registers in
-  // parallel sums rather than from move_head, to keep the ring's read
-  // multiplexer early in the cycle.
-  logic [RING_W-1:0] index_same;
+  // Refill the head register when the head moves: by a pick with EOP, a
+  // restore or an enable rise. The ring takes the index now and returns
+  // the entry two cycles later, with the writer's ends up to that cycle.
+  // The index is formed from registers in parallel sums rather than from
+  // move_head, to keep the sum short.
   logic [RING_W-1:0] index_next;
-  end_t              head_read;
 
-  assign index_same = applied_ring_base + applied_head.index;
   assign index_next = applied_ring_base + applied_head.index + 1'b1;
 
   always_comb begin
     if (applied_pick) begin
-      if (!applied_eop) begin
-        ring_rd_index = index_same;
-      end else if (applied_at_last) begin
+      head_change = applied_eop;
+      if (applied_at_last) begin
         ring_rd_index = applied_ring_base;
       end else begin
         ring_rd_index = index_next;
       end
     end else if (restore_valid) begin
+      head_change = restore_first;
       ring_rd_index = restore_index;
     end else begin
+      head_change = 1'b1;
       ring_rd_index = reset_index_q;
     end
   end
 
-  // take an end that the writer commits to the entry read
-  assign head_read = (ring_wr_en && ring_wr_index == ring_rd_index) ? ring_wr_data : ring_rd_data;
+  assign refill_hot = head_change ? change_hot : '0;
+
+  // track the refills in the ring's two read stages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refill_read_q <= '0;
+      refill_load_q <= '0;
+    end else begin
+      refill_read_q <= refill_hot;
+      refill_load_q <= refill_read_q;
+    end
+  end
 
   // An end committed to a channel whose ring is empty lands at its head.
+  // The last refill in flight for the channel is for its current head and
+  // takes the commit too, so it puts right an older refill that lands
+  // after the commit.
   logic [N_CHAN-1:0] commit_at_head;
 
   always_comb begin
@@ -696,8 +717,8 @@ module brg_drr_sched
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CHAN; c++) begin
-      if (change_hot[c] && move) begin
-        head_end_q[c] <= head_read;
+      if (refill_load_q[c]) begin
+        head_end_q[c] <= ring_rd_data;
       end else if (commit_at_head[c]) begin
         head_end_q[c] <= ring_wr_data;
       end
