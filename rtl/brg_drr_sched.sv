@@ -227,6 +227,17 @@ module brg_drr_sched
 
   assign unused_drop_fields = ^{drop_burst.words, drop_burst.eop, drop_burst.last_bytes, drop_burst.epoch};
 
+  // A copy of the ring, kept from the writer's commits, gives the end that
+  // a computation with an end held must find in the head register. It is
+  // for the simulation check alone and has no load in the netlist.
+  end_t [RING_DEPTH-1:0] ring_copy;
+
+  always_ff @(posedge clk) begin
+    if (ring_wr_en) begin
+      ring_copy[ring_wr_index] <= ring_wr_data;
+    end
+  end
+
   // ---------------------------------------------------------------
   // parameter engines
 
@@ -314,6 +325,19 @@ module brg_drr_sched
     assign slot_end = member_end[slot];
     assign target = end_held ? slot_end.pos : member_wr[slot];
     assign diff = {1'b0, target.offset} - {1'b0, sched.offset};
+
+    // check the head register against the ring
+    logic [RING_W-1:0] check_index;
+
+    assign check_index = base_q[e*GROUP+slot][ADDR_W-1:2] + member_head[slot].index;
+
+    always @(posedge clk) begin
+      if (rst_n === 1'b1 && member_exists[slot] === 1'b1 && member_pending[slot] === 1'b0 && end_held === 1'b1) begin
+        assert (slot_end === ring_copy[check_index])
+          else $error("head register of channel %0d holds %h as its burst is computed, but ring entry %0d at its head holds %h",
+                      e*GROUP+slot, slot_end, check_index, ring_copy[check_index]);
+      end
+    end
 
     logic               step_valid;
     logic [GROUP_W-1:0] step_slot;
