@@ -832,12 +832,19 @@ that ends at word 1024, is 255.
 The writer keeps a tail per channel, an index relative to the channel's
 first entry, modulo its capacity, with a wrap bit. It writes each packet
 end at ``(base >> 2)`` + tail, and the tail is cleared when enable rises.
-The scheduler keeps a head per channel in the same form and a register
-with the ring entry at the head. The register is loaded by a read of the
-ring when the head changes, and takes the writer's value instead when the
-writer writes the entry at the head, also when the head moves onto that
-entry in the same cycle. The scheduler learns a packet's length only from
-this register.
+The scheduler keeps a head per channel in the same form and a register with
+the ring entry at the head. The scheduler learns a packet's length only
+from this register. When the head moves (a pick with EOP, a restore or an
+enable rise), the register is refilled by a read of the ring in three
+cycles. The ring registers the index in the cycle that applies the change,
+takes one entry from each group of 16 in the next cycle, and selects one of
+those 16 in the third, at the end of which the register is loaded. An end
+that the writer writes to that entry in any of the three cycles ends up in
+the register, because the ring compares the writer's index with the
+registered one in the second and third cycles. While the head stays, the
+register takes the writer's value when the writer writes the entry at the
+head. Refills of one channel land in the order of their changes, so the
+last one, for the current head, decides the register's value.
 
 The ring never fills. Every stored packet holds at least four words,
 because runts are dropped and a packet ended with an error is kept only
@@ -869,8 +876,11 @@ update of the picked channel. The pick carries the channel's region size
 and deficit with its burst, and the new scheduled pointer and deficit are
 formed from those registers in the next cycle, while the channel is masked.
 The channel stays masked until its burst parameters have been worked out
-again from the new state, so a pick never uses stale state. The XON term is
-not registered with the rest.
+again from the new state, so a pick never uses stale state. A channel whose
+head moves is also masked until its head register has been refilled (see
+Pointers). Two picks of one channel are at least 4 cycles apart, and at
+least 6 when the first carries EOP, because its head register is refilled
+in between. The XON term is not registered with the rest.
 The pick takes the current synchronized XON through one AND gate, so that
 eligibility follows "Interface of elaeagnus_brg" to the cycle. A pick is
 made only in a cycle in which the read sequencer takes it, so picks never
