@@ -27,10 +27,12 @@ module brg_end_ring
     end
   end
 
-  // The read is split over two cycles after the index is registered, to
-  // keep the 256-way multiplexer and the fanout of its selects apart.
-  // rd_data belongs to the index given two cycles earlier and includes
-  // every write up to the end of the cycle in which it is taken.
+  // The index is registered and the read takes two more cycles, because
+  // the entries are spread over the die. The fanout of the low index bits
+  // and the multiplexer of each group of 16 fill the first cycle, and the
+  // choice of group the second. rd_data belongs to the index given two
+  // cycles earlier and includes every write up to the end of the cycle in
+  // which it is taken.
   logic [RING_W-1:0] read_index_q;
 
   always_ff @(posedge clk) begin
