@@ -963,18 +963,21 @@ change.
      - 3
    * - two-flop synchronizer, with one edge lost to setup
      - 3
+   * - register of XON and its map-change mask beside the scheduler and
+       the builder
+     - 1
    * - check of the offered burst control word, after which the word
        offered in that cycle can still be taken on the next edge
      - 1
    * - port: the PCS takes the word on that same edge
      - 0
    * - total, against 12 allowed
-     - 7
+     - 8
 
-No burst control word of the channel is taken after the seventh edge,
-whatever ``ilk_tx_ready`` does, so 5 edges of the PCS's skid allowance
+No burst control word of the channel is taken after the eighth edge,
+whatever ``ilk_tx_ready`` does, so 4 edges of the PCS's skid allowance
 remain. From the assertion of ``fc_rst_n`` the first step falls away,
-because the reset clears XON at once, and the bound is 4 edges. Because
+because the reset clears XON at once, and the bound is 5 edges. Because
 every burst control word is checked while it is offered, the depth of the
 pipeline behind the builder does not count. The 7-cycle bound from pick to
 SOP with ready high is a throughput requirement only.
@@ -1473,8 +1476,8 @@ Main sizes and margins
      - 14 bits, signed
      - -256 to 4863 needed
    * - XOFF latency
-     - 7 core_clk edges
-     - 5 of 12 spare
+     - 8 core_clk edges
+     - 4 of 12 spare
    * - insertion delay
      - 3.33 ns estimate with derate
      - 0.17 ns under 3.5 ns

@@ -408,7 +408,18 @@ module elaeagnus_brg
   end
 
   assign map_pending = map_toggle ^ map_seen_core;
-  assign xon_core = xon_sync & ~map_pending;
+
+  // Register the masked XON beside its users. The mask comes from the
+  // register file across the die, and in front of the pick it made the
+  // longest core_clk path. XON and its mask pass the same register, so the
+  // answer still arrives a stage after the XON that it drops.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      xon_core <= '0;
+    end else begin
+      xon_core <= xon_sync & ~map_pending;
+    end
+  end
 
   brg_sync2 #(.WIDTH(16)) u_fc_err_sync (.clk(clk_core), .rst_n(rst_core_n), .d(fc_crc_err_gray), .q(fc_crc_err_gray_core));
 
