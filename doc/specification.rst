@@ -1545,7 +1545,11 @@ scheduler then reads the ring at the channel's head into its head register,
 after every pick (also one without EOP) and every restore, and takes the
 writer's end instead when the writer writes the entry read in that cycle.
 A commit to a channel whose tail equals its head loads the register only if
-no pick or restore changes that channel in the same cycle. The scheduler
+no pick or restore changes that channel in the same cycle. The design reads
+the ring in three stages instead, with the writer's end compared at each
+(see Pointers), and keeps the channel out of the scheduler until the load.
+The model does not follow those stages; an RTL assertion checks the head
+register against the ring in every bench run instead. The scheduler
 learns a packet's end only from this register. The model clears a ring
 entry when its packet's last burst is freed, and a head register while it
 holds no end. Neither is used then, and a register loaded from a cleared

@@ -69,7 +69,7 @@ around them.
 |---|---|---|---|
 | Ingress payload, 256-byte bursts | at least 15.0 B/cycle | 15.79 B/cycle | bench workload, commit b2f0f97 |
 | Egress payload, 256-byte bursts | at least 15.0 B/cycle | 15.52 B/cycle | same |
-| XOFF latency | at most 12 core cycles | 7 cycles (worst seen, bound 8) | bench xoff, commit of the XON register (branch xonreg, runs/layout-s14.rst) |
+| XOFF latency | at most 12 core cycles | 7 cycles (worst seen, bound 8) | bench xoff, commit fb8ae93 |
 | Cell count | about 37,000 planned | 116,501 (108,252 without buffers and ties) at N_CHAN = 24, this commit's RTL with enable flops mapped to edfxtp (rel13); 111,804 (103,517) for the RTL before the end ring (rel12); 87,624 at f1f613b; 100,215 at 32 at the first synthesis | synthesis, runs/layout-s14.rst, runs/sink-rate.rst, runs/placed-s6.rst |
 | core_clk insertion delay, ss, func | at most 3.5 ns | 3.531 ns on rel12's global-route database (RTL before the end ring), placement parasitics (runs/layout-s13.rst); on f1f613b's RTL: 3.561 ns after the trees and repair, placement parasitics (rel10 at e9067a8); 3.745 ns with the divided branch (pass17); 5.43 ns routed in pass10 at 76e5f11 (old tree, 7,854-violation route) | runs/layout-s13.rst, runs/route-s10.rst, runs/signoff-s7.rst |
 | core_clk insertion delay, ss, shift | at most 3.5 ns | 6.162 ns from scan_clk on rel12's global-route database (runs/layout-s13.rst); 5.915 ns from scan_clk (rel10); about 4.1 ns is core_clk's own floor behind the scan port, so three attempts have missed it; 8.97 ns routed in pass10 at 76e5f11 | runs/layout-s13.rst, runs/route-s10.rst, runs/route-s8.rst |
