@@ -46,6 +46,13 @@ name = ["spi_tsclk"]
 modes = ["func"]
 output_ns = [0.0, 6.667]
 
+# scan outputs in func, unused there, with the core_clk budget that the
+# constraints give them like the other north-edge ports
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
 # scan shift outputs
 [[timing.port]]
 name = ["scan_out*"]
