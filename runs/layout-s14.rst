@@ -92,3 +92,36 @@ same cells as in rel12 but with wires of 0.15 to 0.33 pF between them,
 about 3 ns longer in all, as the ring's flops and multiplexer now share
 the north band with the scheduler, the register file and the read
 sequencer.
+
+The first global route left 743 overflows (725 on met4, against 614 on
+rel12's first route):
+
+.. code-block:: text
+
+   met3           1022618        483143           47.25%             2 /  1 / 17
+   met4            660710         70486           10.67%             0 /  4 / 725
+   Total          4536259       2056277           45.33%             2 /  6 / 743
+
+rel13 was stopped there, before the repair between the two global routes,
+because the RTL changed under it for the paths above. Its databases are of
+the RTL of 551c7f9 and are not carried forward.
+
+Changes that followed
+---------------------
+
+* The ring is read in three stages: the new head's index is registered in
+  the cycle that applies a pick with EOP, a restore or a reset, the ring
+  gives 16 candidates from the low index bits in the next cycle and one of
+  them in the cycle after, with the writer's end compared at each stage.
+  The channel stays out of the scheduler until the load, so two picks of
+  one channel are at least 6 cycles apart when the first carries EOP
+  (commit c0e66ab). Synthesis then gave 113,200 cells, 104,997 without
+  buffers and ties, in a scratch build of the branch.
+* The masked XON is registered beside the scheduler and the builder, which
+  takes the map-change mask off the pick path and adds one edge to the
+  XOFF bound, now 8 of 12 (commit fb8ae93; bench ``xoff`` worst seen 7).
+* The sink queue's path into the packing stage is not changed yet. It
+  needs a pipeline stage in the queue's read side, and the sink's rate
+  argument would have to be made again for it.
+
+None of these has been placed. The next layout must start from synthesis.
