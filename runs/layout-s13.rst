@@ -151,10 +151,91 @@ Post-route repair
 The setup step read -1.756 ns at ss on the extracted wires (max RC rules)
 and repaired 10% of the 976 failing endpoints, ending at -1.001 ns on
 ``u_spi4_rx.u_queue.even_row[0]/D``, 35 endpoints, with 652 cells added,
-resized or moved. Its incremental global route then stopped on
+resized or moved. Its first incremental global route stopped on
 congestion that the repair did not cause (``GRT-0232 Routing congestion
-too high``), because the first global route had left overflow in the
-north band. The incremental route now accepts that overflow (commit
-55c5fd3), and the step was run again. The figures after its detailed
-route, the later repair steps, the final database and sign-off on rel12
-are not in this record.
+too high``), since the first global route had left overflow in the north
+band; the incremental route now accepts that overflow (commit 55c5fd3)
+and the step was run again.
+
+Its detailed route then stripped 1,129 nets around 257 cells with reset
+pins and took two attempts (``DRT-1231`` at ``map_toggle[6]`` and
+``u_sched.deficit_q[266]``). On the wires it laid, setup read -4.429 ns
+at ss (TNS -162.6 ns): a wire buffer that the repair had inserted
+(``wire31931``, clkbuf_1) drove 0.324 pF at a 5.9 ns slew on the path from
+``reg_addr[6]`` to ``u_regs.sel_quantum[8]``. No later step repairs setup,
+so the miss stayed. The hold step at ss now repairs slew, capacitance and
+setup again first (commit 551c7f9, not yet run). The hold step at ss
+changed nothing and still routed twice; a step without changes now skips
+the route (the skip was run on a copy of rel12's ``eco_setup`` database:
+``flow: 0 nets to route``). Hold at ff added 3 buffers (worst 0.013 ns)
+and hold in shift 15 (from -0.216 ns), with 473 cells changed.
+
+.. image:: layout-s13-routed.png
+
+Targets on the routed database
+------------------------------
+
+``make signoff`` ran the project's scripts and ``signoff run`` on rel12's
+final database. The scan shift simulation passed (8 of 8 chains in 2,751
+cycles), and so did the four-state simulation (8 of 8 outputs known after
+reset). ``scripts/targets.py`` read the SPEFs of the final database (408
+drivers unannotated)::
+
+   insertion_func_core_clk_max_ss      3.754 ns   3.5  FAIL
+   skew_func_core_clk_ss               0.808 ns   0.6  FAIL
+   skew_func_spi_rclk_ss               1.047 ns   0.6  FAIL
+   skew_func_fc_clk_ss                 0.335 ns   0.6  PASS
+   sram_capture_lead_ss               -0.159 ns   0.0  PASS
+   sram_capture_lead_ff                0.009 ns   0.0  FAIL
+   insertion_shift_core_clk_max_ss     6.353 ns   3.5  FAIL
+   skew_shift_scan_clk_ss              1.428 ns   0.6  FAIL
+   skew_shift_scan_clk_ff              0.446 ns   0.6  PASS
+   hold_buffer_share                   1.400 %    8.0  PASS
+   utilization                        45.920 %   56.0  PASS
+
+Skew grew from 0.369 to 0.808 ns in core_clk and from 0.462 to 1.047 ns
+in spi_rclk between the global route and the routed database; the cause
+has not been traced.
+
+Sign-off
+--------
+
+``signoff run signoff/elaeagnus_brg.toml -j 8`` on rel12's final
+database gave these classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, size, bench, coverage, structure, equiv, gatesim, grid,
+       mutants, placement, macros, parasitics, corners, power, IR drop,
+       routing, LVS, constraints, exceptions
+     - pass (power, IR drop, routing, LVS, constraints and exceptions
+       failed only because their pending rows were stale)
+   * - IR drop
+     - 2.78% on each rail (50 mV, limit 3%), against the specification's
+       estimate of about 6 mV
+   * - slack
+     - setup -4.436 ns at ss in func (``reg_addr[6]`` to
+       ``u_regs.sel_quantum[8]``), 521 endpoints; hold met in both modes
+       at every corner
+   * - antenna
+     - 103 nets, worst 3567 against 2956 on met3 at ``wire31962/A``
+   * - electrical
+     - slew over 1.5 ns at 1,341 pins at ss (worst 8.15 ns at an SRAM
+       ``din0`` pin), capacitance over at 46 pins (worst 433.8 fF at the
+       repair's wire buffer ``wire31950``)
+   * - clocks
+     - slew at tt over 150 ps at 128 SRAM capture registers, worst 518.9 ps
+   * - crossings
+     - 143 crossings without an entry, and five entries that match none
+   * - rtl
+     - 1,025 registers differ behind ``u_spi4_rx.u_pack.stage_first``,
+       which synthesis had recoded to one-hot (synthesis keeps state
+       encodings since commit ddc45dc)
+   * - sdc
+     - no func-mode budget entry for ``scan_out`` (added since)
+
+DRC had not reported when this record was written. rel12 is a layout of
+the RTL before the end ring, so none of this signs the current RTL off.
