@@ -25,25 +25,29 @@ flow-control receiver is held in reset, and a reset of one domain reaches
 state that another running domain reads only through a synchronizer
 (crossing FIFO, APB handshake, event counters and the flow-control
 receiver). Each mend has a bench test or an RTL assertion that fails
-without it. With registers that have a load enable mapped to edfxtp,
-synthesis gives 116,501 cells (108,252 without buffers and ties) at
-N_CHAN = 24 (rel13).
+without it. From the placed timing of rel13 the end ring is read in three
+stages and the masked XON is registered beside its users (XOFF bound 8 of
+12 core_clk edges). With registers that have a load enable mapped to
+edfxtp and state registers kept in their RTL encoding, synthesis gives
+113,518 cells (105,352 without buffers and ties) at N_CHAN = 24, in a
+scratch synthesis of this RTL.
 
-Two layouts stand at this commit, neither through `signoff run`:
+No layout of this commit's RTL exists yet:
 
-- rel13 lays out this commit's RTL from a clean clone
-  (runs/layout-s14.rst). It was in global placement when this file was
-  written; the stage that it reached at the end of the session is in that
-  record.
-- rel12 laid out the RTL before the end ring and the map change in reset
-  (runs/layout-s13.rst). Its detailed route ended with no violation after
-  15 iterations and its antenna round left 32 nets over the ratio. At the
-  global route it missed setup by 1.313 ns at ss (TNS -104.8 ns) with 583
-  overflows, and the first post-route repair step ended at -1.001 ns. The
-  misses lie mostly in logic that the mends added (the sink queue's slot
-  choice and the XON mask in front of the scheduler's pick), and closing
-  them needs an RTL change and placement work. Its post-route repair was
-  running at this commit.
+- rel13 laid out the RTL with the end ring before those two changes
+  (runs/layout-s14.rst) and was stopped at its first global route (743
+  overflows). After the clock trees it missed setup by 5.389 ns at ss on
+  the ring's one-cycle read, by 4.56 ns on the XON mask in front of the
+  pick and by 4.66 ns on the sink queue's read into the packing stage.
+  The first two paths have since changed in the RTL; the third has not.
+- rel12 laid out the RTL before the end ring (runs/layout-s13.rst) and is
+  the only layout of this flow taken through the post-route repair, the
+  final database and `signoff run`. LVS, routing, power, static IR drop
+  (2.78% per rail), the constraints and hold in both modes at every corner
+  pass there. Setup misses by 4.436 ns at ss through a wire buffer that
+  the post-route repair inserted, and the clock targets, antenna, slew,
+  clock slew at tt, the crossings and the RTL comparison are open
+  (signoff/pending).
 
 Figures in the table below name their run; those of pass10, pass17 and
 rel10 are of the RTL at f1f613b, and those of rel12 of the RTL before the
@@ -55,45 +59,44 @@ timed in shift from the scan_clk pin (runs/scan-in-pin.rst); the
 extraction ran at ss on rel12's routed database for its first repair
 step.
 
-![Placement of rel12](runs/layout-s13-placed.png)
+![Routed rel12](runs/layout-s13-routed.png)
 
-The picture is rel12's detailed placement (cells green, SRAM macros blue,
-the placement blockages over the gaps between macros orange), drawn by
-flow/images.py: the two macro
-rows with the read channel between them, and the logic in the bands
-around them.
+The picture is rel12's routed metal, drawn by flow/images.py from its GDS:
+the two macro rows with the read channel between them, and the logic in
+the bands around them.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Ingress payload, 256-byte bursts | at least 15.0 B/cycle | 15.79 B/cycle | bench workload, commit b2f0f97 |
+| Ingress payload, 256-byte bursts | at least 15.0 B/cycle | 15.73 B/cycle | bench workload, commit 91c0d08 |
 | Egress payload, 256-byte bursts | at least 15.0 B/cycle | 15.52 B/cycle | same |
-| XOFF latency | at most 12 core cycles | 7 cycles (worst seen, bound 8) | bench xoff, commit fb8ae93 |
-| Cell count | about 37,000 planned | 116,501 (108,252 without buffers and ties) at N_CHAN = 24, this commit's RTL with enable flops mapped to edfxtp (rel13); 111,804 (103,517) for the RTL before the end ring (rel12); 87,624 at f1f613b; 100,215 at 32 at the first synthesis | synthesis, runs/layout-s14.rst, runs/sink-rate.rst, runs/placed-s6.rst |
-| core_clk insertion delay, ss, func | at most 3.5 ns | 3.531 ns on rel12's global-route database (RTL before the end ring), placement parasitics (runs/layout-s13.rst); on f1f613b's RTL: 3.561 ns after the trees and repair, placement parasitics (rel10 at e9067a8); 3.745 ns with the divided branch (pass17); 5.43 ns routed in pass10 at 76e5f11 (old tree, 7,854-violation route) | runs/layout-s13.rst, runs/route-s10.rst, runs/signoff-s7.rst |
-| core_clk insertion delay, ss, shift | at most 3.5 ns | 6.162 ns from scan_clk on rel12's global-route database (runs/layout-s13.rst); 5.915 ns from scan_clk (rel10); about 4.1 ns is core_clk's own floor behind the scan port, so three attempts have missed it; 8.97 ns routed in pass10 at 76e5f11 | runs/layout-s13.rst, runs/route-s10.rst, runs/route-s8.rst |
-| Skew without scheduled offset | at most 0.6 ns | rel12 at global route, ss: core_clk 0.369, spi_rclk 0.462, fc_clk 0.397, pclk 0.364, tsclk 0.060 ns; shift across all five domains 0.616 ns at ss (missed), 0.254 at ff (runs/layout-s13.rst). rel10, ss: core_clk 0.367, spi_rclk 0.510, fc_clk 0.557, pclk 0.108, tsclk 0.203 ns; shift across all five domains 0.753 ns at ss (missed), 0.339 at ff. Routed pass10 at 76e5f11: core_clk 2.46 ns at ss | runs/layout-s13.rst, runs/route-s10.rst |
-| Scheduled offsets | within 1.5 ns either way | 135 SRAM capture registers, planned -0.300 ns, measured -0.375 to -0.142 ns at ss (rel12 at global route); -0.256 to -0.144 ns at ss (rel10), listed in flow/offsets.tcl | runs/layout-s13.rst, runs/route-s10.rst |
-| Hold buffers | at most 8% of cell area | 1.07% (1,466 buffers, 14,674 um2), rel12 at global route (runs/layout-s13.rst); 0.99% (1,051 buffers, 10,520 um2), rel10 before routing | runs/layout-s13.rst, runs/route-s10.rst |
-| SRAM clock against its capture registers (case S3) | lead at most 0 ns | -0.224 ns at ss, -0.065 ns at ff (rel12 at global route); -0.242 ns at ss, -0.076 ns at ff (rel10, before routing); +1.383 ns routed in pass10 at 76e5f11 (old tree) | runs/route-s10.rst, runs/signoff-s7.rst |
-| Clock-pin slew at tt (sign-off clocks check) | at most 150 ps | 135 of 16,223 register clock pins over, all SRAM capture registers of the read groups, worst 330 ps (pass15 at 28d8940, placement parasitics); 14,195 over with leaves of 64 | runs/route-s8.rst |
-| Static IR drop per rail | at most 3% | not measured: the sign-off power run could not read the parasitics of the ports whose flops bore the ports' names (fixed in synthesis for the next pass) | runs/signoff-s7.rst |
-| Setup WNS, routed, func, ss | 0 ns | 0 ns on the flow's timer, rel10 routed at f7d8f80, before post-route repair (not yet on the sign-off timer); -2.17 ns on the sign-off timer (u_buf_write.walk_active to chan_ptr_stored[9]), 514 endpoints, TNS -299.3 ns, pass17 before post-route repair; -19.31 ns in pass10 | runs/route-s11.rst, runs/route-s10.rst, runs/signoff-s7.rst |
-| Hold WNS, routed | 0 ns | rel10 before repair, flow's timer, func: -0.108 ns at ss (SRAM data pins), -0.206 ns at ff; pass17 on the sign-off timer: func -0.14 ns at ss, -0.12 ns at ff; shift -0.36 ns at ss, -0.16 ns at ff, all on the XON synchronizer (pass17 before post-route repair); pass10: -1.28 ns at ss in func | runs/route-s11.rst, runs/route-s10.rst, runs/signoff-s7.rst |
-| Setup WNS at global route, ss | none set (signed off on the routed design) | -1.313 ns, TNS -104.8 ns, 505 endpoints, 583 overflows (rel12, RTL before the end ring, runs/layout-s13.rst); on f1f613b's RTL: -0.254 ns, TNS -5.47 ns, no overflow, layers by resistance (rel10 at b6c10df); -1.494 ns, TNS -24.04 ns without (rel10 at e9067a8; -0.578 ns after the repair, before the second global route); -0.71 ns in pass17; -2.43 ns and 1,536 overflows in pass13 at db03432 | runs/layout-s13.rst, runs/route-s11.rst, runs/route-s10.rst, runs/route-s9.rst |
-| Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -1.436 ns after the trees and repair, TNS -129.3 ns (rel12, missed); -0.332 ns after the trees and repair, TNS -1.845 ns (rel10) | runs/route-s10.rst |
+| XOFF latency | at most 12 core cycles | 7 cycles (worst seen, bound 8) | bench xoff, commit 91c0d08 |
+| Cell count | about 37,000 planned | 113,518 (105,352 without buffers and ties) at N_CHAN = 24, this commit's RTL (scratch synthesis); 116,501 (108,252) for rel13's RTL; 111,804 (103,517) for the RTL before the end ring (rel12); 87,624 at f1f613b; 100,215 at 32 at the first synthesis | synthesis, runs/layout-s14.rst, runs/sink-rate.rst, runs/placed-s6.rst |
+| core_clk insertion delay, ss, func | at most 3.5 ns | 3.754 ns on rel12's routed database (RTL before the end ring, extracted, runs/layout-s13.rst), 3.531 ns at its global route; rel13's leaves 3.500 to 3.770 ns after the trees (runs/layout-s14.rst); 3.561 ns after the trees on f1f613b's RTL (rel10) | runs/layout-s13.rst, runs/layout-s14.rst, runs/route-s10.rst |
+| core_clk insertion delay, ss, shift | at most 3.5 ns | 6.353 ns from scan_clk on rel12's routed database; about 4.1 ns is core_clk's own floor behind the scan port, so three attempts have missed it | runs/layout-s13.rst, runs/route-s10.rst, runs/route-s8.rst |
+| Skew without scheduled offset | at most 0.6 ns | rel12 routed, ss: core_clk 0.808, spi_rclk 1.047 ns (missed), fc_clk 0.335, pclk 0.364, tsclk 0.062 ns; every domain within 0.332 ns at ff; shift across all five domains 1.428 ns at ss (missed), 0.446 ns at ff. At rel12's global route: core_clk 0.369, spi_rclk 0.462 ns, shift 0.616 ns | runs/layout-s13.rst |
+| Scheduled offsets | within 1.5 ns either way | 135 SRAM capture registers, planned -0.300 ns, measured -0.429 to +0.003 ns at ss on rel12's routed database, listed in flow/offsets.tcl | runs/layout-s13.rst |
+| Hold buffers | at most 8% of cell area | 1.40% (1,946 buffers, 19,479 um2), rel12 routed and repaired; rel13 after the trees: 607 at ss and 61 at ff in func, 272 in shift | runs/layout-s13.rst, runs/layout-s14.rst |
+| SRAM clock against its capture registers (case S3) | lead at most 0 ns | -0.159 ns at ss and 0.009 ns at ff (missed) on rel12's routed database; -0.224 and -0.065 ns at its global route | runs/layout-s13.rst |
+| Clock-pin slew at tt (sign-off clocks check) | at most 150 ps | 128 of 20,982 clock pins over on rel12's routed database, all SRAM capture registers, worst 518.9 ps (sign-off) | runs/layout-s13.rst |
+| Static IR drop per rail | at most 3% | 2.78% on each rail (50 mV), sign-off's static run on rel12's routed database with its estimated SRAM power; the specification's hand estimate was about 6 mV | runs/layout-s13.rst |
+| Setup WNS, routed, func, ss | 0 ns | -4.436 ns on the sign-off timer, rel12 routed and repaired (reg_addr[6] to u_regs.sel_quantum[8] through a repair wire buffer driving 0.32 pF), 521 endpoints; -1.001 ns after the setup repair before its route | runs/layout-s13.rst |
+| Hold WNS, routed | 0 ns | met in func and shift at every corner on the sign-off timer, rel12 routed and repaired | runs/layout-s13.rst |
+| Setup WNS at global route, ss | none set (signed off on the routed design) | -1.313 ns, TNS -104.8 ns, 505 endpoints, 583 overflows (rel12); rel13 stopped at its first global route with 743 overflows | runs/layout-s13.rst, runs/layout-s14.rst |
+| Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -5.389 ns after the trees and repair, TNS -4,436.8 ns (rel13, the ring read, since pipelined); -1.436 ns (rel12) | runs/layout-s14.rst, runs/layout-s13.rst |
 
 Mutants: 29 of 30 caught over all modules and 18 of 20 in control logic
-(bars 26 and 14), from `signoff run --only mutants` on commit b2f0f97, the
-RTL and bench of this commit (run record runs/mutants.rst, which gives the
-three survivors and why no legal input at the ports tells them apart).
+(bars 26 and 14), from `signoff run --only mutants` on commit 91c0d08, the
+RTL and bench of this commit, with the same three survivors as on b2f0f97
+(run record runs/mutants.rst, which says why no legal input at the ports
+tells them apart).
 Coverage of lines and branches passes (`signoff run --only coverage`) and
 runs in CI.
 
 The cell count is 2.9 times the planned size, under the limit file's
 ceiling (74,000 with sign-off's 1.5 times allowance, counted without
-buffers and ties: 108,252 in rel13). N_CHAN is 24, the value in the accepted range
+buffers and ties: 105,352 for this RTL). N_CHAN is 24, the value in the accepted range
 of 24 to 40 that came nearest 37,000 cells at the first synthesis.
 
 Open from the design review: the SRAM capture rule (case S3) is met before
@@ -107,7 +110,7 @@ needs a reason from a report, a review finding or a failing test, given in
 its commit message. The outline is frozen with it at the die of rel12's
 floorplan, 5909.16 x 1496.00 um (8,840,103 um2), with a core of
 5888.92 x 1474.24 um. The flow settings give that die, which this
-commit's RTL fills to 41.71% at the floorplan (rel13), and
+end ring filled to 41.71% at the floorplan (rel13), and
 scripts/check_floorplan.py, which CI runs, fails when the floorplan has
 another.
 
