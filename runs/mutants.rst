@@ -241,6 +241,10 @@ all modules, one proved equivalent, and 16 of 20 in control logic.
      - 29 of 30
      - 18 of 20
      - 7, 101, 109
+   * - 91c0d08 (ring read in three stages, XON register)
+     - 29 of 30
+     - 18 of 20
+     - 7, 101, 109
 
 Mutant 24 fails the ``errors`` run on the lane-0 cases above. Mutant 91
 (``slot_is_abort[25]`` stuck at 0 in the aligner's ``meta_sop``) now

@@ -446,3 +446,12 @@ Runs
      - 614 first route, 583 after repair
      - 156,892 after iteration 0, 0 after iteration 14; 0 after the antenna round (32 antenna nets left)
      - 43% after global placement, 46% at global route and routed
+   * - layout-s14, rel13, ``make ci`` and ``make route`` at 8 threads from a clean clone (end ring read in one cycle)
+     - b2f0f97 to the floorplan, 551c7f9 after it (the same stage inputs)
+     - first global route, stopped there by hand when the RTL changed
+     - -5.389 after the trees and repair (ring read)
+     - -4,436.8 after the trees and repair
+     - 0.060 at ss, 0.050 at ff in func, 0.050 in shift, each in its own session; 607, 61 and 272 hold buffers
+     - 743 first route
+     - not routed
+     - 41.71% at the floorplan, 46% after global placement
