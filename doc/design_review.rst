@@ -6,7 +6,8 @@ alone, reviewed again after the fixes changed the architecture, a third
 time after the packing stage, the reset and the register changes, a fourth
 time after the fixes of the third, and a fifth time after the packet-end
 ring and the map changes accepted while the flow-control receiver is in
-reset. Each row gives a failing case that the review worked through, its
+reset, and a sixth time after the ring's read was split into three stages
+and the masked XON registered. Each row gives a failing case that the review worked through, its
 severity, the fix taken or the reason for none, and the testbench run,
 flow run or script that covers it. Testbench runs are ``workload``, ``xoff``, ``resets``, ``errors``,
 ``limits``, ``drr``, ``bursts``, ``rate`` and ``apb``. Flow runs are ``placed`` and
@@ -558,3 +559,61 @@ The review checked these points and found no fault in them:
 * That a map change accepted right after the receiver leaves reset is
   still seen, and the cases of a block under way, ``fc_clk`` stopped and
   restarted, the core reset alone, and a stale XON of the old channel.
+
+Sixth review
+------------
+
+The sixth review covered the ring read in three stages and the register
+of the masked XON, which followed from rel13's placed timing
+(runs/layout-s14.rst). It worked cycle by cycle through picks, restores,
+resets and writer commits in each stage, and recomputed the XOFF budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 33 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - W1
+     - A map change of a disabled, empty port is applied in cycle A. The
+       registered XON still shows the old channel's bit in A + 1 and is
+       clear only from A + 2, while the interface said "from the cycle
+       after the one in which it is applied". The port holds no data, so
+       nothing at the ports can see it.
+     - low
+     - The interface names the cycle: from the second cycle after the
+       register file applies the write.
+     - documents (no test)
+   * - W2
+     - The three-stage refill has no model or formal coverage. The pipeline
+       model reads the ring in one cycle. One reachable sequence, an EOP
+       pick applied in A with a cancel of an older burst of the same
+       channel in A, puts the first refill's load and the restore's index
+       in the same cycle, possibly with a writer commit at the head, and
+       the bench is not known to reach it.
+     - medium
+     - Not mended. The RTL assertion that compares the head register with
+       the ring at every computation runs in every bench run; modelling
+       the stages in the pipeline model, or a bounded proof of the ring
+       with the head register, is left open.
+     - RTL assertion in every bench run
+   * - W3
+     - A channel picked with EOP loses one more cycle in one of four phase
+       alignments, because the engines skip a member that is in its first
+       step even when that step is void for a pending channel (7 cycles
+       instead of 6 between picks).
+     - low
+     - Not mended. The specification gives at least 6 cycles, and the
+       256-byte throughput target is not affected.
+     - ``workload``
+
+The review found no fault in the stage-by-stage writer compares, two
+refills of one channel in flight (they are at least two cycles apart and
+land in order), the enable rise, starvation, a cancel during a refill, the
+XOFF budget (3 + 3 + 1 + 1 = 8 of 12 edges, 5 from ``fc_rst_n``), the
+order between the XON that the receiver drops and its map answer, and the
+shared XON register read by the scheduler, the builder and ``CHAN_STAT``.
+

@@ -427,7 +427,7 @@ the calendar, XON is clear.
 
 A write that changes a port's Interlaken channel clears the port's
 synchronized XON (``CHAN_STAT``, the scheduler and the builder) from the
-cycle after the one in which it is applied. XON returns only from a good block of the
+second cycle after the register file applies the write. XON returns only from a good block of the
 new channel that the receiver starts after it has seen the change, so a
 port never uses an XON bit decoded for its old channel. While ``fc_clk``
 runs, the receiver sees the change, and its answer reaches the core, within
