@@ -1366,11 +1366,14 @@ rail in the north row and two in the south row, so each strap carries
 0.08 mA and drops about 1 mV. Each SRAM's 4.4 mA reaches
 the gaps along the met5 straps over it, at least seven per rail and each fed
 from both ends, so each end carries about 0.3 mA over at most 390 um (7 ohm
-at 0.0285 ohm per square), about 2 mV. The total of about 6 mV per rail leaves
-a factor of 8 on the limit. These figures rest on the assumed SRAM and cell
-power and are estimates. No run has measured the drop yet, because the
-sign-off power and IR-drop steps could not read the parasitics
-(runs/signoff-s7.rst).
+at 0.0285 ohm per square), about 2 mV, so the hand estimate is about 6 mV
+per rail.
+
+Sign-off's static IR-drop run on rel12's routed database (runs/layout-s13.rst)
+measured 2.78% (50 mV) on each rail, with 8 mW per SRAM. That is the
+figure to plan with. It
+leaves 0.22% (4 mV) of the limit, and it is eight times the hand estimate,
+whose difference has not been traced to a strap or a feed point.
 
 Scan
 ----
@@ -1500,8 +1503,8 @@ Main sizes and margins
      - 3.33 ns estimate with derate
      - 0.17 ns under 3.5 ns
    * - static IR drop
-     - about 6 mV per rail, estimate
-     - limit 54 mV
+     - 50 mV (2.78%) per rail, measured on rel12's routed database
+     - 4 mV under the limit of 54 mV
 
 Protocol models
 ---------------
