@@ -174,3 +174,56 @@ entries left only ``u_fc_rst_sync.stage2`` unmatched, since that RTL has no
 reset view of the receiver. The scan-output entry matches nothing on a
 database whose chains are not yet stitched. No crossing was found that
 lacks a synchronizer or a listed qualifier.
+
+rel14
+-----
+
+rel14 is a clean clone of b69c237's RTL (unchanged since 91c0d08), run
+with ``make views`` at 8 threads and brought up to each flow change above
+before the stage that it touches. Synthesis gave 113,518 cells (105,352
+without buffers and ties), the floorplan 41.65% in the frozen outline, and
+global placement took 81 minutes. Scan stitching put 24,654 flops on 8
+chains with 4 lockup latches.
+
+The clock-tree stage fed 7 far read-group parts beside their SRAM leaves
+and gave ``core_clk`` 131 branches beside its multiplexer. On the new clock
+wire estimate the leaves came to 3.593 to 4.097 ns in ``core_clk``, 5.396
+to 6.024 ns in ``spi_rclk`` and 3.940 to 4.230 ns in ``fc_clk``, so the
+insertion target is missed before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - func, ss, flow timer
+     - rel13 (ring read in one cycle)
+     - rel14
+   * - setup WNS / TNS after the trees and repair
+     - -5.389 / -4,436.8 ns
+     - -2.142 / -608.4 ns
+   * - worst ``core_clk`` endpoints after the trees
+     - ring read
+     - ``fifo_entry`` and ``u_tx_burst.fifo``, about -2.1 ns
+   * - worst ``spi_rclk`` endpoints after the trees
+     - queue read into the packing stage, -4.66 ns
+     - ``u_pack.stage_first_bytes`` -1.918 ns, ``u_queue.even_row`` -1.562 ns
+   * - first global route, overflows
+     - 743
+     - 8,715
+   * - first global route, wire length
+     - 17.69 m
+     - 19.91 m
+   * - half-perimeter wire length at detailed placement
+     - 11.09 m
+     - 11.77 m
+
+The overflow of the first route lay mostly between x = 3800 and 4600 um,
+over the macros of the fourth slice column (``u_b0s3`` and ``u_b1s3``) and
+the gap east of them: 5,290 of the 6,413 congested tiles in the report had
+a capacity of zero, which is routing over the macros, and the nets there
+included many ``core_clk`` branch wires and signal nets such as
+``end_tail`` and ``u_tx_burst.cap_data``. The repair at the global route
+inserted 460 buffers and resized 288 cells, and its setup repair started
+from -3.821 ns on the global-route parasitics (1,634 endpoints). The run
+was ended there by the session's stop, before the second global route,
+and its databases were lost with the machine, so the cause of the
+overflow was not traced on it.
