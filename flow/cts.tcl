@@ -74,20 +74,68 @@ proc split_clock_loads {loads fanout span} {
 # drives the branch over one wire, and fan these buffers out from the
 # driver through buffers beside it, at most clock_near_fanout to a net.
 proc build_top {net name branches} {
-  global clock_buffer clock_near_fanout clock_top_wire_max
+  global clock_buffer clock_near_fanout clock_top_wire_max clock_trunk_reach clock_trunk_span dbu
   lassign [centre [[$net getFirstOutput] getInst]] x y
+
+  # Share one trunk wire among the far branches of each region, and give
+  # those branches their buffers beside the trunk's end.
+  set near {}
+  set far {}
+  foreach branch $branches {
+    lassign $branch iterm branch_x branch_y
+    if {(abs($branch_x - $x) + abs($branch_y - $y)) / double($dbu) > $clock_trunk_reach} {
+      lappend far $branch
+    } else {
+      lappend near $branch
+    }
+  }
+  set groups [expr {[llength $far] ? [split_clock_loads $far [llength $far] $clock_trunk_span] : {}}]
+  set sites {}
+  foreach group $groups {
+    if {[llength $group] < 3} {
+      lappend near {*}$group
+      continue
+    }
+    set centre_x [expr {[::tcl::mathop::+ 0.0 {*}[lmap branch $group {lindex $branch 1}]] / [llength $group]}]
+    set centre_y [expr {[::tcl::mathop::+ 0.0 {*}[lmap branch $group {lindex $branch 2}]] / [llength $group]}]
+    set nearest [lindex [lsort -real -index 0 [lmap branch $group {
+      list [expr {abs([lindex $branch 1] - $centre_x) + abs([lindex $branch 2] - $centre_y)}] [lindex $branch 1] [lindex $branch 2]
+    }]] 0]
+    lappend sites [list [lindex $nearest 1] [lindex $nearest 2] $group]
+  }
+  set sites [linsert $sites 0 [list $x $y $near]]
+
   set loads {}
   set index 0
-  foreach branch $branches {
-    set label [regsub -all {[\[\]\\.]} ${name}_clk_branch_$index _]
-    set inst [add_clock_cell $clock_buffer $label $x $y]
-    set iterm [lindex $branch 0]
-    $iterm disconnect
-    $iterm connect [[$inst findITerm X] getNet]
-    add_repeaters $iterm $x $y ${label}_repeat $clock_top_wire_max
-    lappend loads [input_pin $inst]
-    incr index
+  set trunks 0
+  foreach site $sites {
+    lassign $site site_x site_y group
+    set trunk_net ""
+    if {$site_x != $x || $site_y != $y} {
+      set trunk [add_clock_cell $clock_buffer ${name}_clk_trunk_$trunks $site_x $site_y]
+      set trunk_net [[$trunk findITerm X] getNet]
+      set feed [add_clock_cell $clock_buffer ${name}_clk_trunk_feed_$trunks $x $y]
+      [input_pin $trunk] connect [[$feed findITerm X] getNet]
+      add_repeaters [input_pin $trunk] $x $y ${name}_clk_trunk_${trunks}_repeat $clock_top_wire_max
+      lappend loads [input_pin $feed]
+      incr trunks
+    }
+    foreach branch $group {
+      set label [regsub -all {[\[\]\\.]} ${name}_clk_branch_$index _]
+      set inst [add_clock_cell $clock_buffer $label $site_x $site_y]
+      set iterm [lindex $branch 0]
+      $iterm disconnect
+      $iterm connect [[$inst findITerm X] getNet]
+      add_repeaters $iterm $site_x $site_y ${label}_repeat $clock_top_wire_max
+      if {$trunk_net eq ""} {
+        lappend loads [input_pin $inst]
+      } else {
+        [input_pin $inst] connect $trunk_net
+      }
+      incr index
+    }
   }
+  puts "cts: $name has $trunks trunks for [expr {[llength $branches] - [llength $near]}] far branches"
   set stages 0
   while {[llength $loads] > $clock_near_fanout} {
     set count [expr {int(ceil([llength $loads] / double($clock_near_fanout)))}]
@@ -368,6 +416,14 @@ foreach {clock mux is_port source} $roots {
   puts [format "cts: %s mux %s at the centre of its %d loads, %.0f um from its port" $clock [$mux getName] \
     [llength $loads] [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]]
 }
+
+# A branch more than this far from its clock's driver takes its edge from a
+# trunk shared with the far branches near it, each trunk serving branches
+# within the span (um). Undivided, the core_clk branches to the east end ran
+# side by side through the north band, and the first global route crossed
+# the fourth slice column's macros with them 8,715 times (rel15).
+set clock_trunk_reach 1500
+set clock_trunk_span 1000
 
 set clock_leaves [dict create]
 foreach {clock mux is_port source} $roots {
