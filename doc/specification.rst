@@ -1124,9 +1124,18 @@ reached 130 to 150 ps, and leaves of up to 64 within 600 um reached
 which drives one undivided wire to the branch buffer, so the branch size
 sets how many wires leave the root. With 8 leaves within 600 um,
 ``core_clk`` had 144 branches, and their wires overflowed the global route
-around the root 4,373 times; with 16 within 1000 um it has 70, and the
-route overflows 1,231 times (runs/route-s9.rst). The branch drivers hang
-from fan-out buffers beside the multiplexer, at most 12 to each. Every
+around the root 4,373 times; with 16 within 1000 um it had 70, and the
+route overflowed 1,231 times (runs/route-s9.rst). The RTL has since grown
+to 131 ``core_clk`` branches, 96 of them more than 1.5 mm from the root.
+Such far branches are grouped again, within 1000 um, and each group of
+three or more shares one trunk: a driver beside the multiplexer sends one
+wire to a trunk buffer among the group, and the group's branch drivers
+stand beside that buffer. On rel15's placed database this gave 15 trunks
+for 90 branches, and the first global route overflowed 4,282 times
+instead of 8,715, 880 on met3 and 408 on met4 instead of 3,208 and 2,665
+(runs/layout-s16.rst). The far leaves take one buffer stage more. The
+branch drivers and trunk feeds hang from fan-out buffers beside the
+multiplexer, at most 12 to each. Every
 buffer is a ``buf_16``, about 0.06 ns a stage faster than ``clkbuf_16`` at
 ss with the same drive, and the multiplexer is sized up to ``mux2_8`` by the
 flow. A wire to a branch is split by repeaters only beyond 5000 um, because
