@@ -1,0 +1,139 @@
+Congestion over the fourth slice column
+=======================================
+
+rel14's databases were lost with the machine, so rel15 repeats it: a clean
+clone of b69c237 (the RTL of 91c0d08), ``make`` to the global route at 8
+threads. Every figure up to the first global route came out as rel14's
+(runs/layout-s15.rst), so the flow repeats exactly at a fixed thread count:
+113,518 cells, 41.65% at the floorplan, global placement in 54 minutes
+(81 in rel14, which shared the machine), 24,654 scan flops on 8 chains of
+3,081 and 3,082 with 4 lockups, setup -2.142 ns and TNS -608.4 ns after
+the trees and repair, and 8,715 overflows in the first global route.
+
+Where the overflow lies
+-----------------------
+
+The route's congestion report, binned by 400 um of x::
+
+   x (um)        1200  2400  3200  3600  4000   4400   4800
+   overflow         5     4    10   292  3,648  2,220    233
+   on capacity 0    2     3     5   273  3,405  1,415    186
+
+Tiles of capacity 0 lie over the macros, so 5,290 of the 6,413 overflows
+are wires laid across ``u_b0s3``, ``u_b1s3`` and the tag macro, which the
+router does when the tiles around them are full. The same route on the
+placed database before the trees (``detail_place``, 4 threads, without
+``-resistance_aware``) overflowed 1,564 times, 1,108 of them over the same
+macros, so the trees added about 7,000 and the placement the rest::
+
+   Layer   Demand    Usage   Overflow       Layer   Demand    Usage   Overflow
+           (placed, no trees)                       (after the trees)
+   met1    921,208   64.70%      726        met1    939,530   65.89%    1,700
+   met2    719,996   50.52%      553        met2    733,580   51.47%    1,142
+   met3    434,770   42.52%      279        met3    500,542   48.95%    3,208
+   met4     53,656    8.12%        6        met4    112,833   17.08%    2,665
+
+Clock nets route on met3 and met4 only, and their demand there rose by
+66,000 and 59,000 tiles. Of the 139 nets on the tiles over the macros,
+the commonest were ``core_clk_clk_branch_*``. 96 of the 131 ``core_clk``
+branches lie more than 1.5 mm from the multiplexer at the middle of the
+north edge, 59 of them in the east end beyond the macro rows, and each had
+its own wire from the root, so they ran side by side through the north
+band east of the root.
+
+The signal nets on those tiles belong mostly to the builder. Its word FIFO
+(``u_tx_burst.fifo``) was placed in the south channel and beside the tag:
+307 of its flops in the channel under ``u_b0s3``, 449 under and east of
+the tag, 474 east of the tag at the height of the south row. Its write
+data comes from ``u_tx_burst.cap_data``, whose 128 flops stand in the read
+channel beside the four slice columns, and its output goes to the ports on
+the east edge, so the read data crosses the south row's last macros. The
+rest of the south channel east of x = 3800 um held no other unit's named
+flops except a few of the writer's.
+
+Clock trunks
+------------
+
+The far branches now share trunks (commit 45d9cb8): branches beyond 1.5 mm
+are grouped within 1000 um, and each group of at least three takes one
+wire from a driver beside the multiplexer to a trunk buffer, with the
+group's branch drivers beside it. Run from rel15's placed database
+(trunk-build, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel15
+     - trunks
+   * - far branches, trunks
+     - 96, none
+     - 90 in 15 trunks
+   * - ``core_clk`` leaves after balancing, ss
+     - 3.593 to 4.097 ns
+     - 3.873 to 4.242 ns
+   * - setup WNS / TNS after the trees and repair
+     - -2.142 / -608.4 ns
+     - -2.225 / -598.2 ns
+   * - first global route: met1 / met2 / met3 / met4
+     - 1,700 / 1,142 / 3,208 / 2,665
+     - 1,777 / 1,217 / 880 / 408
+   * - first global route, total overflow
+     - 8,715
+     - 4,282
+   * - overflow on tiles over macros
+     - 5,290
+     - 3,461
+
+The far leaves take one stage more, so the latest ``core_clk`` leaf moved
+0.145 ns later, and the spread fell from 0.504 to 0.369 ns. What is left
+lies at the same place and is now the builder's: the south channel at
+x = 4000 to 5000 um was full in the horizontal direction (121 and 41
+overflows in its tiles), and the router lifted nets across the macros.
+
+Sink queue with its head pair in registers (not taken)
+-------------------------------------------------------
+
+The sink's decision loop (queue head, held-unit flags, packing decision,
+next head) misses setup on every layout of the packing stage: -1.918 ns at
+``u_pack.stage_first_bytes`` and -1.562 ns at ``u_queue.even_row`` on
+rel15 after the trees. A branch (queue-window, f2fe3db) kept the two head
+slots' fields in registers, loaded from the next value of the slots at
+head + 0 to 3 as the pop count selects, with a simulation check of the copy
+against the slots. The bench logs matched the old RTL's line for line at
+``N_CHAN`` = 24 and 40, and the mutants check passed (29 of 30, 17 of 20).
+rel16 laid it out from synthesis (115,866 cells, 41.77%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the trees and repair, ss
+     - rel15
+     - rel16
+   * - setup WNS / TNS
+     - -2.142 / -608.4 ns
+     - -3.218 / -1,873.0 ns
+   * - worst ``spi_rclk`` endpoint
+     - ``u_pack.stage_first_bytes[4]`` -1.92 ns
+     - ``u_queue.pair[19]`` -3.05 ns
+   * - worst ``core_clk`` endpoint
+     - ``fifo_entry[85]`` -2.14 ns
+     - ``ilk_tx_data[12]_reg`` -3.22 ns
+
+The loop left the 26-way multiplexers, but the copy's input now runs from
+the decoder's lanes through the aligner's slot allocation and then through
+the 26-way read of the slots' next value, 14 ns from ``lane_ustart[5]``.
+The change was not taken. A copy that applies the aligner's writes to the
+four slots by their distance from the tail, without the 26-way read of the
+next value, is the next thing to try. rel16 was stopped in its first
+global route.
+
+Paths after the trees
+---------------------
+
+On rel15, each worst path loses about half a nanosecond to the clock as
+well: ``fifo_entry[85]`` is launched at 3.954 ns and captured at 3.507 ns,
+``u_tx_burst.fifo[682]`` at 3.949 and 3.426 ns, and the ``spi_rclk`` path
+at 5.804 and 5.274 ns. ``fifo_entry`` is loaded from the crossing FIFO's
+storage through the read pointer's Gray-to-binary decode; ``u_tx_burst.fifo``
+takes ``cap_data`` through the byte mask and the 128-bit CRC-24 step.
