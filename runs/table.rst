@@ -455,3 +455,39 @@ Runs
      - 743 first route
      - not routed
      - 41.71% at the floorplan, 46% after global placement
+   * - layout-s15, rel14, ``make views`` at 8 threads from a clean clone
+     - b69c237 (RTL of 91c0d08)
+     - first global route; repair at the global route under way when the session stopped, databases lost with the machine
+     - -2.142 after the trees and repair; -3.821 on the first route's parasitics
+     - -608.4 after the trees and repair
+     - not recorded
+     - 8,715 first route
+     - not routed
+     - 41.65% at the floorplan
+   * - layout-s16, rel15, ``make`` to the global route at 8 threads from a clean clone
+     - b69c237 (RTL of 91c0d08)
+     - repair at the global route, stopped there by hand for the trunk run
+     - -2.142 after the trees and repair (as rel14); -3.821 on the first route's parasitics
+     - -608.4 after the trees and repair
+     - 0.019 at ss, 0.050 at ff in func, 0.031 in shift, each in its own session; 900, 106 and 1,804 hold buffers
+     - 8,715 first route (5,290 over macros); 1,564 on the placed database before the trees
+     - not routed
+     - 41.65% at the floorplan, 48% after the trees
+   * - layout-s16, trunks, from rel15's placed database at 8 threads
+     - 45d9cb8 (RTL of 91c0d08)
+     - second global route
+     - -2.225 after the trees and repair; -4.017 on the first route's parasitics, -4.265 after its repair
+     - -598.2 after the trees and repair; -564.6 after the repair at the global route
+     - as rel15 within a few buffers
+     - 4,282 first route (3,461 over macros)
+     - not routed
+     - as rel15
+   * - layout-s16, rel16, sink queue copy from every slot's next value, from synthesis at 8 threads
+     - f2fe3db (branch, not taken)
+     - first global route, stopped by hand
+     - -3.218 after the trees and repair (``u_queue.pair`` -3.05)
+     - -1,873.0 after the trees and repair
+     - not recorded
+     - not recorded
+     - not routed
+     - 41.77% at the floorplan
