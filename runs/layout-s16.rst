@@ -85,6 +85,13 @@ group's branch drivers beside it. Run from rel15's placed database
      - 5,290
      - 3,461
 
+The repair at the global route started from -4.017 ns on the first
+route's parasitics and ended at -4.265 ns (TNS -749.8 to -564.6 ns, 491
+buffers, 285 cells resized). The second route overflowed 4,010 times
+(met1 1,467, met2 1,031, met3 944, met4 568) with 67 nets across the
+macros, and setup on its parasitics was -4.947 ns, TNS -1,043.8 ns, so the
+run was not taken on to detailed routing.
+
 The far leaves take one stage more, so the latest ``core_clk`` leaf moved
 0.145 ns later, and the spread fell from 0.504 to 0.369 ns. What is left
 lies at the same place and is now the builder's: the south channel at

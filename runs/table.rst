@@ -476,10 +476,10 @@ Runs
    * - layout-s16, trunks, from rel15's placed database at 8 threads
      - 45d9cb8 (RTL of 91c0d08)
      - second global route
-     - -2.225 after the trees and repair; -4.017 on the first route's parasitics, -4.265 after its repair
-     - -598.2 after the trees and repair; -564.6 after the repair at the global route
+     - -2.225 after the trees and repair; -4.017 on the first route's parasitics, -4.265 after its repair, -4.947 on the second route's
+     - -598.2 after the trees and repair; -564.6 after the repair at the global route, -1,043.8 on the second route's parasitics
      - as rel15 within a few buffers
-     - 4,282 first route (3,461 over macros)
+     - 4,282 first route (3,461 over macros), 4,010 second route
      - not routed
      - as rel15
    * - layout-s16, rel16, sink queue copy from every slot's next value, from synthesis at 8 threads
