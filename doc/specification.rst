@@ -716,41 +716,16 @@ which is not derived here.
 Sink timing
 ~~~~~~~~~~~
 
-The packing stage's decision is the longest logic at ``spi_rclk``: the
-queue's head pointers select the two head units, whose ports look up the
-held-unit flags, and the result sets both the entry plan and the queue's
-next head. The entry itself leaves from flops, and the 24-way
-multiplexer of the held units only feeds the FIFO storage. The figures
-below come from OpenSTA on the synthesized netlist at ``N_CHAN`` = 24, at
-ss (``sky130_fd_sc_hd__ss_100C_1v60``), with ideal clocks and without wire
-load or parasitics, against the 12.86 ns period less its 0.386 ns setup
-uncertainty. Placement, clock trees and wires will take part of the margin.
-
-.. list-table:: Packing stage paths at ss, synthesized netlist
-   :header-rows: 1
-   :widths: 52 16 16
-
-   * - Path
-     - Arrival (ns)
-     - Slack (ns)
-   * - queue head, held-unit flags of both head ports, entry plan
-     - 7.26
-     - 4.92
-   * - queue head, units taken, next head and bank rows
-     - 7.21
-     - 4.97
-   * - FIFO full flag, units taken, next head
-     - 4.98
-     - 7.20
-   * - FIFO full flag, clock gates of the held units
-     - 3.87
-     - 8.16
-   * - stage units, rotation, select into a held unit
-     - 4.97
-     - 7.19
-   * - held units, 24-way multiplexer, FIFO storage
-     - 2.18
-     - 9.89
+The packing stage's decision is the longest logic at ``spi_rclk``, and it
+closes a loop: the two head units set the decision, and the decision sets
+the queue's next head. The queue therefore keeps the fields of its two
+head slots (port, flags, byte count and lane rotation) in registers of its
+own. Each cycle it reads the next value of the four slots from the head
+on, and the number of units taken picks which two of them the registers
+load, so the loop runs from flops through the held-unit lookup and the
+decision to a 3-way choice. A simulation check compares the registers
+with the slots in every cycle. The entry itself leaves from flops, and
+the 24-way multiplexer of the held units only feeds the FIFO storage.
 
 Buffer
 ------

@@ -28,6 +28,19 @@ package brg_pkg;
     logic [WORD_BITS-1:0] data1;
   } entry_t;
 
+  // sink queue slot: the unit's port and flags, its words stored apart
+  typedef struct packed {
+    logic [CH_W-1:0] port;
+    logic            sop;
+    logic [2:0]      rot;
+    logic            ready;
+    logic            eop;
+    logic            err;
+    logic [3:0]      bytes;
+    logic            dead;
+    logic            abort;
+  } slot_meta_t;
+
   // buffer tag, one byte per word
   typedef struct packed {
     logic       sop;

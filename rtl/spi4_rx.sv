@@ -75,15 +75,8 @@ module spi4_rx
   logic [SLOT_W:0]             used;
   logic [7:0][15:0]            slot_word;
   logic [SLOTS-1:0][7:0]       slot_write;
-  logic [SLOTS-1:0][CH_W-1:0]  slot_port;
-  logic [SLOTS-1:0]            slot_sop;
-  logic [SLOTS-1:0][2:0]       slot_rot;
-  logic [SLOTS-1:0]            slot_ready;
-  logic [SLOTS-1:0]            slot_eop;
-  logic [SLOTS-1:0]            slot_err;
-  logic [SLOTS-1:0][3:0]       slot_bytes;
-  logic [SLOTS-1:0]            slot_dead;
-  logic [SLOTS-1:0]            slot_abort;
+  slot_meta_t [SLOTS-1:0]      slot_meta;
+  slot_meta_t [SLOTS-1:0]      slot_meta_next;
   logic [1:0]                  unit_live;
   logic [1:0][CH_W-1:0]        unit_port;
   logic [1:0]                  unit_sop;
@@ -116,15 +109,8 @@ module spi4_rx
     .used           (used),
     .slot_word      (slot_word),
     .slot_write     (slot_write),
-    .slot_port      (slot_port),
-    .slot_sop       (slot_sop),
-    .slot_rot       (slot_rot),
-    .slot_ready     (slot_ready),
-    .slot_eop       (slot_eop),
-    .slot_err       (slot_err),
-    .slot_bytes     (slot_bytes),
-    .slot_dead      (slot_dead),
-    .slot_abort     (slot_abort),
+    .slot_meta      (slot_meta),
+    .slot_meta_next (slot_meta_next),
     .overflow_event (overflow_event)
   );
 
@@ -135,15 +121,8 @@ module spi4_rx
     .scan_en       (scan_en),
     .slot_word     (slot_word),
     .slot_write    (slot_write),
-    .slot_port     (slot_port),
-    .slot_sop      (slot_sop),
-    .slot_rot      (slot_rot),
-    .slot_ready    (slot_ready),
-    .slot_eop      (slot_eop),
-    .slot_err      (slot_err),
-    .slot_bytes    (slot_bytes),
-    .slot_dead     (slot_dead),
-    .slot_abort    (slot_abort),
+    .slot_meta     (slot_meta),
+    .slot_meta_next (slot_meta_next),
     .used          (used),
     .pop           (pop),
     .unit_live     (unit_live),

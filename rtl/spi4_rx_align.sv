@@ -30,15 +30,8 @@ module spi4_rx_align
   output logic [SLOT_W:0]             used,
   output logic [7:0][15:0]            slot_word,
   output logic [SLOTS-1:0][7:0]       slot_write,
-  output logic [SLOTS-1:0][CH_W-1:0]  slot_port,
-  output logic [SLOTS-1:0]            slot_sop,
-  output logic [SLOTS-1:0][2:0]       slot_rot,
-  output logic [SLOTS-1:0]            slot_ready,
-  output logic [SLOTS-1:0]            slot_eop,
-  output logic [SLOTS-1:0]            slot_err,
-  output logic [SLOTS-1:0][3:0]       slot_bytes,
-  output logic [SLOTS-1:0]            slot_dead,
-  output logic [SLOTS-1:0]            slot_abort,
+  output slot_meta_t [SLOTS-1:0]      slot_meta,
+  output slot_meta_t [SLOTS-1:0]      slot_meta_next,
 
   output logic                        overflow_event
 );
@@ -300,79 +293,64 @@ module spi4_rx_align
     end
   end
 
-  logic [SLOTS-1:0][CH_W-1:0] meta_port;
-  logic [SLOTS-1:0]           meta_sop;
-  logic [SLOTS-1:0][2:0]      meta_rot;
-  logic [SLOTS-1:0]           meta_ready;
-  logic [SLOTS-1:0]           meta_eop;
-  logic [SLOTS-1:0]           meta_err;
-  logic [SLOTS-1:0][3:0]      meta_bytes;
-  logic [SLOTS-1:0]           meta_dead;
-  logic [SLOTS-1:0]           meta_abort;
+  // The next value of each slot's fields is given to the queue as well,
+  // which keeps its own copy of the two slots at its head.
+  slot_meta_t [SLOTS-1:0] meta;
+  slot_meta_t [SLOTS-1:0] meta_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      meta_port <= '0;
-      meta_sop <= '0;
-      meta_rot <= '0;
-      meta_ready <= '0;
-      meta_eop <= '0;
-      meta_err <= '0;
-      meta_bytes <= '0;
-      meta_dead <= '0;
-      meta_abort <= '0;
-    end else begin
-      for (int i = 0; i < SLOTS; i++) begin
-        if (slot_is_abort[i]) begin
-          meta_port[i] <= abort_port;
-          meta_sop[i] <= 1'b0;
-          meta_rot[i] <= '0;
-          meta_ready[i] <= 1'b1;
-          meta_eop[i] <= 1'b0;
-          meta_err[i] <= 1'b0;
-          meta_bytes[i] <= '0;
-          meta_dead[i] <= 1'b0;
-          meta_abort[i] <= 1'b1;
-        end
-        if (|(slot_role[i] & role_alloc)) begin
-          meta_abort[i] <= 1'b0;
-          meta_eop[i] <= 1'b0;
-          meta_err[i] <= 1'b0;
-          meta_bytes[i] <= '0;
-          for (int r = ROLE_N; r < ROLES; r++) begin
-            if (slot_role[i][r]) begin
-              meta_port[i] <= role_port[r];
-              meta_sop[i] <= role_sop[r];
-              meta_rot[i] <= role_rot[r];
-              meta_dead[i] <= role_dead[r];
-            end
+  always_comb begin
+    meta_next = meta;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_is_abort[i]) begin
+        meta_next[i].port = abort_port;
+        meta_next[i].sop = 1'b0;
+        meta_next[i].rot = '0;
+        meta_next[i].ready = 1'b1;
+        meta_next[i].eop = 1'b0;
+        meta_next[i].err = 1'b0;
+        meta_next[i].bytes = '0;
+        meta_next[i].dead = 1'b0;
+        meta_next[i].abort = 1'b1;
+      end
+      if (|(slot_role[i] & role_alloc)) begin
+        meta_next[i].abort = 1'b0;
+        meta_next[i].eop = 1'b0;
+        meta_next[i].err = 1'b0;
+        meta_next[i].bytes = '0;
+        for (int r = ROLE_N; r < ROLES; r++) begin
+          if (slot_role[i][r]) begin
+            meta_next[i].port = role_port[r];
+            meta_next[i].sop = role_sop[r];
+            meta_next[i].rot = role_rot[r];
+            meta_next[i].dead = role_dead[r];
           end
-          meta_ready[i] <= |(slot_role[i] & role_ready);
-        end else if (|(slot_role[i] & role_ready)) begin
-          meta_ready[i] <= 1'b1;
         end
-        if (|(slot_role[i] & role_end)) begin
-          meta_eop[i] <= |(slot_role[i] & role_eop);
-          meta_err[i] <= |(slot_role[i] & role_err);
-          for (int r = 0; r < ROLES; r++) begin
-            if (slot_role[i][r]) begin
-              meta_bytes[i] <= role_bytes[r];
-            end
+        meta_next[i].ready = |(slot_role[i] & role_ready);
+      end else if (|(slot_role[i] & role_ready)) begin
+        meta_next[i].ready = 1'b1;
+      end
+      if (|(slot_role[i] & role_end)) begin
+        meta_next[i].eop = |(slot_role[i] & role_eop);
+        meta_next[i].err = |(slot_role[i] & role_err);
+        for (int r = 0; r < ROLES; r++) begin
+          if (slot_role[i][r]) begin
+            meta_next[i].bytes = role_bytes[r];
           end
         end
       end
     end
   end
 
-  assign slot_port = meta_port;
-  assign slot_sop = meta_sop;
-  assign slot_rot = meta_rot;
-  assign slot_ready = meta_ready;
-  assign slot_eop = meta_eop;
-  assign slot_err = meta_err;
-  assign slot_bytes = meta_bytes;
-  assign slot_dead = meta_dead;
-  assign slot_abort = meta_abort;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= '0;
+    end else begin
+      meta <= meta_next;
+    end
+  end
+
+  assign slot_meta = meta;
+  assign slot_meta_next = meta_next;
 
   // word writes, each lane into the slot of its unit
   assign slot_word = lane_word;

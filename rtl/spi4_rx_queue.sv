@@ -14,15 +14,8 @@ module spi4_rx_queue
   // slots written by the aligner
   input  logic [7:0][15:0]            slot_word,
   input  logic [SLOTS-1:0][7:0]       slot_write,
-  input  logic [SLOTS-1:0][CH_W-1:0]  slot_port,
-  input  logic [SLOTS-1:0]            slot_sop,
-  input  logic [SLOTS-1:0][2:0]       slot_rot,
-  input  logic [SLOTS-1:0]            slot_ready,
-  input  logic [SLOTS-1:0]            slot_eop,
-  input  logic [SLOTS-1:0]            slot_err,
-  input  logic [SLOTS-1:0][3:0]       slot_bytes,
-  input  logic [SLOTS-1:0]            slot_dead,
-  input  logic [SLOTS-1:0]            slot_abort,
+  input  slot_meta_t [SLOTS-1:0]      slot_meta,
+  input  slot_meta_t [SLOTS-1:0]      slot_meta_next,
   input  logic [SLOT_W:0]             used,
   output logic [1:0]                  pop,
 
@@ -77,21 +70,39 @@ module spi4_rx_queue
   // ---------------------------------------------------------------
   // head and the slot after it
 
-  logic [SLOT_W-1:0] head;
-  logic [SLOT_W-1:0] head_next;
-  logic [SLOT_W-1:0] head_after;
-  logic [SLOT_W-1:0] head_after_next;
-  logic              first_ready;
-  logic              second_ready;
-  logic              skip;
+  // The fields of the head pair are copied into registers from the next
+  // value of the slots, so that the packing decision and the head's
+  // advance start from flops and not from the slot multiplexers. The copy
+  // is taken from the slots that the advance will leave at the head: the
+  // next two at each pop count, read ahead of the pop.
+  function automatic logic [SLOT_W-1:0] slot_step(input logic [SLOT_W-1:0] slot, input int step);
+    logic [SLOT_W:0] sum;
+    sum = {1'b0, slot} + (SLOT_W+1)'(step);
+    if (sum >= (SLOT_W+1)'(SLOTS)) begin
+      sum = sum - (SLOT_W+1)'(SLOTS);
+    end
+    return sum[SLOT_W-1:0];
+  endfunction
 
-  assign first_ready = (used != '0) && slot_ready[head];
-  assign second_ready = (used > (SLOT_W+1)'(1)) && slot_ready[head_after];
+  logic [SLOT_W-1:0]     head;
+  logic [SLOT_W-1:0]     head_after;
+  logic [SLOT_W-1:0]     head_second;
+  logic [SLOT_W-1:0]     head_third;
+  logic [SLOT_W-1:0]     head_next;
+  slot_meta_t [3:0]      ahead;
+  slot_meta_t [1:0]      pair;
+  slot_meta_t [1:0]      pair_next;
+  logic                  first_ready;
+  logic                  second_ready;
+  logic                  skip;
+
+  assign first_ready = (used != '0) && pair[0].ready;
+  assign second_ready = (used > (SLOT_W+1)'(1)) && pair[1].ready;
 
   // drop dead slots, offer the rest
-  assign skip = first_ready && slot_dead[head];
-  assign unit_live[0] = first_ready && !slot_dead[head];
-  assign unit_live[1] = unit_live[0] && second_ready && !slot_dead[head_after];
+  assign skip = first_ready && pair[0].dead;
+  assign unit_live[0] = first_ready && !pair[0].dead;
+  assign unit_live[1] = unit_live[0] && second_ready && !pair[1].dead;
 
   assign pop = skip ? 2'd1 : take;
 
@@ -100,23 +111,52 @@ module spi4_rx_queue
     if (core_rst_seen) begin
       head_next = '0;
     end else if (pop == 2'd2) begin
-      head_next = (head_after == SLOT_W'(SLOTS - 1)) ? '0 : head_after + 1'b1;
+      head_next = head_second;
     end else if (pop == 2'd1) begin
       head_next = head_after;
     end
   end
 
-  // The slot after the head is registered beside it, so that the reads of
-  // the second slot start from flops.
-  assign head_after_next = (head_next == SLOT_W'(SLOTS - 1)) ? '0 : head_next + 1'b1;
+  // read the next value of the four slots from the head on
+  assign ahead[0] = slot_meta_next[head];
+  assign ahead[1] = slot_meta_next[head_after];
+  assign ahead[2] = slot_meta_next[head_second];
+  assign ahead[3] = slot_meta_next[head_third];
+
+  always_comb begin
+    if (core_rst_seen) begin
+      pair_next = {slot_meta_next[1], slot_meta_next[0]};
+    end else if (pop == 2'd2) begin
+      pair_next = {ahead[3], ahead[2]};
+    end else if (pop == 2'd1) begin
+      pair_next = {ahead[2], ahead[1]};
+    end else begin
+      pair_next = {ahead[1], ahead[0]};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
       head_after <= SLOT_W'(1);
+      head_second <= SLOT_W'(2);
+      head_third <= SLOT_W'(3);
+      pair <= '0;
     end else begin
       head <= head_next;
-      head_after <= head_after_next;
+      head_after <= slot_step(head_next, 1);
+      head_second <= slot_step(head_next, 2);
+      head_third <= slot_step(head_next, 3);
+      pair <= pair_next;
+    end
+  end
+
+  // check the copy against the slots
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      assert (pair[0] === slot_meta[head] && pair[1] === slot_meta[head_after])
+        else $error("head pair copy %h %h differs from slots %0d and %0d, which hold %h %h",
+                    pair[0], pair[1], head, head_after, slot_meta[head], slot_meta[head_after]);
     end
   end
 
@@ -160,19 +200,14 @@ module spi4_rx_queue
   assign unit_lanes[0] = odd_head ? odd_lanes : even_lanes;
   assign unit_lanes[1] = odd_head ? even_lanes : odd_lanes;
 
-  assign unit_port[0] = slot_port[head];
-  assign unit_port[1] = slot_port[head_after];
-  assign unit_sop[0] = slot_sop[head];
-  assign unit_sop[1] = slot_sop[head_after];
-  assign unit_eop[0] = slot_eop[head];
-  assign unit_eop[1] = slot_eop[head_after];
-  assign unit_err[0] = slot_err[head];
-  assign unit_err[1] = slot_err[head_after];
-  assign unit_abort[0] = slot_abort[head];
-  assign unit_abort[1] = slot_abort[head_after];
-  assign unit_bytes[0] = slot_bytes[head];
-  assign unit_bytes[1] = slot_bytes[head_after];
-  assign unit_rot[0] = slot_rot[head];
-  assign unit_rot[1] = slot_rot[head_after];
+  for (genvar k = 0; k < 2; k++) begin : g_unit
+    assign unit_port[k] = pair[k].port;
+    assign unit_sop[k] = pair[k].sop;
+    assign unit_eop[k] = pair[k].eop;
+    assign unit_err[k] = pair[k].err;
+    assign unit_abort[k] = pair[k].abort;
+    assign unit_bytes[k] = pair[k].bytes;
+    assign unit_rot[k] = pair[k].rot;
+  end
 
 endmodule
