@@ -720,10 +720,11 @@ The packing stage's decision is the longest logic at ``spi_rclk``, and it
 closes a loop: the two head units set the decision, and the decision sets
 the queue's next head. The queue therefore keeps the fields of its two
 head slots (port, flags, byte count and lane rotation) in registers of its
-own. Each cycle it reads the next value of the four slots from the head
-on, and the number of units taken picks which two of them the registers
-load, so the loop runs from flops through the held-unit lookup and the
-decision to a 3-way choice. A simulation check compares the registers
+own. Each cycle the aligner gives the four slots from the head on as they
+will stand after the cycle's writes, each updated by its own distance
+from the tail, and the number of units taken picks which two of them the
+registers load, so the loop runs from flops through the held-unit lookup
+and the decision to a 3-way choice. A simulation check compares the registers
 with the slots in every cycle. The entry itself leaves from flops, and
 the 24-way multiplexer of the held units only feeds the FIFO storage.
 

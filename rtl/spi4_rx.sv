@@ -76,7 +76,8 @@ module spi4_rx
   logic [7:0][15:0]            slot_word;
   logic [SLOTS-1:0][7:0]       slot_write;
   slot_meta_t [SLOTS-1:0]      slot_meta;
-  slot_meta_t [SLOTS-1:0]      slot_meta_next;
+  logic [3:0][SLOT_W-1:0]      ahead;
+  slot_meta_t [3:0]            ahead_next;
   logic [1:0]                  unit_live;
   logic [1:0][CH_W-1:0]        unit_port;
   logic [1:0]                  unit_sop;
@@ -110,7 +111,8 @@ module spi4_rx
     .slot_word      (slot_word),
     .slot_write     (slot_write),
     .slot_meta      (slot_meta),
-    .slot_meta_next (slot_meta_next),
+    .ahead          (ahead),
+    .ahead_next     (ahead_next),
     .overflow_event (overflow_event)
   );
 
@@ -122,7 +124,8 @@ module spi4_rx
     .slot_word     (slot_word),
     .slot_write    (slot_write),
     .slot_meta     (slot_meta),
-    .slot_meta_next (slot_meta_next),
+    .ahead         (ahead),
+    .ahead_next    (ahead_next),
     .used          (used),
     .pop           (pop),
     .unit_live     (unit_live),

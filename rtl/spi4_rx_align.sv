@@ -31,7 +31,8 @@ module spi4_rx_align
   output logic [7:0][15:0]            slot_word,
   output logic [SLOTS-1:0][7:0]       slot_write,
   output slot_meta_t [SLOTS-1:0]      slot_meta,
-  output slot_meta_t [SLOTS-1:0]      slot_meta_next,
+  input  logic [3:0][SLOT_W-1:0]      ahead,
+  output slot_meta_t [3:0]            ahead_next,
 
   output logic                        overflow_event
 );
@@ -293,51 +294,85 @@ module spi4_rx_align
     end
   end
 
-  // The next value of each slot's fields is given to the queue as well,
-  // which keeps its own copy of the two slots at its head.
+  // A slot's fields after this cycle's writes: an abort entry, an
+  // allocation, a release with the burst's end flags.
+  function automatic slot_meta_t slot_update(
+    input slot_meta_t                 current,
+    input logic                       is_abort,
+    input logic [ROLES-1:0]           role,
+    input logic [CH_W-1:0]            abort_from,
+    input logic [ROLES-1:0]           alloc,
+    input logic [ROLES-1:0]           ready,
+    input logic [ROLES-1:0]           ends,
+    input logic [ROLES-1:0]           eop,
+    input logic [ROLES-1:0]           err,
+    input logic [ROLES-1:0][3:0]      bytes,
+    input logic [ROLES-1:0][CH_W-1:0] port,
+    input logic [ROLES-1:0]           sop,
+    input logic [ROLES-1:0][2:0]      rot,
+    input logic [ROLES-1:0]           dead
+  );
+    slot_meta_t next;
+    next = current;
+    if (is_abort) begin
+      next.port = abort_from;
+      next.sop = 1'b0;
+      next.rot = '0;
+      next.ready = 1'b1;
+      next.eop = 1'b0;
+      next.err = 1'b0;
+      next.bytes = '0;
+      next.dead = 1'b0;
+      next.abort = 1'b1;
+    end
+    if (|(role & alloc)) begin
+      next.abort = 1'b0;
+      next.eop = 1'b0;
+      next.err = 1'b0;
+      next.bytes = '0;
+      for (int r = ROLE_N; r < ROLES; r++) begin
+        if (role[r]) begin
+          next.port = port[r];
+          next.sop = sop[r];
+          next.rot = rot[r];
+          next.dead = dead[r];
+        end
+      end
+      next.ready = |(role & ready);
+    end else if (|(role & ready)) begin
+      next.ready = 1'b1;
+    end
+    if (|(role & ends)) begin
+      next.eop = |(role & eop);
+      next.err = |(role & err);
+      for (int r = 0; r < ROLES; r++) begin
+        if (role[r]) begin
+          next.bytes = bytes[r];
+        end
+      end
+    end
+    return next;
+  endfunction
+
   slot_meta_t [SLOTS-1:0] meta;
   slot_meta_t [SLOTS-1:0] meta_next;
 
   always_comb begin
-    meta_next = meta;
     for (int i = 0; i < SLOTS; i++) begin
-      if (slot_is_abort[i]) begin
-        meta_next[i].port = abort_port;
-        meta_next[i].sop = 1'b0;
-        meta_next[i].rot = '0;
-        meta_next[i].ready = 1'b1;
-        meta_next[i].eop = 1'b0;
-        meta_next[i].err = 1'b0;
-        meta_next[i].bytes = '0;
-        meta_next[i].dead = 1'b0;
-        meta_next[i].abort = 1'b1;
-      end
-      if (|(slot_role[i] & role_alloc)) begin
-        meta_next[i].abort = 1'b0;
-        meta_next[i].eop = 1'b0;
-        meta_next[i].err = 1'b0;
-        meta_next[i].bytes = '0;
-        for (int r = ROLE_N; r < ROLES; r++) begin
-          if (slot_role[i][r]) begin
-            meta_next[i].port = role_port[r];
-            meta_next[i].sop = role_sop[r];
-            meta_next[i].rot = role_rot[r];
-            meta_next[i].dead = role_dead[r];
-          end
-        end
-        meta_next[i].ready = |(slot_role[i] & role_ready);
-      end else if (|(slot_role[i] & role_ready)) begin
-        meta_next[i].ready = 1'b1;
-      end
-      if (|(slot_role[i] & role_end)) begin
-        meta_next[i].eop = |(slot_role[i] & role_eop);
-        meta_next[i].err = |(slot_role[i] & role_err);
-        for (int r = 0; r < ROLES; r++) begin
-          if (slot_role[i][r]) begin
-            meta_next[i].bytes = role_bytes[r];
-          end
-        end
-      end
+      meta_next[i] = slot_update(meta[i], slot_is_abort[i], slot_role[i], abort_port, role_alloc, role_ready,
+                                 role_end, role_eop, role_err, role_bytes, role_port, role_sop, role_rot, role_dead);
+    end
+  end
+
+  // The queue keeps a copy of the two slots at its head. It is given the
+  // four slots from the head on as they will stand after this cycle, each
+  // updated by its own distance from the tail, so that the copy does not
+  // wait for every slot's next value and a 26-way read of it.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      ahead_next[k] = slot_update(meta[ahead[k]], slot_is_abort[ahead[k]], slot_role[ahead[k]], abort_port,
+                                  role_alloc, role_ready, role_end, role_eop, role_err, role_bytes, role_port,
+                                  role_sop, role_rot, role_dead);
     end
   end
 
@@ -350,7 +385,6 @@ module spi4_rx_align
   end
 
   assign slot_meta = meta;
-  assign slot_meta_next = meta_next;
 
   // word writes, each lane into the slot of its unit
   assign slot_word = lane_word;

@@ -15,7 +15,8 @@ module spi4_rx_queue
   input  logic [7:0][15:0]            slot_word,
   input  logic [SLOTS-1:0][7:0]       slot_write,
   input  slot_meta_t [SLOTS-1:0]      slot_meta,
-  input  slot_meta_t [SLOTS-1:0]      slot_meta_next,
+  output logic [3:0][SLOT_W-1:0]      ahead,
+  input  slot_meta_t [3:0]            ahead_next,
   input  logic [SLOT_W:0]             used,
   output logic [1:0]                  pop,
 
@@ -70,11 +71,11 @@ module spi4_rx_queue
   // ---------------------------------------------------------------
   // head and the slot after it
 
-  // The fields of the head pair are copied into registers from the next
-  // value of the slots, so that the packing decision and the head's
-  // advance start from flops and not from the slot multiplexers. The copy
-  // is taken from the slots that the advance will leave at the head: the
-  // next two at each pop count, read ahead of the pop.
+  // The fields of the head pair are copied into registers, so that the
+  // packing decision and the head's advance start from flops and not from
+  // the slot multiplexers. The aligner gives the four slots from the head
+  // on as they will stand after this cycle's writes, and the pop count
+  // picks the two that the advance leaves at the head.
   function automatic logic [SLOT_W-1:0] slot_step(input logic [SLOT_W-1:0] slot, input int step);
     logic [SLOT_W:0] sum;
     sum = {1'b0, slot} + (SLOT_W+1)'(step);
@@ -89,7 +90,6 @@ module spi4_rx_queue
   logic [SLOT_W-1:0]     head_second;
   logic [SLOT_W-1:0]     head_third;
   logic [SLOT_W-1:0]     head_next;
-  slot_meta_t [3:0]      ahead;
   slot_meta_t [1:0]      pair;
   slot_meta_t [1:0]      pair_next;
   logic                  first_ready;
@@ -117,21 +117,19 @@ module spi4_rx_queue
     end
   end
 
-  // read the next value of the four slots from the head on
-  assign ahead[0] = slot_meta_next[head];
-  assign ahead[1] = slot_meta_next[head_after];
-  assign ahead[2] = slot_meta_next[head_second];
-  assign ahead[3] = slot_meta_next[head_third];
+  // A core reset seen moves the head to slot 0.
+  assign ahead = core_rst_seen ? {SLOT_W'(3), SLOT_W'(2), SLOT_W'(1), SLOT_W'(0)}
+                               : {head_third, head_second, head_after, head};
 
   always_comb begin
     if (core_rst_seen) begin
-      pair_next = {slot_meta_next[1], slot_meta_next[0]};
+      pair_next = {ahead_next[1], ahead_next[0]};
     end else if (pop == 2'd2) begin
-      pair_next = {ahead[3], ahead[2]};
+      pair_next = {ahead_next[3], ahead_next[2]};
     end else if (pop == 2'd1) begin
-      pair_next = {ahead[2], ahead[1]};
+      pair_next = {ahead_next[2], ahead_next[1]};
     end else begin
-      pair_next = {ahead[1], ahead[0]};
+      pair_next = {ahead_next[1], ahead_next[0]};
     end
   end
 
