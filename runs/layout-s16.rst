@@ -98,8 +98,8 @@ lies at the same place and is now the builder's: the south channel at
 x = 4000 to 5000 um was full in the horizontal direction (121 and 41
 overflows in its tiles), and the router lifted nets across the macros.
 
-Sink queue with its head pair in registers (not taken)
--------------------------------------------------------
+Sink queue with its head pair in registers
+------------------------------------------
 
 The sink's decision loop (queue head, held-unit flags, packing decision,
 next head) misses setup on every layout of the packing stage: -1.918 ns at
@@ -127,13 +127,17 @@ rel16 laid it out from synthesis (115,866 cells, 41.77%):
      - ``fifo_entry[85]`` -2.14 ns
      - ``ilk_tx_data[12]_reg`` -3.22 ns
 
-The loop left the 26-way multiplexers, but the copy's input now runs from
+The loop left the 26-way multiplexers, but the copy's input now ran from
 the decoder's lanes through the aligner's slot allocation and then through
 the 26-way read of the slots' next value, 14 ns from ``lane_ustart[5]``.
-The change was not taken. A copy that applies the aligner's writes to the
-four slots by their distance from the tail, without the 26-way read of the
-next value, is the next thing to try. rel16 was stopped in its first
-global route.
+That version was not taken, and rel16 was stopped in its first global
+route. The version taken (commits c3ca24a and 1de753f) applies the cycle's
+writes to the four slots from the head on alone, each by its distance from
+the tail, so the copy's input no longer waits for every slot's next value.
+Its bench logs also match the old RTL's at ``N_CHAN`` = 24 and 40, the
+copy check stops nine of the eleven bench runs when the pop-2 choice takes
+the wrong slot, and bench, coverage and mutants pass (29 of 30, 17 of 20,
+the same four survivors as before the change, none in the sink).
 
 Paths after the trees
 ---------------------
@@ -144,3 +148,43 @@ well: ``fifo_entry[85]`` is launched at 3.954 ns and captured at 3.507 ns,
 at 5.804 and 5.274 ns. ``fifo_entry`` is loaded from the crossing FIFO's
 storage through the read pointer's Gray-to-binary decode; ``u_tx_burst.fifo``
 takes ``cap_data`` through the byte mask and the 128-bit CRC-24 step.
+
+rel18
+-----
+
+rel18 is a clean clone of the sink queue copy on the clock trunks (the RTL
+and flow of 1de753f), ``make`` to the global route at 8 threads from
+synthesis: 116,045 cells (107,537 without buffers and ties), 41.82% at the
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - trunk run (RTL of 91c0d08)
+     - rel18
+   * - ``core_clk`` leaves after balancing, ss
+     - 3.873 to 4.242 ns
+     - 4.038 to 4.407 ns
+   * - ``spi_rclk`` leaves after balancing, ss
+     - 5.396 to 6.024 ns
+     - 4.809 to 5.420 ns
+   * - setup WNS / TNS after the trees and repair
+     - -2.225 / -598.2 ns
+     - -1.610 / -89.2 ns
+   * - worst ``spi_rclk`` endpoint
+     - ``u_pack.stage_first_bytes[4]`` -1.92 ns
+     - ``u_pack.unit_eop[0]`` (the copy) -1.26 ns
+   * - worst ``core_clk`` endpoint
+     - ``fifo_entry[85]`` -2.14 ns
+     - ``u_tx_burst.head[72]`` -1.61 ns
+   * - first global route: met1 / met2 / met3 / met4
+     - 1,777 / 1,217 / 880 / 408
+     - 20 / 12 / 61 / 162
+   * - first global route, total overflow
+     - 4,282
+     - 255
+
+rel18's placement differs from rel15's, so the overflow that fell from
+4,282 to 255 is the placement's as much as the RTL's. Where rel18 put the
+builder's word FIFO has not been read yet.
