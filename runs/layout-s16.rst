@@ -185,6 +185,21 @@ floorplan.
      - 4,282
      - 255
 
-rel18's placement differs from rel15's, so the overflow that fell from
-4,282 to 255 is the placement's as much as the RTL's. Where rel18 put the
-builder's word FIFO has not been read yet.
+rel18's placement differs from rel15's. It put the builder's word FIFO
+at the height of the north row, 1,020 of its flops at x = 4800 to 5600 um,
+228 further east and 152 beside ``u_b1s3``, and none in the south channel,
+so the read data no longer crosses the south row. The fall from 4,282 to
+255 overflows is therefore the placement's as much as the RTL's, and the
+placer is free to put the FIFO in the south channel again.
+
+Two ways to hold the builder out of the south channel were tried on
+rel15's synthesis. Soft blockages under ``u_b0s3`` and the tag stopped
+global placement (``GPL-0305``, RePlAce diverged) after the read-path
+region's target density was set to -0.15 (``GPL-0302``), in both runs that
+had them. A region for the builder (its registers and the logic back to
+the previous registers, 4,940 cells, in an inclusive region over the
+east end) took the ``core_clk`` multiplexer into the group through the
+registers' clock pins, so the multiplexer was placed 2.1 mm from its port
+and the latest ``core_clk`` leaf came at 7.917 ns (rel17). Neither change
+is in the flow. A region whose walk leaves clock and reset pins out has
+not been run.
