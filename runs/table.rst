@@ -491,3 +491,21 @@ Runs
      - not recorded
      - not routed
      - 41.77% at the floorplan
+   * - layout-s16, rel17, builder region on the trunks, from rel15's synthesis at 8 threads
+     - branch builder-region (not kept)
+     - first global route, stopped by hand (the ``core_clk`` multiplexer had joined the builder's region)
+     - -3.159 after the trees and repair
+     - -2,112.4 after the trees and repair
+     - not recorded
+     - not recorded
+     - not routed
+     - 41.65% at the floorplan
+   * - layout-s16, rel18, sink queue copy on the clock trunks, ``make`` from synthesis at 8 threads
+     - 1de753f
+     - repair at the global route
+     - -1.610 after the trees and repair
+     - -89.2 after the trees and repair
+     - not recorded
+     - 255 first route (met4 162)
+     - not routed
+     - 41.82% at the floorplan
