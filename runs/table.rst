@@ -505,7 +505,7 @@ Runs
      - repair at the global route
      - -1.610 after the trees and repair
      - -89.2 after the trees and repair
-     - not recorded
+     - 0.033 at ss, 0.050 at ff in func, 0.042 in shift, each in its own session; 895, 127 and 1,018 hold buffers
      - 255 first route (met4 162)
      - not routed
-     - 41.82% at the floorplan
+     - 41.82% at the floorplan, 48% after the trees
