@@ -27,31 +27,40 @@ state that another running domain reads only through a synchronizer
 receiver). Each mend has a bench test or an RTL assertion that fails
 without it. From the placed timing of rel13 the end ring is read in three
 stages and the masked XON is registered beside its users (XOFF bound 8 of
-12 core_clk edges). With registers that have a load enable mapped to
+12 core_clk edges). From the placed timing of rel15 the sink queue keeps
+its two head slots in registers of its own (commit 1de753f), with the same
+behaviour at the ports. With registers that have a load enable mapped to
 edfxtp and state registers kept in their RTL encoding, synthesis gives
-113,518 cells (105,352 without buffers and ties) at N_CHAN = 24, in a
-scratch synthesis of this RTL.
+116,045 cells (107,537 without buffers and ties) at N_CHAN = 24 (rel18).
 
-No layout of this commit's RTL exists yet:
+No layout of this commit's RTL has been routed yet:
 
-- rel13 laid out the RTL with the end ring before those two changes
-  (runs/layout-s14.rst) and was stopped at its first global route (743
-  overflows). After the clock trees it missed setup by 5.389 ns at ss on
-  the ring's one-cycle read, by 4.56 ns on the XON mask in front of the
-  pick and by 4.66 ns on the sink queue's read into the packing stage.
-  The first two paths have since changed in the RTL; the third has not.
-- rel12 laid out the RTL before the end ring (runs/layout-s13.rst) and is
-  the only layout of this flow taken through the post-route repair, the
-  final database and `signoff run`. LVS, routing, power, static IR drop
-  (2.78% per rail), the constraints and hold in both modes at every corner
-  pass there. Setup misses by 4.436 ns at ss through a wire buffer that
-  the post-route repair inserted, and the clock targets, antenna, slew,
-  clock slew at tt, the crossings and the RTL comparison are open
+- rel18 laid out this commit's RTL and flow (runs/layout-s16.rst) from
+  synthesis to the repair at its global route, where the session ended.
+  After the clock trees setup missed by 1.610 ns at ss (TNS -89.2 ns), on
+  the builder's head register in core_clk and on the sink queue's copy of
+  its head pair in spi_rclk, and the first global route overflowed 255
+  times.
+- rel15 laid out the RTL before the sink queue's copy (91c0d08) to its
+  global route. Its first route overflowed 8,715 times across the fourth
+  slice column's macros, where the core_clk branches to the east end and
+  the builder's word FIFO, placed in the south channel, crossed them. The
+  far core_clk branches now share trunks (commit 45d9cb8), which took the
+  same placement to 4,282 overflows.
+- rel12 laid out the RTL of f6ca9da, before the end ring
+  (runs/layout-s13.rst), and is the last layout that finished: the only
+  one of this flow taken through the post-route repair, the final
+  database and `signoff run`. LVS, routing, power, static IR drop (2.78%
+  per rail), the constraints and hold in both modes at every corner pass
+  there. Setup misses by 4.436 ns at ss through a wire buffer that the
+  post-route repair inserted, and the clock targets, antenna, slew, clock
+  slew at tt, the crossings and the RTL comparison are open
   (signoff/pending).
 
 Figures in the table below name their run; those of pass10, pass17 and
-rel10 are of the RTL at f1f613b, and those of rel12 of the RTL before the
-end ring.
+rel10 are of the RTL at f1f613b, those of rel12 of the RTL of f6ca9da,
+those of rel13 of b2f0f97's, those of rel15 of 91c0d08's and those of
+rel18 of this commit's.
 
 Routed parasitics are extracted per corner, with the kit's max RC rules
 for ss and min RC rules for ff as sign-off times them, and scan_in is
@@ -72,19 +81,19 @@ the bands around them.
 | Ingress payload, 256-byte bursts | at least 15.0 B/cycle | 15.73 B/cycle | bench workload, commit 91c0d08 |
 | Egress payload, 256-byte bursts | at least 15.0 B/cycle | 15.52 B/cycle | same |
 | XOFF latency | at most 12 core cycles | 7 cycles (worst seen, bound 8) | bench xoff, commit 91c0d08 |
-| Cell count | about 37,000 planned | 113,518 (105,352 without buffers and ties) at N_CHAN = 24, this commit's RTL (scratch synthesis); 116,501 (108,252) for rel13's RTL; 111,804 (103,517) for the RTL before the end ring (rel12); 87,624 at f1f613b; 100,215 at 32 at the first synthesis | synthesis, runs/layout-s14.rst, runs/sink-rate.rst, runs/placed-s6.rst |
-| core_clk insertion delay, ss, func | at most 3.5 ns | 3.754 ns on rel12's routed database (RTL before the end ring, extracted, runs/layout-s13.rst), 3.531 ns at its global route; rel13's leaves 3.500 to 3.770 ns after the trees (runs/layout-s14.rst); 3.561 ns after the trees on f1f613b's RTL (rel10) | runs/layout-s13.rst, runs/layout-s14.rst, runs/route-s10.rst |
+| Cell count | about 37,000 planned | 116,045 (107,537 without buffers and ties) at N_CHAN = 24, this commit's RTL (rel18); 113,518 (105,352) for 91c0d08's RTL (rel15); 116,501 (108,252) for rel13's RTL; 111,804 (103,517) for the RTL before the end ring (rel12); 87,624 at f1f613b; 100,215 at 32 at the first synthesis | synthesis, runs/layout-s16.rst, runs/layout-s14.rst, runs/sink-rate.rst, runs/placed-s6.rst |
+| core_clk insertion delay, ss, func | at most 3.5 ns | 3.754 ns on rel12's routed database (RTL before the end ring, extracted, runs/layout-s13.rst), 3.531 ns at its global route; rel18's leaves 4.038 to 4.407 ns after the trees on the calibrated clock wire estimate, one stage more on the trunks (runs/layout-s16.rst); rel13's leaves 3.500 to 3.770 ns after the trees (runs/layout-s14.rst); 3.561 ns after the trees on f1f613b's RTL (rel10) | runs/layout-s13.rst, runs/layout-s16.rst, runs/layout-s14.rst, runs/route-s10.rst |
 | core_clk insertion delay, ss, shift | at most 3.5 ns | 6.353 ns from scan_clk on rel12's routed database; about 4.1 ns is core_clk's own floor behind the scan port, so three attempts have missed it | runs/layout-s13.rst, runs/route-s10.rst, runs/route-s8.rst |
 | Skew without scheduled offset | at most 0.6 ns | rel12 routed, ss: core_clk 0.808, spi_rclk 1.047 ns (missed), fc_clk 0.335, pclk 0.364, tsclk 0.062 ns; every domain within 0.332 ns at ff; shift across all five domains 1.428 ns at ss (missed), 0.446 ns at ff. At rel12's global route: core_clk 0.369, spi_rclk 0.462 ns, shift 0.616 ns | runs/layout-s13.rst |
 | Scheduled offsets | within 1.5 ns either way | 135 SRAM capture registers, planned -0.300 ns, measured -0.429 to +0.003 ns at ss on rel12's routed database, listed in flow/offsets.tcl | runs/layout-s13.rst |
-| Hold buffers | at most 8% of cell area | 1.40% (1,946 buffers, 19,479 um2), rel12 routed and repaired; rel13 after the trees: 607 at ss and 61 at ff in func, 272 in shift | runs/layout-s13.rst, runs/layout-s14.rst |
+| Hold buffers | at most 8% of cell area | 1.40% (1,946 buffers, 19,479 um2), rel12 routed and repaired; rel18 after the trees: 895 at ss and 127 at ff in func, 1,018 in shift | runs/layout-s13.rst, runs/layout-s16.rst |
 | SRAM clock against its capture registers (case S3) | lead at most 0 ns | -0.159 ns at ss and 0.009 ns at ff (missed) on rel12's routed database; -0.224 and -0.065 ns at its global route | runs/layout-s13.rst |
 | Clock-pin slew at tt (sign-off clocks check) | at most 150 ps | 128 of 20,982 clock pins over on rel12's routed database, all SRAM capture registers, worst 518.9 ps (sign-off) | runs/layout-s13.rst |
 | Static IR drop per rail | at most 3% | 2.78% on each rail (50 mV), sign-off's static run on rel12's routed database with its estimated SRAM power; the specification's hand estimate was about 6 mV | runs/layout-s13.rst |
 | Setup WNS, routed, func, ss | 0 ns | -4.436 ns on the sign-off timer, rel12 routed and repaired (reg_addr[6] to u_regs.sel_quantum[8] through a repair wire buffer driving 0.32 pF), 521 endpoints; -1.001 ns after the setup repair before its route | runs/layout-s13.rst |
 | Hold WNS, routed | 0 ns | met in func and shift at every corner on the sign-off timer, rel12 routed and repaired | runs/layout-s13.rst |
-| Setup WNS at global route, ss | none set (signed off on the routed design) | -1.313 ns, TNS -104.8 ns, 505 endpoints, 583 overflows (rel12); rel13 stopped at its first global route with 743 overflows | runs/layout-s13.rst, runs/layout-s14.rst |
-| Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -5.389 ns after the trees and repair, TNS -4,436.8 ns (rel13, the ring read, since pipelined); -1.436 ns (rel12) | runs/layout-s14.rst, runs/layout-s13.rst |
+| Setup WNS at global route, ss | none set (signed off on the routed design) | -1.313 ns, TNS -104.8 ns, 505 endpoints, 583 overflows (rel12); rel18's first route 255 overflows; rel15's 8,715, and 4,282 with the clock trunks (-4.947 ns after the repair and the second route) | runs/layout-s13.rst, runs/layout-s16.rst |
+| Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -1.610 ns after the trees and repair, TNS -89.2 ns (rel18); -2.142 ns, TNS -608.4 ns (rel15); -1.436 ns (rel12) | runs/layout-s16.rst, runs/layout-s13.rst |
 
 Mutants: 29 of 30 caught over all modules and 18 of 20 in control logic
 (bars 26 and 14), from `signoff run --only mutants` on commit 91c0d08, the
@@ -110,7 +119,7 @@ needs a reason from a report, a review finding or a failing test, given in
 its commit message. The outline is frozen with it at the die of rel12's
 floorplan, 5909.16 x 1496.00 um (8,840,103 um2), with a core of
 5888.92 x 1474.24 um. The flow settings give that die, which this
-end ring filled to 41.71% at the floorplan (rel13), and
+RTL fills to 41.82% at the floorplan (rel18), and
 scripts/check_floorplan.py, which CI runs, fails when the floorplan has
 another.
 
