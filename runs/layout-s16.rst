@@ -203,3 +203,16 @@ registers' clock pins, so the multiplexer was placed 2.1 mm from its port
 and the latest ``core_clk`` leaf came at 7.917 ns (rel17). Neither change
 is in the flow. A region whose walk leaves clock and reset pins out has
 not been run.
+
+``make report`` on rel18's placed database (before the trees, ideal
+clocks, 4 threads) drew the placement and its congestion, from a global
+route of 10 rounds without ``-resistance_aware``::
+
+   report: global route overflow on met1: 126
+   report: global route overflow on met2: 46
+   report: global route overflow on met3: 156
+   report: global route overflow on met4: 7
+
+.. image:: layout-s16-placed.png
+
+.. image:: layout-s16-congestion.png
