@@ -104,7 +104,7 @@ Sink queue with its head pair in registers
 The sink's decision loop (queue head, held-unit flags, packing decision,
 next head) misses setup on every layout of the packing stage: -1.918 ns at
 ``u_pack.stage_first_bytes`` and -1.562 ns at ``u_queue.even_row`` on
-rel15 after the trees. A branch (queue-window, f2fe3db) kept the two head
+rel15 after the trees. A first version, on a branch that was not kept, kept the two head
 slots' fields in registers, loaded from the next value of the slots at
 head + 0 to 3 as the pop count selects, with a simulation check of the copy
 against the slots. The bench logs matched the old RTL's line for line at

@@ -483,7 +483,7 @@ Runs
      - not routed
      - as rel15
    * - layout-s16, rel16, sink queue copy from every slot's next value, from synthesis at 8 threads
-     - f2fe3db (branch, not taken)
+     - a branch on 45d9cb8, not kept
      - first global route, stopped by hand
      - -3.218 after the trees and repair (``u_queue.pair`` -3.05)
      - -1,873.0 after the trees and repair
@@ -492,7 +492,7 @@ Runs
      - not routed
      - 41.77% at the floorplan
    * - layout-s16, rel17, builder region on the trunks, from rel15's synthesis at 8 threads
-     - branch builder-region (not kept)
+     - a branch on 45d9cb8, not kept
      - first global route, stopped by hand (the ``core_clk`` multiplexer had joined the builder's region)
      - -3.159 after the trees and repair
      - -2,112.4 after the trees and repair
