@@ -483,7 +483,7 @@ Runs
      - not routed
      - as rel15
    * - layout-s16, rel16, sink queue copy from every slot's next value, from synthesis at 8 threads
-     - a branch on 45d9cb8, not kept
+     - a branch on e1cd439, not kept
      - first global route, stopped by hand
      - -3.218 after the trees and repair (``u_queue.pair`` -3.05)
      - -1,873.0 after the trees and repair
