@@ -204,6 +204,28 @@ and the latest ``core_clk`` leaf came at 7.917 ns (rel17). Neither change
 is in the flow. A region whose walk leaves clock and reset pins out has
 not been run.
 
+The repair at the global route ran to the end before this record was
+closed. It started from -2.648 ns on the first route's parasitics (836
+endpoints), inserted 420 buffers and resized 182 cells, and its setup
+repair ended at -1.088 ns (149 endpoints, worst ``u_sched.applied_size[4]``).
+The second route::
+
+   met1           1425598        920454           64.57%             2 /  0 / 41
+   met2           1425282        656994           46.10%             0 /  1 / 27
+   met3           1022618        515445           50.40%             3 /  1 / 125
+   met4            660710         91150           13.80%             0 /  5 / 247
+   Total          4534208       2184043           48.17%             5 /  7 / 440
+   flow: 2 nets routed across the macros
+   tns max -54.163
+   wns max -1.229
+   worst slack min -4.004
+
+The hold figure is read with both corners loaded in one session, where the
+divided clock takes the slow latency at the fast corner (rel12 read
+-4.04 ns on ``spi_tstat`` there, runs/layout-s13.rst); its path was not
+traced on rel18. rel18 stops at ``global_route.odb``: the detailed route
+was not started, since the session ended first.
+
 ``make report`` on rel18's placed database (before the trees, ideal
 clocks, 4 threads) drew the placement and its congestion, from a global
 route of 10 rounds without ``-resistance_aware``::

@@ -502,10 +502,10 @@ Runs
      - 41.65% at the floorplan
    * - layout-s16, rel18, sink queue copy on the clock trunks, ``make`` from synthesis at 8 threads
      - 1de753f
-     - repair at the global route
-     - -1.610 after the trees and repair
-     - -89.2 after the trees and repair
+     - second global route (global_route.odb)
+     - -1.610 after the trees and repair; -2.648 on the first route's parasitics, -1.088 after its repair, -1.229 on the second route's
+     - -89.2 after the trees and repair; -54.2 on the second route's parasitics
      - 0.033 at ss, 0.050 at ff in func, 0.042 in shift, each in its own session; 895, 127 and 1,018 hold buffers
-     - 255 first route (met4 162)
+     - 255 first route (met4 162), 440 second route (met4 247)
      - not routed
      - 41.82% at the floorplan, 48% after the trees

@@ -36,11 +36,12 @@ edfxtp and state registers kept in their RTL encoding, synthesis gives
 No layout of this commit's RTL has been routed yet:
 
 - rel18 laid out this commit's RTL and flow (runs/layout-s16.rst) from
-  synthesis to the repair at its global route, where the session ended.
-  After the clock trees setup missed by 1.610 ns at ss (TNS -89.2 ns), on
-  the builder's head register in core_clk and on the sink queue's copy of
-  its head pair in spi_rclk, and the first global route overflowed 255
-  times.
+  synthesis to its global route, where the session ended. After the clock
+  trees setup missed by 1.610 ns at ss (TNS -89.2 ns), on the builder's
+  head register in core_clk and on the sink queue's copy of its head pair
+  in spi_rclk. The first global route overflowed 255 times, and after the
+  repair the second route overflowed 440 times with setup at -1.229 ns
+  (TNS -54.2 ns) on its parasitics. It has not been routed in detail.
 - rel15 laid out the RTL before the sink queue's copy (91c0d08) to its
   global route. Its first route overflowed 8,715 times across the fourth
   slice column's macros, where the core_clk branches to the east end and
@@ -92,7 +93,7 @@ the bands around them.
 | Static IR drop per rail | at most 3% | 2.78% on each rail (50 mV), sign-off's static run on rel12's routed database with its estimated SRAM power; the specification's hand estimate was about 6 mV | runs/layout-s13.rst |
 | Setup WNS, routed, func, ss | 0 ns | -4.436 ns on the sign-off timer, rel12 routed and repaired (reg_addr[6] to u_regs.sel_quantum[8] through a repair wire buffer driving 0.32 pF), 521 endpoints; -1.001 ns after the setup repair before its route | runs/layout-s13.rst |
 | Hold WNS, routed | 0 ns | met in func and shift at every corner on the sign-off timer, rel12 routed and repaired | runs/layout-s13.rst |
-| Setup WNS at global route, ss | none set (signed off on the routed design) | -1.313 ns, TNS -104.8 ns, 505 endpoints, 583 overflows (rel12); rel18's first route 255 overflows; rel15's 8,715, and 4,282 with the clock trunks (-4.947 ns after the repair and the second route) | runs/layout-s13.rst, runs/layout-s16.rst |
+| Setup WNS at global route, ss | none set (signed off on the routed design) | -1.313 ns, TNS -104.8 ns, 505 endpoints, 583 overflows (rel12); rel18 -1.229 ns, TNS -54.2 ns, 440 overflows on its second route (255 on the first); rel15's 8,715, and 4,282 with the clock trunks (-4.947 ns after the repair and the second route) | runs/layout-s13.rst, runs/layout-s16.rst |
 | Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -1.610 ns after the trees and repair, TNS -89.2 ns (rel18); -2.142 ns, TNS -608.4 ns (rel15); -1.436 ns (rel12) | runs/layout-s16.rst, runs/layout-s13.rst |
 
 Mutants: 29 of 30 caught over all modules and 18 of 20 in control logic
