@@ -7,11 +7,17 @@ SHELL := /bin/bash
 NUM_THREADS ?= 8
 export NUM_THREADS
 
+# The detailed router scales with threads where the other stages barely
+# do. Both counts are fixed, since a stage repeats exactly only at the
+# thread count that it ran with.
+ROUTE_THREADS ?= 14
+
 BUILD := build
 FLOW := $(BUILD)/flow
 STAMPS := $(FLOW)/stamps
 LOGS := $(FLOW)/logs
 OPENROAD := openroad -threads $(NUM_THREADS) -exit
+ROUTER := openroad -threads $(ROUTE_THREADS) -exit
 CONFIG := signoff/elaeagnus_brg.toml
 
 RTL_FILES ?= rtl/brg_pkg.sv $(filter-out rtl/brg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -51,9 +57,10 @@ define stamp
 endef
 
 # Run one OpenROAD stage, keep its log, and show its own progress lines.
+# A second argument runs it with another thread count.
 define openroad_stage
 	@echo "flow: $(1)"
-	@$(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@$(or $(2),$(OPENROAD)) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 	@grep -E '^(flow|floorplan|scan|pins|pdn|stitch|cts|report):' $(LOGS)/$(1).log || true
 endef
 
@@ -172,7 +179,7 @@ $(STAMPS)/detail_route: flow/detail_route.tcl $(COMMON) $(FLOW)/global_route.odb
 	$(stamp)
 
 $(FLOW)/detail_route.odb: $(STAMPS)/detail_route
-	$(call openroad_stage,detail_route)
+	$(call openroad_stage,detail_route,$(ROUTER))
 
 $(STAMPS)/antenna_route: flow/antenna_route.tcl flow/reroute.tcl $(COMMON) $(FLOW)/detail_route.odb FORCE
 	$(stamp)
@@ -189,7 +196,7 @@ $(FLOW)/antenna_route.odb: $(STAMPS)/antenna_route
 define reroute
 	@for attempt in 1 2 3 4 5 6 7 8; do \
 	  echo "flow: route $(1), attempt $$attempt"; \
-	  STAGE=$(1) ATTEMPT=$$attempt $(OPENROAD) flow/reroute.tcl > $(LOGS)/$(1)_route_$$attempt.log 2>&1; status=$$?; \
+	  STAGE=$(1) ATTEMPT=$$attempt $(ROUTER) flow/reroute.tcl > $(LOGS)/$(1)_route_$$attempt.log 2>&1; status=$$?; \
 	  grep -E '^flow:' $(LOGS)/$(1)_route_$$attempt.log; \
 	  if [ $$status -eq 0 ]; then exit 0; fi; \
 	  if [ $$status -ne 3 ]; then tail -30 $(LOGS)/$(1)_route_$$attempt.log; exit 1; fi; \

@@ -4,9 +4,14 @@ design = "design.json"
 # about 90,000 cells and nine macros, flat
 patience = 4
 
+# the database that a partial run reads while the layout is built
+# (-D checkpoint=detail_route); sign-off reads the final one
+[vars]
+checkpoint = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$checkpoint.odb"
 gds = "build/flow/final.gds"
 
 [[mode]]
