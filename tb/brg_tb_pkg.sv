@@ -7,6 +7,10 @@ package brg_tb_pkg;
 
   localparam int NC = brg_pkg::N_CHAN;
 
+  // Only 32 regions of the 32-word minimum fit in the 1024-word buffer, so
+  // above 32 channels no more than 32 can be enabled together.
+  localparam int REGION_PORTS = NC > 32 ? 32 : NC;
+
   // Size every array of queues to a power of two. Verilator bound-checks the
   // index of any other size and then applies push and pop to a temporary
   // copy of the queue, so they are lost.

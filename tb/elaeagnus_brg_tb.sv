@@ -882,7 +882,7 @@ module elaeagnus_brg_tb;
       int cycles;
       int packets_in;
       int packets_out;
-      bring_up(NC > 32 ? 32 : NC, 5, 11);
+      bring_up(REGION_PORTS, 5, 11);
       phase("steady traffic, 256-byte packets on every port");
       use_status = 1;
       burst_max = 256;
@@ -948,7 +948,7 @@ module elaeagnus_brg_tb;
       end
       phase("releasing resets");
       release_resets();
-      active_ports = NC > 32 ? 32 : NC;
+      active_ports = REGION_PORTS;
       for (int k = 63; k > 0; k--) begin
         other = rnd_range(0, k);
         swap = order[k];
@@ -1875,7 +1875,7 @@ module elaeagnus_brg_tb;
       int port_y;
       int tail_bytes;
       int queue_units;
-      bring_up(NC > 32 ? 32 : NC, 3, 1);
+      bring_up(REGION_PORTS, 3, 1);
       all_ones_calendars();
 
       // DIP-4 error on a control word that closes one burst and opens another
@@ -2789,12 +2789,12 @@ module elaeagnus_brg_tb;
 
       phase("back-to-back 65-byte packets on every port at full rate");
       disable_all();
-      setup_uniform(NC > 32 ? 32 : NC, 32, 8, 16, 1, 20);
+      setup_uniform(REGION_PORTS, 32, 8, 16, 1, 20);
       xon_all(1);
       wait_xon();
       clear_counters();
       for (int k = 0; k < 240; k++) begin
-        add_packet(k % (NC > 32 ? 32 : NC), 65, K_GOOD);
+        add_packet(k % REGION_PORTS, 65, K_GOOD);
       end
       random_order = 0;
       run_traffic();
@@ -2959,7 +2959,7 @@ module elaeagnus_brg_tb;
     // DRR: every channel, with the deficits carried from one load to the next
     static task automatic test_drr();
       int first;
-      bring_up(NC > 32 ? 32 : NC, 1, 0);
+      bring_up(REGION_PORTS, 1, 0);
       use_status = 0;
       random_order = 1;
       for (int group = 0; group < NC; group += DRR_GROUP) begin
@@ -3024,7 +3024,7 @@ module elaeagnus_brg_tb;
       int overflow;
       int damaged;
       int long_ports [$];
-      bring_up(NC > 32 ? 32 : NC, 7, 5);
+      bring_up(REGION_PORTS, 7, 5);
       random_order = 1;
       use_status = 0;
       phase("short last bursts of 16 ports back to back");
@@ -3343,13 +3343,13 @@ module elaeagnus_brg_tb;
       for (int p = 0; p < NC; p++) begin
         heads[p] = 16 * rnd_range(4, 7);
         lens[p] = heads[p] + rnd_range(1, 2);
-        ids[p] = expect_packet(p, lens[p], K_GOOD);
+        ids[p] = expect_packet(p, lens[p], p < REGION_PORTS ? K_GOOD : K_DROP);
         u_spi.burst(p, ids[p], lens[p], 0, heads[p], 1, 0, 0, 0);
       end
       for (int p = 0; p < NC; p++) begin
         u_spi.burst(p, ids[p], lens[p], heads[p], lens[p] - heads[p], 0, 1, 0, 0);
       end
-      packets_sent += NC;
+      packets_sent += REGION_PORTS;
     endtask
 
     static task automatic wait_delivered(int timeout_cycles);
@@ -3362,8 +3362,9 @@ module elaeagnus_brg_tb;
       end
     endtask
 
-    // checks after each case of the rate run: every packet whole
-    static task automatic rate_checks(string name);
+    // Checks after each case of the rate run: every packet of an enabled
+    // port whole, and each of the disabled ones dropped and counted.
+    static task automatic rate_checks(string name, int disabled = 0);
       longint sent;
       sent = packets_sent;
       drain(6000);
@@ -3371,12 +3372,12 @@ module elaeagnus_brg_tb;
       check_counter(A_PROTO_ERR, 0, 0, "PROTO_ERR");
       check_counter(A_RUNT_DROP, 0, 0, "RUNT_DROP");
       check_counter(A_OVERFLOW_DROP, 0, 0, {"OVERFLOW_DROP, ", name});
-      check_counter(A_DISABLED_DROP, 0, 0, "DISABLED_DROP");
+      check_counter(A_DISABLED_DROP, disabled, disabled, "DISABLED_DROP");
       check_counter(A_END_FULL_DROP, 0, 0, {"END_FULL_DROP, ", name});
       check_counter(A_TAG_ERR, 0, 0, "TAG_ERR");
-      if (got_good != int'(sent) || got_err != 0 || got_missing != 0) begin
-        fail($sformatf("%s: %0d of %0d packets came out whole, %0d with an error, %0d absent", name, got_good, sent,
-                       got_err, got_missing));
+      if (got_good != int'(sent) || got_err != 0 || got_missing != disabled) begin
+        fail($sformatf("%s: %0d of %0d packets came out whole, %0d with an error, %0d absent, expected %0d absent", name,
+                       got_good, sent, got_err, got_missing, disabled));
       end
       $display("[%0t] %s: %s, %0d of %0d packets whole", $time, test_name, name, got_good, sent);
       check_packet_counts(got_good, got_good);
@@ -3410,7 +3411,7 @@ module elaeagnus_brg_tb;
           end
         end
         for (int p = 0; p < NC; p++) begin
-          ids[p] = expect_packet(p, 65, K_GOOD);
+          ids[p] = expect_packet(p, 65, p < REGION_PORTS ? K_GOOD : K_DROP);
           next_burst[p] = 0;
         end
         foreach (order[k]) begin
@@ -3422,7 +3423,7 @@ module elaeagnus_brg_tb;
           end
           next_burst[port]++;
         end
-        packets_sent += NC;
+        packets_sent += REGION_PORTS;
       end
     endtask
 
@@ -3464,9 +3465,12 @@ module elaeagnus_brg_tb;
       short_packets(0, 16, 65, 80, 5000, K_GOOD, 3, 1);
       rate_checks("16 ports");
 
-      phase("24 ports, last bursts of one word back to back, 12 rounds");
+      // Every port sends, so that the sink sees the full channel count. Above
+      // 32 channels only the first 32 hold regions, and the packets of the
+      // others are dropped at the writer and counted in DISABLED_DROP.
+      phase($sformatf("%0d ports, last bursts of one word back to back, 12 rounds, %0d of them enabled", NC, REGION_PORTS));
       disable_all();
-      setup_uniform(NC, (1024 / NC) & ~1, 8, 16, 1, 0);
+      setup_uniform(REGION_PORTS, (1024 / REGION_PORTS) & ~1, 8, 16, 1, 0);
       xon_all(1);
       wait_xon();
       wait_calendars(2);
@@ -3476,20 +3480,20 @@ module elaeagnus_brg_tb;
         last_word_round();
         wait_delivered(3000);
       end
-      rate_checks("last words of 24 ports");
+      rate_checks($sformatf("last words of %0d ports", NC), 12 * (NC - REGION_PORTS));
 
       phase($sformatf("65-byte packets on %0d ports in four 16-byte bursts and a last word, burst by burst in port order, 8 sets",
                       NC));
       clear_counters();
       packets_sent = 0;
       split_sets(8, 0);
-      rate_checks("65-byte packets, bursts in port order");
+      rate_checks("65-byte packets, bursts in port order", 8 * (NC - REGION_PORTS));
 
       phase("the same packets with each set's bursts shuffled, 8 sets");
       clear_counters();
       packets_sent = 0;
       split_sets(8, 1);
-      rate_checks("65-byte packets, bursts shuffled");
+      rate_checks("65-byte packets, bursts shuffled", 8 * (NC - REGION_PORTS));
 
       phase("ports 2 and 9, packets of 64 to 79 bytes in one burst each, interleaved at random, THRESH 128 and 256 of 512 words");
       disable_all();
