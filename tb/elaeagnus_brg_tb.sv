@@ -3037,12 +3037,15 @@ module elaeagnus_brg_tb;
       check_no_drops();
       check_packet_counts(14 * 20, 14 * 20);
 
+      // Empty the regions after each round. A round adds at most 21 words to
+      // a region, but rounds back to back can fill a 32-word region, and a
+      // packet cut there would be taken for a loss in the sink.
       phase("short last bursts of every port back to back");
       clear_counters();
       for (int round = 0; round < 6; round++) begin
-        short_bursts(NC > 32 ? 32 : NC, 1, K_ANY);
+        short_bursts(REGION_PORTS, 1, K_ANY);
+        drain(6000);
       end
-      drain(6000);
       counter(A_RX_OVERFLOW, overflow);
       $display("[%0t] %s: RX_OVERFLOW %0d, %0d intact, %0d with error, %0d absent", $time, test_name, overflow, got_good,
                got_err, got_missing);
@@ -3053,7 +3056,7 @@ module elaeagnus_brg_tb;
       // The crossing FIFO full at the rated clocks, one long port at a time
       phase("crossing FIFO full: short and one-word packets beside 65 to 200-byte packets of one port, every port in turn");
       clear_counters();
-      for (int p = 0; p < NC; p++) begin
+      for (int p = 0; p < active_ports; p++) begin
         long_ports.delete();
         long_ports.push_back(p);
         mixed_stream(20, long_ports, 4, 2, 1, 32, K_GOOD);
@@ -3072,13 +3075,13 @@ module elaeagnus_brg_tb;
       clear_counters();
       long_ids.delete();
       long_ports.delete();
-      for (int p = 1; p < NC; p += 2) begin
+      for (int p = 1; p < active_ports; p += 2) begin
         long_ports.push_back(p);
       end
       mixed_stream(30, long_ports, 6, 8, 2, 16, K_ANY);
 
       // a damaged packet may end only at its port's next SOP
-      for (int p = 0; p < NC; p++) begin
+      for (int p = 0; p < active_ports; p++) begin
         add_packet(p, rnd_range(64, 300), K_GOOD);
       end
       run_traffic();
@@ -3101,12 +3104,12 @@ module elaeagnus_brg_tb;
       // every port takes whole packets again
       repeat (200) @(posedge core_clk);
       clear_counters();
-      for (int p = 0; p < NC; p++) begin
+      for (int p = 0; p < active_ports; p++) begin
         add_packet(p, rnd_range(64, 300), K_GOOD);
       end
       run_traffic();
       drain(3000);
-      check_packet_counts(NC, NC);
+      check_packet_counts(active_ports, active_ports);
       check_counter(A_RX_OVERFLOW, 0, 0, "RX_OVERFLOW");
     endtask
 
