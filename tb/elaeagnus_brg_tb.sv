@@ -351,10 +351,10 @@ module elaeagnus_brg_tb;
       repeat (8) @(posedge core_clk);
     endtask
 
-    // equal regions for the first count channels
-    static task automatic setup_uniform(int count, int size, int low, int high, int map_mult, int map_add);
-      for (int c = 0; c < count; c++) begin
-        set_channel(c, c * size, size, low, high, 512, (map_mult * c + map_add) % 64, 1);
+    // equal regions for count channels from first on
+    static task automatic setup_uniform(int count, int size, int low, int high, int map_mult, int map_add, int first = 0);
+      for (int c = first; c < first + count; c++) begin
+        set_channel(c, (c - first) * size, size, low, high, 512, (map_mult * c + map_add) % 64, 1);
       end
     endtask
 
@@ -1815,7 +1815,7 @@ module elaeagnus_brg_tb;
       int port;
       empty_ends.delete();
       for (int k = 0; k < cases; k++) begin
-        port = (first_port + k) % NC;
+        port = (first_port + k) % active_ports;
         align_stream();
         id = expect_packet(port, 160, K_ERR);
         empty_ends.push_back(id);
@@ -1849,14 +1849,14 @@ module elaeagnus_brg_tb;
       int port;
       empty_ends.delete();
       for (int k = 0; k < cases; k++) begin
-        port = (first_port + k) % NC;
+        port = (first_port + k) % active_ports;
         align_stream();
         id = expect_packet(port, 160, K_ERR);
         empty_ends.push_back(id);
         u_spi.burst(port, id, 160, 0, 80, 1, 0, 0, 0);
         u_spi.burst(port, id, 160, 80, 0, 0, 0, 1, 0);
-        id = expect_packet((port + NC / 2) % NC, pad_bytes, pad_bytes < 64 ? K_DROP : K_GOOD);
-        u_spi.burst((port + NC / 2) % NC, id, pad_bytes, 0, pad_bytes, 1, 1, 0, 0);
+        id = expect_packet((port + active_ports / 2) % active_ports, pad_bytes, pad_bytes < 64 ? K_DROP : K_GOOD);
+        u_spi.burst((port + active_ports / 2) % active_ports, id, pad_bytes, 0, pad_bytes, 1, 1, 0, 0);
         u_spi.idles(8);
       end
     endtask
@@ -2028,7 +2028,7 @@ module elaeagnus_brg_tb;
       check_counter(A_RUNT_DROP, 0, 0, "RUNT_DROP");
       check_empty_ends("an EOP burst without payload");
       for (int k = 0; k < queue_units; k++) begin
-        add_packet((11 + k) % NC, 100, K_GOOD);
+        add_packet((11 + k) % active_ports, 100, K_GOOD);
       end
       run_traffic();
       drain(3000);
@@ -2045,7 +2045,7 @@ module elaeagnus_brg_tb;
       end
       check_empty_ends("an abort of a burst without payload");
       for (int k = 0; k < queue_units; k++) begin
-        add_packet((5 + k) % NC, 100, K_GOOD);
+        add_packet((5 + k) % active_ports, 100, K_GOOD);
       end
       run_traffic();
       drain(3000);
@@ -2075,7 +2075,7 @@ module elaeagnus_brg_tb;
       phase("packet ends from every lane, then SOP on the same port");
       clear_counters();
       for (int lane = 0; lane < 8; lane++) begin
-        for (int p = 0; p < NC; p++) begin
+        for (int p = 0; p < active_ports; p++) begin
           align_stream();
           if (lane == 6) begin
             u_spi.idles(5);
@@ -2095,15 +2095,15 @@ module elaeagnus_brg_tb;
       end
 
       // open each port once more after its lane 7 end
-      for (int p = 0; p < NC; p++) begin
+      for (int p = 0; p < active_ports; p++) begin
         id = expect_packet(p, 64, K_GOOD);
         u_spi.burst(p, id, 64, 0, 64, 1, 1, 0, 0);
       end
       u_spi.idles(1);
       drain(3000);
-      check_counter(A_PROTO_ERR, NC, NC, "PROTO_ERR");
+      check_counter(A_PROTO_ERR, active_ports, active_ports, "PROTO_ERR");
       check_counter(A_RUNT_DROP, 0, 0, "RUNT_DROP");
-      check_counter(A_PKT_IN, 8 * NC, 8 * NC, "PKT_IN");
+      check_counter(A_PKT_IN, 8 * active_ports, 8 * active_ports, "PKT_IN");
 
       // CRC-4 errors change nothing; slips restart the calendar on either edge
       phase("CRC-4 errors and calendar slips");
@@ -2466,6 +2466,9 @@ module elaeagnus_brg_tb;
     // cycles of the assertion and, being under 64 bytes, dropped and
     // counted in RUNT_DROP. The read of RUNT_DROP starts on the first pclk
     // edge at or after that bound, so the register file samples it later.
+    // Above 32 channels the walk runs twice, with the first and then the
+    // last 32 ports enabled, so that the end of every port is seen. The
+    // packets of the disabled ports are dropped at the writer.
     static task automatic sink_reset_walk();
       int unsigned id;
       logic [31:0] data;
@@ -2476,54 +2479,60 @@ module elaeagnus_brg_tb;
       realtime bound;
       realtime setup_edge;
       int size;
-      phase($sformatf("spi_rst_n with a packet open on each of %0d ports, RUNT_DROP read %0d core_clk cycles after the assertion",
-                      NC, NC + 11));
-      disable_all();
-      size = (1024 / NC) & ~1;
-      setup_uniform(NC, size, size / 4, size / 2, 3, 1);
-      wait_xon();
-      clear_counters();
-      align_stream();
-      for (int p = 0; p < NC; p++) begin
-        id = expect_packet(p, 400, K_DROP);
-        u_spi.burst(p, id, 400, 0, 32, 1, 0, 0, 0);
-      end
-      u_spi.idles(8);
-      wait_stored();
-      #(rnd_range(0, 13333) / 1000.0);
-      asserted = $realtime;
-      bound = asserted + (NC + 11) * core_period;
-      spi_rst_n = 0;
-      fork
-        begin
-          #(270.0 + rnd_range(0, 20000) / 1000.0);
-          spi_rst_n = 1;
+      int first;
+      size = (1024 / REGION_PORTS) & ~1;
+      for (int window = 0; window < (NC > REGION_PORTS ? 2 : 1); window++) begin
+        first = window == 0 ? 0 : NC - REGION_PORTS;
+        phase($sformatf("spi_rst_n with a packet open on each of %0d ports, %0d to %0d enabled, RUNT_DROP read %0d core_clk cycles after the assertion",
+                        NC, first, first + REGION_PORTS - 1, NC + 11));
+        disable_all();
+        setup_uniform(REGION_PORTS, size, size / 4, size / 2, 3, 1, first);
+        xon_all(1);
+        wait_xon();
+        clear_counters();
+        align_stream();
+        for (int p = 0; p < NC; p++) begin
+          id = expect_packet(p, 400, K_DROP);
+          u_spi.burst(p, id, 400, 0, 32, 1, 0, 0, 0);
         end
-      join_none
-      @(posedge pclk);
-      while ($realtime + apb_period < bound) begin
+        u_spi.idles(8);
+        wait_stored();
+        #(rnd_range(0, 13333) / 1000.0);
+        asserted = $realtime;
+        bound = asserted + (NC + 11) * core_period;
+        spi_rst_n = 0;
+        fork
+          begin
+            #(270.0 + rnd_range(0, 20000) / 1000.0);
+            spi_rst_n = 1;
+          end
+        join_none
         @(posedge pclk);
+        while ($realtime + apb_period < bound) begin
+          @(posedge pclk);
+        end
+        setup_edge = $realtime + apb_period;
+        #2.0;
+        u_apb.access(0, A_RUNT_DROP, 32'h0, data, error, abandoned, 1);
+        $display("[%0t] %s: RUNT_DROP read from the pclk edge %0.1f core_clk cycles after the assertion: %0d", $time, test_name,
+                 (setup_edge - asserted) / core_period, data[15:0]);
+        if (error || abandoned || int'(data[15:0]) != REGION_PORTS) begin
+          fail($sformatf("sink reset: RUNT_DROP is %0d (pslverr %0d) %0.1f core_clk cycles after the assertion, expected %0d open packets ended within %0d",
+                         data[15:0], error, (setup_edge - asserted) / core_period, REGION_PORTS, NC + 11));
+        end
+        wait_in_sync();
+        check_counter(A_RUNT_DROP, REGION_PORTS, REGION_PORTS, "RUNT_DROP");
+        check_counter(A_DISABLED_DROP, NC - REGION_PORTS, NC - REGION_PORTS, "DISABLED_DROP");
+        check_counter(A_PROTO_ERR, 0, 0, "PROTO_ERR");
+        clear_counters();
+        for (int p = first; p < first + REGION_PORTS; p++) begin
+          add_packet(p, rnd_range(64, 300), K_GOOD);
+        end
+        run_traffic();
+        drain(3000);
+        check_packet_counts(REGION_PORTS, REGION_PORTS);
+        check_no_drops();
       end
-      setup_edge = $realtime + apb_period;
-      #2.0;
-      u_apb.access(0, A_RUNT_DROP, 32'h0, data, error, abandoned, 1);
-      $display("[%0t] %s: RUNT_DROP read from the pclk edge %0.1f core_clk cycles after the assertion: %0d", $time, test_name,
-               (setup_edge - asserted) / core_period, data[15:0]);
-      if (error || abandoned || int'(data[15:0]) != NC) begin
-        fail($sformatf("sink reset: RUNT_DROP is %0d (pslverr %0d) %0.1f core_clk cycles after the assertion, expected %0d open packets ended within %0d",
-                       data[15:0], error, (setup_edge - asserted) / core_period, NC, NC + 11));
-      end
-      wait_in_sync();
-      check_counter(A_RUNT_DROP, NC, NC, "RUNT_DROP");
-      check_counter(A_PROTO_ERR, 0, 0, "PROTO_ERR");
-      clear_counters();
-      for (int p = 0; p < NC; p++) begin
-        add_packet(p, rnd_range(64, 300), K_GOOD);
-      end
-      run_traffic();
-      drain(3000);
-      check_packet_counts(NC, NC);
-      check_no_drops();
     endtask
 
     // One-block calendars with every status bit set, whose CRC-4 field is
@@ -2542,12 +2551,12 @@ module elaeagnus_brg_tb;
       end
       check_counter(A_FC_CRC_ERR, 0, 0, "FC_CRC_ERR after 30 all-ones calendars");
       check_xon_all(1, "after 30 all-ones calendars");
-      for (int c = 0; c < NC; c++) begin
+      for (int c = 0; c < active_ports; c++) begin
         add_packet(c, 100, K_GOOD);
       end
       run_traffic();
       drain(3000);
-      check_packet_counts(NC, NC);
+      check_packet_counts(active_ports, active_ports);
       for (int k = 0; k < 64; k++) begin
         u_fc.xon_request[k] = 0;
       end
