@@ -246,7 +246,10 @@ Buffer and regions
 
 The buffer holds 1024 words of 16 bytes. Each channel owns a circular region
 of it, set by ``REGION``: it starts on an even word and holds an even number
-of words, at least 32. Regions must not overlap; this is not checked. A
+of words, at least 32. Regions must not overlap; this is not checked. So
+at most 32 channels can be enabled together, and with ``N_CHAN`` above 32
+the other channels must stay disabled, and their packets are dropped and
+counted in ``DISABLED_DROP``. A
 channel's occupancy is the number of its words that have been written and
 not yet sent on the east port, whole words, including a packet still being
 received.

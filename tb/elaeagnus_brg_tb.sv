@@ -3046,15 +3046,21 @@ module elaeagnus_brg_tb;
       check_no_drops();
       check_packet_counts(14 * 20, 14 * 20);
 
-      // Empty the regions after each round. A round adds at most 21 words to
-      // a region, but rounds back to back can fill a 32-word region, and a
-      // packet cut there would be taken for a loss in the sink.
+      // From 32 channels on, where the regions are at their 32-word minimum,
+      // empty them after each round. A round adds at most 21 words to a
+      // region, and rounds back to back filled one at 32 and at 40 channels,
+      // whose cut packet would be taken for a loss in the sink. Below 32 the
+      // rounds stay back to back, so that the sink queue's backlog carries
+      // from one round into the next.
       phase("short last bursts of every port back to back");
       clear_counters();
       for (int round = 0; round < 6; round++) begin
         short_bursts(REGION_PORTS, 1, K_ANY);
-        drain(6000);
+        if (NC >= 32) begin
+          drain(6000);
+        end
       end
+      drain(6000);
       counter(A_RX_OVERFLOW, overflow);
       $display("[%0t] %s: RX_OVERFLOW %0d, %0d intact, %0d with error, %0d absent", $time, test_name, overflow, got_good,
                got_err, got_missing);
