@@ -291,3 +291,95 @@ of kinds listed before:
        metadata)
 
 No new test was written for them in this run.
+
+Survivors of f20e2c0 traced at the ports
+----------------------------------------
+
+On f20e2c0 ``signoff run signoff/elaeagnus_brg.toml -j 3 --only
+lock,design,bench,coverage,mutants`` passed with 29 of 30 caught over all
+modules and 17 of 20 in control logic (bars 26 and 14). Its four survivors
+are of kinds listed before. Each was applied by hand to a scratch copy of
+the RTL, and every copy ran the 11 bench runs with a probe outside the
+bench. The probe writes every sample of the ports (the Interlaken side and
+``ilk_tx_ready`` at each falling core_clk edge, each APB response and
+``spi_tstat``) and counts the cycles in which the mutant can act. In every
+run each copy passes and its port record equals that of the real RTL,
+byte for byte. A control copy in which a cancel leaves ``burst_open`` set,
+on the line of mutant 99, fails both ``xoff`` runs (``data word
+020000589c39d673 outside a burst``) and its record differs from line
+10630 of the first, so the comparison does see a change at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no legal input reaches the ports
+   * - 7
+     - brg_cdc_fifo.sv:78, ``wr_running`` stuck at 1 in ``wr_ready``
+     - ``wr_running`` is low only while the sink's own reset is asserted
+       and up to the first spi_rclk edge after its release. The packing
+       stage's valid has the same reset and is first loaded on that edge,
+       so no entry is offered while ``wr_running`` is low, and the stage's
+       advance (not valid, or ready) is high either way.
+   * - 109
+     - brg_cdc_fifo.sv:78, ``wr_peer_rst`` stuck at 0 in ``wr_ready``
+     - In the first spi_rclk cycle in which the write side sees the core
+       reset, an entry in the packing stage is written to the FIFO storage
+       and the stage and the queue advance. The same edge clears the write
+       pointer, the stage, the held units, the queue head and the
+       aligner's count. The core side is in reset then, and after its
+       release it reads nothing until the echo of the write side's view
+       ends, with both pointers cleared, so every storage place is written
+       again before it is read.
+   * - 99
+     - ilk_tx_burst.sv:584, ``hold_off`` stuck at 0 for ``close_data``
+     - A cancel can leave ``close_data`` set only if the cycle that loaded
+       the burst control word set it, that is, if the burst's first
+       16-byte word is also its last. Every burst is 64 to 256 bytes
+       (Interface of elaeagnus_brg, section Scheduling), and the bench's
+       sink fails any shorter one.
+   * - 108
+     - ilk_tx_burst.sv:533, ``~head.last`` stuck at 0 in ``out_bcw_rest``
+     - A burst control word in lane 0 that is cancelled while ready is low
+       no longer sets the skip flag, so the rest of its words are taken as
+       orphans (not first, no burst open) and not as skipped words. Both
+       rules take one word a cycle, with ready high or low. The read
+       sequencer marks only the first word of a burst as first, so the
+       same words leave in the same cycles, and the next burst's first
+       word meets the same state.
+
+The probe's counts, from the real RTL, show how often each mutant had a
+chance to act. Beyond the bench's seeds, the ``resets`` run was repeated
+with seeds 3 to 22 and the ``xoff`` run with seeds 3 to 32 on the same
+copies. A scratch run outside the bench kept four ports backlogged with
+packets of 300 to 1518 bytes, ready high in 50% of cycles with 15% stalls,
+and toggled one port's XON every 2 to 40 core_clk cycles, for 80 rounds
+on each of seeds 1 to 6. It passed on every copy with equal records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Mutants 7, 109 (spi_rclk cycles)
+     - Mutants 99, 108 (cancels with ready low)
+   * - 11 bench runs
+     - ``wr_running`` low 1,497, an entry offered 0; core reset seen
+       2,454, extra writes 15
+     - 5, with ``close_data`` set 0, in lane 0 with words to come 2
+   * - ``resets``, seeds 3 to 22
+     - ``wr_running`` low 12,228, an entry offered 0; core reset seen
+       20,437, extra writes 132
+     -
+   * - ``xoff``, seeds 3 to 32
+     -
+     - 36, with ``close_data`` set 0, in lane 0 with words to come 13
+   * - cancel stress, seeds 1 to 6
+     -
+     - 237, with ``close_data`` set 0, in lane 0 with words to come 134
+
+No bench test was added, because none of the four changes an output under
+legal inputs, so the bench and its time are unchanged. The cancel stress
+stays out of the bench, since it catches nothing and takes about 33 s of
+simulation a seed. No formal proof was made of any of the four. The
+reasoning above rests on the RTL as read and on the runs listed.
