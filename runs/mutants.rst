@@ -384,7 +384,7 @@ stays out of the bench, since it catches nothing and takes about 33 s of
 simulation a seed. No formal proof was made of any of the four. The
 reasoning above rests on the RTL as read and on the runs listed.
 
-On 17132d0, with the same RTL and bench, ``signoff run
+On 0d21331, with the same RTL and bench, ``signoff run
 signoff/elaeagnus_brg.toml -j 3 --only lock,design,bench,coverage,mutants``
 passed again with the same draw. Its bench runs took 41 s in all (44 s in
 the run on f20e2c0 on the same machine), and its mutants check took 994 s.
@@ -400,7 +400,7 @@ the run on f20e2c0 on the same machine), and its mutants check took 994 s.
      - 29 of 30
      - 17 of 20
      - 7, 99, 108, 109
-   * - 17132d0 (survivors traced)
+   * - 0d21331 (survivors traced)
      - 29 of 30
      - 17 of 20
      - 7, 99, 108, 109
