@@ -96,11 +96,17 @@ the bands around them.
 | Setup WNS at global route, ss | none set (signed off on the routed design) | -1.313 ns, TNS -104.8 ns, 505 endpoints, 583 overflows (rel12); rel18 -1.229 ns, TNS -54.2 ns, 440 overflows on its second route (255 on the first); rel15's 8,715, and 4,282 with the clock trunks (-4.947 ns after the repair and the second route) | runs/layout-s13.rst, runs/layout-s16.rst |
 | Placed WNS, ss | within 5% of the period (core_clk -0.67 ns) | -1.610 ns after the trees and repair, TNS -89.2 ns (rel18); -2.142 ns, TNS -608.4 ns (rel15); -1.436 ns (rel12) | runs/layout-s16.rst, runs/layout-s13.rst |
 
-Mutants: 29 of 30 caught over all modules and 18 of 20 in control logic
-(bars 26 and 14), from `signoff run --only mutants` on commit 91c0d08, the
-RTL and bench of this commit, with the same three survivors as on b2f0f97
-(run record runs/mutants.rst, which says why no legal input at the ports
-tells them apart).
+Mutants: 29 of 30 caught over all modules and 17 of 20 in control logic
+(bars 26 and 14), from `signoff run --only lock,design,bench,coverage,mutants`
+on commit 0d21331, whose RTL and bench this commit keeps. The four
+survivors (7, 99, 108 and 109) change no output under inputs that the
+interface allows; runs/mutants.rst gives the reasoning and the probe
+counts, and no formal proof of it was made.
+All eleven bench runs also pass at N_CHAN = 32 and 40 under Verilator on
+the bench of 269fb5e, which f20e2c0 changes only below 32 channels; rate,
+bursts and errors were run again on f20e2c0 at 24, 32 and 40 and pass.
+Above 32 channels at most 32 hold regions, since 32 regions of the
+32-word minimum fill the buffer.
 Coverage of lines and branches passes (`signoff run --only coverage`) and
 runs in CI.
 
@@ -184,7 +190,10 @@ needed.
 
 Stages keep a checkpoint under `build/flow/` and rerun only when the
 content of their inputs changes. `NUM_THREADS` (default 8) fixes the thread
-count, so that runs repeat exactly.
+count of every stage but the detailed routes, which run at `ROUTE_THREADS`
+(default 14), so that runs repeat exactly. `signoff run ... --only CHECKS
+-D checkpoint=STAGE --out DIR` judges a stage's database before the final
+one exists.
 
 ## Documents
 
