@@ -509,3 +509,12 @@ Runs
      - 255 first route (met4 162), 440 second route (met4 247)
      - not routed
      - 41.82% at the floorplan, 48% after the trees
+   * - layout-s17, rel19, rel18 repeated from synthesis at 8 threads, detailed route at 14
+     - 1de753f (RTL), 496979a (flow)
+     - detailed route, stopped in iteration 2 by the end of the session
+     - -1.610 after the trees and repair; -1.229 on the second global route's parasitics (as rel18)
+     - -89.2 after the trees and repair; -54.2 on the second route's parasitics
+     - 0.033 at ss, 0.050 at ff in func, 0.042 in shift; 895, 127 and 1,018 hold buffers
+     - 440 second global route (as rel18)
+     - 243,315 after iteration 0, 167,984 after iteration 1 (router)
+     - 41.82% at the floorplan

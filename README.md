@@ -33,15 +33,20 @@ behaviour at the ports. With registers that have a load enable mapped to
 edfxtp and state registers kept in their RTL encoding, synthesis gives
 116,045 cells (107,537 without buffers and ties) at N_CHAN = 24 (rel18).
 
-No layout of this commit's RTL has been routed yet:
+No layout of this commit's RTL has been routed to the end yet:
 
-- rel18 laid out this commit's RTL and flow (runs/layout-s16.rst) from
-  synthesis to its global route, where the session ended. After the clock
-  trees setup missed by 1.610 ns at ss (TNS -89.2 ns), on the builder's
-  head register in core_clk and on the sink queue's copy of its head pair
-  in spi_rclk. The first global route overflowed 255 times, and after the
-  repair the second route overflowed 440 times with setup at -1.229 ns
-  (TNS -54.2 ns) on its parasitics. It has not been routed in detail.
+- rel19 laid out this commit's RTL and flow (runs/layout-s17.rst) from
+  synthesis and repeated rel18 (runs/layout-s16.rst) figure for figure up
+  to its second global route. After the clock trees setup missed by
+  1.610 ns at ss (TNS -89.2 ns), on the builder's head register in
+  core_clk and on the sink queue's copy of its head pair in spi_rclk. The
+  first global route overflowed 255 times, and after the repair the
+  second route overflowed 440 times with setup at -1.229 ns (TNS
+  -54.2 ns) on its parasitics. Its detailed route, at 14 threads, was
+  still in its third iteration when the session ended: 243,315
+  violations after iteration 0 and 167,984 after iteration 1 (rel12:
+  156,892 and 106,918), in 31 and 40 minutes. No routed database of this
+  RTL exists, so `make signoff` has not run on it.
 - rel15 laid out the RTL before the sink queue's copy (91c0d08) to its
   global route. Its first route overflowed 8,715 times across the fourth
   slice column's macros, where the core_clk branches to the east end and
@@ -61,7 +66,8 @@ No layout of this commit's RTL has been routed yet:
 Figures in the table below name their run; those of pass10, pass17 and
 rel10 are of the RTL at f1f613b, those of rel12 of the RTL of f6ca9da,
 those of rel13 of b2f0f97's, those of rel15 of 91c0d08's and those of
-rel18 of this commit's.
+rel18 of this commit's; rel19 repeats each rel18 figure up to the second
+global route.
 
 Routed parasitics are extracted per corner, with the kit's max RC rules
 for ss and min RC rules for ff as sign-off times them, and scan_in is
