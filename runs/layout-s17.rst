@@ -64,9 +64,15 @@ rel19 starts from about 55% more violations than rel12, with fewer
 global-route overflows (440 against 583). rel12's route took 2 h 24 min at
 8 threads in all, and at the pace of the first two iterations this one is
 expected to take three hours or more at 14 threads on this machine. The
-cause of the larger count has not been traced; the router's violation
-report of each iteration (``detail_route_drc.rpt``) was not read before
-the session ended. The global route's layer adjustments are 0.2 on every
+cause of the larger count has not been traced. The router's report of
+iteration 1 lists only the first 10,000 violations of each type (10,000
+shorts, 10,000 metal spacing, 314 cut spacing and a few others) of the
+167,984. Of those listed, 17,794 lie on met1, 1,533 on met2 and 711 on
+met3, and 13,042 lie west of x = 1500 um, in the SPI-4.2 sink and the
+crossing FIFO's write side (the first short is between
+``u_spi4_rx.u_queue.even_store[1139]`` and an spi_rclk leaf net). Because
+the list is cut, this shows where the router reports first, not how the
+whole count is spread. The global route's layer adjustments are 0.2 on every
 layer, and met1 stood at 64.6% of its capacity in the second route.
 
 Where this leaves the layout
