@@ -3046,17 +3046,17 @@ module elaeagnus_brg_tb;
       check_no_drops();
       check_packet_counts(14 * 20, 14 * 20);
 
-      // From 32 channels on, where the regions are at their 32-word minimum,
-      // empty them after each round. A round adds at most 21 words to a
-      // region, and rounds back to back filled one at 32 and at 40 channels,
-      // whose cut packet would be taken for a loss in the sink. Below 32 the
+      // Where the regions are at their 32-word minimum, empty them after
+      // each round. A round adds at most 21 words to a region, and rounds
+      // back to back filled one at 32 and at 40 channels, whose cut packet
+      // would be taken for a loss in the sink. With larger regions the
       // rounds stay back to back, so that the sink queue's backlog carries
       // from one round into the next.
       phase("short last bursts of every port back to back");
       clear_counters();
       for (int round = 0; round < 6; round++) begin
         short_bursts(REGION_PORTS, 1, K_ANY);
-        if (NC >= 32) begin
+        if (((1024 / active_ports) & ~1) <= 32) begin
           drain(6000);
         end
       end
