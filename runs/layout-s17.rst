@@ -55,8 +55,10 @@ the end ring, 583 overflows, 8 threads, runs/layout-s13.rst)::
    minutes           31         40   (rel19, iteration 0 from 19:45)
 
 The first 18 minutes of the stage went to the antenna repair, the
-fillers and pin access. The session ended in iteration 2, before the
-route finished, so no routed database of this RTL exists, and the
+fillers and pin access. The route was stopped at 21:07, 30% into
+iteration 2 (``Completing 30% with 165474 violations``), because the
+session had to land and its end would have stopped it anyway. It wrote no
+database, so no routed database of this RTL exists, and the
 antenna round, the post-route repair, the final database and ``make
 signoff`` were not run. The peak memory so far was 11.7 GB.
 

@@ -511,7 +511,7 @@ Runs
      - 41.82% at the floorplan, 48% after the trees
    * - layout-s17, rel19, rel18 repeated from synthesis at 8 threads, detailed route at 14
      - 1de753f (RTL), 496979a (flow)
-     - detailed route, stopped in iteration 2 by the end of the session
+     - detailed route, stopped in iteration 2 before the landing
      - -1.610 after the trees and repair; -1.229 on the second global route's parasitics (as rel18)
      - -89.2 after the trees and repair; -54.2 on the second route's parasitics
      - 0.033 at ss, 0.050 at ff in func, 0.042 in shift; 895, 127 and 1,018 hold buffers

@@ -43,7 +43,7 @@ No layout of this commit's RTL has been routed to the end yet:
   first global route overflowed 255 times, and after the repair the
   second route overflowed 440 times with setup at -1.229 ns (TNS
   -54.2 ns) on its parasitics. Its detailed route, at 14 threads, was
-  still in its third iteration when the session ended: 243,315
+  stopped at 21:07 in its third iteration, before the session's landing: 243,315
   violations after iteration 0 and 167,984 after iteration 1 (rel12:
   156,892 and 106,918), in 31 and 40 minutes. No routed database of this
   RTL exists, so `make signoff` has not run on it.
