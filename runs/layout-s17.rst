@@ -60,7 +60,7 @@ iteration 2 (``Completing 30% with 165474 violations``), because the
 session had to land and its end would have stopped it anyway. It wrote no
 database, so no routed database of this RTL exists, and the
 antenna round, the post-route repair, the final database and ``make
-signoff`` were not run. The peak memory so far was 11.7 GB.
+signoff`` were not run. Its peak memory was 11.7 GB.
 
 rel19 starts from about 55% more violations than rel12, with fewer
 global-route overflows (440 against 583). rel12's route took 2 h 24 min at
